@@ -1,0 +1,193 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and memory windows of Prut-RCG
+.. ----------------------------------------------------------------------------
+
+==============================
+Prut-RCG interface description
+==============================
+
+1 Transmit samples
+==================
+
+The transmit port sends one slot per tx_clk cycle. In a valid slot
+tx_out_valid is 1, tx_out_tag is the channel and tx_out_i and tx_out_q are the
+sample of section 5.3 of the specification. In every other cycle all four
+outputs are 0. Channel c's sample of frame f is on the pins in the cycle after
+rising edge S(f, c) + 9, where S(f, c) = k0 + 2 + f * CHANNELS + c and k0 is
+the edge that sampled the starting epoch. The outputs show the values below.
+
+============================================ =============================================
+Condition                                    tx_out_valid and data
+============================================ =============================================
+tx in reset, or up to the first epoch        0
+side running, channel enabled, words present 1, sample of the slot
+channel disabled or a code word missing      0 for that slot
+drain frame after TX_CONTROL.enable falls    0
+rotation for a write to a stopped side       0
+============================================ =============================================
+
+epoch_in is sampled at every rising edge of tx_clk. It should be high for one
+cycle. A high epoch_in in consecutive cycles counts as one epoch at its first
+cycle.
+
+2 Receive samples
+=================
+
+A sample (rx_in_i, rx_in_q with rx_in_valid 1) is accepted when the receive
+side runs and at least 16 rx_clk cycles have passed since the previous accepted
+sample (section 6.1). The outcomes are listed below.
+
+================================================ ===================================
+Condition                                        Outcome
+================================================ ===================================
+rx in reset or the side stopped                  ignored, not counted
+fewer than 16 cycles since the last accepted one dropped, RX_OVERRUNS + 1
+otherwise                                        accepted, integrated by every enabled
+                                                 channel whose code words are present
+================================================ ===================================
+
+3 Register ring
+===============
+
+3.1 Flit handling
+-----------------
+
+Each flit leaves exactly 6 ring_clk cycles after it enters. The handling of a
+valid flit is listed below, in order of precedence.
+
+==================================================== ==========================================
+Flit                                                 Leaves with
+==================================================== ==========================================
+done already set                                     unchanged
+address 0x4000 or above                              unchanged
+address in the window that no register decodes       done, error
+read of a write-only register, write to a read-only  done, error
+write that a rule below refuses                      done, error, nothing written
+accepted read                                        done, data = register or memory word
+accepted write                                       done, data unchanged
+==================================================== ==========================================
+
+A flit whose valid is 0 passes unchanged. While the ring domain is in reset
+every ring output is 0.
+
+3.2 Ring-domain registers
+-------------------------
+
+These registers are read from the ring domain. Values from the other domains
+are snapshots, refreshed about every 300 ns, or synchronized counts.
+
+======= =========== ====== ==================================================================
+Address Name        Access Fields
+======= =========== ====== ==================================================================
+0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] 0x01
+0x0001  STATUS      R/W1C  [0] TX_WRITE_LOST, [1] RX_WRITE_LOST (sticky, written 1 clears);
+                           [2] tx in reset, [3] rx in reset (synchronized flags);
+                           [4] tx running, [5] rx running (snapshots);
+                           [6] tx buffer busy, [7] rx buffer busy
+0x0002  TX_STATUS   R      [15:0] channel enables, [23:16] TX_EPOCH_MISALIGNED,
+                           [24] reference valid (snapshot)
+0x0003  RX_STATUS   R      [15:0] channel enables, [23:16] RX_OVERRUNS, [31:24] RX_LOOP_DROPS
+                           (snapshot)
+0x0004  DUMP_BANK   R      [15:0] bank of the newest complete dump of each channel
+0x0005  RLOG_COUNT  R      [7:0] range-log entries written, modulo 256
+======= =========== ====== ==================================================================
+
+The three counters saturate at 255 and are cleared only by their domain's
+reset. A write to STATUS clears the sticky bits whose data bits are 1 and
+leaves with done. Its other bits are read-only and ignore the write.
+
+3.3 Transmit registers
+----------------------
+
+These registers are write-only and posted to the transmit domain (a read
+leaves with error). Channel c's registers lie at 0x0200 + 8c + k. A channel
+number of CHANNELS or more, or k of 6 or 7, is refused.
+
+========== ================= =============================================================
+Address    Name              Fields
+========== ================= =============================================================
+0x0100     TX_CONTROL        [0] enable
++0         TX_CHANNEL_CTRL   [0] enable, [25:16] bit_period (chips per command bit - 1)
++1         TX_CARRIER_PHASE  carrier_phase
++2         TX_CARRIER_RATE   carrier_rate
++3         TX_CARRIER_ACCEL  [23:0] carrier_accel
++4         TX_CODE_PHASE     [11:0] code_chip; also clears code_frac, bit_chips, bit_index,
+                             history, last_chip and both code words
++5         TX_CODE_RATE      code_rate
+========== ================= =============================================================
+
+A TX_CODE_PHASE value of 4092 or more is refused.
+
+3.4 Receive registers
+---------------------
+
+These registers are write-only and posted to the receive domain. Channel c's
+registers lie at 0x0300 + 8c + k. A channel number of CHANNELS or more, or k of
+5 to 7, is refused.
+
+========== ================= =============================================================
+Address    Name              Fields
+========== ================= =============================================================
+0x0180     RX_CONTROL        [0] enable
++0         RX_CHANNEL_CTRL   [0] enable, [1] loop, [11:8] dll_shift, [15:12] pll_shift
++1         RX_CARRIER_PHASE  carrier_phase
++2         RX_CARRIER_RATE   carrier_rate
++3         RX_CODE_PHASE     [11:0] code_chip; also clears code_frac, the six accumulators
+                             and both code words
++4         RX_CODE_RATE      code_rate
+========== ================= =============================================================
+
+An RX_CODE_PHASE value of 4092 or more is refused.
+
+3.5 Command buffer
+------------------
+
+================ ============== ====== =====================================================
+Address          Name           Access Fields
+================ ============== ====== =====================================================
+0x0400 + c       COMMAND_PUSH   R/W    write: the word joins channel c's buffer;
+                                       read: [5:0] words waiting, as the ring sees them
+================ ============== ====== =====================================================
+
+A push into a full buffer (32 words waiting as the ring sees them), or while tx
+is in reset, is refused.
+
+3.6 Memory windows
+------------------
+
+================= ============ ====== ==================================================
+Address           Name         Access Contents
+================= ============ ====== ==================================================
+0x1000 + 128c + w CODE         W      word w of channel c's code (posted to rx)
+0x2000 + a        DUMP         R      dump memory word a (section 6.3 of the specification)
+0x2100 + a        RLOG         R      range-log entry a
+================= ============ ====== ==================================================
+
+A code write is refused when channel c is enabled on either side in the latest
+snapshots, when the receive buffer is busy, or when rx is in reset.
+
+4 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one address or resource is
+listed below.
+
+================================================= ===================================================================
+Case                                              Outcome
+================================================= ===================================================================
+ring write and loop update of one channel         the ring write is taken; every loop update from an earlier dump of
+                                                  that channel is dropped and counted in RX_LOOP_DROPS
+two dumps of one channel before its loop update   the newer update replaces the older, which is counted as dropped
+code load and replica fetch on one port 0         the load is taken; the fetch is issued again at the next visit
+code load and transmit read of one word           cannot occur: loads need the channel disabled on both sides
+command push and command read of one word         cannot occur: the write pointer advances after the write completes
+dump write and ring read of one word              the read may return either; the sequence numbers in word 7 tell
+range-log write and ring read of one entry        the read may return either; RLOG_COUNT advances after the write
+second write while the buffer is busy             refused with error
+write to a domain in reset                        refused with error
+posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set
+write to a stopped side                           performed within one rotation; outputs stay invalid
+ring reset with a write in flight                 the receiver performs nothing; see section 4.3 of the specification
+two writes to one register                        the later one wins
+================================================= ===================================================================

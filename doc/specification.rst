@@ -1,0 +1,651 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Prut-RCG block specification
+.. ----------------------------------------------------------------------------
+
+===================================
+Prut-RCG block specification
+===================================
+
+1 Design
+========
+
+Prut-RCG generates the ranging and command uplink for up to 16 satellites and
+tracks their turnaround signals. It sits in the uplink baseband ASIC of a
+phased-array ground antenna, between the transmit beam combiner to the north
+and the receive front end to the south.
+
+The transmit side runs on tx_clk (81.84 MHz). One channel slot is served per
+cycle, so each of the ``CHANNELS`` channels produces 81.84 / CHANNELS MS/s
+(5.115 MS/s at 16 channels). Each slot advances a carrier NCO with second-order
+Doppler prerotation and a code NCO, spreads the channel's ranging code with its
+command bits, shapes the chips through a root-raised-cosine table and rotates
+them by the prerotation phase.
+
+The receive side runs on rx_clk (76.8 MHz). Every front-end sample (4.8 MS/s)
+visits 16 channel slots, one per cycle. Each channel wipes off its carrier,
+correlates against early, prompt and late replicas of its code, and dumps its
+six sums every 1 ms. A time-shared loop filter closes the delay and carrier
+loops, and every dump carries a round-trip range.
+
+A register ring on ring_clk (20 MHz) configures both sides and reads the
+results. Seven sky130 1RW+1R SRAM macros hold the codes, the command buffer,
+the dumps and the range log. The block is one flat level, ``prut_rcg``, in
+sky130_fd_sc_hd.
+
+The parameters are listed below.
+
+============== ======= =====================================================
+Parameter      Value   Meaning
+============== ======= =====================================================
+CHANNELS       16      channels served (12 to 16; 12, 15 or 16 with a 1 ms epoch)
+SCAN_CHAINS    32      scan chains (tx 12, rx 18, ring 2)
+CODE_CHIPS     4092    chips in one ranging code period (4 ms)
+BIT_CHIPS_MAX  1024    longest command bit, in chips
+============== ======= =====================================================
+
+2 Ports
+=======
+
+The ports are listed below. Every input except the clocks, resets and the test
+pins is sampled on the rising edge of its clock, and every output changes after
+the rising edge of its clock.
+
+=================== ==== ===== ===== ========= =====================================
+Port                Dir  Width Edge  Clock     Function
+=================== ==== ===== ===== ========= =====================================
+tx_clk              in   1     north           transmit clock, 81.84 MHz
+tx_rst_n            in   1     north           transmit reset, active low
+tx_out_i            out  12    north tx_clk    in-phase sample, two's complement
+tx_out_q            out  12    north tx_clk    quadrature sample
+tx_out_tag          out  4     north tx_clk    channel of the sample
+tx_out_valid        out  1     north tx_clk    sample valid
+rx_clk              in   1     south           receive clock, 76.8 MHz
+rx_rst_n            in   1     south           receive reset, active low
+rx_in_i             in   8     south rx_clk    in-phase sample, two's complement
+rx_in_q             in   8     south rx_clk    quadrature sample
+rx_in_valid         in   1     south rx_clk    sample valid
+ring_clk            in   1     west            ring clock, 20 MHz
+ring_rst_n          in   1     west            ring reset, active low
+ring_in_valid       in   1     west  ring_clk  flit valid
+ring_in_write       in   1     west  ring_clk  write (1) or read (0)
+ring_in_addr        in   16    west  ring_clk  word address
+ring_in_data        in   32    west  ring_clk  write data or read data
+ring_in_done        in   1     west  ring_clk  a station has served the flit
+ring_in_error       in   1     west  ring_clk  the serving station refused it
+ring_out_*          out        east  ring_clk  the same six fields, leaving
+epoch_in            in   1     east  tx_clk    station epoch, one cycle high
+scan_clk            in   1     west            scan shift clock and capture trigger
+scan_en             in   1     west            scan shift enable
+test_mode           in   1     west            test mode
+scan_in             in   32    west  scan_clk  scan chain inputs
+scan_out            out  32    west  scan_clk  scan chain outputs, 0 unless scan_en
+=================== ==== ===== ===== ========= =====================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The four clocks are mutually asynchronous. Their timing is listed below.
+
+========= ========== ========== ================= ================
+Clock     Frequency  Period     Setup uncertainty Hold uncertainty
+========= ========== ========== ================= ================
+tx_clk    81.84 MHz  12.218 ns  0.35 ns           0.05 ns
+rx_clk    76.8 MHz   13.020 ns  0.40 ns           0.05 ns
+ring_clk  20 MHz     50.0 ns    1.0 ns            0.05 ns
+scan_clk  25 MHz     40.0 ns    1.0 ns            0.05 ns
+========= ========== ========== ================= ================
+
+3.2 Resets
+----------
+
+Each domain has its own asynchronous active-low reset pin. The internal reset
+is asserted with the pin and released through a two-stage synchronizer in its
+own domain, followed by a stretch counter. The internal reset therefore lasts
+at least 400 ns after the pin is released, however short the pulse at the pin
+(tx 33 cycles, rx 31 cycles, ring 8 cycles after the synchronizer). The stretch
+makes sure that the 20 MHz ring domain samples every other domain's reset, and
+has cleared its own side of each crossing before that domain runs again. In
+test mode the synchronizer and counter are bypassed by a multiplexer, so the
+tester drives the internal reset directly.
+
+Each domain's in-reset flag is high exactly while its internal reset is
+asserted. It is synchronized into the other two domains. A reset of one domain
+alone leaves the other two running, with the effects below.
+
+========== ============================================ ======================================================
+Reset      What the domain itself shows                 What the other domains do
+========== ============================================ ======================================================
+tx alone   tx_out_valid 0 and all tx outputs 0; every   ring: posted writes to tx end with error; a tx write
+           tx register cleared (channel configuration,  in flight is lost and sets TX_WRITE_LOST; command
+           command pointers, frame count); the side is  write pointers held at 0 (buffers emptied) from the
+           disabled after the reset                     flag until two ring cycles after it falls.
+                                                        rx: ranges marked invalid until a new epoch reference
+                                                        arrives after the reset
+rx alone   samples ignored; every rx register cleared;  ring: posted writes to rx end with error; a write in
+           the side is disabled after the reset         flight is lost and sets RX_WRITE_LOST; dump bank bits
+                                                        and range-log count read 0 until new dumps arrive
+ring alone ring_out_valid and every ring output 0;      tx and rx keep running with their configuration;
+           flits entering are lost; ring registers      they take no request from the ring while its flag is
+           cleared; command write pointers 0            set, and a command buffer's read pointer is held at 0
+                                                        from the flag until two cycles after it falls
+========== ============================================ ======================================================
+
+No port accepts a transfer while the logic behind it is in reset, and the first
+cycle after a reset ends is an ordinary cycle: a flit or sample arriving then
+is taken.
+
+3.3 Modes
+---------
+
+The block has three timing modes, set by two static pins.
+
+========= ========= ======= ===========================================================
+Mode      test_mode scan_en Clocks at the registers
+========= ========= ======= ===========================================================
+func      0         0       tx_clk, rx_clk, ring_clk
+shift     1         1       scan_clk everywhere
+capture   1         0       two tx_clk and two rx_clk pulses per trigger, scan_clk to ring
+========= ========= ======= ===========================================================
+
+Each fast domain has an on-chip clock controller (OCC) at the root of its tree.
+The functional clock passes a pulse gate (a clock-gate cell whose enable is
+registered on the ungated functional clock), and a plain multiplexer then
+selects the gated clock (scan_en 0) or scan_clk (scan_en 1). In func mode the
+gate is open. In capture, a rising edge of scan_clk is synchronized into the
+functional domain and opens the gate for exactly two functional pulses. The
+ring domain has a multiplexer only, which selects scan_clk when test_mode is 1.
+
+The OCC is correct only under the tester protocol below, because a plain
+multiplexer is used (a glitch-free one cannot switch away from a stopped
+scan_clk).
+
+1. test_mode changes only while scan_en is low, so the pulse gate closes on its
+   synchronized copy of test_mode before anything else moves.
+2. scan_en changes only while scan_clk is low and the pulse gate is closed.
+3. The capture trigger (a rising edge of scan_clk with scan_en low) comes at
+   least eight functional cycles after scan_en falls, and the next one at least
+   eight functional cycles after the second pulse.
+
+Under this protocol no clock pulse at a register is shorter than half a
+functional period, and each trigger gives exactly two pulses. The two pulses
+are adjacent functional cycles and start two to three cycles after the
+trigger. A trigger that comes while the two pulses are still due is ignored.
+The pulse gate is closed while the domain's reset pin is low, and opens in
+func mode about three cycles after the pin is released, once the synchronized
+test_mode is seen low. The domain is therefore reset without a clock, which
+its asynchronous reset allows.
+
+3.4 Datapath clock gates
+------------------------
+
+Each side has a datapath clock gate below its OCC, which stops the channel ring
+and slot pipeline while the side is stopped. The write receiver, the epoch and
+frame-count logic and the output valid register sit on the ungated clock. The
+gate's test enable is driven by test_mode, so every register is clocked in
+shift and capture.
+
+4 Register ring
+===============
+
+4.1 Flits
+---------
+
+The ring carries one flit per ring_clk cycle. A flit has the fields valid,
+write, addr, data, done and error. The block serves addresses 0x0000 to 0x3FFF.
+A flit that is not valid, that arrives with done set, or whose address lies
+outside that window passes through unchanged. A flit that the block serves
+leaves with done set. Its error flag is set when the access was refused, and
+the access was then not performed. A read returns its data in the data field;
+a write leaves its data unchanged.
+
+Every flit takes exactly RING_LATENCY = 6 ring_clk cycles from ring_in to
+ring_out, whatever it addresses: a flit sampled at rising edge k leaves after
+rising edge k + 6. Reads are answered from values held in the ring domain, so a
+flit never waits for another clock domain.
+
+4.2 Register map
+----------------
+
+The registers and memory windows are listed in the interface description
+(doc/interface.rst). Writes to the transmit and receive domains are posted
+through a one-entry buffer per domain. A write that finds that buffer busy, or
+finds the destination domain in reset (by its synchronized in-reset flag),
+leaves with error set and is not performed.
+
+4.3 Posted writes
+-----------------
+
+A posted write holds its address and data in the ring domain and flips a
+request toggle. The receiving domain synchronizes the toggle, performs the
+write and flips its acknowledge toggle, which returns to the ring. The buffer
+is busy from the flit until the synchronized acknowledge equals the request.
+
+The handshake survives a reset of either end.
+
+* A receiver leaving reset takes the synchronized request as its last-seen
+  value and as its acknowledge, so no request is replayed.
+* While the sender's synchronized in-reset flag is set, the receiver copies the
+  synchronized request into its last-seen value and acknowledge and performs
+  nothing. The request passes one more register stage at the receiver than the
+  flag does, so the flag always arrives first.
+* A sender leaving reset issues no request until the synchronized acknowledge
+  equals its request.
+* A write in flight when its destination enters reset is lost, and the sticky
+  status bit TX_WRITE_LOST or RX_WRITE_LOST records it.
+
+A write to a channel register is performed when that channel next passes the
+injection stage of its side's channel ring. A write to a side that is stopped
+opens the side's datapath clock gate for exactly one rotation of its channel
+ring (CHANNELS cycles on tx, 16 on rx), during which the outputs stay invalid
+and no channel state advances. The acknowledge follows the injection.
+
+5 Transmit
+==========
+
+5.1 Frames and the epoch
+------------------------
+
+A slot frame is CHANNELS consecutive tx_clk cycles, in which channel c is
+served in the c-th cycle. The transmit channel ring is a circular shift register
+of CHANNELS channel states that advances once per cycle while the side runs, so
+channel c's state is at the head of the ring in its slot.
+
+After a tx reset, and whenever the side is enabled, the ring holds with channel
+0 at its head, and tx_out_valid stays low until epoch_in is sampled high. If
+epoch_in is sampled high at rising edge k0, frame 0 starts at edge k0 + 2:
+channel c's slot in frame f starts at edge
+
+   S(f, c) = k0 + 2 + f * CHANNELS + c
+
+Later epochs must fall on frame boundaries, that is be sampled at an edge
+k0 + n * CHANNELS. One that does not is counted in TX_EPOCH_MISALIGNED and
+moves nothing. The station epoch period must therefore be a whole number of
+frames. With a 1 ms epoch (81,840 cycles) CHANNELS can be 12, 15 or 16, and
+with a 1 s epoch any value that divides 81,840,000. Epochs must lie at least
+8 frames apart.
+
+A frame count F (24 bits) advances at every frame boundary, counted by a slot
+counter on the ungated clock that runs from reset, and is never cleared by
+epoch_in. The first epoch after a start realigns the slot counter, so that
+frame may be shorter. F is held in Gray code for its crossing into rx_clk.
+
+5.2 Slot pipeline
+-----------------
+
+The slot pipeline has the stages below. The latency from slot start S(f, c) to
+the rising edge that loads the output register is exactly 9 cycles for every
+channel (limit 11), so channel c's sample of frame f is on the pins in the
+cycle after edge S(f, c) + 9.
+
+===== ============================================================================ ======
+Stage Work                                                                         Cycles
+===== ============================================================================ ======
+T0    slot start: channel state at the ring head, ring writes and fetched words in 0
+T1    carrier NCO and code NCO update (5.3), command bit count                     1
+T2    chip select from the code word, command bit select                           1
+T3    spreading (chip XOR command bit), chip history                               1
+T4-T5 root-raised-cosine lookup on chip history and sub-chip phase                 2
+T2-T4 sine and cosine lookup of the prerotation phase from T1, in parallel         (3)
+T6-T7 rotation, two pipelined multipliers                                          2
+T8    rounding and saturation to 12 bits, tag                                      1
+T9    output register at the north pins                                            1
+===== ============================================================================ ======
+
+5.3 Channel arithmetic
+----------------------
+
+Each channel holds the state below. All additions wrap in their width.
+
+================ ===== =====================================================
+Field            Bits  Meaning
+================ ===== =====================================================
+carrier_phase    32    prerotation phase, turns x 2^32, unsigned
+carrier_rate     32    phase step per slot, signed
+carrier_accel    24    rate step per slot, signed, sign-extended to 32
+code_chip        12    chip index, 0 to 4091
+code_frac        32    chip fraction x 2^32
+code_rate        32    chips per slot x 2^32, unsigned (below one chip)
+bit_period       10    chips per command bit minus 1
+bit_chips        10    chips sent of the current command bit
+bit_index        5     bit of the current command word, LSB first
+history          3     spread chips before the current one, newest in bit 0
+last_chip        1     spread chip of the channel's previous valid slot
+enable           1     channel enabled
+================ ===== =====================================================
+
+In a valid slot (5.4) the update is:
+
+* carrier_phase' = carrier_phase + carrier_rate, and carrier_rate' =
+  carrier_rate + carrier_accel. The prerotation phase of the slot is
+  P = carrier_phase'[31:24].
+* {code_chip, code_frac} advance by code_rate, with code_chip wrapping from
+  4091 to 0. A carry out of code_frac is a chip advance.
+* On a chip advance, bit_chips' = bit_chips + 1, unless bit_chips equals
+  bit_period, in which case bit_chips' = 0 and the command bit ends:
+  bit_index' = bit_index + 1, and when bit_index wraps from 31 to 0 the command
+  word ends (5.5).
+* The code chip is bit (code_chip' mod 32) of the code word that holds
+  code_chip' (word code_chip' / 32). The command bit is bit bit_index' of the
+  current command word, or 0 when there is none.
+* The spread chip is d = code chip XOR command bit, and last_chip' = d. On a
+  chip advance the history shifts, history' = {history[1:0], last_chip},
+  otherwise history' = history. The lookup index is
+  {history'[2:0], d, code_frac'[31:29]} (7 bits): the three previous chips, the
+  current chip and the sub-chip phase.
+* s = RRC[index] (11 bits signed), c = COS[P], n = SIN[P] (11 bits signed).
+* tx_out_i = sat12((s * c + 128) >> 8), tx_out_q = sat12((s * n + 128) >> 8),
+  where >> is an arithmetic shift and sat12 limits to -2047 to 2047.
+  tx_out_tag = c (the channel number).
+
+In an invalid slot nothing advances, and tx_out_valid, tx_out_i, tx_out_q and
+tx_out_tag are all 0 for that slot. The same holds in every cycle in which the
+side is not running.
+
+The tables come from the committed generator scripts/gen_tables.py, which
+writes rtl/prut_tables_pkg.sv (RRC_TABLE, COS_TABLE, SIN_TABLE). COS[k] = round(1023 cos(2
+pi k / 256)) and SIN[k] = round(1023 sin(2 pi k / 256)). RRC is a
+root-raised-cosine pulse with roll-off 0.5, four chips long, sampled at eighths
+of a chip and scaled so that the largest table entry is 1023. Entry
+{a3, a2, a1, a0, m} is the sum over k of (1 - 2 ak) g(m / 8 + k - 2), where g
+is the pulse and a0 the current chip. Values are rounded half up.
+
+5.4 Code and command words
+--------------------------
+
+Channel c's code lives in code memory c / 4, words (c mod 4) * 128 to
+(c mod 4) * 128 + 127: chip k is bit k mod 32 of word k / 32. Word 127 holds
+chips 4064 to 4091 in bits 0 to 27. Each channel holds the code word of its
+current chip and the following word (word 0 follows word 127), each with a
+valid flag, so a slot never waits for a memory.
+
+A slot is valid when the side runs, the channel is enabled and both code words
+are present. When a chip advance enters a new word, the following word becomes
+the current one and the following word must be fetched again. Writing
+TX_CODE_PHASE clears both words.
+
+Words are fetched through one return buffer per code memory. When a channel is
+at the head with a code word missing and its memory's buffer is free, one read
+is issued for the missing word (the current one first). The word waits in the
+buffer until that channel is next at the head, where it is taken in before the
+slot is computed, and the buffer is free again in the same cycle, so the same
+or a later channel may issue at once. Channels are served in the order in which
+they reach the head.
+
+The command buffer (5.6) works the same way through one return buffer for the
+command memory. Each channel holds a current and a next command word with
+valid flags. At the head, a channel whose next command word is missing and
+whose buffer has words waiting fetches one. When a command word ends, the next
+word becomes current (or there is none), and bit_index is then 0.
+
+5.5 Enable and disable
+----------------------
+
+TX_CONTROL.enable starts and stops the side. When it is set, the side waits
+for an epoch (5.1) and then runs. When it is cleared, the current frame
+completes, one more frame rotates with every slot invalid so that the pipeline
+drains, and the datapath clock gate then closes with channel 0 at the head.
+tx_out_valid is 0 from the first slot of the drain frame on, and no stale
+sample is held. A later enable waits for a new epoch.
+
+5.6 Command buffer
+------------------
+
+Each channel has a circular buffer of 32 command words in the command memory,
+words c * 32 to c * 32 + 31. The ring writes it through COMMAND_PUSH, which
+writes the word at the channel's write pointer and advances the pointer on the
+clock edge after the memory write has completed. The transmit side reads at its
+read pointer and advances it after the read. Both pointers are 6 bits (5 bits
+of address and a wrap bit) and cross in Gray code. A push into a full buffer
+(32 words waiting) leaves with error.
+
+6 Receive
+=========
+
+6.1 Samples and slots
+---------------------
+
+A slot counter (0 to 15) advances once per rx_clk cycle while the side runs.
+The receive channel ring advances in the cycles in which the counter is below
+CHANNELS, so channel c is at the head when the counter is c.
+
+A sample is accepted when rx_in_valid is high, the side runs, and at least 16
+cycles have passed since the previous accepted sample. A sample that arrives
+earlier is dropped and counted in RX_OVERRUNS. An accepted sample waits for
+the next cycle in which the slot counter is 0, and is then held for one round
+of 16 cycles, in which channel c processes it in slot c.
+
+6.2 Channel arithmetic
+----------------------
+
+Each channel holds carrier_phase (32), carrier_rate (32, signed), code_chip
+(12), code_frac (32), code_rate (32), the six accumulators EI, EQ, PI, PQ, LI,
+LQ (20 bits each, two's complement, wrapping), its code words (as on transmit),
+the dump sequence number (8) and enable, loop and gain fields from
+RX_CHANNEL_CTRL. A slot is valid when the side runs, a sample is held, the
+channel is enabled and both code words are present. In a valid slot:
+
+* carrier_phase' = carrier_phase + carrier_rate, P = carrier_phase'[31:24].
+* {code_chip, code_frac} advance by code_rate, wrapping at 4092 chips.
+* Wipe-off: I' = i * COS[P] + q * SIN[P], Q' = q * COS[P] - i * SIN[P], and
+  wi = (I' + 2048) >> 12, wq = (Q' + 2048) >> 12 (arithmetic shifts).
+* Replicas, from the updated phase: prompt chip k = code_chip'; early chip
+  k + 1 if code_frac'[31] is 1, else k; late chip k - 1 if code_frac'[31] is 0,
+  else k (indices modulo 4092). A code bit 0 counts as +1, a 1 as -1.
+* A dump occurs when code_chip' is 0, 1023, 2046 or 3069 after a chip advance
+  (the prompt crossed a 1 ms boundary). In a dump slot the six sums before this
+  sample are copied into the channel's dump holding register, and every
+  accumulator restarts with this sample's term (acc' = term). Otherwise
+  acc' = acc + term. In an invalid slot every accumulator holds.
+
+Each accumulator update is one 20-bit addition and a 3:1 selection (add,
+restart, hold) within one rx_clk cycle.
+
+6.3 Dumps
+---------
+
+The dump holding register of a channel keeps the six sums, the prompt code
+phase at the dump Phi_rx = {code_chip', code_frac'[31:28]} (16 bits), the range
+word and its valid flag (7), and the sequence number, which counts the
+channel's dumps from 0. A dump writer drains the holding registers into the
+dump memory, one word per rx_clk cycle, lowest channel first among those
+waiting, and writes one range-log entry per dump. Even when every channel dumps
+on one sample, the 16 x 8 words are written within 8 sample periods.
+
+The dump memory holds two banks. Dump n of channel c goes to bank n mod 2,
+words bank * 128 + c * 8 + w, as listed below.
+
+=== =====================================================================
+w   Contents
+=== =====================================================================
+0-5 EI, EQ, PI, PQ, LI, LQ, sign-extended to 32 bits
+6   range word R (7)
+7   [31:24] sequence number, [23] range valid, [19:16] channel, [15:0] Phi_rx
+=== =====================================================================
+
+After the eighth word of a dump is written, the channel's bank bit in
+DUMP_BANK is set to that bank on the following clock edge, so a read never
+meets a word being written. A host reads word 7 first and last, and discards a
+dump whose two sequence numbers differ.
+
+The range log is a circular log of 256 entries written in dump order:
+[31:28] channel, [27] range valid, [26:0] R[26:0]. RLOG_COUNT counts the
+entries written, and advances on the clock edge after each write.
+
+6.4 Loop filter
+---------------
+
+The loop filter is one sequential datapath with one shared 12 x 12 multiplier,
+which serves the channels in the order of their dumps. For a dump of a channel
+whose RX_CHANNEL_CTRL.loop is 1 it computes
+
+* E = abs(EI) + abs(EQ), L = abs(LI) + abs(LQ), delay error e = E - L;
+* Costas error p = PI[19:8] * PQ[19:8] (signed);
+* code_rate increment (e <<< dll_shift) and carrier_rate increment
+  (p <<< pll_shift), sign-extended to 32 bits,
+
+and adds both increments to the channel's rates at the injection stage. The
+filter keeps a queue of dumps in the order in which they occurred (channel
+order within one round, where a round is the 16 cycles that start when the
+slot counter is 0, with or without a sample). At the start of each round it
+takes the oldest waiting dump and computes its update during that round. The update of a
+dump that occurred in round n with q dumps ahead of it in the queue is
+therefore added before the channel's slot in round n + 2 + q, and that slot
+already uses the new rates. A ring write to the channel's carrier rate, code rate,
+code phase or control cancels every loop update of that channel that comes
+from a dump before the write, whether it is waiting or being computed. A
+cancelled update is counted in RX_LOOP_DROPS. A dump of a channel that arrives
+while its previous update is still waiting replaces it, and the older update
+is counted as dropped too.
+
+7 Range
+=======
+
+At each aligned epoch the transmit side latches the frame count F_ref, and,
+during the frame that starts there, each channel's code phase after its slot's
+update, Phi_tx(c) = {code_chip', code_frac'[31:28]}. When that frame ends, the
+reference (F_ref and the 16 phases) crosses to rx_clk as data qualified by a
+toggle synchronizer, with a valid bit. The frame count crosses continuously on
+a two-stage synchronizer per Gray bit. It advances at most once per CHANNELS
+tx_clk cycles, so every sample of it is a valid count.
+
+At each dump of channel c the receive side forms
+
+   R = (CHANNELS * dF - 5 * (Phi_rx - Phi_tx(c))) mod 2^32
+
+where dF = (F_sync - F_ref) mod 2^24 and F_sync is the synchronized frame count
+in the dump cycle. R is the round trip in tx_clk cycles, modulo the code period
+of 4092 x 80 = 327,360 cycles, plus whole code periods that the host resolves.
+F_sync lags the true count by up to 4 rx_clk cycles, so R is exact to one frame
+(CHANNELS cycles). R assumes the nominal code rate since the epoch. The range
+valid flag is 1 when a reference has arrived since the last tx reset, as rx
+sees it. A tx reset clears the count, the reference and its valid bit, and rx
+marks ranges invalid from its synchronized view of the tx in-reset flag until a
+new reference arrives.
+
+8 Memories
+==========
+
+Each SRAM sits behind a wrapper that registers the read data at the rising
+edge after the macro's falling-edge output, in flip-flops placed next to the
+read pins. A read requested at edge E has its data registered at E + 1. A write
+at edge E completes before E + 1.
+
+=========== ================================= ======================= ===================== =========================
+Instance    Macro                             Port 0 (RW)             Port 1 (R)            Contents
+=========== ================================= ======================= ===================== =========================
+u_code_ram0 sky130_sram_2kbyte_1rw1r_32x512_8 rx_clk: loads, replicas tx_clk: spreading     channels 0 to 3
+u_code_ram1 sky130_sram_2kbyte_1rw1r_32x512_8 rx_clk                  tx_clk                channels 4 to 7
+u_code_ram2 sky130_sram_2kbyte_1rw1r_32x512_8 rx_clk                  tx_clk                channels 8 to 11
+u_code_ram3 sky130_sram_2kbyte_1rw1r_32x512_8 rx_clk                  tx_clk                channels 12 to 15
+u_cmd_ram   sky130_sram_2kbyte_1rw1r_32x512_8 ring_clk: pushes        tx_clk: command reads 32 words per channel
+u_dump_ram  sky130_sram_1kbyte_1rw1r_32x256_8 rx_clk: dump writes     ring_clk: reads       two banks of 16 x 8 words
+u_rlog_ram  sky130_sram_1kbyte_1rw1r_32x256_8 rx_clk: log writes      ring_clk: reads       256 range entries
+=========== ================================= ======================= ===================== =========================
+
+A code memory is written only for a channel that is disabled on both sides, as
+the ring sees it in the latest status snapshots, so its ports never meet on a
+live word. On port 0 a code load takes precedence over a replica fetch in the
+same cycle, and the fetch is issued again at the channel's next visit.
+
+9 Clock-domain crossings
+========================
+
+Every crossing goes through a synchronizer wrapper, as listed below. Each is
+bounded in the constraints by set_max_delay -ignore_clock_latency with
+set_false_path -hold, never by a clock group.
+
+============ ========== ============================================== ==============================================
+From         To         Signals                                        Scheme
+============ ========== ============================================== ==============================================
+ring         tx, rx     posted write request toggle, address and data  three-stage toggle synchronizer, data qualified
+tx, rx       ring       write acknowledge toggle                       two-stage synchronizer
+tx, rx       ring       status snapshots with their toggle              two-stage synchronizer, data qualified
+all          all        in-reset flags                                 two-stage synchronizer
+tx           rx         Gray frame count                               two-stage synchronizer on each bit
+tx           rx         epoch reference and valid, by toggle           two-stage synchronizer, data qualified
+ring, tx     tx, ring   command pointers                               Gray code, two-stage synchronizer
+rx           ring       dump bank bits, range-log count (Gray)         two-stage synchronizer
+pins         domains    resets                                         reset synchronizer
+scan_clk     tx, rx     capture trigger in the OCC                     two-stage synchronizer
+============ ========== ============================================== ==============================================
+
+While one side of a command buffer is in reset, the other side holds that
+buffer's pointers at zero and ignores the crossing pointer, from its
+synchronized in-reset flag until two cycles after the flag falls.
+
+10 Floorplan
+============
+
+The die is 4:1, with the long edges north and south, sized for 45% starting
+utilization of standard cells and macros over the core. The five 512x32 macros
+stand in one row across the middle, and the two 256x32 macros are stacked at
+the west end of the row. Transmit logic fills the north band and receive logic
+the south band. Channels between macros are 60 um wide and hold no cells. The
+row, from west to east, is listed below.
+
+========================== =========== ==========================================
+Position                   Orientation Note
+========================== =========== ==========================================
+west margin, 80 um                     ring and scan pins, ring logic
+column: u_dump_ram (upper) R0          read port north, write port into the gap
+column: u_rlog_ram (lower) MX          write port into the 60 um gap, read port south
+channel, 60 um                         ring-domain side pins
+u_cmd_ram                  R0          ring write port on its west edge
+channel, 60 um                         tx side pins
+u_code_ram0                MY
+channel, 60 um                         rx side pins
+u_code_ram1                R0
+channel, 60 um                         tx side pins
+u_code_ram2                MY
+channel, 60 um                         rx side pins
+u_code_ram3                R0
+east margin                            tx side pins of u_code_ram3
+========================== =========== ==========================================
+
+Signals route on met1 to met4, and met5 carries power. The power grid has met1
+rails, met4 vertical straps and met5 horizontal straps over the full length,
+with met5 over the macros connected to their met4 rings. The first synthesis
+and floorplan record the actual sizes in runs/.
+
+11 Clock structure
+==================
+
+Insertion delay is limited to 3.5 ns from the block pin to every flip-flop and
+SRAM clock pin, through the clock controller, and skew to 0.6 ns within each
+domain in every mode. Each clock gets a balanced trunk on met3 of
+sky130_fd_sc_hd__clkinv_16 pairs about 1.2 mm apart, with a double-width,
+double-space rule, and the tree builder builds only the leaves below the trunk
+taps. Near taps are padded to the far ones. The OCCs sit at the centres of
+their trunks, and scan_clk has its own trunk from the west pin to the two OCCs
+and the ring multiplexer.
+
+12 Test
+=======
+
+Every functional flip-flop is scanned, except the OCC pulse-gate registers,
+which control the capture clocks. Each chain holds at most 500 flip-flops of
+one domain and is stitched by location after global placement, so no chain
+needs a lockup latch. No chain ends on the first stage of a synchronizer.
+scan_out is driven through an AND with scan_en, so it is 0 in func and
+capture.
+
+13 Verification
+===============
+
+The reference model (model/) and the self-checking testbench prut_rcg_tb (tb/)
+are written from this specification. The testbench runs the clocks at exactly
+the SDC periods. Its workload run drives every channel on both sides and
+prints the figures below.
+
+================================== =============================================================== ========
+Figure line                        Meaning                                                         Goal
+================================== =============================================================== ========
+FIGURE tx_msps_per_channel         valid transmit samples per channel per us, over whole frames    >= 5.115
+FIGURE rx_msps                     receive samples integrated per us                               >= 4.8
+FIGURE tx_latency_cycles           slot start to output register, largest over channels            <= 11
+FIGURE tx_latency_spread_cycles    largest minus smallest latency over channels                    0
+================================== =============================================================== ========
