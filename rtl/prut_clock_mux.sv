@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// prut_clock_mux.sv
+// Two-input clock multiplexer
+// ----------------------------------------------------------------------------
+
+module prut_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  // The cell is not glitch-free. The select may change only while both
+  // clocks are low.
+  sky130_fd_sc_hd__mux2_4 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk)
+  );
+
+endmodule

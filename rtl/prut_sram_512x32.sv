@@ -1,0 +1,64 @@
+// ----------------------------------------------------------------------------
+// prut_sram_512x32.sv
+// 512-word 1RW+1R SRAM wrapper with registered read data
+// ----------------------------------------------------------------------------
+
+module prut_sram_512x32 (
+  input  logic        clk0,
+  input  logic        en0,
+  input  logic        we0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+  input  logic        clk1,
+  input  logic        en1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] rdata1
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+  logic        read0_pending_q;
+  logic        read1_pending_q;
+  logic [31:0] rdata0_q;
+  logic [31:0] rdata1_q;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk0),
+    .csb0   (!en0),
+    .web0   (!we0),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   (wdata0),
+    .dout0  (macro_dout0),
+    .clk1   (clk1),
+    .csb1   (!en1),
+    .addr1  (addr1),
+    .dout1  (macro_dout1)
+  );
+
+  // The macro drives read data after the falling edge, so it is taken at the
+  // rising edge that follows the request.
+
+  // Port 0 read data
+  always_ff @(posedge clk0) begin
+    read0_pending_q <= en0 & !we0;
+    if (read0_pending_q) begin
+      rdata0_q <= macro_dout0;
+    end
+  end
+
+  assign rdata0 = rdata0_q;
+
+  // Port 1 read data
+  always_ff @(posedge clk1) begin
+    read1_pending_q <= en1;
+    if (read1_pending_q) begin
+      rdata1_q <= macro_dout1;
+    end
+  end
+
+  assign rdata1 = rdata1_q;
+
+endmodule
