@@ -151,7 +151,8 @@ Address          Name           Access Fields
 ================ ============== ====== =====================================================
 
 A push into a full buffer (32 words waiting as the ring sees them), or while tx
-is in reset, is refused.
+is in reset and for two ring cycles after, is refused. During that time the
+read returns 0.
 
 3.6 Memory windows
 ------------------
@@ -182,8 +183,10 @@ two dumps of one channel before its loop update   the newer update replaces the 
 code load and replica fetch on one port 0         the load is taken; the fetch is issued again at the next visit
 code load and transmit read of one word           cannot occur: loads need the channel disabled on both sides
 command push and command read of one word         cannot occur: the write pointer advances after the write completes
-dump write and ring read of one word              the read may return either; the sequence numbers in word 7 tell
-range-log write and ring read of one entry        the read may return either; RLOG_COUNT advances after the write
+dump write and ring read of one word              undefined read data, exposed by the sequence numbers in word 7;
+                                                  a bank read within 1 ms of its DUMP_BANK change never meets a write
+range-log write and ring read of one entry        undefined read data; entries below RLOG_COUNT are complete and are
+                                                  rewritten only 256 dumps later
 second write while the buffer is busy             refused with error
 write to a domain in reset                        refused with error
 posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set

@@ -235,7 +235,10 @@ The handshake survives a reset of either end.
 * A sender leaving reset issues no request until the synchronized acknowledge
   equals its request.
 * A write in flight when its destination enters reset is lost, and the sticky
-  status bit TX_WRITE_LOST or RX_WRITE_LOST records it.
+  status bit TX_WRITE_LOST or RX_WRITE_LOST records it. The acknowledge also
+  passes one more register stage in the ring than the destination's in-reset
+  flag, so a receiver reset that clears its acknowledge is never mistaken for
+  a completed write.
 
 A write to a channel register is performed when that channel next passes the
 injection stage of its side's channel ring. A write to a side that is stopped
@@ -562,7 +565,7 @@ set_false_path -hold, never by a clock group.
 From         To         Signals                                        Scheme
 ============ ========== ============================================== ==============================================
 ring         tx, rx     posted write request toggle, address and data  three-stage toggle synchronizer, data qualified
-tx, rx       ring       write acknowledge toggle                       two-stage synchronizer
+tx, rx       ring       write acknowledge toggle                       three-stage toggle synchronizer
 tx, rx       ring       status snapshots with their toggle              two-stage synchronizer, data qualified
 all          all        in-reset flags                                 two-stage synchronizer
 tx           rx         Gray frame count                               two-stage synchronizer on each bit
