@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Synthesis, layout and checks of the Prut-RCG block
+# ----------------------------------------------------------------------------
+
+all:
+
+include tools/tools.mk
+include $(wildcard mk/*.mk)
+
+THREADS := 8
+BUILD   := build/flow
+STAMPS  := $(BUILD)/stamps
+MODES   := func shift capture
+
+RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+KIT       := $(PDK_ROOT)/sky130A/libs.ref
+SRAM_LIBS := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+LIB_DIR   := $(BUILD)/lib
+RUN_LIBS  := $(addprefix $(LIB_DIR)/,$(notdir $(SRAM_LIBS)))
+
+SDC_FUNC  := constraints/prut_rcg_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+NETLIST   := $(BUILD)/synth/prut_rcg.v
+PLACED    := $(BUILD)/6_detail
+
+FLOW_ENV = FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) SRAM_LIB_DIR=$(LIB_DIR) THREADS=$(THREADS)
+
+# Stamps and reports are kept, whatever rule made them
+.SECONDARY:
+
+.PHONY: all synth floorplan place reports route-estimate ci-flow equiv early check-floorplan check-floorplan-fault image \
+        trunk-segment versions FORCE
+all: place reports check-floorplan image
+
+# ------------------------------------------------------------------ Stamps ---
+# A stamp holds the hashes of a step's inputs and the tool versions, and is
+# rewritten only when these change, so that steps follow content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $1; $(TOOL_VERSIONS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------- Libraries ---
+# The SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no
+# cell meets, which stops electrical repair. The run-time copy drops it and
+# the constraints set a design-wide limit instead.
+$(STAMPS)/lib: FORCE
+	$(call stamp,$(SRAM_LIBS))
+
+$(LIB_DIR)/%.lib: $(STAMPS)/lib
+	@mkdir -p $(@D)
+	grep -v 'max_transition *: *0.04 *;' $(KIT)/sky130_sram_macros/lib/$*.lib > $@
+
+# ---------------------------------------------------------------- Synthesis ---
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE | $(RUN_LIBS)
+	$(call stamp,$(wildcard design.json) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(RUN_LIBS))
+
+$(NETLIST): $(STAMPS)/synth
+	@test -n "$(RTL_FILES)" || (echo "design.json lists no RTL files"; false)
+	@mkdir -p $(@D)
+	$(SYNTH) $(@D) $(SDC_FUNC) $(LIB_DIR) $(THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+		|| (tail -40 $(@D)/synth.log; false)
+
+# ------------------------------------------------------------------- Layout ---
+# $(call stage,NAME,SCRIPT,INPUTS): one layout step from the database before
+define stage
+$(STAMPS)/$1: FORCE | $3
+	$$(call stamp,$3 flow/setup.tcl flow/$2.tcl $(SDC_FILES) $(RUN_LIBS))
+
+$(BUILD)/$1.odb: $(STAMPS)/$1
+	$(FLOW_ENV) SDC=$(SDC_FUNC) $(PNR) flow/$2.tcl > $(BUILD)/$1.log 2>&1 || (tail -40 $(BUILD)/$1.log; false)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST) flow/registers.tcl))
+$(eval $(call stage,2_scan,scan_swap,$(BUILD)/1_floorplan.odb flow/registers.tcl))
+$(eval $(call stage,3_grid,power_grid,$(BUILD)/2_scan.odb))
+$(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb))
+$(eval $(call stage,5_stitch,scan_stitch,$(BUILD)/4_place.odb flow/registers.tcl))
+$(eval $(call stage,6_detail,detail_place,$(BUILD)/5_stitch.odb))
+
+floorplan: $(BUILD)/3_grid.odb
+place: $(PLACED).odb
+
+# ------------------------------------------------------------------ Reports ---
+reports: $(foreach mode,$(MODES),$(BUILD)/reports/6_detail_$(mode).tsv)
+
+$(STAMPS)/report_%: FORCE | $(PLACED).odb
+	$(call stamp,$(PLACED).odb flow/setup.tcl flow/report_timing.tcl $(SDC_FILES))
+
+$(BUILD)/reports/6_detail_%.tsv: $(STAMPS)/report_%
+	@mkdir -p $(@D)
+	$(FLOW_ENV) STAGE=6_detail SDC=constraints/prut_rcg_$*.sdc $(PNR) flow/report_timing.tcl \
+		> $(BUILD)/reports/6_detail_$*.log 2>&1 || (tail -40 $(BUILD)/reports/6_detail_$*.log; false)
+
+# Global route of the placement, for the congestion estimate
+route-estimate: $(BUILD)/reports/6_detail_congestion.rpt
+
+$(STAMPS)/route_estimate: FORCE | $(PLACED).odb
+	$(call stamp,$(PLACED).odb flow/setup.tcl flow/route_estimate.tcl $(SDC_FUNC))
+
+$(BUILD)/reports/6_detail_congestion.rpt: $(STAMPS)/route_estimate
+	@mkdir -p $(@D)
+	$(FLOW_ENV) SDC=$(SDC_FUNC) $(PNR) flow/route_estimate.tcl > $(BUILD)/reports/6_detail_route.log 2>&1 \
+		|| (tail -40 $(BUILD)/reports/6_detail_route.log; false)
+	grep -A9 'GRT-0096' $(BUILD)/reports/6_detail_route.log
+
+# The CI flow runs on to the legal placement, which takes seconds, so that
+# check_placement can judge it.
+ci-flow: reports $(foreach mode,$(MODES),$(BUILD)/checks/6_detail_$(mode).ok) check-floorplan
+
+$(BUILD)/checks/6_detail_%.ok: $(PLACED).odb flow/stage_checks.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) STAGE=6_detail SDC=constraints/prut_rcg_$*.sdc $(PNR) flow/stage_checks.tcl \
+		> $(BUILD)/checks/6_detail_$*.log 2>&1 || (tail -60 $(BUILD)/checks/6_detail_$*.log; false)
+	touch $@
+
+# ----------------------------------------------------------- Equivalence ---
+# The last netlist of the CI flow against the RTL, scan_en held low
+equiv: $(PLACED)_no_scan_out.v
+	$(EQUIV) $(BUILD)/equivalence $(PLACED)_no_scan_out.v $(BUILD)/synth/stages $(LIB_DIR) $(THREADS) $(RTL_FILES)
+
+$(PLACED)_no_scan_out.v: $(PLACED).odb flow/write_netlist.tcl
+	$(FLOW_ENV) STAGE=6_detail $(PNR) flow/write_netlist.tcl > $(BUILD)/write_netlist.log 2>&1 \
+		|| (tail -40 $(BUILD)/write_netlist.log; false)
+
+# ------------------------------------------------------------------- Checks ---
+early: $(PLACED).odb
+	signoff run signoff/prut_rcg.toml --early $(PLACED).def
+
+check-floorplan: $(PLACED).odb
+	$(FLOW_ENV) DEF=$(PLACED).def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
+
+# The check must fail on a placed DEF with one macro flipped, and say why
+check-floorplan-fault: $(PLACED).odb
+	@mkdir -p $(BUILD)/faults
+	sed -f tests/cases/check_floorplan_flipped_macro.sed $(PLACED).def > $(BUILD)/faults/flipped_macro.def
+	! $(FLOW_ENV) DEF=$(BUILD)/faults/flipped_macro.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/flipped_macro.log 2>&1
+	grep 'macro u_code_ram1 is MY, not R0' $(BUILD)/faults/flipped_macro.log
+
+# ----------------------------------------------------------------- Picture ---
+image: $(BUILD)/images/6_detail.png
+
+$(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*.def IMAGE=$(@D)/$*_full.png openroad -exit -no_splash flow/image.tcl \
+		> $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+	convert $(@D)/$*_full.png -resize 1000x -colors 32 $@
+
+# ------------------------------------------------------------- Clock trunk ---
+trunk-segment:
+	$(FLOW_ENV) $(PNR) flow/trunk_segment.tcl
+
+versions:
+	$(TOOL_VERSIONS)

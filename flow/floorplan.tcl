@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, macro row, keep-outs, pins and taps
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] registers.tcl]
+
+read_verilog $::env(NETLIST)
+link_design prut_rcg
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# ---------------------------------------------------------------- Outline ---
+# The core holds the cells, counted with their scan twins, and the macros at
+# the starting utilization. The die is four times as wide as it is tall.
+set utilization 0.45
+set row_height 2.72
+set site_width 0.46
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_scan_candidate $inst]} { set master [scan_twin $master] }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# A core of w by h inside a 4:1 die: w = 4 (h + 2 my) - 2 mx, and w h = A
+set linear [expr {8 * $margin_y - 2 * $margin_x}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 16.0 * $core_area)) / 8.0}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site unithd \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/make_tracks.tcl
+
+# -------------------------------------------------------------- Macro row ---
+# West to east: the dump and range-log column, then the command memory and the
+# four code memories. Orientations alternate so that each channel carries the
+# side pins of one port and one clock domain.
+set west_margin 80.0
+set channel 60.0
+set column_gap 60.0
+
+proc macro {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { return $inst }
+    }
+    error "no macro matches $pattern"
+}
+proc width_of {inst}  { expr {double([[$inst getMaster] getWidth])  / [[ord::get_db_block] getDefUnits]} }
+proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDefUnits]} }
+
+# Macro edges sit on the site and row grid of the core, rounded outwards
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+proc on_sites {x} { expr {$::core_x + ceil(($x - $::core_x) / $::site_width - 1e-6) * $::site_width} }
+proc on_rows {y}  { expr {$::core_y + ceil(($y - $::core_y) / $::row_height - 1e-6) * $::row_height} }
+
+set dump [macro u_dump_ram.*]
+set rlog [macro u_rlog_ram.*]
+set column_height [expr {[height_of $rlog] + $column_gap + [height_of $dump]}]
+set x [on_sites [expr {$core_x + $west_margin}]]
+set gap_top [on_rows [expr {$core_y + ($core_height - $column_height) / 2 + [height_of $rlog] + $column_gap}]]
+set gap_bottom [expr {$gap_top - $column_gap}]
+place_macro -macro_name [$dump getName] -location [list $x $gap_top] -orientation R0 -exact
+place_macro -macro_name [$rlog getName] -location [list $x [expr {$gap_bottom - [height_of $rlog]}]] -orientation MX -exact
+set column_west $x
+set column_east [expr {$x + [width_of $dump]}]
+
+# Keep-outs hold the channels and the column gap free of cells
+set keep_outs {}
+lappend keep_outs [list $column_west $gap_bottom $column_east $gap_top]
+
+set previous_east $column_east
+set previous_low  [expr {$gap_bottom - [height_of $rlog]}]
+set previous_high [expr {$gap_top + [height_of $dump]}]
+foreach {pattern orientation} {
+    u_cmd_ram.*   R0
+    u_code_ram0.* MY
+    u_code_ram1.* R0
+    u_code_ram2.* MY
+    u_code_ram3.* R0
+} {
+    set inst [macro $pattern]
+    set x [on_sites [expr {$previous_east + $channel}]]
+    set y [on_rows [expr {$core_y + ($core_height - [height_of $inst]) / 2}]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    set low  [expr {min($y, $previous_low)}]
+    set high [expr {max($y + [height_of $inst], $previous_high)}]
+    lappend keep_outs [list $previous_east $low $x $high]
+    set previous_east [expr {$x + [width_of $inst]}]
+    set previous_low  $y
+    set previous_high [expr {$y + [height_of $inst]}]
+}
+if {$previous_east > $core_x + $core_width - $channel} {
+    error "the macro row ends [format %.1f $previous_east] um from the west edge and leaves no east margin"
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# The rows under a keep-out go too, so that no tap or endcap lands there
+proc cut_rows_under {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+        set name   [$row getName]
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set pitch  [$row getSpacing]
+        lassign [$row getOrigin] x y
+        set sites  [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west [expr {($x1 - $x) / $pitch}]
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $pitch
+        }
+        set skip [expr {($x2 - $x + $pitch - 1) / $pitch}]
+        if {$skip < $sites} {
+            odb::dbRow_create $block ${name}_east $site [expr {$x + $skip * $pitch}] $y $orient \
+                HORIZONTAL [expr {$sites - $skip}] $pitch
+        }
+    }
+}
+
+foreach area $keep_outs {
+    lassign [lmap value $area { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    cut_rows_under $x1 $y1 $x2 $y2
+}
+
+# ------------------------------------------------------------------- Pins ---
+# Each clock enters at the centre of the macros that it clocks, where its
+# trunk starts.
+proc macro_span {domain} {
+    set west 1e9
+    set east -1e9
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin {clk0 clk1} {
+            if {[clock_domain [$inst findITerm $pin]] ne $domain} continue
+            set box [$inst getBBox]
+            set west [expr {min($west, [$box xMin])}]
+            set east [expr {max($east, [$box xMax])}]
+        }
+    }
+    return [list $west $east]
+}
+
+lassign [macro_span tx] west east
+set tx_clk_x [expr {($west + $east) / 2.0 / $dbu}]
+lassign [macro_span rx] west east
+set rx_clk_x [expr {($west + $east) / 2.0 / $dbu}]
+place_pin -pin_name tx_clk -layer met2 -location [list $tx_clk_x $die_height] -force_to_die_boundary
+place_pin -pin_name rx_clk -layer met2 -location [list $rx_clk_x 0] -force_to_die_boundary
+
+set north_pins {tx_rst_n tx_out_i[*] tx_out_q[*] tx_out_tag[*] tx_out_valid}
+set south_pins {rx_rst_n rx_in_i[*] rx_in_q[*] rx_in_valid}
+set west_pins  {ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in[*] scan_out[*]}
+set east_pins  {ring_out_* epoch_in}
+set_io_pin_constraint -region top:*    -pin_names [get_ports $north_pins]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports $south_pins]
+set_io_pin_constraint -region left:*   -pin_names [get_ports $west_pins]
+set_io_pin_constraint -region right:*  -pin_names [get_ports $east_pins]
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+
+# ------------------------------------------------------------------- Taps ---
+tapcell -distance 14 \
+    -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+    -endcap_master sky130_fd_sc_hd__decap_3 \
+    -halo_width_x 2 -halo_width_y 2
+
+write_stage 1_floorplan

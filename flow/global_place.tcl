@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl
+# Global placement and pin placement by the cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 3_grid
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
+
+# ----------------------------------------------------------------- Pins ---
+# A first placement without the pins tells place_pins where the logic of
+# each port lies along its edge.
+global_placement -skip_io -density 0.50
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+
+# ------------------------------------------------------------ Placement ---
+# The cells fill about a fifth of the free rows. A target density of one half
+# keeps each unit together next to its macros and pins, which leaves the east
+# margin mostly empty.
+global_placement -timing_driven -density 0.50
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+write_stage 4_place

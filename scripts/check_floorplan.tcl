@@ -1,0 +1,315 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan and scan targets of a placed DEF
+# ----------------------------------------------------------------------------
+# Run by the layout tool with DEF (the placed design), FLOORPLAN_DEF (the
+# floorplan after the scan swap) and the flow's environment.
+
+set flow [file join [file dirname [info script]] .. flow]
+source [file join $flow setup.tcl]
+source [file join $flow registers.tcl]
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set failures {}
+proc fail {text} { lappend ::failures $text }
+proc um {value} { expr {double($value) / $::dbu} }
+
+# ----------------------------------------------------------------- Targets ---
+set utilization_target    0.45
+set utilization_tolerance 0.01
+set aspect_target         4.0
+set aspect_tolerance      0.02
+set channel_width         60.0
+set width_tolerance       0.5
+set chain_limit           500
+set signal_layers         {met1 met2 met3 met4}
+
+# Macros from west to east, the column listed upper first
+set macro_plan {
+    u_dump_ram  R0 column
+    u_rlog_ram  MX column
+    u_cmd_ram   R0 row
+    u_code_ram0 MY row
+    u_code_ram1 R0 row
+    u_code_ram2 MY row
+    u_code_ram3 R0 row
+}
+
+set pin_sides {
+    north {tx_clk tx_rst_n tx_out_*}
+    south {rx_clk rx_rst_n rx_in_*}
+    west  {ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in* scan_out*}
+    east  {ring_out_* epoch_in}
+}
+
+set physical_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_3}
+
+# ------------------------------------------------------------------ Outline ---
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $aspect_target) > $aspect_tolerance * $aspect_target} {
+    fail [format "die aspect %.3f, not %.1f" $aspect $aspect_target]
+}
+
+# Starting utilization: cells of the floorplan DEF, scan twins in and taps
+# out, with the macros, over the core
+set cell_area 0.0
+set macro_area 0.0
+set floorplan [open $::env(FLOORPLAN_DEF)]
+set in_components 0
+while {[gets $floorplan line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$in_components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
+    if {$name in $physical_cells} continue
+    set master [[ord::get_db] findMaster $name]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+close $floorplan
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "starting utilization %.3f, not %.2f" $utilization $utilization_target]
+}
+
+# ------------------------------------------------------------------- Macros ---
+set row {}
+set column {}
+foreach {name orientation place} $macro_plan {
+    set inst ""
+    foreach candidate [$block getInsts] {
+        if {[[$candidate getMaster] isBlock] && [string match $name.* [$candidate getName]]} { set inst $candidate }
+    }
+    if {$inst eq ""} {
+        fail "macro $name is missing"
+        continue
+    }
+    if {[$inst getOrient] ne $orientation} {
+        fail "macro $name is [$inst getOrient], not $orientation"
+    }
+    lappend $place $inst
+}
+
+proc overlap_y {a b} { expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])} }
+
+# Each channel and the column gap is as wide as planned and lies under a
+# hard placement blockage, with no cell in it
+set gaps {}
+if {[llength $column] == 2} {
+    set upper [[lindex $column 0] getBBox]
+    set lower [[lindex $column 1] getBBox]
+    if {[$upper yMin] <= [$lower yMax] || [$upper xMin] != [$lower xMin]} {
+        fail "the column does not stand as planned, u_dump_ram above u_rlog_ram"
+    }
+    lappend gaps "column gap" [list [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+    set row [linsert $row 0 [lindex $column 0]]
+}
+for {set index 1} {$index < [llength $row]} {incr index} {
+    set west [[lindex $row [expr {$index - 1}]] getBBox]
+    set east [[lindex $row $index] getBBox]
+    if {[$west xMax] >= [$east xMin] || [overlap_y $west $east] <= 0} {
+        fail "macro [[lindex $row $index] getName] is not east of its neighbour in the row"
+        continue
+    }
+    lappend gaps "channel $index" [list [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
+        [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+}
+foreach {label box} $gaps {
+    lassign $box x1 y1 x2 y2
+    set width [expr {[um [expr {$label eq "column gap" ? $y2 - $y1 : $x2 - $x1}]]}]
+    if {abs($width - $channel_width) > $width_tolerance} {
+        fail [format "%s is %.2f um, not %.0f" $label $width $channel_width]
+    }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$area xMin] <= $x1 && [$area yMin] <= $y1 && [$area xMax] >= $x2 && [$area yMax] >= $y2} {
+            set covered 1
+        }
+    }
+    if {!$covered} { fail "$label has no hard placement blockage over it" }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} {
+            fail "cell [$inst getName] stands in the $label"
+        }
+    }
+}
+
+# --------------------------------------------------------------------- Pins ---
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach {edge patterns} $pin_sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set side $edge }
+        }
+    }
+    if {$side eq ""} {
+        fail "port $name is not in the port table"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        fail "port $name has no pin"
+        continue
+    }
+    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+    set found [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" :
+                     [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+    if {$found ne $side} { fail "port $name is on the $found edge, not $side" }
+    if {$layer ni $signal_layers} { fail "port $name is on $layer" }
+}
+
+# ----------------------------------------------------------- Routing layers ---
+# met5 carries the supplies only, and every routing step of the flow keeps
+# signals and clocks on met1 to met4.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[[$wire getTechLayer] getName] ni $signal_layers} {
+                fail "signal net [$net getName] has a special wire on [[$wire getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach script [glob [file join $flow *.tcl]] {
+    set text [read [set file [open $script]]]
+    close $file
+    foreach line [split $text \n] {
+        if {![string match "set_routing_layers *" [string trim $line]]} continue
+        foreach {option range} [regexp -all -inline -- {-(?:signal|clock)\s+(\S+)} $line] {
+            lassign [split $range -] low high
+            if {$low ni $signal_layers || $high ni $signal_layers} {
+                fail "[file tail $script] routes on $range"
+            }
+        }
+    }
+}
+
+# -------------------------------------------------------------- Scan chains ---
+# A chain runs from scan_in[k] through the SCD pins of scan flops to the gate
+# that drives scan_out[k], through buffers that repair may have added.
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+proc is_buffer {inst} {
+    regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]
+}
+
+proc port_behind {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} { set next [output_of [$iterm getInst]] }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc chain_successors {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[is_buffer $inst]} {
+                lappend queue [output_of $inst]
+            } elseif {[string match sky130_fd_sc_hd__and2_* [[$inst getMaster] getName]]} {
+                set port [port_behind [output_of $inst]]
+                if {[string match {scan_out*} $port]} { lappend found $port }
+            }
+        }
+    }
+    return $found
+}
+
+set chained {}
+set chains 0
+while {[set start [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
+    set index $chains
+    incr chains
+    set net [$start getNet]
+    set length 0
+    set domains {}
+    set last ""
+    while 1 {
+        set next [chain_successors $net]
+        if {[llength $next] != 1} {
+            fail "chain $index forks or stops after [llength $chained] flops: [llength $next] successors"
+            break
+        }
+        set next [lindex $next 0]
+        if {[string match {scan_out*} $next]} {
+            set expected "scan_out\[$index\]"
+            if {$next ne $expected} { fail "chain $index ends at $next" }
+            break
+        }
+        set inst $next
+        if {[dict exists $chained $inst]} {
+            fail "chain $index loops back to [$inst getName]"
+            break
+        }
+        dict set chained $inst $index
+        incr length
+        set domain [clock_domain [clock_pin $inst]]
+        if {$domain ni $domains} { lappend domains $domain }
+        set last $inst
+        set net [$inst findITerm Q]
+        set net [$net getNet]
+    }
+    if {$length > $chain_limit} { fail "chain $index holds $length flops, over $chain_limit" }
+    if {$length == 0} { fail "chain $index is empty" }
+    if {[llength $domains] != 1 || [lindex $domains 0] ni {tx rx ring}} {
+        fail "chain $index spans the clocks {$domains}"
+    }
+    if {$last ne "" && [is_sync_first_stage $last]} {
+        fail "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    puts [format "Chain %2d: %3d flops, %s" $index $length [join $domains ,]]
+}
+if {$chains == 0} { fail "the design has no scan_in ports" }
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_flop $master]} continue
+    if {[is_scan_flop $master] && ![dict exists $chained $inst]} {
+        fail "scan flop [$inst getName] is in no chain"
+    }
+    if {![is_scan_flop $master] && [is_scan_candidate $inst]} {
+        fail "flop [$inst getName] has no scan twin"
+    }
+}
+
+# ------------------------------------------------------------------ Verdict ---
+puts [format "Starting utilization %.4f, die aspect %.3f, %d chains" $utilization $aspect $chains]
+if {[llength $failures]} {
+    puts "FLOORPLAN CHECK FAIL: [llength $failures] faults in $::env(DEF)"
+    foreach failure [lrange $failures 0 49] { puts "  $failure" }
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS: $::env(DEF)"
