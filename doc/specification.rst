@@ -39,7 +39,7 @@ The parameters are listed below.
 Parameter      Value   Meaning
 ============== ======= =====================================================
 CHANNELS       16      channels served (12 to 16; 12, 15 or 16 with a 1 ms epoch)
-SCAN_CHAINS    32      scan chains (tx 12, rx 18, ring 2)
+SCAN_CHAINS    40      scan chains (tx 15, rx 22, ring 3)
 CODE_CHIPS     4092    chips in one ranging code period (4 ms)
 BIT_CHIPS_MAX  1024    longest command bit, in chips
 ============== ======= =====================================================
@@ -78,8 +78,8 @@ epoch_in            in   1     east  tx_clk    station epoch, one cycle high
 scan_clk            in   1     west            scan shift clock and capture trigger
 scan_en             in   1     west            scan shift enable
 test_mode           in   1     west            test mode
-scan_in             in   32    west  scan_clk  scan chain inputs
-scan_out            out  32    west  scan_clk  scan chain outputs, 0 unless scan_en
+scan_in             in   40    west  scan_clk  scan chain inputs
+scan_out            out  40    west  scan_clk  scan chain outputs, 0 unless scan_en
 =================== ==== ===== ===== ========= =====================================
 
 3 Clocks, resets and modes
@@ -113,7 +113,8 @@ test mode the synchronizer and counter are bypassed by a multiplexer, so the
 tester drives the internal reset directly.
 
 Each domain's in-reset flag is high exactly while its internal reset is
-asserted. It is synchronized into the other two domains. A reset of one domain
+asserted. The ring synchronizes the flags of tx and rx, rx that of tx and of
+the ring, and tx that of the ring. Nothing in tx depends on the rx domain. A reset of one domain
 alone leaves the other two running, with the effects below.
 
 ========== ============================================ ======================================================
@@ -634,7 +635,10 @@ which control the capture clocks. Each chain holds at most 500 flip-flops of
 one domain and is stitched by location after global placement, so no chain
 needs a lockup latch. No chain ends on the first stage of a synchronizer.
 scan_out is driven through an AND with scan_en, so it is 0 in func and
-capture.
+capture. The first synthesis gave 17,617 scannable flip-flops (tx 6,488,
+rx 10,179, ring 950), so 36 chains were the least that meets the 500 limit,
+and 40 were chosen: tx 15, rx 22 and ring 3, the longest 463. Outside test
+mode the test controller holds scan_in low.
 
 13 Verification
 ===============

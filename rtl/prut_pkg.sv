@@ -7,7 +7,7 @@ package prut_pkg;
 
   // Size
   localparam int CHANNELS     = 16;
-  localparam int SCAN_CHAINS  = 32;
+  localparam int SCAN_CHAINS  = 40;
 
   // Code and command
   localparam int CODE_CHIPS   = 4092;
