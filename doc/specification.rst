@@ -366,18 +366,27 @@ chips 4064 to 4091 in bits 0 to 27. Each channel holds the code word of its
 current chip and the following word (word 0 follows word 127), each with a
 valid flag, so a slot never waits for a memory.
 
-A slot is valid when the side runs, the channel is enabled and both code words
-are present. When a chip advance enters a new word, the following word becomes
-the current one and the following word must be fetched again. Writing
-TX_CODE_PHASE clears both words.
+A slot is valid when the side runs, the channel is enabled and the word that
+holds the slot's chip (code_chip') is present: the current word, or the
+following word when the slot's chip advance enters it. When a chip advance
+enters a new word, the following word becomes the current one, and the word
+after it is fetched in the same visit. It is then present long before the
+chip reaches it (32 chips, at least 160 slots at 16 channels), so a running
+channel never loses a slot. Writing TX_CODE_PHASE clears both words.
 
-Words are fetched through one return buffer per code memory. When a channel is
-at the head with a code word missing and its memory's buffer is free, one read
-is issued for the missing word (the current one first). The word waits in the
-buffer until that channel is next at the head, where it is taken in before the
-slot is computed, and the buffer is free again in the same cycle, so the same
-or a later channel may issue at once. Channels are served in the order in which
-they reach the head.
+Words are fetched through one return buffer per code memory, in the channel's
+visits to the head of the ring. In a visit, a word waiting in the buffer for
+this channel is first taken in, before the slot is computed (into the current
+word if that is missing, else into the following word), and the buffer is then
+free. After the slot's update, if the channel is enabled, a word is missing and
+the buffer is free, one read is issued for the missing word (the current one
+first), and the word waits in the buffer until the channel's next visit.
+Channels are served in the order in which they reach the head, and the fetch
+of a channel that enters a new word is issued in the same visit. Fetches run
+whenever the ring turns: in running frames, in drain frames and in rotations
+for writes. After an epoch, channel c's first valid slot is therefore the
+first visit in which its current word has been taken in, which depends only on
+the channels ahead of it on the same memory.
 
 The command buffer (5.6) works the same way through one return buffer for the
 command memory. Each channel holds a current and a next command word with
@@ -430,7 +439,13 @@ Each channel holds carrier_phase (32), carrier_rate (32, signed), code_chip
 LQ (20 bits each, two's complement, wrapping), its code words (as on transmit),
 the dump sequence number (8) and enable, loop and gain fields from
 RX_CHANNEL_CTRL. A slot is valid when the side runs, a sample is held, the
-channel is enabled and both code words are present. In a valid slot:
+channel is enabled and both code words are present. On receive the current
+word is the one that holds the late chip, so the early, prompt and late chips
+always lie in the current or the following word. When the late chip enters a
+new word the fetch of the word after it is issued and taken in within the
+same visit, so a running channel never loses a slot. After RX_CODE_PHASE is
+written, the two words arrive in the channel's next two visits. In a valid
+slot:
 
 * carrier_phase' = carrier_phase + carrier_rate, P = carrier_phase'[31:24].
 * {code_chip, code_frac} advance by code_rate, wrapping at 4092 chips.
