@@ -20,19 +20,23 @@ SRAM_LIBS := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_
              $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 LIB_DIR   := $(BUILD)/lib
 RUN_LIBS  := $(addprefix $(LIB_DIR)/,$(notdir $(SRAM_LIBS)))
+SRAM_LEFS := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+             $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+LEF_DIR   := $(BUILD)/lef
+RUN_LEFS  := $(addprefix $(LEF_DIR)/,$(notdir $(SRAM_LEFS)))
 
 SDC_FUNC  := constraints/prut_rcg_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST   := $(BUILD)/synth/prut_rcg.v
 PLACED    := $(BUILD)/6_detail
 
-FLOW_ENV = FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) SRAM_LIB_DIR=$(LIB_DIR) THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF_DIR=$(LEF_DIR) THREADS=$(THREADS)
 
 # Stamps and reports are kept, whatever rule made them
 .SECONDARY:
 
 .PHONY: all synth floorplan place reports route-estimate ci-flow equiv early check-floorplan check-floorplan-fault image \
-        trunk-segment versions FORCE
+        trunk-segment versions FORCE clock route gds clock-check clock-check-fault signoff
 all: place reports check-floorplan image
 
 # ------------------------------------------------------------------ Stamps ---
@@ -55,6 +59,15 @@ $(LIB_DIR)/%.lib: $(STAMPS)/lib
 	@mkdir -p $(@D)
 	grep -v 'max_transition *: *0.04 *;' $(KIT)/sky130_sram_macros/lib/$*.lib > $@
 
+# The SRAM LEFs state no antenna values. The run-time copy gives each input
+# pin a gate area, so that the antenna repair protects the nets into them.
+$(STAMPS)/lef: FORCE
+	$(call stamp,$(SRAM_LEFS))
+
+$(LEF_DIR)/%.lef: $(STAMPS)/lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(KIT)/sky130_sram_macros/lef/$*.lef > $@
+
 # ---------------------------------------------------------------- Synthesis ---
 synth: $(NETLIST)
 
@@ -70,8 +83,8 @@ $(NETLIST): $(STAMPS)/synth
 # ------------------------------------------------------------------- Layout ---
 # $(call stage,NAME,SCRIPT,INPUTS): one layout step from the database before
 define stage
-$(STAMPS)/$1: FORCE | $3
-	$$(call stamp,$3 flow/setup.tcl flow/$2.tcl $(SDC_FILES) $(RUN_LIBS))
+$(STAMPS)/$1: FORCE | $3 $(RUN_LEFS)
+	$$(call stamp,$3 flow/setup.tcl flow/$2.tcl $(SDC_FILES) $(RUN_LIBS) $(RUN_LEFS))
 
 $(BUILD)/$1.odb: $(STAMPS)/$1
 	$(FLOW_ENV) SDC=$(SDC_FUNC) $(PNR) flow/$2.tcl > $(BUILD)/$1.log 2>&1 || (tail -40 $(BUILD)/$1.log; false)
@@ -84,8 +97,16 @@ $(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb))
 $(eval $(call stage,5_stitch,scan_stitch,$(BUILD)/4_place.odb flow/registers.tcl))
 $(eval $(call stage,6_detail,detail_place,$(BUILD)/5_stitch.odb))
 
+$(eval $(call stage,7_clock,clock_tree,$(PLACED).odb flow/registers.tcl))
+$(eval $(call stage,8_repair,timing_repair,$(BUILD)/7_clock.odb))
+$(eval $(call stage,9_groute,global_route,$(BUILD)/8_repair.odb))
+$(eval $(call stage,10_route,detail_route,$(BUILD)/9_groute.odb))
+$(eval $(call stage,11_final,fill,$(BUILD)/10_route.odb))
+
 floorplan: $(BUILD)/3_grid.odb
 place: $(PLACED).odb
+clock: $(BUILD)/7_clock.odb
+route: $(BUILD)/10_route.odb
 
 # ------------------------------------------------------------------ Reports ---
 reports: $(foreach mode,$(MODES),$(BUILD)/reports/6_detail_$(mode).tsv)
@@ -153,9 +174,85 @@ $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 		> $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
 	convert $(@D)/$*_full.png -resize 1000x -colors 32 $@
 
+# ---------------------------------------------------------------- Stream ---
+# GDS of the final DEF with the kit's cell and SRAM layouts, and the final
+# netlist without physical cells
+FINAL := $(BUILD)/11_final
+GDS   := $(BUILD)/prut_rcg.gds
+GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+           $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(RUN_LEFS))
+KIT_GDS  = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+           $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+           $(KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+gds: $(GDS) $(FINAL).v runs/layout.png
+
+$(STAMPS)/gds: FORCE | $(FINAL).odb
+	$(call stamp,$(FINAL).def flow/stream_gds.py $(RUN_LEFS))
+
+$(GDS): $(STAMPS)/gds
+	klayout -zz -r flow/stream_gds.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd in_def=$(abspath $(FINAL).def) -rd gds="$(KIT_GDS)" \
+		-rd top=prut_rcg -rd out=$(abspath $@) > $(BUILD)/stream_gds.log 2>&1 || (tail -20 $(BUILD)/stream_gds.log; false)
+
+$(FINAL).v: $(FINAL).odb flow/write_netlist.tcl
+	$(FLOW_ENV) STAGE=11_final $(PNR) flow/write_netlist.tcl > $(BUILD)/write_final_netlist.log 2>&1 \
+		|| (tail -40 $(BUILD)/write_final_netlist.log; false)
+
+runs/layout.png: $(BUILD)/images/11_final.png
+	cp $< $@
+
+# ------------------------------------------------------------- Clock check ---
+# Insertion delay and skew per domain, mode and corner. On the final layout
+# the wires come from extraction, max RC for ss and min RC for ff.
+SPEF_ENV = SPEF_SS=$(BUILD)/spef/ss.spef SPEF_FF=$(BUILD)/spef/ff.spef
+
+clock-check: $(BUILD)/spef/ss.spef
+	$(FLOW_ENV) $(SPEF_ENV) DEF=$(FINAL).def REPORT=$(BUILD)/reports/clock_check.tsv \
+		$(PNR) scripts/clock_check.tcl > $(BUILD)/reports/clock_check.log 2>&1; status=$$?; \
+		sed -n '/^Clock insertion/,$$p' $(BUILD)/reports/clock_check.log; exit $$status
+
+$(BUILD)/spef/ss.spef: $(FINAL).odb flow/extract.tcl
+	@mkdir -p $(@D) $(BUILD)/reports
+	$(FLOW_ENV) STAGE=11_final $(PNR) flow/extract.tcl > $(BUILD)/spef/extract.log 2>&1 \
+		|| (tail -40 $(BUILD)/spef/extract.log; false)
+
+# The check must fail on a final DEF with one trunk inverter taken out, and
+# say why
+clock-check-fault: $(FINAL).odb
+	@mkdir -p $(BUILD)/faults
+	sed -f tests/cases/clock_check_removed_trunk.sed $(FINAL).def > $(BUILD)/faults/removed_trunk.def
+	! $(FLOW_ENV) DEF=$(BUILD)/faults/removed_trunk.def $(PNR) scripts/clock_check.tcl \
+		> $(BUILD)/faults/removed_trunk.log 2>&1
+	grep 'clock pins trace to no clock root' $(BUILD)/faults/removed_trunk.log
+
+# ----------------------------------------------------------------- Sign-off ---
+# The whole sign-off of the final layout, then the project's own checks
+signoff: gds
+	signoff run signoff/prut_rcg.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+		$(MAKE) clock-check check-floorplan || status=1; exit $$status
+
 # ------------------------------------------------------------- Clock trunk ---
 trunk-segment:
 	$(FLOW_ENV) $(PNR) flow/trunk_segment.tcl
 
 versions:
 	$(TOOL_VERSIONS)
+
+# ---------------------------------------------------------------------- CI ---
+# The landing test: sign-off of the lock, the design description and the
+# bench (with mutants), the flow through legal placement with its stage
+# checks, equivalence of its netlist, early sign-off of the placed layout,
+# the floorplan check and its failing case, and the tables against their
+# generator.
+CI_SIGNOFF_ONLY := lock,design,bench,mutants
+
+ci: ci-signoff ci-flow equiv early check-floorplan-fault tables-check
+
+ci-signoff:
+	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/ci
+
+tables-check:
+	python3 scripts/gen_tables.py --check
+
+.PHONY: ci ci-signoff tables-check

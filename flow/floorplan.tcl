@@ -150,6 +150,18 @@ foreach area $keep_outs {
     cut_rows_under $x1 $y1 $x2 $y2
 }
 
+# Soft blockages before the channel mouths keep the placer's cells back from
+# where the channel wires fan out, which global routing otherwise overflows.
+set mouth 40.0
+foreach area [lrange $keep_outs 1 end] {
+    lassign $area x1 y1 x2 y2
+    foreach {low high} [list [expr {$y1 - $mouth}] $y1 $y2 [expr {$y2 + $mouth}]] {
+        set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($low * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($high * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
 # ------------------------------------------------------------------- Pins ---
 # Each clock enters at the centre of the macros that it clocks, where its
 # trunk starts.

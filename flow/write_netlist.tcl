@@ -8,8 +8,9 @@ set stage $::env(STAGE)
 read_db $flow_dir/$stage.odb
 set block [ord::get_db_block]
 
-# Taps and endcaps have no logic
-set physical {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_3}
+# Taps, endcaps and fillers have no logic
+set physical {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_3
+              sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 write_verilog -remove_cells $physical $flow_dir/$stage.v
 
 # The equivalence copy goes without scan outputs, which the RTL ties low

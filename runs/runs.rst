@@ -25,6 +25,9 @@ No. Record              Stage reached  WNS    TNS   Hold  Overflow DRC Area (um2
 3   first_placement.rst global route   +0.715 0.000 0.503 90       n/a 794,066
 4   trunk_segment.rst   trunk segment  n/a    n/a   n/a   n/a      n/a n/a
 5   first_placement.rst early sign-off n/a    n/a   n/a   n/a      n/a n/a
+6   first_layout.rst    clock tree     n/a    n/a   n/a   n/a      n/a n/a
+7   first_layout.rst    global route   +0.89  0.000 -0.09 127      n/a 830,447
+8   first_layout.rst    GDS, sign-off  +1.191 0.000 +0.107 323     0   833,347
 === =================== ============== ====== ===== ===== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -34,5 +37,14 @@ of the package. Run 2 stitched the chains in strips across the macro row and
 run 3 on each side of it, on the same placement. Run 4 timed one routed clock
 trunk segment at 0.214 ns per mm against the budget of 0.30. Run 5 held the
 constraints and the taps of run 3 to the locked limits, with a trial sign-off
-configuration, and led to three fixes in the constraints. No run has
-reached the clock tree or detailed routing, so no DRC count exists yet.
+configuration, and led to three fixes in the constraints.
+
+From run 6 on, slack and hold are the worst over the three modes at ss and
+ff with propagated clocks, on global-route estimates for run 7 and on
+extracted wires for run 8, and DRC is the router's count. Run 6 compared three
+trunk designs and the tree builder alone on the placement, and kept the trunk
+of single clkinv_16 stages, whose skew meets 0.6 ns but whose insertion
+misses 3.5 ns at ss. Run 7 reached global routing with the scan_clk repeaters
+of the placement still in the scan trunk, and was stopped. Run 8 took the
+layout to GDS and started the whole sign-off, with the global route still
+overflowing along the SRAM pin faces.

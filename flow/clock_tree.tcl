@@ -1,0 +1,440 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl
+# Clock trunks, leaf trees and tap padding
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] registers.tcl]
+read_stage 6_detail
+set_extraction_rules_file $rules_dir/rules.openrcx.sky130A.max.calibre
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set tap_width 650.0
+set band_reach 300.0
+set trunk_nets {}
+set taps {}
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# ----------------------------------------------------------- Trunk stages ---
+proc add_cell {master name x y input output_pin} {
+    set block [ord::get_db_block]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_cell]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm $output_pin] connect $output
+    return $output
+}
+
+proc add_inverter {name x y input} { add_cell sky130_fd_sc_hd__clkinv_16 $name $x $y $input Y }
+
+proc add_pair {name x y input} {
+    set middle [add_inverter ${name}_first $x $y $input]
+    add_inverter $name [expr {$x + 5.52}] $y $middle
+}
+
+# Moves every load of a net onto the output of a new cell placed at x y
+proc buffer_net {name net x y} {
+    set loads [loads_of $net]
+    set output [add_cell sky130_fd_sc_hd__clkbuf_16 $name $x $y $net X]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+# ----------------------------------------------------------------- Trunk ---
+# A trunk is a balanced binary tree of clkinv_16 stages laid along one row of
+# the domain: the root at the clock controller drives two stages a quarter
+# of the span to each side, and so on, until the last stages, the taps, are
+# at most tap_width apart. The root is a pair where the stage count from root
+# to tap would otherwise be odd. Each sink moves to the tap whose share of
+# the span holds it.
+proc build_trunk {name source sinks x y} {
+    set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set span [expr {max($east - $west, 1.0)}]
+    set levels [expr {max(1, int(ceil(log($span / $::tap_width) / log(2))))}]
+    set count [expr {1 << $levels}]
+    set share [expr {$span / $count}]
+    puts [format "Trunk %s: %d sinks, %.0f to %.0f um at y %.0f, %d levels, %d taps %.0f um apart" \
+        $name [llength $sinks] $west $east $y $levels $count $share]
+
+    if {$levels % 2 == 0} {
+        set root [add_pair ${name}_0 $x $y $source]
+    } else {
+        set root [add_inverter ${name}_0 $x $y $source]
+    }
+    set nodes [list [list ${name}_0 [expr {($west + $east) / 2}] $root]]
+    set placed {}
+    for {set level 1} {$level <= $levels} {incr level} {
+        set next {}
+        set offset [expr {$span / (1 << ($level + 1))}]
+        foreach node $nodes {
+            lassign $node label x input
+            lappend ::trunk_nets $input
+            foreach {side sign} {w -1 e 1} {
+                set position [expr {$x + $sign * $offset}]
+                set output [add_inverter $label$side $position $y $input]
+                lappend next [list $label$side $position $output]
+            }
+        }
+        set nodes $next
+    }
+    set ordered [lsort -real -index 1 $nodes]
+
+    # Sinks across the macro row from the trunk get a tap of their own on the
+    # same driver, beside them.
+    foreach iterm $sinks {
+        lassign [pin_centre $iterm] x sink_y
+        set index [expr {min($count - 1, max(0, int(($x - $west) / $share)))}]
+        set side [expr {abs($sink_y - $y) > $::band_reach ? "across" : "along"}]
+        lappend group($index,$side) $iterm
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $ordered $index] label x tap
+        set driver [[$::block findInst ${label}_cell] findITerm A]
+        if {[info exists group($index,across)]} {
+            set ys [lmap iterm $group($index,across) { lindex [pin_centre $iterm] 1 }]
+            set across [add_inverter ${label}x $x [median $ys] [$driver getNet]]
+            foreach iterm $group($index,across) {
+                $iterm disconnect
+                $iterm connect $across
+            }
+            lappend ::taps $across $name
+        }
+        if {[info exists group($index,along)]} {
+            foreach iterm $group($index,along) {
+                $iterm disconnect
+                $iterm connect $tap
+            }
+            lappend ::taps $tap $name
+        } else {
+            set inst [$::block findInst ${label}_cell]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $tap
+        }
+    }
+}
+
+# ----------------------------------------------------------------- Domains ---
+# Each fast domain has two trunks from its clock controller: one behind the
+# datapath clock gate, which stands next to the controller, and one for the
+# registers and SRAM ports on the ungated clock. The ring has one.
+# The controller's cells, with the gates and buffers that feed them alone
+proc occ_cells {prefix} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $prefix.* [$inst getName]]} { dict set cells $inst 1 }
+    }
+    for {set depth 0} {$depth < 4} {incr depth} {
+        foreach inst [dict keys $cells] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach source [[$iterm getNet] getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set driver [$source getInst]
+                    if {[dict exists $cells $driver] || [[$driver getMaster] isBlock]} continue
+                    set inside 1
+                    foreach load [loads_of [$source getNet]] {
+                        if {![dict exists $cells [$load getInst]]} { set inside 0 }
+                    }
+                    if {$inside} { dict set cells $driver 1 }
+                }
+            }
+        }
+    }
+    dict keys $cells
+}
+
+proc move_cells {cells x y} {
+    foreach inst $cells {
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The ungated trunk starts behind an always-open copy of the datapath gate,
+# so that both trunks of a domain start together at every corner.
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] clock_open_tie]
+set open_net [odb::dbNet_create $block clock_open_high]
+[$tie findITerm HI] connect $open_net
+
+set domains {
+    tx   u_tx_occ       u_tx_occ.u_clock_mux.u_cell u_tx.u_datapath_gate.u_cell
+    rx   u_rx_occ       u_rx_occ.u_clock_mux.u_cell u_rx.u_datapath_gate.u_cell
+    ring u_ring_clk_mux u_ring_clk_mux.u_cell       {}
+}
+set gap 10.88
+
+foreach {domain prefix root_name gate_name} $domains {
+    set root [$block findInst $root_name]
+    set root_net [[output_of $root] getNet]
+    set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
+    set gated {}
+    set ungated {}
+    foreach iterm [loads_of $root_net] {
+        if {$gate ne "" && [$iterm getInst] eq $gate} continue
+        lappend ungated $iterm
+    }
+    if {$gate ne ""} { set gated [loads_of [[$gate findITerm GCLK] getNet]] }
+
+    # The controller stands at the centre of the domain's sinks
+    set xs {}
+    set ys {}
+    foreach iterm [concat $gated $ungated] {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [median $ys]
+    move_cells [occ_cells $prefix] $x [expr {$y + $gap}]
+    set occ($domain) [list $x $y]
+    puts [format "Clock root %s placed at %.0f %.0f" $domain $x $y]
+
+    if {$gate ne ""} {
+        move_cells [list $gate] $x $y
+        set open [odb::dbInst_create $block [$gate getMaster] clock_open_gate_$domain]
+        $open setLocation [dbu [expr {$x + 10}]] [dbu $y]
+        $open setPlacementStatus PLACED
+        [$open findITerm CLK] connect $root_net
+        [$open findITerm GATE] connect $open_net
+        [$open findITerm SCE] connect $open_net
+        set open_output [odb::dbNet_create $block clock_open_$domain]
+        $open_output setSigType CLOCK
+        [$open findITerm GCLK] connect $open_output
+        foreach iterm $ungated {
+            $iterm disconnect
+            $iterm connect $open_output
+        }
+        build_trunk clock_${domain}_gated [[$gate findITerm GCLK] getNet] $gated $x [expr {$y - $gap}]
+        build_trunk clock_${domain}_free $open_output $ungated [expr {$x + 10}] [expr {$y - 2 * $gap}]
+    } else {
+        build_trunk clock_${domain} $root_net $ungated $x [expr {$y - $gap}]
+    }
+}
+lassign $occ(tx) x y
+$tie setLocation [dbu [expr {$x + 20}]] [dbu $y]
+$tie setPlacementStatus PLACED
+
+# ----------------------------------------------------------- Pin buffers ---
+# Each clock pin drives a clkbuf_16, which drives the wire on
+proc pin_net {name} { [[ord::get_db_block] findBTerm $name] getNet }
+proc pin_place {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 20])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 5])}]
+    list [um $x] [um $y]
+}
+
+# The buffers of tx_clk and rx_clk stand at their controllers, within a few
+# hundred microns of the pins.
+foreach {port domain} {tx_clk tx rx_clk rx} {
+    lassign $occ($domain) x y
+    lappend trunk_nets [buffer_net clock_pin_$port [pin_net $port] [expr {$x - 10}] [expr {$y + $gap}]]
+}
+lassign [pin_place ring_clk] x y
+lappend trunk_nets [buffer_net clock_pin_ring_clk [pin_net ring_clk] $x $y]
+
+# scan_clk runs from its pin buffer to a pair beside the ring multiplexer,
+# which drives the three multiplexers and the capture synchronizers.
+# In func mode scan_clk is data, so the placement gave it a port buffer and
+# a repeater chain. The chain comes out, and the pins behind it, each of which
+# it reached through an even number of inverters, join the pin's net.
+set scan_pin [pin_net scan_clk]
+set queue [list [list $scan_pin 0]]
+set repeaters {}
+set scan_sinks {}
+while {[llength $queue]} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} $master -> clock kind]} {
+            lappend repeaters $inst
+            lappend queue [list [[output_of $inst] getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]]
+        } else {
+            if {$parity} { error "scan_clk reaches [pin_name $iterm] inverted" }
+            lappend scan_sinks $iterm
+        }
+    }
+}
+foreach inst $repeaters {
+    set behind [[output_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $behind
+}
+foreach iterm $scan_sinks {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $scan_pin
+}
+puts "scan_clk: [llength $repeaters] repeaters taken out, [llength $scan_sinks] pins on the trunk"
+
+lassign [pin_place scan_clk] x y
+set scan_net [buffer_net clock_pin_scan_clk $scan_pin $x $y]
+lappend trunk_nets $scan_net
+set scan_loads [loads_of $scan_net]
+lassign $occ(ring) x y
+set scan_end [add_pair clock_scan $x [expr {$y + 2 * $gap}] $scan_net]
+lappend trunk_nets $scan_end
+foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_end
+}
+
+# --------------------------------------------------------------- Legalize ---
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------- Wiring ---
+# The trunk wires route on met3 and met4 at twice the width and spacing
+create_ndr -name trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk -net [$net getName]
+}
+set_net_routing -layers met3-met4 [get_nets [lmap net $trunk_nets { $net getName }]]
+
+# ------------------------------------------------------------------ Leaves ---
+set tap_names {}
+foreach {net trunk} $taps { lappend tap_names [$net getName] }
+clock_tree_synthesis -clk_nets $tap_names -max_skew 0.25 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------- Padding ---
+# Every tap is brought to the latest tap of its domain by clkbuf_2 cells
+# before its pair, one per round, while the gap exceeds half a cell's delay.
+proc sinks_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [is_flop $master]} {
+                lappend found $iterm
+            } else {
+                set output [output_of $inst]
+                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc late_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+proc tap_latency {net} {
+    set values {}
+    foreach iterm [sinks_below $net] {
+        set value [late_arrival $iterm]
+        if {$value ne "" && $value ne "INF" && $value > -1e9} { lappend values $value }
+    }
+    if {![llength $values]} { return 0.0 }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# A tap gets one more pad in a round where it lies earlier than the latest
+# tap of its domain by more than what its last pad added (at first an
+# estimate), so that no tap passes the latest.
+set pad_cell sky130_fd_sc_hd__clkbuf_4
+foreach {net trunk} $taps { set step($net) 0.30 }
+for {set round 0} {$round < 12} {incr round} {
+    set latest {}
+    foreach {net trunk} $taps {
+        set domain [lindex [split $trunk _] 1]
+        set now [tap_latency $net]
+        if {[info exists padded_now($net)]} {
+            set step($net) [expr {max(0.05, $now - $latency($net))}]
+        }
+        set latency($net) $now
+        if {![dict exists $latest $domain] || $now > [dict get $latest $domain]} { dict set latest $domain $now }
+    }
+    array unset padded_now
+    foreach {net trunk} $taps {
+        set domain [lindex [split $trunk _] 1]
+        set early [expr {[dict get $latest $domain] - $latency($net)}]
+        puts [format "Round %d tap %-28s latency %.3f ns, %.3f ns early" $round [$net getName] $latency($net) $early]
+        if {$early < $step($net)} continue
+        set first [$block findInst [$net getName]_cell]
+        set driver [$first findITerm A]
+        lassign [centre $first] x y
+        insert_buffer -buffer_cell $pad_cell -load_pins [list [pin_name $driver]] \
+            -location [list [expr {$x - 4}] $y] -buffer_name [$net getName]_pad -net_name [$net getName]_pad
+        set padded_now($net) 1
+    }
+    if {![array size padded_now]} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- Freeze ---
+# Trunk, pin and pad cells keep their size and place through the repairs
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        set_dont_touch [list [$inst getName]]
+    }
+}
+foreach net $trunk_nets { set_dont_touch [list [$net getName]] }
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage 7_clock
