@@ -6,6 +6,8 @@
 SYNTH         = gatesyn tools/synth.tcl
 PNR           = laypnr -exit -no_splash -threads $(THREADS)
 SIM           = poppy sim
-SIM_POPPY     = $(SIM)
+SIM_FOUR_STATE = $(SIM)
+# Lines that the simulator prints of its own, which no verdict reads
+SIM_OWN_LINES = ^poppy: 
 EQUIV         = sh tools/equiv.sh
 TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
