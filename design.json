@@ -98,16 +98,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_tx",
-      "+test=reset_rx",
-      "+test=reset_ring",
+      "+test=tx_reset",
+      "+test=rx_reset",
+      "+test=ring_reset",
       "+test=enable",
       "+test=errors",
       "+test=dump_burst",
       "+test=epoch",
       "+test=overrun",
       "+test=loop",
-      "+test=command"
+      "+test=command",
+      "+test=fetch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,98 @@
+// ----------------------------------------------------------------------------
+// prut_rcg_tb_pkg.sv
+// Flit type, register map and formatting for prut_rcg_tb
+// ----------------------------------------------------------------------------
+
+package prut_rcg_tb_pkg;
+
+  import prut_pkg::*;
+
+  typedef struct packed {
+    bit        valid;
+    bit        write;
+    bit        done;
+    bit        error;
+    bit [15:0] addr;
+    bit [31:0] data;
+  } flit_t;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [15:0] ID_ADDR         = 16'h0000;
+  localparam bit [15:0] STATUS_ADDR     = 16'h0001;
+  localparam bit [15:0] TX_STATUS_ADDR  = 16'h0002;
+  localparam bit [15:0] RX_STATUS_ADDR  = 16'h0003;
+  localparam bit [15:0] DUMP_BANK_ADDR  = 16'h0004;
+  localparam bit [15:0] RLOG_COUNT_ADDR = 16'h0005;
+  localparam bit [15:0] TX_CONTROL_ADDR = 16'h0100;
+  localparam bit [15:0] RX_CONTROL_ADDR = 16'h0180;
+  localparam bit [15:0] TX_CHANNEL_BASE = 16'h0200;
+  localparam bit [15:0] RX_CHANNEL_BASE = 16'h0300;
+  localparam bit [15:0] COMMAND_BASE    = 16'h0400;
+  localparam bit [15:0] CODE_BASE       = 16'h1000;
+  localparam bit [15:0] DUMP_BASE       = 16'h2000;
+  localparam bit [15:0] RLOG_BASE       = 16'h2100;
+  localparam bit [15:0] WINDOW_END      = 16'h4000;
+
+  localparam bit [31:0] ID_VALUE = {16'h5052, 8'(CHANNELS), 8'h01};
+
+  // STATUS bits
+  localparam int TX_WRITE_LOST = 0;
+  localparam int RX_WRITE_LOST = 1;
+  localparam int TX_IN_RESET   = 2;
+  localparam int RX_IN_RESET   = 3;
+  localparam int TX_RUNNING    = 4;
+  localparam int RX_RUNNING    = 5;
+  localparam int TX_BUSY       = 6;
+  localparam int RX_BUSY       = 7;
+
+  // Outcome of an access by address alone
+  localparam int ACCESS_PASS      = 0;   // not served
+  localparam int ACCESS_UNDECODED = 1;
+  localparam int ACCESS_WRONG_WAY = 2;
+  localparam int ACCESS_DECODED   = 3;
+
+  function automatic int access_kind(bit write, bit [15:0] addr);
+    int offset;
+    int channel;
+    if (addr >= WINDOW_END) return ACCESS_PASS;
+    if (addr <= RLOG_COUNT_ADDR) begin
+      if (addr == STATUS_ADDR) return ACCESS_DECODED;
+      return write ? ACCESS_WRONG_WAY : ACCESS_DECODED;
+    end
+    if (addr == TX_CONTROL_ADDR || addr == RX_CONTROL_ADDR) return write ? ACCESS_DECODED : ACCESS_WRONG_WAY;
+    if (addr >= TX_CHANNEL_BASE && addr < RX_CHANNEL_BASE) begin
+      offset  = addr - TX_CHANNEL_BASE;
+      channel = offset / 8;
+      if (channel >= CHANNELS || offset % 8 > 5) return ACCESS_UNDECODED;
+      return write ? ACCESS_DECODED : ACCESS_WRONG_WAY;
+    end
+    if (addr >= RX_CHANNEL_BASE && addr < COMMAND_BASE) begin
+      offset  = addr - RX_CHANNEL_BASE;
+      channel = offset / 8;
+      if (channel >= CHANNELS || offset % 8 > 4) return ACCESS_UNDECODED;
+      return write ? ACCESS_DECODED : ACCESS_WRONG_WAY;
+    end
+    if (addr >= COMMAND_BASE && addr < COMMAND_BASE + CHANNELS) return ACCESS_DECODED;
+    if (addr >= CODE_BASE && addr < CODE_BASE + 128 * CHANNELS) return write ? ACCESS_DECODED : ACCESS_WRONG_WAY;
+    if (addr >= DUMP_BASE && addr < RLOG_BASE + 256) return write ? ACCESS_WRONG_WAY : ACCESS_DECODED;
+    return ACCESS_UNDECODED;
+  endfunction
+
+  // ==========================================================================
+  // Formatting
+  // ==========================================================================
+
+  // Five significant digits, fixed point
+  function automatic string significant5(real value);
+    real magnitude = (value < 0.0) ? -value : value;
+    if (magnitude >= 10000.0) return $sformatf("%.0f", value);
+    if (magnitude >= 1000.0)  return $sformatf("%.1f", value);
+    if (magnitude >= 100.0)   return $sformatf("%.2f", value);
+    if (magnitude >= 10.0)    return $sformatf("%.3f", value);
+    return $sformatf("%.4f", value);
+  endfunction
+
+endpackage
