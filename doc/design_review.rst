@@ -11,9 +11,11 @@ Prut-RCG plan reviews
 ==========
 
 The plan was reviewed twice before the RTL was written, against the
-requirements alone, by working concrete cases through it. Every finding that
-held is listed below with the fix that the specification now carries and the
-test or run that covers it. Test names are runs of prut_rcg_tb (test=NAME)
+requirements alone, by working concrete cases through it (R1 to R13, then S1
+to S4). S5 was found while the transmit unit was written, and the
+specification was changed the same way. Every finding that held is listed
+below with the fix that the specification now carries and the test or run
+that covers it. Test names are runs of prut_rcg_tb (test=NAME)
 unless stated otherwise.
 
 ==== ================================================================ ======== ====================================================== ===============================
@@ -47,4 +49,6 @@ S3   a short tx reset is missed by the ring, and old commands are     high     i
      sent again
 S4   a loop update computed before a ring write overwrites it         medium   a ring write cancels earlier loop updates, counted     test=loop
                                                                                (6.4)
+S5   channels of one code memory that enter a new word in one frame   high     a slot needs only its own chip's word; the next word   test=fetch
+     queue for the return buffer and lose up to three slots                    is fetched in the same visit (5.4, 6.2)
 ==== ================================================================ ======== ====================================================== ===============================
