@@ -627,8 +627,17 @@ east margin                            tx side pins of u_code_ram3
 
 Signals route on met1 to met4, and met5 carries power. The power grid has met1
 rails, met4 vertical straps and met5 horizontal straps over the full length,
-with met5 over the macros connected to their met4 rings. The first synthesis
-and floorplan record the actual sizes in runs/.
+with met5 over the macros connected to their met4 rings.
+
+The main sizes follow from the first synthesis (runs/first_synthesis.rst) and
+are derived below. The five 512x32 macros take 5 x 284,538 um2 and the two
+256x32 macros 2 x 190,713 um2, 1.804 mm2 in all. The cells with their scan
+twins take 0.676 mm2, so 45% starting utilization needs a core of
+(1.804 + 0.676) / 0.45 = 5.51 mm2, which at 4:1 is 4,734 um by 1,164 um (die
+4,755 um by 1,186 um with its 10 um ring). The row takes 80 um of west margin,
+the 480 um column, five channels of 60 um and five macros of 683 um, so
+4,276 um, and leaves an east margin of 458 um. The row's 417 um height leaves
+bands of about 370 um north and south for the logic.
 
 11 Clock structure
 ==================
