@@ -36,7 +36,7 @@ FLOW_ENV = FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF
 .SECONDARY:
 
 .PHONY: all synth floorplan place reports route-estimate ci-flow equiv early check-floorplan check-floorplan-fault image \
-        trunk-segment versions FORCE clock route gds clock-check clock-check-fault signoff
+        trunk-segment versions FORCE clock route gds clock-check clock-check-fault signoff check-floorplan-final
 all: place reports check-floorplan image
 
 # ------------------------------------------------------------------ Stamps ---
@@ -157,13 +157,22 @@ early: $(PLACED).odb
 check-floorplan: $(PLACED).odb
 	$(FLOW_ENV) DEF=$(PLACED).def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
-# The check must fail on a placed DEF with one macro flipped, and say why
+# The same check on the final layout, whose chains hold hold and antenna cells
+check-floorplan-final: $(BUILD)/11_final.odb
+	$(FLOW_ENV) DEF=$(BUILD)/11_final.def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
+
+# The check must fail on a placed DEF with one macro flipped, and on one whose
+# first scan output buffer inverts, and say why
 check-floorplan-fault: $(PLACED).odb
 	@mkdir -p $(BUILD)/faults
 	sed -f tests/cases/check_floorplan_flipped_macro.sed $(PLACED).def > $(BUILD)/faults/flipped_macro.def
 	! $(FLOW_ENV) DEF=$(BUILD)/faults/flipped_macro.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
 		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/flipped_macro.log 2>&1
 	grep 'macro u_code_ram1 is MY, not R0' $(BUILD)/faults/flipped_macro.log
+	sed -f tests/cases/check_floorplan_inverted_chain.sed $(PLACED).def > $(BUILD)/faults/inverted_chain.def
+	! $(FLOW_ENV) DEF=$(BUILD)/faults/inverted_chain.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/inverted_chain.log 2>&1
+	grep 'scan_out\[0\] gives its chain inverted' $(BUILD)/faults/inverted_chain.log
 
 # ----------------------------------------------------------------- Picture ---
 image: $(BUILD)/images/6_detail.png
@@ -230,7 +239,7 @@ clock-check-fault: $(FINAL).odb
 # The whole sign-off of the final layout, then the project's own checks
 signoff: gds
 	signoff run signoff/prut_rcg.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
-		$(MAKE) clock-check check-floorplan || status=1; exit $$status
+		$(MAKE) clock-check check-floorplan check-floorplan-final || status=1; exit $$status
 
 # ------------------------------------------------------------- Clock trunk ---
 trunk-segment:

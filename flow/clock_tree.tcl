@@ -14,7 +14,7 @@ set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set tap_width 650.0
+set tap_width 900.0
 set band_reach 300.0
 set trunk_nets {}
 set taps {}
@@ -69,8 +69,10 @@ proc add_cell {master name x y input output_pin} {
 
 proc add_inverter {name x y input} { add_cell sky130_fd_sc_hd__clkinv_16 $name $x $y $input Y }
 
-proc add_pair {name x y input} {
-    set middle [add_inverter ${name}_first $x $y $input]
+# The first inverter of a pair is a clkinv_8, which loads the gate or
+# multiplexer ahead of it half as much as a clkinv_16.
+proc add_pair {name x y input {first sky130_fd_sc_hd__clkinv_8}} {
+    set middle [add_cell $first ${name}_first $x $y $input Y]
     add_inverter $name [expr {$x + 5.52}] $y $middle
 }
 
@@ -89,25 +91,22 @@ proc buffer_net {name net x y} {
 # A trunk is a balanced binary tree of clkinv_16 stages laid along one row of
 # the domain: the root at the clock controller drives two stages a quarter
 # of the span to each side, and so on, until the last stages, the taps, are
-# at most tap_width apart. The root is a pair where the stage count from root
-# to tap would otherwise be odd. Each sink moves to the tap whose share of
-# the span holds it.
+# at most tap_width apart. The level count is even and the root is a pair,
+# whose small first inverter is all that the gate or multiplexer ahead of it
+# drives. Each sink moves to the tap whose share of the span holds it.
 proc build_trunk {name source sinks x y} {
     set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
     set span [expr {max($east - $west, 1.0)}]
     set levels [expr {max(1, int(ceil(log($span / $::tap_width) / log(2))))}]
+    set levels [expr {$levels + $levels % 2}]
     set count [expr {1 << $levels}]
     set share [expr {$span / $count}]
     puts [format "Trunk %s: %d sinks, %.0f to %.0f um at y %.0f, %d levels, %d taps %.0f um apart" \
         $name [llength $sinks] $west $east $y $levels $count $share]
 
-    if {$levels % 2 == 0} {
-        set root [add_pair ${name}_0 $x $y $source]
-    } else {
-        set root [add_inverter ${name}_0 $x $y $source]
-    }
+    set root [add_pair ${name}_0 $x $y $source]
     set nodes [list [list ${name}_0 [expr {($west + $east) / 2}] $root]]
     set placed {}
     for {set level 1} {$level <= $levels} {incr level} {
@@ -127,7 +126,9 @@ proc build_trunk {name source sinks x y} {
     set ordered [lsort -real -index 1 $nodes]
 
     # Sinks across the macro row from the trunk get a tap of their own on the
-    # same driver, beside them.
+    # same driver. It stands beside the trunk tap and drives the run across
+    # the row itself, so that this run (1.3 mm on one stage of the receive
+    # trunk) loads the tap and not the trunk.
     foreach iterm $sinks {
         lassign [pin_centre $iterm] x sink_y
         set index [expr {min($count - 1, max(0, int(($x - $west) / $share)))}]
@@ -138,8 +139,7 @@ proc build_trunk {name source sinks x y} {
         lassign [lindex $ordered $index] label x tap
         set driver [[$::block findInst ${label}_cell] findITerm A]
         if {[info exists group($index,across)]} {
-            set ys [lmap iterm $group($index,across) { lindex [pin_centre $iterm] 1 }]
-            set across [add_inverter ${label}x $x [median $ys] [$driver getNet]]
+            set across [add_inverter ${label}x [expr {$x + 5.52}] $y [$driver getNet]]
             foreach iterm $group($index,across) {
                 $iterm disconnect
                 $iterm connect $across
@@ -197,12 +197,6 @@ proc move_cells {cells x y} {
     }
 }
 
-# The ungated trunk starts behind an always-open copy of the datapath gate,
-# so that both trunks of a domain start together at every corner.
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] clock_open_tie]
-set open_net [odb::dbNet_create $block clock_open_high]
-[$tie findITerm HI] connect $open_net
-
 set domains {
     tx   u_tx_occ       u_tx_occ.u_clock_mux.u_cell u_tx.u_datapath_gate.u_cell
     rx   u_rx_occ       u_rx_occ.u_clock_mux.u_cell u_rx.u_datapath_gate.u_cell
@@ -236,30 +230,20 @@ foreach {domain prefix root_name gate_name} $domains {
     set occ($domain) [list $x $y]
     puts [format "Clock root %s placed at %.0f %.0f" $domain $x $y]
 
+    # The ungated trunk starts at the multiplexer. The datapath gate ahead of
+    # the gated trunk is made up by pads on the ungated taps.
+    # Trunks run at least four rows of global routing cells apart, and the
+    # ring trunk below the transmit ones, because each wide trunk wire takes
+    # two of the ten met3 tracks of a cell row, and trunks 11 um apart
+    # overflowed their rows.
     if {$gate ne ""} {
         move_cells [list $gate] $x $y
-        set open [odb::dbInst_create $block [$gate getMaster] clock_open_gate_$domain]
-        $open setLocation [dbu [expr {$x + 10}]] [dbu $y]
-        $open setPlacementStatus PLACED
-        [$open findITerm CLK] connect $root_net
-        [$open findITerm GATE] connect $open_net
-        [$open findITerm SCE] connect $open_net
-        set open_output [odb::dbNet_create $block clock_open_$domain]
-        $open_output setSigType CLOCK
-        [$open findITerm GCLK] connect $open_output
-        foreach iterm $ungated {
-            $iterm disconnect
-            $iterm connect $open_output
-        }
         build_trunk clock_${domain}_gated [[$gate findITerm GCLK] getNet] $gated $x [expr {$y - $gap}]
-        build_trunk clock_${domain}_free $open_output $ungated [expr {$x + 10}] [expr {$y - 2 * $gap}]
+        build_trunk clock_${domain}_free $root_net $ungated [expr {$x + 10}] [expr {$y + 3 * $gap}]
     } else {
-        build_trunk clock_${domain} $root_net $ungated $x [expr {$y - $gap}]
+        build_trunk clock_${domain} $root_net $ungated $x [expr {$y - 4 * $gap}]
     }
 }
-lassign $occ(tx) x y
-$tie setLocation [dbu [expr {$x + 20}]] [dbu $y]
-$tie setPlacementStatus PLACED
 
 # ----------------------------------------------------------- Pin buffers ---
 # Each clock pin drives a clkbuf_16, which drives the wire on
@@ -272,14 +256,12 @@ proc pin_place {name} {
     list [um $x] [um $y]
 }
 
-# The buffers of tx_clk and rx_clk stand at their controllers, within a few
-# hundred microns of the pins.
-foreach {port domain} {tx_clk tx rx_clk rx} {
-    lassign $occ($domain) x y
-    lappend trunk_nets [buffer_net clock_pin_$port [pin_net $port] [expr {$x - 10}] [expr {$y + $gap}]]
+# Each pin buffer stands at its pin, so that the wire to the controller is
+# driven by the clkbuf_16 and not by the neighbour's buf_4.
+foreach port {tx_clk rx_clk ring_clk} {
+    lassign [pin_place $port] x y
+    lappend trunk_nets [buffer_net clock_pin_$port [pin_net $port] $x $y]
 }
-lassign [pin_place ring_clk] x y
-lappend trunk_nets [buffer_net clock_pin_ring_clk [pin_net ring_clk] $x $y]
 
 # scan_clk runs from its pin buffer to a pair beside the ring multiplexer,
 # which drives the three multiplexers and the capture synchronizers.
@@ -316,16 +298,26 @@ foreach iterm $scan_sinks {
 }
 puts "scan_clk: [llength $repeaters] repeaters taken out, [llength $scan_sinks] pins on the trunk"
 
+# The pair's first inverter stands at the ring multiplexer and drives three
+# second inverters beside it, one for each multiplexer, so that each long
+# run to a clock controller has a driver of its own.
 lassign [pin_place scan_clk] x y
 set scan_net [buffer_net clock_pin_scan_clk $scan_pin $x $y]
 lappend trunk_nets $scan_net
 set scan_loads [loads_of $scan_net]
 lassign $occ(ring) x y
-set scan_end [add_pair clock_scan $x [expr {$y + 2 * $gap}] $scan_net]
-lappend trunk_nets $scan_end
+set scan_end(ring) [add_pair clock_scan $x [expr {$y + 2 * $gap}] $scan_net sky130_fd_sc_hd__clkinv_16]
+set scan_first [$block findNet clock_scan_first]
+lappend trunk_nets $scan_first $scan_end(ring)
+foreach {domain offset} {tx 5.52 rx 11.04} {
+    set scan_end($domain) [add_inverter clock_scan_$domain [expr {$x + $offset}] [expr {$y + 3 * $gap}] $scan_first]
+    lappend trunk_nets $scan_end($domain)
+}
 foreach iterm $scan_loads {
+    set domain [lindex [split [[$iterm getInst] getName] _.] 1]
+    if {$domain ni {tx rx}} { set domain ring }
     $iterm disconnect
-    $iterm connect $scan_end
+    $iterm connect $scan_end($domain)
 }
 
 # --------------------------------------------------------------- Legalize ---
@@ -387,8 +379,11 @@ proc tap_latency {net} {
 
 # A tap gets one more pad in a round where it lies earlier than the latest
 # tap of its domain by more than what its last pad added (at first an
-# estimate), so that no tap passes the latest.
+# estimate) and pad_reserve. The reserve covers the change from placement
+# estimates to routed wires, which made padded taps the latest of their
+# domains by up to 0.3 ns.
 set pad_cell sky130_fd_sc_hd__clkbuf_4
+set pad_reserve 0.10
 foreach {net trunk} $taps { set step($net) 0.30 }
 for {set round 0} {$round < 12} {incr round} {
     set latest {}
@@ -406,7 +401,7 @@ for {set round 0} {$round < 12} {incr round} {
         set domain [lindex [split $trunk _] 1]
         set early [expr {[dict get $latest $domain] - $latency($net)}]
         puts [format "Round %d tap %-28s latency %.3f ns, %.3f ns early" $round [$net getName] $latency($net) $early]
-        if {$early < $step($net)} continue
+        if {$early < $step($net) + $pad_reserve} continue
         set first [$block findInst [$net getName]_cell]
         set driver [$first findITerm A]
         lassign [centre $first] x y

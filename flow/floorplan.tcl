@@ -152,14 +152,29 @@ foreach area $keep_outs {
 
 # Soft blockages before the channel mouths keep the placer's cells back from
 # where the channel wires fan out, which global routing otherwise overflows.
+# The rows under them go too: their rails would take the straps' via stacks,
+# which cost the mouth a third of its vertical tracks.
 set mouth 40.0
 foreach area [lrange $keep_outs 1 end] {
     lassign $area x1 y1 x2 y2
     foreach {low high} [list [expr {$y1 - $mouth}] $y1 $y2 [expr {$y2 + $mouth}]] {
-        set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($low * $dbu)}] \
-            [expr {round($x2 * $dbu)}] [expr {round($high * $dbu)}]]
+        lassign [lmap value [list $x1 $low $x2 $high] { expr {round($value * $dbu)} }] bx1 by1 bx2 by2
+        set blockage [odb::dbBlockage_create $block $bx1 $by1 $bx2 $by2]
         $blockage setSoft
+        cut_rows_under $bx1 $by1 $bx2 $by2
     }
+}
+
+# Soft blockages along the south faces of the row macros, which hold the
+# port 0 data, mask and address pins. Their wires run along the rows just
+# below, which overflowed in global routing while cells stood there.
+set face_depth 40.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_c* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] \
+        [expr {[$box yMin] - round($face_depth * $dbu)}] [$box xMax] [$box yMin]]
+    $blockage setSoft
 }
 
 # ------------------------------------------------------------------- Pins ---

@@ -48,6 +48,25 @@ proc read_modes {} {
     set_mode func
 }
 
+# Worst setup and hold slack of every scene
+proc report_scenes {} {
+    foreach mode $::modes {
+        foreach corner {ss ff} {
+            set scene ${mode}_$corner
+            set row $scene
+            foreach side {max min} {
+                set worst ""
+                foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+                    set slack [expr {[$path slack] * 1e9}]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+                append row [format "  %s %s" $side [expr {$worst eq "" ? "-" : [format %.3f $worst]}]]
+            }
+            puts "Scene $row"
+        }
+    }
+}
+
 # ---------------------------------------------------------------- Stages ---
 proc read_stage {name} {
     read_db $::flow_dir/$name.odb

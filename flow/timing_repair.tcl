@@ -11,16 +11,23 @@ set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
 estimate_parasitics -placement
 
 puts "Before repair:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_scenes
 
 # ----------------------------------------------------------------- Repair ---
-# All three modes at ss and ff. Hold gets 0.15 ns in hand at ff, where the
-# estimates take the maximum RC rules and the final wires the minimum ones.
-repair_design
+# All three modes at ss and ff. Slew keeps 5% in hand for the routed wires,
+# which took one SRAM data pin past the limit. Hold gets 0.15 ns in hand at
+# ff, where the estimates take the maximum RC rules and the final wires the
+# minimum ones.
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.15
+
+# Hold is repaired in each mode in turn. In shift mode the crossings between
+# domains become paths of scan_clk, and a single pass left them short.
+foreach mode $modes {
+    set_mode $mode
+    repair_timing -hold -hold_margin 0.15
+}
+set_mode func
 
 # ------------------------------------------------------------- Legalize ---
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -29,9 +36,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 puts "After repair:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_scenes
 report_design_area
 
 write_stage 8_repair

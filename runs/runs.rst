@@ -28,6 +28,10 @@ No. Record              Stage reached  WNS    TNS   Hold  Overflow DRC Area (um2
 6   first_layout.rst    clock tree     n/a    n/a   n/a   n/a      n/a n/a
 7   first_layout.rst    global route   +0.89  0.000 -0.09 127      n/a 830,447
 8   first_layout.rst    GDS, sign-off  +1.191 0.000 +0.107 323     0   833,347
+9   second_layout.rst   GDS            +1.009 0.000 +0.133 218     0   n/a
+10  second_layout.rst   GDS            +1.127 0.000 +0.137 13      0   n/a
+11  second_layout.rst   GDS            +0.933 0.000 +0.149 15      0   n/a
+12  second_layout.rst   GDS            +1.181 0.000 +0.137 0       0   834,348
 === =================== ============== ====== ===== ===== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -48,3 +52,8 @@ misses 3.5 ns at ss. Run 7 reached global routing with the scan_clk repeaters
 of the placement still in the scan trunk, and was stopped. Run 8 took the
 layout to GDS and started the whole sign-off, with the global route still
 overflowing along the SRAM pin faces.
+
+Runs 9 to 11 are the three attempts on clock insertion in
+``second_layout.rst``, with the electrical, hold and congestion fixes, and
+run 12 is the last layout, on a new synthesis. Their slack and hold are
+global-route estimates, with the maximum RC rules.

@@ -201,7 +201,9 @@ foreach script [glob [file join $flow *.tcl]] {
 
 # -------------------------------------------------------------- Scan chains ---
 # A chain runs from scan_in[k] through the SCD pins of scan flops to the gate
-# that drives scan_out[k], through buffers that repair may have added.
+# that drives scan_out[k], through the buffers, hold delay cells and antenna
+# repeaters that repair may have added. Antenna diodes hang on its nets and
+# end nothing.
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -210,38 +212,62 @@ proc output_of {inst} {
 }
 
 proc is_buffer {inst} {
-    regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|dlybuf)[a-z0-9]*_[0-9]+$} \
+        [[$inst getMaster] getName]
 }
 
+proc is_diode {inst} {
+    string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+    regexp {^sky130_fd_sc_hd__(inv|clkinv|bufinv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Repair may also have put inverter pairs into a chain, so the trace counts
+# inversions, and a flop or port reached through an odd number is named.
 proc port_behind {net} {
+    set parity 0
     while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        foreach bterm [$net getBTerms] { return [list [$bterm getName] $parity] }
         set next "NULL"
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} { set next [output_of [$iterm getInst]] }
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst] || [is_inverter $inst]} {
+                set next [output_of $inst]
+                if {[is_inverter $inst]} { set parity [expr {1 - $parity}] }
+            }
         }
         set net $next
     }
-    return ""
+    return [list "" 0]
 }
 
 proc chain_successors {net} {
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net parity
         set queue [lrange $queue 1 end]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$parity} { fail "scan flop [$inst getName] takes its chain inverted" }
                 lappend found $inst
+            } elseif {[is_diode $inst]} {
+                continue
             } elseif {[is_buffer $inst]} {
-                lappend queue [output_of $inst]
+                lappend queue [list [output_of $inst] $parity]
+            } elseif {[is_inverter $inst]} {
+                lappend queue [list [output_of $inst] [expr {1 - $parity}]]
             } elseif {[string match sky130_fd_sc_hd__and2_* [[$inst getMaster] getName]]} {
-                set port [port_behind [output_of $inst]]
-                if {[string match {scan_out*} $port]} { lappend found $port }
+                lassign [port_behind [output_of $inst]] port behind
+                if {![string match {scan_out*} $port]} continue
+                if {$parity != $behind} { fail "$port gives its chain inverted" }
+                lappend found $port
             }
         }
     }

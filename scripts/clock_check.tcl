@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         if {$domain in $domains} {
             lappend sinks($domain) $name
+            set sink_iterm($name) $iterm
         } elseif {$domain eq ""} {
             lappend rootless $name
         }
@@ -82,8 +83,59 @@ proc late_arrival {scene clock pin} {
     return $late
 }
 
+# Late arrival of the clock's rising edge at a pin on either edge of the
+# pin, for the stages of an inverting tree
+proc stage_arrival {scene clock pin} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 [get_pins $pin] }
+    set latest ""
+    foreach line [split $text \n] {
+        if {![string match "($clock ^)*" [string trim $line]]} continue
+        foreach {all late} [regexp -all -inline {[rf] [-0-9.]+:([-0-9.]+)} $line] {
+            if {$latest eq "" || $late > $latest} { set latest $late }
+        }
+    }
+    return $latest
+}
+
+# Stages from the clock pin to a sink, each with its output arrival and the
+# wire that it drives. A multiplexer is followed through the input that the
+# clock reaches in this mode.
+proc clock_stages {scene clock iterm} {
+    set rows {}
+    while 1 {
+        set net [$iterm getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($::dbu)}]
+        if {$driver eq ""} {
+            lappend rows [list [[lindex [$net getBTerms] 0] getName] port 0.0 $length]
+            break
+        }
+        set inst [$driver getInst]
+        set arrival [stage_arrival $scene $clock "[$inst getName]/[[$driver getMTerm] getName]"]
+        lappend rows [list [$inst getName] [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] $arrival $length]
+        set next ""
+        foreach pin {A CLK A0 A1} {
+            set input [$inst findITerm $pin]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            if {[stage_arrival $scene $clock "[$inst getName]/$pin"] ne ""} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} break
+        set iterm $next
+    }
+    return [lreverse $rows]
+}
+
 # ------------------------------------------------------------------- Table ---
+set dbu [$block getDefUnits]
 set rows {}
+set latest_sinks {}
 foreach mode $modes {
     foreach corner {ss ff} {
         set scene ${mode}_$corner
@@ -91,9 +143,22 @@ foreach mode $modes {
             set clock [dict get [dict get $clock_of $mode] $domain]
             set times {}
             set missed {}
+            set latest_pin ""
+            set latest_time ""
             foreach pin $sinks($domain) {
                 set time [late_arrival $scene $clock $pin]
-                if {$time eq ""} { lappend missed $pin } else { lappend times $time }
+                if {$time eq ""} {
+                    lappend missed $pin
+                    continue
+                }
+                if {$latest_time eq "" || $time > $latest_time} {
+                    set latest_time $time
+                    set latest_pin $pin
+                }
+                lappend times $time
+            }
+            if {$corner eq "ss" && $latest_pin ne ""} {
+                lappend latest_sinks [list $mode $scene $clock $domain $latest_pin]
             }
             if {![llength $times]} {
                 fail "$mode $corner $domain: no sink is reached by $clock"
@@ -124,6 +189,17 @@ foreach mode $modes {
 puts "Clock insertion and skew of $::env(DEF), wires $wires, limits $insertion_limit ns and $skew_limit ns"
 puts [format "%-8s %-7s %-6s %-9s %6s %10s %7s %s" mode corner domain clock sinks insertion skew verdict]
 foreach row $rows { puts [format "%-8s %-7s %-6s %-9s %6s %10s %7s %s" {*}$row] }
+
+puts "\nLatest clock path of each domain at ss: stage, cell, output arrival (ns), wire driven (um)"
+foreach item $latest_sinks {
+    lassign $item mode scene clock domain pin
+    puts "$mode $domain, $clock to $pin"
+    foreach stage [clock_stages $scene $clock $sink_iterm($pin)] {
+        lassign $stage name cell arrival length
+        puts [format "  %-46s %-12s %7s %7.0f" $name $cell $arrival $length]
+    }
+}
+puts ""
 
 if {[info exists ::env(REPORT)]} {
     set report [open $::env(REPORT) w]

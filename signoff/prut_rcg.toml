@@ -57,3 +57,72 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------- Crossings ---
+# The schemes of the specification's crossing table (section 9). The test
+# modes' reset entry comes first, because it leaves out the main mode.
+[[crossing]]
+scheme = "other"
+from   = ["tx_rst_n", "rx_rst_n", "ring_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode a multiplexer bypasses each reset synchronizer and the tester drives the internal reset straight from the pin, releasing it only between shifts and captures while the clocks stand (specification section 3.2); the constraints bound these paths by set_max_delay"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n", "rx_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin clears its domain's reset synchronizer, which releases the internal reset through two stages and a stretch counter (specification section 3.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["scan_clk"]
+to     = ["u_tx_occ.u_occ_trigger_sync.stage1_q", "u_rx_occ.u_occ_trigger_sync.stage1_q"]
+reason = "capture trigger: each clock controller samples scan_clk in a two-stage synchronizer on its functional clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_tx_sender.req_toggle_q", "u_ring.u_rx_sender.req_toggle_q",
+          "u_tx.u_write.ack_q", "u_rx.u_write.ack_q"]
+reason = "posted write request and acknowledge toggles, one bit each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_status.toggle_q", "u_rx.u_status.toggle_q",
+          "u_ring.u_tx_snapshot.ack_q", "u_ring.u_rx_snapshot.ack_q",
+          "u_tx.u_reference.toggle_q"]
+reason = "status snapshot and epoch reference toggles with their acknowledges, one bit each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_reset.in_reset_q", "u_rx_reset.in_reset_q", "u_ring_reset.in_reset_q"]
+reason = "in-reset flags, level signals that stay set for at least 400 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_command.wr_gray_q", "u_tx.u_fetch.read_gray_q",
+          "u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]",
+          "u_rx.u_range.count_gray_q"]
+reason = "Gray-coded command pointers, frame count and range-log count, one bit changing per step; the top bit of the frame count is the same in Gray and binary, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.u_writer.dump_bank_q"]
+reason = "one bank bit per channel, each changing once per dump and read on its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_tx_sender.req_data_q", "u_ring.u_tx_sender.g_addr[*].g_held.held_q",
+          "u_ring.u_rx_sender.req_data_q", "u_ring.u_rx_sender.g_addr[*].g_held.held_q"]
+reason = "posted write address and data, held by the ring until the acknowledge returns and taken by the receiver on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx.u_status.enables_q", "u_tx.u_status.misaligned_q",
+          "u_tx.u_status.ref_valid_q", "u_tx.u_status.running_q",
+          "u_rx.u_status.data_q"]
+reason = "status snapshot words, held until acknowledged and taken into the ring's shadow on the synchronized snapshot toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.phase_q"]
+reason = "epoch reference frame and phases, held while the reference toggle crosses and taken by the range unit on its synchronized edge"
