@@ -52,6 +52,8 @@ module prut_tx_channel
   logic [31:0]                   frac_sum;
   logic                          chip_advance;
   logic                          at_code_end;
+  logic                          word_cross;
+  logic                          word_present;
   logic                          new_word;
   logic                          bit_end;
   logic                          word_end;
@@ -108,14 +110,19 @@ module prut_tx_channel
   end
 
   // ---------------------------------------------------------- Slot update ---
-  assign head_enable = inject[FIELD_CONTROL] ? write_data[0] : enable_q[head];
-  assign valid       = running & head_enable & taken.code_current_valid & taken.code_next_valid;
-
   assign {frac_carry, frac_sum} = {1'b0, taken.code_frac} + {1'b0, taken.code_rate};
 
-  assign chip_advance = valid & frac_carry;
+  // A slot waits only for the word that holds its updated chip, which is the
+  // next word when the chip advance enters it. The missing word is fetched
+  // from the tail in the same visit.
   assign at_code_end  = (taken.code_chip == FINAL_CHIP);
-  assign new_word     = chip_advance & ((&taken.code_chip[4:0]) | at_code_end);
+  assign word_cross   = frac_carry & ((&taken.code_chip[4:0]) | at_code_end);
+  assign word_present = word_cross ? taken.code_next_valid : taken.code_current_valid;
+
+  assign head_enable  = inject[FIELD_CONTROL] ? write_data[0] : enable_q[head];
+  assign valid        = running & head_enable & word_present;
+  assign chip_advance = valid & frac_carry;
+  assign new_word     = valid & word_cross;
   assign bit_end      = chip_advance & (taken.bit_chips == taken.bit_period);
   assign word_end     = bit_end & (&taken.bit_index);
 
