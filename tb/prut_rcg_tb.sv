@@ -422,9 +422,9 @@ module prut_rcg_tb;
     feed_delay       = 3000.0;
     own_count        = 0;
     noise_state      = 32'h2468_ACE1;
-    rx_in_valid      = 1'b0;
-    rx_in_i          = '0;
-    rx_in_q          = '0;
+    feed_valid       = 1'b0;
+    feed_i           = '0;
+    feed_q           = '0;
     foreach (feed_tx[c]) feed_tx[c] = 1'b0;
   end
 
@@ -496,42 +496,47 @@ module prut_rcg_tb;
     end
   endfunction
 
-  always @(negedge rx_clk) begin
-    longint    next;
-    bit        valid;
-    bit [7:0]  i;
-    bit [7:0]  q;
-    next  = rx_edge + 1;
-    valid = 1'b0;
-    noise_state = {noise_state[30:0], noise_state[31] ^ noise_state[21] ^ noise_state[1] ^ noise_state[0]};
-    i = noise_state[7:0];
-    q = noise_state[15:8];
+  // The receive inputs follow module-level copies by continuous assignment.
+  // Driven from inside the block, the simulator's optimizer lost the valid
+  // bit in some builds.
+  longint    feed_next;
+  bit        feed_valid;
+  bit [7:0]  feed_i;
+  bit [7:0]  feed_q;
 
-    if (grid_on && next == grid_next) begin
-      apply_rx_writes(rx_time(next));
+  assign rx_in_valid = feed_valid;
+  assign rx_in_i     = feed_i;
+  assign rx_in_q     = feed_q;
+
+  always @(negedge rx_clk) begin
+    feed_next  = rx_edge + 1;
+    feed_valid = 1'b0;
+    noise_state = {noise_state[30:0], noise_state[31] ^ noise_state[21] ^ noise_state[1] ^ noise_state[0]};
+    feed_i = noise_state[7:0];
+    feed_q = noise_state[15:8];
+
+    if (grid_on && feed_next == grid_next) begin
+      apply_rx_writes(rx_time(feed_next));
       if (grid_slot >= grid_quiet_until) begin
-        make_sample(rx_time(next), i, q);
-        valid = 1'b1;
-        if (!rx_model.sample(next, i, q, picoseconds(rx_time(next)))) begin
-          miss($sformatf("bench: grid sample at rx edge %0d is not accepted by the model", next));
+        make_sample(rx_time(feed_next), feed_i, feed_q);
+        feed_valid = 1'b1;
+        if (!rx_model.sample(feed_next, feed_i, feed_q, picoseconds(rx_time(feed_next)))) begin
+          miss($sformatf("bench: grid sample at rx edge %0d is not accepted by the model", feed_next));
         end
       end
       rx_model.round();
       grid_slot++;
       grid_next += GRID;
-    end else if (extra_edges.size() > 0 && extra_edges[0] == next) begin
+    end else if (extra_edges.size() > 0 && extra_edges[0] == feed_next) begin
       void'(extra_edges.pop_front());
-      make_sample(rx_time(next), i, q);
-      valid = 1'b1;
-      if (rx_model.sample(next, i, q, picoseconds(rx_time(next)))) begin
-        miss($sformatf("bench: extra sample at rx edge %0d is accepted by the model", next));
+      make_sample(rx_time(feed_next), feed_i, feed_q);
+      feed_valid = 1'b1;
+      if (rx_model.sample(feed_next, feed_i, feed_q, picoseconds(rx_time(feed_next)))) begin
+        miss($sformatf("bench: extra sample at rx edge %0d is accepted by the model", feed_next));
       end
     end
-    while (extra_edges.size() > 0 && extra_edges[0] <= next) void'(extra_edges.pop_front());
+    while (extra_edges.size() > 0 && extra_edges[0] <= feed_next) void'(extra_edges.pop_front());
 
-    rx_in_valid <= valid;
-    rx_in_i     <= i;
-    rx_in_q     <= q;
   end
 
   // Starts the sample grid; the first slots carry no sample, so that every
@@ -1043,6 +1048,7 @@ module prut_rcg_tb;
   // reset ends 8 cycles after the two-stage synchronizer
   task automatic ring_reset(input realtime width);
     longint m;
+    #(1.0);
     ring_reset_time = $realtime;
     ring_rst_n      = 1'b0;
     ring_lost_until = ring_edge + 1000000;
