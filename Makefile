@@ -5,6 +5,10 @@
 
 all:
 
+# RTL files in the order of the design description, read before the
+# includes because their rules name them as prerequisites
+RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
 include tools/tools.mk
 include $(wildcard mk/*.mk)
 
@@ -12,8 +16,6 @@ THREADS := 8
 BUILD   := build/flow
 STAMPS  := $(BUILD)/stamps
 MODES   := func shift capture
-
-RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 KIT       := $(PDK_ROOT)/sky130A/libs.ref
 SRAM_LIBS := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
