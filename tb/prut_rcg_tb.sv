@@ -1109,9 +1109,9 @@ module prut_rcg_tb;
   // or may not have reached rx by the dump cycle gives one more outcome
   function automatic bit range_ok(rx_dump_t d, bit seen_valid, bit [31:0] seen_range, int width,
                                   output string why);
-    realtime t_accept = real'(d.accept_ps) / 1000.0;
-    realtime t_low    = t_accept + (1 + d.channel) * RX_PERIOD - 4 * RX_PERIOD - 2 * tx_period;
-    realtime t_high   = t_accept + (GRID + d.channel + 4) * RX_PERIOD;
+    realtime t_accept;
+    realtime t_low;
+    realtime t_high;
     realtime event_time [$];
     realtime event_late [$];
     realtime event_early [$];
@@ -1120,6 +1120,12 @@ module prut_rcg_tb;
     int      state_ref;
     int      outcomes [$];
     bit [31:0] mask = (width >= 32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 1);
+
+    // Real arithmetic from explicit conversions, which the two-state
+    // simulator needs to give the same times as the four-state one
+    t_accept = real'(d.accept_ps) / 1000.0;
+    t_low    = t_accept + real'(int'(d.channel) - 3) * RX_PERIOD - 2.0 * tx_period;
+    t_high   = t_accept + real'(GRID + int'(d.channel) + 4) * RX_PERIOD;
 
     foreach (tx_model.references[r]) begin
       realtime ending = tx_time(tx_model.references[r].frame_start + CHANNELS);
@@ -1158,12 +1164,20 @@ module prut_rcg_tb;
       if (r < 0) begin
         if (!seen_valid) return 1;
       end else if (seen_valid) begin
-        tx_reference_t ref_word = tx_model.references[r];
-        realtime       start    = tx_time(ref_word.frame_start);
-        realtime       frame_ns = CHANNELS * tx_period;
-        longint        low      = longint'($floor((t_low - start) / frame_ns));
-        longint        high     = longint'($floor((t_high - start) / frame_ns)) + 1;
-        bit [31:0]     whole    = seen_range + 32'(PHASE_CYCLES * (int'(d.phi) - int'(ref_word.phase[d.channel])));
+        // Assigned apart from their declarations: the two-state simulator
+        // computed the initializers of this block wrongly
+        tx_reference_t ref_word;
+        realtime       start;
+        realtime       frame_ns;
+        longint        low;
+        longint        high;
+        bit [31:0]     whole;
+        ref_word = tx_model.references[r];
+        start    = tx_time(ref_word.frame_start);
+        frame_ns = CHANNELS * tx_period;
+        low      = longint'($floor((t_low - start) / frame_ns));
+        high     = longint'($floor((t_high - start) / frame_ns)) + 1;
+        whole    = seen_range + 32'(PHASE_CYCLES * (int'(d.phi) - int'(ref_word.phase[d.channel])));
         for (longint f = low; f <= high; f++) begin
           if ((whole & mask) == (32'(CHANNELS * (f & 64'hFF_FFFF)) & mask)) return 1;
         end
