@@ -32,102 +32,172 @@ module prut_rx_loop_filter
   output logic [7:0]           drops
 );
 
-  // Dumps of channels with the loop on are queued in dump order. One channel
-  // at a time is computed in three steps, and its result waits in a single
-  // update register until the channel passes the head. A channel is queued
-  // at most once, and a cancelled entry stays in the queue to be skipped.
+  // A dump is seen at the accumulate stage, five slots after the channel's
+  // own, so the oldest waiting dump is taken in slot 5 of each round. By then
+  // every dump of the previous round is queued and none of the current one.
+  // The update is computed during that round and moves to the update register
+  // at the round end, which every channel passes once in the next round.
 
-  localparam int         QUEUE_BITS = SLOT_BITS;
-  localparam logic [1:0] STEP_LAST  = 2'd2;
+  localparam logic [SLOT_BITS-1:0] TAKE_SLOT = SLOT_BITS'(STAGE_ACCUMULATE);
+  localparam int                   REACH     = 3;
 
-  logic [SLOTS-1:0][SLOT_BITS-1:0] queue_q;
-  logic [QUEUE_BITS:0]             write_pointer_q;
-  logic [QUEUE_BITS:0]             read_pointer_q;
-  logic [CHANNELS-1:0]             queued_q;
-  logic                            busy_q;
-  logic [1:0]                      step_q;
-  logic [SLOT_BITS-1:0]            channel_q;
-  logic [SUM_BITS-1:0]             early_i_q;
-  logic [SUM_BITS-1:0]             early_q_q;
-  logic [SUM_BITS-1:0]             late_i_q;
-  logic [SUM_BITS-1:0]             late_q_q;
-  logic signed [11:0]              prompt_i_q;
-  logic signed [11:0]              prompt_q_q;
-  logic [3:0]                      dll_shift_q;
-  logic [3:0]                      pll_shift_q;
-  logic [20:0]                     early_power_q;
-  logic [20:0]                     late_power_q;
-  logic signed [17:0]              product_upper_q;
-  logic signed [17:0]              product_lower_q;
-  logic signed [21:0]              delay_error_q;
-  logic signed [23:0]              carrier_error_q;
-  logic                            update_valid_q;
-  logic [SLOT_BITS-1:0]            update_channel_q;
-  logic [31:0]                     update_code_q;
-  logic [31:0]                     update_carrier_q;
-  logic                            update_hit_q;
-  logic [7:0]                      drops_q;
-  logic [SLOT_BITS-1:0]            head;
-  logic                            queue_empty;
-  logic                            head_live;
-  logic                            push;
-  logic                            start;
-  logic                            pop;
-  logic                            queued_cancel;
-  logic                            busy_cancel;
-  logic                            update_cancel;
-  logic                            update_leaves;
-  logic                            result_ready;
-  logic                            result_write;
-  logic                            replaced;
-  logic [31:0]                     code_increment;
-  logic [31:0]                     carrier_increment;
-  logic                            update_valid_next;
-  logic [SLOT_BITS-1:0]            update_channel_next;
-  logic [8:0]                      drops_sum;
+  logic [CHANNELS-1:0][SLOT_BITS-1:0]       queue_q;
+  logic [CHANNELS-1:0]                      valid_q;
+  logic                                     take_point_q;
+  logic                                     busy_q;
+  logic                                     loaded_q;
+  logic [SLOT_BITS-1:0]                     channel_q;
+  logic [SUM_BITS-1:0]                      early_i_q;
+  logic [SUM_BITS-1:0]                      early_q_q;
+  logic [SUM_BITS-1:0]                      late_i_q;
+  logic [SUM_BITS-1:0]                      late_q_q;
+  logic signed [11:0]                       prompt_i_q;
+  logic signed [11:0]                       prompt_q_q;
+  logic [3:0]                               dll_shift_q;
+  logic [3:0]                               pll_shift_q;
+  logic [20:0]                              early_power_q;
+  logic [20:0]                              late_power_q;
+  logic signed [17:0]                       product_upper_q;
+  logic signed [17:0]                       product_lower_q;
+  logic signed [21:0]                       delay_error_q;
+  logic signed [23:0]                       carrier_error_q;
+  logic                                     update_valid_q;
+  logic [SLOT_BITS-1:0]                     update_channel_q;
+  logic [31:0]                              update_code_q;
+  logic [31:0]                              update_carrier_q;
+  logic                                     update_hit_q;
+  logic [7:0]                               drops_q;
+  logic                                     push;
+  logic                                     take;
+  logic                                     round_end;
+  logic [CHANNELS-1:0]                      cancel_match;
+  logic [CHANNELS-1:0]                      replace_match;
+  logic [CHANNELS-1:0]                      remove;
+  logic [CHANNELS+REACH-1:0][SLOT_BITS-1:0] entry;
+  logic [CHANNELS+REACH-1:0]                kept;
+  logic [CHANNELS+REACH-1:0][1:0]           move_down;
+  logic [CHANNELS-1:0][SLOT_BITS-1:0]       closed;
+  logic [CHANNELS-1:0]                      closed_valid;
+  logic [CHANNELS-1:0]                      tail;
+  logic [CHANNELS-1:0][SLOT_BITS-1:0]       queue_next;
+  logic [CHANNELS-1:0]                      valid_next;
+  logic                                     queued_cancel;
+  logic                                     busy_cancel;
+  logic                                     update_cancel;
+  logic                                     replaced;
+  logic                                     start;
+  logic                                     load;
+  logic                                     release_result;
+  logic [31:0]                              code_increment;
+  logic [31:0]                              carrier_increment;
+  logic                                     update_valid_next;
+  logic [SLOT_BITS-1:0]                     update_channel_next;
+  logic [8:0]                               drops_sum;
 
-  // ----------------------------------------------------------------- Queue ---
-  assign head        = queue_q[read_pointer_q[QUEUE_BITS-1:0]];
-  assign queue_empty = (write_pointer_q == read_pointer_q);
-  assign head_live   = queued_q[head];
-  assign push        = dump & dump_loop & !queued_q[dump_channel];
-  assign start       = !busy_q & !queue_empty & head_live & grant;
-  assign pop         = start | (!busy_q & !queue_empty & !head_live);
+  // ---------------------------------------------------------- Round points ---
+  assign round_end = advance_next & (slot_next == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_q         <= '0;
-      write_pointer_q <= '0;
-      read_pointer_q  <= '0;
+      take_point_q <= 1'b0;
     end else begin
-      if (push) begin
-        queue_q[write_pointer_q[QUEUE_BITS-1:0]] <= dump_channel;
-        write_pointer_q <= write_pointer_q + 1'b1;
-      end
-      if (pop) begin
-        read_pointer_q <= read_pointer_q + 1'b1;
-      end
+      take_point_q <= advance_next & (slot_next == TAKE_SLOT);
     end
   end
 
-  // A write to a channel cancels every update from its earlier dumps: the
-  // queued one, the one being computed and the one waiting.
-  assign queued_cancel = cancel & queued_q[cancel_channel];
-  assign busy_cancel   = cancel & busy_q & (channel_q == cancel_channel);
-  assign update_cancel = cancel & update_valid_q & (update_channel_q == cancel_channel);
+  // ----------------------------------------------------------------- Queue ---
+  // A channel has at most one waiting dump, so the queue never holds more
+  // than CHANNELS entries and each match below has at most one bit set.
+  // Entries are kept in order from position 0, and valid_q is a thermometer.
+  assign push = dump & dump_loop;
+  assign take = take_point_q & valid_q[0];
+
+  for (genvar i = 0; i < CHANNELS; i++) begin : g_match
+    logic taken;
+
+    assign taken = take & (i == 0);
+
+    assign cancel_match[i]  = cancel & valid_q[i] & (queue_q[i] == cancel_channel);
+    assign replace_match[i] = push & valid_q[i] & !taken & (queue_q[i] == dump_channel);
+    assign remove[i]        = cancel_match[i] | replace_match[i] | taken;
+  end
+
+  assign queued_cancel = |cancel_match;
+  assign replaced      = |replace_match;
+
+  // At most REACH entries leave in one cycle (the taken one, a cancelled one
+  // and a replaced one), so a kept entry moves down by the count of entries
+  // not kept below it, which is at most REACH. The copies are padded with
+  // empty positions past the end, where the count is not used.
+  assign entry = {(REACH * SLOT_BITS)'(0), queue_q};
+  assign kept  = {REACH'(0), valid_q & ~remove};
+
+  always_comb begin
+    logic [1:0] count;
+    count = '0;
+    for (int i = 0; i < CHANNELS + REACH; i++) begin
+      move_down[i] = count;
+      count        = count + 2'(!kept[i]);
+    end
+  end
+
+  for (genvar i = 0; i < CHANNELS; i++) begin : g_close
+    always_comb begin
+      closed[i]       = '0;
+      closed_valid[i] = 1'b0;
+      for (int k = 0; k <= REACH; k++) begin
+        if (kept[i+k] & (move_down[i+k] == 2'(k))) begin
+          closed[i]       = entry[i+k];
+          closed_valid[i] = 1'b1;
+        end
+      end
+    end
+
+    // A new dump joins at the first free position
+    if (i == 0) begin : g_head
+      assign tail[i] = !closed_valid[i];
+    end else begin : g_body
+      assign tail[i] = !closed_valid[i] & closed_valid[i-1];
+    end
+
+    assign queue_next[i] = (push & tail[i]) ? dump_channel : closed[i];
+    assign valid_next[i] = closed_valid[i] | (push & tail[i]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued_q <= '0;
+      queue_q <= '0;
+      valid_q <= '0;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (push & (dump_channel == SLOT_BITS'(c))) begin
-          queued_q[c] <= 1'b1;
-        end else if ((start & (head == SLOT_BITS'(c))) |
-                     (cancel & (cancel_channel == SLOT_BITS'(c)))) begin
-          queued_q[c] <= 1'b0;
-        end
-      end
+      queue_q <= queue_next;
+      valid_q <= valid_next;
+    end
+  end
+
+  // --------------------------------------------------------------- Control ---
+  // A write to the taken channel in the take slot cancels it there, and a
+  // later write to it cancels the computation. The record port is shared with
+  // the dump writer, which takes it for one cycle in eight at most, so the
+  // operands are loaded by slot 7 and the result has settled two cycles later.
+  assign start          = take & !cancel_match[0];
+  assign busy_cancel    = cancel & busy_q & (channel_q == cancel_channel);
+  assign load           = busy_q & !loaded_q & grant & !busy_cancel;
+  assign release_result = busy_q & round_end & !busy_cancel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q    <= 1'b0;
+      loaded_q  <= 1'b0;
+      channel_q <= '0;
+    end else if (start) begin
+      busy_q    <= 1'b1;
+      loaded_q  <= 1'b0;
+      channel_q <= queue_q[0];
+    end else if (busy_cancel | release_result) begin
+      busy_q    <= 1'b0;
+      loaded_q  <= 1'b0;
+    end else if (load) begin
+      loaded_q  <= 1'b1;
     end
   end
 
@@ -139,24 +209,6 @@ module prut_rx_loop_filter
     return {1'b0, value[SUM_BITS-1] ? negated : value};
   endfunction
 
-  // Step 0 forms E, L and the partial products, step 1 the delay error and
-  // the Costas product, step 2 the shifted increments.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_q    <= 1'b0;
-      step_q    <= '0;
-      channel_q <= '0;
-    end else if (start) begin
-      busy_q    <= 1'b1;
-      step_q    <= '0;
-      channel_q <= head;
-    end else if (busy_cancel | result_write) begin
-      busy_q    <= 1'b0;
-    end else if (busy_q & !result_ready) begin
-      step_q    <= step_q + 1'b1;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_i_q   <= '0;
@@ -167,7 +219,7 @@ module prut_rx_loop_filter
       prompt_q_q  <= '0;
       dll_shift_q <= '0;
       pll_shift_q <= '0;
-    end else if (start) begin
+    end else if (load) begin
       early_i_q   <= early_i;
       early_q_q   <= early_q;
       late_i_q    <= late_i;
@@ -179,8 +231,9 @@ module prut_rx_loop_filter
     end
   end
 
-  // The Costas product is split on its second operand, a signed upper half
-  // and an unsigned lower half, whose partial products are added a step later.
+  // The first stage forms E, L and the partial products, the second the delay
+  // error and the Costas product. The Costas product is split on its second
+  // operand, a signed upper half and an unsigned lower half.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_power_q   <= '0;
@@ -203,21 +256,17 @@ module prut_rx_loop_filter
   assign carrier_increment = 32'(carrier_error_q) << pll_shift_q;
 
   // ---------------------------------------------------------------- Update ---
-  // A result for the channel already waiting replaces that update. A result
-  // for another channel waits until the update register is free.
-  assign result_ready  = busy_q & (step_q == STEP_LAST);
-  assign update_leaves = update_hit_q | update_cancel;
-  assign result_write  = result_ready & !busy_cancel &
-                         (!update_valid_q | (update_channel_q == channel_q));
-  assign replaced      = result_write & update_valid_q & !update_leaves;
+  // A write to the channel in its hit slot cancels the update here, and the
+  // head drops it in the same slot.
+  assign update_cancel = cancel & update_valid_q & (update_channel_q == cancel_channel);
 
   always_comb begin
     update_valid_next   = update_valid_q;
     update_channel_next = update_channel_q;
-    if (result_write) begin
+    if (release_result) begin
       update_valid_next   = 1'b1;
       update_channel_next = channel_q;
-    end else if (update_leaves) begin
+    end else if (update_hit_q | update_cancel) begin
       update_valid_next   = 1'b0;
     end
   end
@@ -232,7 +281,7 @@ module prut_rx_loop_filter
     end else begin
       update_valid_q   <= update_valid_next;
       update_channel_q <= update_channel_next;
-      if (result_write) begin
+      if (release_result) begin
         update_code_q    <= code_increment;
         update_carrier_q <= carrier_increment;
       end
@@ -253,7 +302,7 @@ module prut_rx_loop_filter
   end
 
   // --------------------------------------------------------------- Outputs ---
-  assign select              = head;
+  assign select              = channel_q;
   assign update_hit          = update_hit_q;
   assign update_code_rate    = update_code_q;
   assign update_carrier_rate = update_carrier_q;
