@@ -238,10 +238,18 @@ clock-check-fault: $(FINAL).odb
 	grep 'clock pins trace to no clock root' $(BUILD)/faults/removed_trunk.log
 
 # ----------------------------------------------------------------- Sign-off ---
-# The whole sign-off of the final layout, then the project's own checks
+# The whole sign-off of the final layout, then the project's own checks:
+# insertion and skew, starting utilization and the floorplan, the scan shift
+# and unknown-value simulations on the routed netlist, the clock-controller
+# pulses and the measured transmit latency. Every check runs, and any miss
+# fails the target.
+OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim latency-check
+
 signoff: gds
 	signoff run signoff/prut_rcg.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
-		$(MAKE) clock-check check-floorplan check-floorplan-final || status=1; exit $$status
+		for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+		$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL).v || status=1; \
+		exit $$status
 
 # ------------------------------------------------------------- Clock trunk ---
 trunk-segment:

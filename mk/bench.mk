@@ -63,3 +63,16 @@ $(addprefix bench-4state-,$(BENCH_RUNS)): bench-4state-%:
 		$(BENCH_RTL_FILES) $(BENCH_TB_FILES) $(BENCH_CELL_FILES) +test=$* $(BENCH_PERIOD) \
 		> $(BENCH_BUILD_DIR)/4state/$*.log 2>&1; status=$$?; \
 		$(call BENCH_VERDICT,$(BENCH_BUILD_DIR)/4state/$*.log)
+
+# ---------------------------------------------------------- Latency check ---
+# The measured transmit latency of the workload run against its limits, and
+# a case log whose channels differ by one cycle, on which the check must fail
+.PHONY: latency-check latency-check-fault
+
+latency-check: bench-workload
+	python3 scripts/check_latency.py $(BENCH_BUILD_DIR)/workload.log
+
+latency-check-fault:
+	! python3 scripts/check_latency.py tests/cases/latency_unequal.txt
+	python3 scripts/check_latency.py tests/cases/latency_unequal.txt | grep -qx 'LATENCY FAIL: latency spread 1 cycles, not 0'
+	@echo "latency-check-fault: the unequal case fails, as expected"
