@@ -509,11 +509,16 @@ whose RX_CHANNEL_CTRL.loop is 1 it computes
 and adds both increments to the channel's rates at the injection stage. The
 filter keeps a queue of dumps in the order in which they occurred (channel
 order within one round, where a round is the 16 cycles that start when the
-slot counter is 0, with or without a sample). At the start of each round it
-takes the oldest waiting dump and computes its update during that round. The update of a
-dump that occurred in round n with q dumps ahead of it in the queue is
-therefore added before the channel's slot in round n + 2 + q, and that slot
-already uses the new rates. A ring write to the channel's carrier rate, code rate,
+slot counter is 0, with or without a sample). A dump is recognized five
+slots after its own slot, so in slot 5 of each round every dump of the
+previous round is queued and none of the current one. In that slot the
+filter takes the oldest waiting dump, computes its update during the round
+and adds it before the channel's slot in the next round. It takes exactly one
+dump per round, so a dump cancelled after it was taken does not let the next
+one start before the following round. The update of a dump that occurred in
+round n with q dumps ahead of it in the queue is therefore added before the
+channel's slot in round n + 2 + q, and that slot already uses the new
+rates. A ring write to the channel's carrier rate, code rate,
 code phase or control cancels every loop update of that channel that comes
 from a dump before the write, whether it is waiting or being computed. A
 cancelled update is counted in RX_LOOP_DROPS. A dump of a channel that arrives
