@@ -61,7 +61,8 @@ package prut_rcg_model_pkg;
   endfunction
 
   function automatic int magnitude20(bit [19:0] value);
-    int v = sign20(value);
+    int v;
+    v = sign20(value);
     return (v < 0) ? -v : v;
   endfunction
 
@@ -76,13 +77,15 @@ package prut_rcg_model_pkg;
 
     // Galois register, polynomial x^32 + x^22 + x^2 + x + 1
     function void generate_code(int channel, bit [31:0] seed);
-      bit [31:0] state = seed | 32'd1;
+      bit [31:0] state;
+      state = seed | 32'd1;
       for (int w = 0; w < CODE_WORDS; w++) begin
         words[channel][w]  = '0;
         loaded[channel][w] = 1'b0;
       end
       for (int k = 0; k < CODE_CHIPS; k++) begin
-        bit out = state[0];
+        bit out;
+        out   = state[0];
         state = state >> 1;
         if (out) state ^= 32'h8020_0003;
         words[channel][k / WORD_CHIPS][k % WORD_CHIPS] = out;
@@ -206,7 +209,8 @@ package prut_rcg_model_pkg;
     endfunction
 
     function prut_tx_model copy();
-      prut_tx_model other = new(code);
+      prut_tx_model other;
+      other                = new(code);
       other.channel        = channel;
       other.code_buffer    = code_buffer;
       other.command_buffer = command_buffer;
@@ -286,7 +290,8 @@ package prut_rcg_model_pkg;
     // every channel passes the head once without computing a slot. Whether
     // TX_CONTROL also gets a rotation is left open, so both are kept.
     function void apply(int n, longint slot, bit rotate);
-      tx_write_t w = pending[n];
+      tx_write_t w;
+      w = pending[n];
       pending.delete(n);
       applied[w.id] = slot;
 
@@ -315,8 +320,10 @@ package prut_rcg_model_pkg;
     endfunction
 
     function void write_channel(tx_write_t w);
-      tx_channel_t ch = channel[w.channel];
-      int          g  = w.channel / 4;
+      tx_channel_t ch;
+      int          g;
+      ch = channel[w.channel];
+      g  = w.channel / 4;
       case (w.index)
         TX_CHANNEL_CTRL: begin
           ch.enable     = w.data[0];
@@ -353,8 +360,10 @@ package prut_rcg_model_pkg;
     // Processes the slot that starts at edge 'slot' and returns the sample
     // that the output register loads 9 edges later
     function tx_sample_t step(longint slot, bit epoch_level);
-      tx_sample_t out = '0;
-      bit epoch_event = epoch_level && !epoch_previous;
+      tx_sample_t out;
+      bit         epoch_event;
+      out            = '0;
+      epoch_event    = epoch_level && !epoch_previous;
       epoch_previous = epoch_level;
 
       if (state == TX_RUNNING && drain_start >= 0 && slot >= drain_start + CHANNELS) begin
@@ -405,8 +414,10 @@ package prut_rcg_model_pkg;
     // The slot needs the word that holds its chip after the update: the
     // following word when the chip advance enters it, else the current one
     function bit word_present(int c);
-      bit [32:0] frac_sum = {1'b0, channel[c].code_frac} + {1'b0, channel[c].code_rate};
-      bit [11:0] chip_new = frac_sum[32] ? chip_after(channel[c].code_chip) : channel[c].code_chip;
+      bit [32:0] frac_sum;
+      bit [11:0] chip_new;
+      frac_sum = {1'b0, channel[c].code_frac} + {1'b0, channel[c].code_rate};
+      chip_new = frac_sum[32] ? chip_after(channel[c].code_chip) : channel[c].code_chip;
       if (chip_new[11:5] != channel[c].code_chip[11:5]) return channel[c].following_valid;
       return channel[c].current_valid;
     endfunction
@@ -419,7 +430,8 @@ package prut_rcg_model_pkg;
 
     // Fetched words in, before the slot
     function void take_in(int c);
-      int g = c / 4;
+      int g;
+      g = c / 4;
       if (code_buffer[g].busy && code_buffer[g].channel == c) begin
         if (!channel[c].current_valid) begin
           channel[c].current_word  = code_buffer[g].data;
@@ -447,9 +459,12 @@ package prut_rcg_model_pkg;
     endfunction
 
     function void issue_code(int c);
-      int g = c / 4;
-      int index = channel[c].code_chip / WORD_CHIPS;
-      bit follow = channel[c].current_valid;
+      int g;
+      int index;
+      bit follow;
+      g      = c / 4;
+      index  = channel[c].code_chip / WORD_CHIPS;
+      follow = channel[c].current_valid;
       if (follow) index = (index + 1) % CODE_WORDS;
       code_buffer[g].busy      = 1'b1;
       code_buffer[g].channel   = 5'(c);
@@ -475,7 +490,7 @@ package prut_rcg_model_pkg;
     endfunction
 
     function tx_sample_t compute(int c, longint slot);
-      tx_channel_t ch = channel[c];
+      tx_channel_t ch;
       tx_sample_t  out;
       bit [31:0]   phase_new;
       bit [32:0]   frac_sum;
@@ -492,6 +507,8 @@ package prut_rcg_model_pkg;
       int          shape;
       int          cosine;
       int          sine;
+
+      ch = channel[c];
 
       // Carrier
       phase_new        = ch.carrier_phase + ch.carrier_rate;
@@ -604,7 +621,8 @@ package prut_rcg_model_pkg;
 
     // Writes and pushes made after the reset are kept
     function void reset(longint at_slot = -1);
-      prut_tx_model fresh = new(code);
+      prut_tx_model fresh;
+      fresh = new(code);
       if (branch.size() > 0) begin
         foreach (branch[0].pending[n]) begin
           if (branch[0].pending[n].earliest > at_slot) fresh.pending.push_back(branch[0].pending[n]);
@@ -649,15 +667,18 @@ package prut_rcg_model_pkg;
 
     function void expand(prut_tx_model model, longint slot);
       bit forced;
-      int n = model.decision(slot, forced);
+      int n;
+      n = model.decision(slot, forced);
       while (n >= 0) begin
         if (!forced) begin
-          prut_tx_model other = model.copy();
+          prut_tx_model other;
+          other = model.copy();
           other.pending[n].earliest = slot + 1;
           expand(other, slot);
         end
         if (model.pending[n].control && !model.running_at(slot)) begin
-          prut_tx_model other = model.copy();
+          prut_tx_model other;
+          other = model.copy();
           other.apply(n, slot, 1'b1);
           expand(other, slot);
         end
@@ -708,7 +729,8 @@ package prut_rcg_model_pkg;
       end
 
       while (branch[0].references.size() > taken) begin
-        tx_reference_t r = branch[0].references[taken];
+        tx_reference_t r;
+        r            = branch[0].references[taken];
         r.generation = generation;
         references.push_back(r);
         taken++;
@@ -768,18 +790,24 @@ package prut_rcg_model_pkg;
 
   // Loop filter increments of one dump
   function automatic bit [31:0] code_increment(loop_entry_t entry);
-    int     early = magnitude20(entry.sums[0]) + magnitude20(entry.sums[1]);
-    int     late  = magnitude20(entry.sums[4]) + magnitude20(entry.sums[5]);
-    longint error = longint'(early - late);
+    int     early;
+    int     late;
+    longint error;
+    early = magnitude20(entry.sums[0]) + magnitude20(entry.sums[1]);
+    late  = magnitude20(entry.sums[4]) + magnitude20(entry.sums[5]);
+    error = longint'(early - late);
     error = error <<< entry.dll_shift;
     return error[31:0];
   endfunction
 
   function automatic bit [31:0] carrier_increment(loop_entry_t entry);
-    bit [11:0] prompt_i = entry.sums[2][19:8];
-    bit [11:0] prompt_q = entry.sums[3][19:8];
-    longint    error    = longint'($signed(prompt_i)) * longint'($signed(prompt_q));
-    error = error <<< entry.pll_shift;
+    bit [11:0] prompt_i;
+    bit [11:0] prompt_q;
+    longint    error;
+    prompt_i = entry.sums[2][19:8];
+    prompt_q = entry.sums[3][19:8];
+    error    = longint'($signed(prompt_i)) * longint'($signed(prompt_q));
+    error    = error <<< entry.pll_shift;
     return error[31:0];
   endfunction
 
@@ -806,6 +834,8 @@ package prut_rcg_model_pkg;
     longint        accepted;
     longint        integrated [CHANNELS];
     longint        last_activity [CHANNELS];
+    longint        unsure_from [CHANNELS];
+    longint        unsure_until [CHANNELS];
     int            ambiguities;
     string         ambiguity_note;
 
@@ -819,6 +849,8 @@ package prut_rcg_model_pkg;
         channel[c]       = '0;
         integrated[c]    = 0;
         last_activity[c] = -1000;
+        unsure_from[c]   = 0;
+        unsure_until[c]  = -1;
       end
       foreach (fetch_pending[c]) fetch_pending[c] = 1'b0;
       waiting.delete();
@@ -854,7 +886,7 @@ package prut_rcg_model_pkg;
     // in which the channel integrated or took a loop update since then,
     // because the model could not tell which came first.
     function void write(int c, int index, bit [31:0] data, longint first_round, bit same_value);
-      rx_channel_t ch = channel[c];
+      rx_channel_t ch;
       if (!same_value && last_activity[c] >= first_round) begin
         ambiguities++;
         ambiguity_note = $sformatf("rx write to channel %0d register %0d lands near its activity in round %0d",
@@ -892,6 +924,14 @@ package prut_rcg_model_pkg;
         default: ;
       endcase
       channel[c] = ch;
+
+      // The code words arrive in the two visits after the write. Performed
+      // as early as 'first_round', the write would have them from the round
+      // after it, so a sample that the channel skips until then is undecided.
+      if (index == RX_CODE_PHASE || index == RX_CHANNEL_CTRL) begin
+        unsure_from[c]  = first_round + 1;
+        unsure_until[c] = rounds;
+      end
 
       // The write's own visit issues the first fetch
       if (!running) begin
@@ -961,7 +1001,13 @@ package prut_rcg_model_pkg;
         end
 
         take_in(c);
-        if (held && channel[c].enable && channel[c].current_valid && channel[c].following_valid) process(c);
+        if (held && channel[c].enable && channel[c].current_valid && channel[c].following_valid) begin
+          process(c);
+        end else if (held && channel[c].enable && rounds >= unsure_from[c] && rounds <= unsure_until[c]) begin
+          ambiguities++;
+          ambiguity_note = $sformatf("rx channel %0d may have its code words for the sample of round %0d", c,
+                                     rounds);
+        end
         issue(c);
       end
       held = 1'b0;
@@ -990,7 +1036,7 @@ package prut_rcg_model_pkg;
     endfunction
 
     function void process(int c);
-      rx_channel_t    ch = channel[c];
+      rx_channel_t    ch;
       bit [31:0]      phase_new;
       bit [32:0]      frac_sum;
       bit             advance;
@@ -1007,6 +1053,7 @@ package prut_rcg_model_pkg;
       int             term [6];
       bit             dump;
 
+      ch        = channel[c];
       phase_new = ch.carrier_phase + ch.carrier_rate;
       frac_sum  = {1'b0, ch.code_frac} + {1'b0, ch.code_rate};
       advance   = frac_sum[32];
@@ -1101,7 +1148,8 @@ package prut_rcg_model_pkg;
   // difference dF that the dump can have seen
   function automatic bit range_fits(bit [31:0] range, bit [15:0] phi_rx, bit [15:0] phi_tx,
                                     longint frames_low, longint frames_high);
-    bit [31:0] whole = range + 32'(PHASE_CYCLES * (int'(phi_rx) - int'(phi_tx)));
+    bit [31:0] whole;
+    whole = range + 32'(PHASE_CYCLES * (int'(phi_rx) - int'(phi_tx)));
     for (longint f = frames_low; f <= frames_high; f++) begin
       if (whole == 32'(CHANNELS * (f & 64'hFF_FFFF))) return 1;
     end

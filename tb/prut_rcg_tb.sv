@@ -42,18 +42,20 @@ module prut_rcg_tb;
   // Device under test
   // ==========================================================================
 
-  logic                   tx_clk;
+  // Two-state clocks, so that a four-state simulator sees no falling edge at
+  // time zero and every sampling block starts on the first real edge
+  bit                     tx_clk;
   logic                   tx_rst_n;
   logic [11:0]            tx_out_i;
   logic [11:0]            tx_out_q;
   logic [3:0]             tx_out_tag;
   logic                   tx_out_valid;
-  logic                   rx_clk;
+  bit                     rx_clk;
   logic                   rx_rst_n;
   logic [7:0]             rx_in_i;
   logic [7:0]             rx_in_q;
   logic                   rx_in_valid;
-  logic                   ring_clk;
+  bit                     ring_clk;
   logic                   ring_rst_n;
   logic                   ring_in_valid;
   logic                   ring_in_write;
@@ -159,23 +161,21 @@ module prut_rcg_tb;
   end
 
   // scan_clk is held still in func mode
-  initial begin
-    scan_clk  = 1'b0;
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
-    scan_in   = '0;
-  end
+  assign scan_clk  = 1'b0;
+  assign scan_en   = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in   = '0;
 
   function automatic realtime tx_time(longint at_edge);
-    return TX_START + (at_edge - 1) * tx_period;
+    return TX_START + real'(at_edge - 1) * tx_period;
   endfunction
 
   function automatic realtime rx_time(longint at_edge);
-    return RX_START + (at_edge - 1) * RX_PERIOD;
+    return RX_START + real'(at_edge - 1) * RX_PERIOD;
   endfunction
 
   function automatic realtime ring_time(longint at_edge);
-    return RING_START + (at_edge - 1) * RING_PERIOD;
+    return RING_START + real'(at_edge - 1) * RING_PERIOD;
   endfunction
 
   // First tx edge at or after time t
@@ -260,6 +260,9 @@ module prut_rcg_tb;
   // Scheduled epochs
   longint     epoch_start [$];
   int         epoch_length [$];
+  bit         epoch_drive;
+
+  assign epoch_in = epoch_drive;
 
   initial begin
     tx_check_on      = 1'b0;
@@ -270,7 +273,7 @@ module prut_rcg_tb;
     window_from      = -1;
     window_to        = -1;
     window_valid     = 0;
-    epoch_in         = 1'b0;
+    epoch_drive      = 1'b0;
     foreach (tx_observed[n]) begin
       tx_observed[n]    = '0;
       tx_unknown[n]     = 1'b0;
@@ -321,7 +324,7 @@ module prut_rcg_tb;
     // Epoch for the next edge
     next  = e + 1;
     level = epoch_high(next);
-    epoch_in                    <= level;
+    epoch_drive                 <= level;
     tx_epoch_level[next % 256]   = level;
     while (epoch_start.size() > 0 && epoch_start[0] + epoch_length[0] < e - 8) begin
       void'(epoch_start.pop_front());
@@ -334,11 +337,12 @@ module prut_rcg_tb;
   // The model runs MODEL_LAG edges behind the pins, so that every ring write
   // and push is known to it before the slots in which it can act.
   function automatic void tx_check(longint slot);
-    tx_sample_t observed = tx_observed[(slot + 9) % 256];
+    tx_sample_t observed;
     tx_sample_t expected;
     bit         match;
     int         c;
 
+    observed = tx_observed[(slot + 9) % 256];
     if (tx_reset_pending && slot > tx_reset_edge) begin
       tx_model.reset(tx_reset_edge);
       tx_reset_pending = 1'b0;
@@ -356,8 +360,10 @@ module prut_rcg_tb;
 
     expected = tx_model.step(slot, tx_epoch_level[slot % 256], observed, match);
     if (!match) begin
-      prut_tx_model m = tx_model.main();
-      int           head_channel = m.running_at(slot) ? m.head(slot) : CHANNELS;
+      prut_tx_model m;
+      int           head_channel;
+      m            = tx_model.main();
+      head_channel = m.running_at(slot) ? m.head(slot) : CHANNELS;
       tx_mismatches++;
       if (tx_mismatches <= 4 || !tx_channel_missed[head_channel]) begin
         tx_channel_missed[head_channel] = 1'b1;
@@ -403,6 +409,12 @@ module prut_rcg_tb;
   int        own_amplitude [8];
   bit [31:0] noise_state;
 
+  // Next rx edge and its pin values
+  longint    feed_next;
+  bit        feed_valid;
+  bit [7:0]  feed_i;
+  bit [7:0]  feed_q;
+
   // Ring writes waiting to enter the receive model. A write received by
   // time t is injected at the latest in the first round whose slot of its
   // channel starts after t, counted from the sample of the round.
@@ -442,7 +454,8 @@ module prut_rcg_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (!feed_tx[c]) continue;
       for (int back = 0; back < 32 && back < history_count[c]; back++) begin
-        int n = (history_count[c] - 1 - back) % 32;
+        int n;
+        n = (history_count[c] - 1 - back) % 32;
         if (history_time[c][n] <= t - feed_delay) begin
           sum_i += history_i[c][n] >>> 5;
           sum_q += history_q[c][n] >>> 5;
@@ -454,7 +467,8 @@ module prut_rcg_tb;
     // Own signals: one code each, rotated by its carrier
     for (int k = 0; k < own_count; k++) begin
       bit [32:0] frac_sum;
-      int        level = book.chip(own_code[k], own_chip[k]) ? -own_amplitude[k] : own_amplitude[k];
+      int        level;
+      level = book.chip(own_code[k], own_chip[k]) ? -own_amplitude[k] : own_amplitude[k];
       sum_i += (level * int'(COS_TABLE[own_phase[k][31:24]])) >>> 10;
       sum_q += (level * int'(SIN_TABLE[own_phase[k][31:24]])) >>> 10;
       frac_sum     = {1'b0, own_frac[k]} + {1'b0, own_step[k]};
@@ -499,14 +513,13 @@ module prut_rcg_tb;
   // The receive inputs follow module-level copies by continuous assignment.
   // Driven from inside the block, the simulator's optimizer lost the valid
   // bit in some builds.
-  longint    feed_next;
-  bit        feed_valid;
-  bit [7:0]  feed_i;
-  bit [7:0]  feed_q;
-
   assign rx_in_valid = feed_valid;
   assign rx_in_i     = feed_i;
   assign rx_in_q     = feed_q;
+
+  // Waits on the receive model follow this event, which comes after the
+  // model's round of the edge
+  event      rx_served;
 
   always @(negedge rx_clk) begin
     feed_next  = rx_edge + 1;
@@ -536,7 +549,7 @@ module prut_rcg_tb;
       end
     end
     while (extra_edges.size() > 0 && extra_edges[0] <= feed_next) void'(extra_edges.pop_front());
-
+    -> rx_served;
   end
 
   // Starts the sample grid; the first slots carry no sample, so that every
@@ -578,6 +591,21 @@ module prut_rcg_tb;
   bit      ring_check_on;
   bit [31:0] idle_state;
 
+  // Tasks on the ring wait for this event rather than the clock edge, so
+  // they see the response of the edge and their flits queue behind the one
+  // just chosen, whichever process the simulator resumes first
+  event    ring_served;
+
+  // Flit on the ring input pins
+  flit_t   ring_in_drive;
+
+  assign ring_in_valid = ring_in_drive.valid;
+  assign ring_in_write = ring_in_drive.write;
+  assign ring_in_done  = ring_in_drive.done;
+  assign ring_in_error = ring_in_drive.error;
+  assign ring_in_addr  = ring_in_drive.addr;
+  assign ring_in_data  = ring_in_drive.data;
+
   // Ring reset, as the flits must follow it
   realtime ring_reset_time;
   longint  ring_lost_until;
@@ -594,12 +622,7 @@ module prut_rcg_tb;
     ring_taken_from   = 0;
     ring_first_taken  = -1;
     ring_unknown_seen = 1'b0;
-    ring_in_valid     = 1'b0;
-    ring_in_write     = 1'b0;
-    ring_in_done      = 1'b0;
-    ring_in_error     = 1'b0;
-    ring_in_addr      = '0;
-    ring_in_data      = '0;
+    ring_in_drive     = '0;
     foreach (ring_sent[n]) begin
       ring_sent[n]    = '0;
       ring_sent_id[n] = -1;
@@ -705,15 +728,11 @@ module prut_rcg_tb;
     end
     ring_sent[(n + 1) % 64]    = next_flit;
     ring_sent_id[(n + 1) % 64] = id;
-    ring_in_valid <= next_flit.valid;
-    ring_in_write <= next_flit.write;
-    ring_in_done  <= next_flit.done;
-    ring_in_error <= next_flit.error;
-    ring_in_addr  <= next_flit.addr;
-    ring_in_data  <= next_flit.data;
+    ring_in_drive <= next_flit;
 
     // scan_out is 0 unless scan_en
     if (ring_check_on && scan_out !== '0) miss($sformatf("scan_out is %h with scan_en low", scan_out));
+    -> ring_served;
   end
 
   task automatic ring_issue(input bit write, input bit [15:0] addr, input bit [31:0] data, output int id);
@@ -736,7 +755,7 @@ module prut_rcg_tb;
   endtask
 
   task automatic ring_collect(input int id, output flit_t out, output longint at_edge);
-    while (!ring_response.exists(id)) @(negedge ring_clk);
+    while (!ring_response.exists(id)) @(ring_served);
     out     = ring_response[id];
     at_edge = ring_response_edge[id];
     ring_response.delete(id);
@@ -814,7 +833,7 @@ module prut_rcg_tb;
                        addr, at_edge, at_edge - post_last[side]));
         break;
       end
-      repeat (2) @(negedge ring_clk);
+      repeat (2) @(ring_served);
     end
     if (ok) post_last[side] = at_edge;
   endtask
@@ -822,8 +841,10 @@ module prut_rcg_tb;
   realtime tx_write_flit [int];
 
   function automatic void model_tx_write(bit control, int c, int index, bit [31:0] data, longint at_edge);
-    realtime t = ring_time(at_edge);
-    longint  latest = tx_edge_from(t + WRITE_RECEIVE_NS);
+    realtime t;
+    longint  latest;
+    t      = ring_time(at_edge);
+    latest = tx_edge_from(t + WRITE_RECEIVE_NS);
     tx_write_flit[tx_model.next_id] = t;
     if (!control) latest += CHANNELS;
     tx_model.write(control, c, index, data, tx_edge_from(t), latest);
@@ -838,7 +859,7 @@ module prut_rcg_tb;
       rx_write_channel.push_back(c);
       rx_write_index.push_back(index);
       rx_write_data.push_back(data);
-      rx_write_due.push_back(ring_time(at_edge) + WRITE_RECEIVE_NS - (c + 1) * RX_PERIOD);
+      rx_write_due.push_back(ring_time(at_edge) + WRITE_RECEIVE_NS - real'(c + 1) * RX_PERIOD);
       rx_write_first.push_back(first);
       rx_write_same.push_back(same);
     end
@@ -862,7 +883,8 @@ module prut_rcg_tb;
   task automatic rx_write(input int c, input int index, input bit [31:0] data, input bit same = 1'b0);
     longint k;
     bit     ok;
-    longint first = grid_slot - 1;
+    longint first;
+    first = rx_model.rounds - 1;
     post(1, RX_CHANNEL_BASE + 16'(8 * c + index), data, k, ok);
     if (ok) model_rx_write(c, index, data, k, first, same);
   endtask
@@ -893,10 +915,13 @@ module prut_rcg_tb;
   int code_queue [$];
 
   function automatic void queue_code_span(int c, int chip, int chips);
-    int first = chip / 32;
-    int last  = (chip + chips) / 32 + 1;
+    int first;
+    int last;
+    first = chip / 32;
+    last  = (chip + chips) / 32 + 1;
     for (int w = first; w <= last; w++) begin
-      int word = w % CODE_WORDS;
+      int word;
+      word = w % CODE_WORDS;
       if (!book.loaded[c][word]) begin
         book.loaded[c][word] = 1'b1;
         code_queue.push_back(c * CODE_WORDS + word);
@@ -907,29 +932,37 @@ module prut_rcg_tb;
   // Code writes are independent, so they are issued a few cycles apart and
   // a refused one goes back into the queue
   task automatic load_codes();
-    realtime started = $realtime;
-    int      words = code_queue.size();
-    int     outstanding [$];
-    int     entry_of [int];
-    int     spacing = 4;
-    int     since = 100;
-    flit_t  out;
-    longint k;
+    realtime started;
+    int      words;
+    int      outstanding [$];
+    int      entry_of [int];
+    int      spacing;
+    int      since;
+    flit_t   out;
+    longint  k;
+    started = $realtime;
+    words   = code_queue.size();
+    spacing = 4;
+    since   = 100;
     while (code_queue.size() > 0 || outstanding.size() > 0) begin
       if (code_queue.size() > 0 && since >= spacing) begin
-        int entry = code_queue.pop_front();
-        int c     = entry / CODE_WORDS;
-        int w     = entry % CODE_WORDS;
+        int entry;
+        int c;
+        int w;
         int id;
+        entry = code_queue.pop_front();
+        c     = entry / CODE_WORDS;
+        w     = entry % CODE_WORDS;
         ring_issue(1'b1, CODE_BASE + 16'(entry), book.words[c][w], id);
         outstanding.push_back(id);
         entry_of[id] = entry;
         since = 0;
       end
-      @(negedge ring_clk);
+      @(ring_served);
       since++;
       while (outstanding.size() > 0 && ring_response.exists(outstanding[0])) begin
-        int id = outstanding.pop_front();
+        int id;
+        id = outstanding.pop_front();
         ring_collect(id, out, k);
         if (out.valid && out.done && !out.error) begin
           post_last[1] = k;
@@ -1000,11 +1033,18 @@ module prut_rcg_tb;
   realtime tx_release_time;
   realtime rx_release_time;
   realtime ring_release_time;
+  bit      tx_rst_n_drive;
+  bit      rx_rst_n_drive;
+  bit      ring_rst_n_drive;
+
+  assign tx_rst_n   = tx_rst_n_drive;
+  assign rx_rst_n   = rx_rst_n_drive;
+  assign ring_rst_n = ring_rst_n_drive;
 
   initial begin
-    tx_rst_n   = 1'b0;
-    rx_rst_n   = 1'b0;
-    ring_rst_n = 1'b0;
+    tx_rst_n_drive   = 1'b0;
+    rx_rst_n_drive   = 1'b0;
+    ring_rst_n_drive = 1'b0;
   end
 
   // The internal reset follows the pin at once, so the outputs are cleared
@@ -1014,19 +1054,19 @@ module prut_rcg_tb;
     tx_reset_edge    = tx_edge;
     tx_flush_from    = (tx_clk === 1'b1) ? tx_edge : tx_edge + 1;
     tx_reset_pending = 1'b1;
-    tx_rst_n         = 1'b0;
+    tx_rst_n_drive   = 1'b0;
     clear_begin.push_back($realtime);
-    clear_end.push_back($realtime + 4 * RX_PERIOD);
+    clear_end.push_back($realtime + 4.0 * RX_PERIOD);
   endtask
 
   task automatic release_tx_reset();
-    tx_rst_n        = 1'b1;
+    tx_rst_n_drive  = 1'b1;
     tx_release_time = $realtime;
   endtask
 
   task automatic assert_rx_reset();
-    rx_rst_n = 1'b0;
-    grid_on  = 1'b0;
+    rx_rst_n_drive = 1'b0;
+    grid_on        = 1'b0;
     rx_model.reset();
     rx_write_channel.delete();
     rx_write_index.delete();
@@ -1039,9 +1079,9 @@ module prut_rcg_tb;
   endtask
 
   task automatic release_rx_reset();
-    rx_rst_n        = 1'b1;
+    rx_rst_n_drive  = 1'b1;
     rx_release_time = $realtime;
-    if (clear_end.size() > 0) clear_end[clear_end.size() - 1] = $realtime + 40 * RX_PERIOD;
+    if (clear_end.size() > 0) clear_end[clear_end.size() - 1] = $realtime + 40.0 * RX_PERIOD;
   endtask
 
   // Flits sampled up to 400 ns after the release are lost; the internal
@@ -1049,14 +1089,14 @@ module prut_rcg_tb;
   task automatic ring_reset(input realtime width);
     longint m;
     #(1.0);
-    ring_reset_time = $realtime;
-    ring_rst_n      = 1'b0;
-    ring_lost_until = ring_edge + 1000000;
+    ring_reset_time  = $realtime;
+    ring_rst_n_drive = 1'b0;
+    ring_lost_until  = ring_edge + 1000000;
     tx_model.clear_commands(tx_edge_from($realtime) + 3);
     #(width);
-    @(negedge ring_clk);
+    @(ring_served);
     m = ring_edge;
-    ring_rst_n        = 1'b1;
+    ring_rst_n_drive  = 1'b1;
     ring_release_time = $realtime;
     ring_lost_until   = m + 8;
     ring_taken_from   = m + 14;
@@ -1072,8 +1112,8 @@ module prut_rcg_tb;
     ring_lost_until = 1000000;
     #(340.0);
     tx_check_on = 1'b1;
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    @(ring_served);
+    ring_rst_n_drive = 1'b1;
     ring_lost_until = ring_edge + 8;
     ring_taken_from = ring_edge + 14;
     @(negedge tx_clk);
@@ -1119,7 +1159,9 @@ module prut_rcg_tb;
     int      order [$];
     int      state_ref;
     int      outcomes [$];
-    bit [31:0] mask = (width >= 32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 1);
+    bit [31:0] mask;
+
+    mask = (width >= 32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 1);
 
     // Real arithmetic from explicit conversions, which the two-state
     // simulator needs to give the same times as the four-state one
@@ -1128,7 +1170,8 @@ module prut_rcg_tb;
     t_high   = t_accept + real'(GRID + int'(d.channel) + 4) * RX_PERIOD;
 
     foreach (tx_model.references[r]) begin
-      realtime ending = tx_time(tx_model.references[r].frame_start + CHANNELS);
+      realtime ending;
+      ending = tx_time(tx_model.references[r].frame_start + CHANNELS);
       event_time.push_back(ending);
       event_early.push_back(ending);
       event_late.push_back(ending + REFERENCE_ARRIVAL_NS);
@@ -1147,12 +1190,14 @@ module prut_rcg_tb;
 
     state_ref = -1;
     foreach (order[o]) begin
-      int n = order[o];
+      int n;
+      n = order[o];
       if (event_late[n] <= t_low) state_ref = event_ref[n];
     end
     outcomes.push_back(state_ref);
     foreach (order[o]) begin
-      int n = order[o];
+      int n;
+      n = order[o];
       if (event_late[n] > t_low && event_early[n] <= t_high) begin
         state_ref = event_ref[n];
         outcomes.push_back(state_ref);
@@ -1160,7 +1205,8 @@ module prut_rcg_tb;
     end
 
     foreach (outcomes[o]) begin
-      int r = outcomes[o];
+      int r;
+      r = outcomes[o];
       if (r < 0) begin
         if (!seen_valid) return 1;
       end else if (seen_valid) begin
@@ -1174,7 +1220,7 @@ module prut_rcg_tb;
         bit [31:0]     whole;
         ref_word = tx_model.references[r];
         start    = tx_time(ref_word.frame_start);
-        frame_ns = CHANNELS * tx_period;
+        frame_ns = real'(CHANNELS) * tx_period;
         low      = longint'($floor((t_low - start) / frame_ns));
         high     = longint'($floor((t_high - start) / frame_ns)) + 1;
         whole    = seen_range + 32'(PHASE_CYCLES * (int'(d.phi) - int'(ref_word.phase[d.channel])));
@@ -1186,11 +1232,14 @@ module prut_rcg_tb;
 
     why = $sformatf("valid %0d, range %0d; outcomes:", seen_valid, seen_range);
     foreach (outcomes[o]) begin
-      int r = outcomes[o];
+      int r;
+      r = outcomes[o];
       if (r < 0) why = {why, " invalid"};
       else begin
-        tx_reference_t ref_word = tx_model.references[r];
-        longint frames = longint'($floor((t_accept - tx_time(ref_word.frame_start)) / (CHANNELS * tx_period)));
+        tx_reference_t ref_word;
+        longint        frames;
+        ref_word = tx_model.references[r];
+        frames   = longint'($floor((t_accept - tx_time(ref_word.frame_start)) / (real'(CHANNELS) * tx_period)));
         why = {why, $sformatf(" reference %0d (R about %0d)", r,
                               range_value(d.phi, ref_word.phase[d.channel], frames))};
       end
@@ -1199,15 +1248,18 @@ module prut_rcg_tb;
   endfunction
 
   task automatic check_dump(input int n);
-    rx_dump_t  d = rx_model.dumps[n];
-    int        bank = d.number[0];
-    bit [15:0] base = DUMP_BASE + 16'(bank * 128 + d.channel * 8);
+    rx_dump_t  d;
+    int        bank;
+    bit [15:0] base;
     bit [31:0] first;
     bit [31:0] last;
     bit [31:0] word [7];
     bit [31:0] expected_top;
     string     why;
 
+    d    = rx_model.dumps[n];
+    bank = d.number[0];
+    base = DUMP_BASE + 16'(bank * 128 + d.channel * 8);
     read_register(base + 16'd7, first);
     for (int w = 0; w < 7; w++) read_register(base + 16'(w), word[w]);
     read_register(base + 16'd7, last);
@@ -1224,7 +1276,8 @@ module prut_rcg_tb;
                      d.number, d.channel, first, expected_top));
     end
     for (int w = 0; w < 6; w++) begin
-      bit [31:0] value = {{12{d.sums[w][19]}}, d.sums[w]};
+      bit [31:0] value;
+      value = {{12{d.sums[w][19]}}, d.sums[w]};
       if (word[w] != value) begin
         miss($sformatf("dump %0d of channel %0d: word %0d is %h, expected %h", d.number, d.channel, w,
                        word[w], value));
@@ -1240,11 +1293,15 @@ module prut_rcg_tb;
 
   // Reads every dump whose words are surely written and not yet overwritten
   task automatic check_dumps();
-    realtime now = $realtime;
+    realtime now;
+    now = $realtime;
     for (int n = 0; n < rx_model.dumps.size(); n++) begin
-      rx_dump_t d = rx_model.dumps[n];
-      longint   key = {d.channel, 24'(n)};
-      bit       newer = 1'b0;
+      rx_dump_t d;
+      longint   key;
+      bit       newer;
+      d     = rx_model.dumps[n];
+      key   = {d.channel, 24'(n)};
+      newer = 1'b0;
       if (dump_checked.exists(key)) continue;
       if (real'(d.accept_ps) / 1000.0 + DUMP_WRITTEN_NS > now) continue;
       for (int later = n + 1; later < rx_model.dumps.size(); later++) begin
@@ -1268,7 +1325,8 @@ module prut_rcg_tb;
       miss($sformatf("RLOG_COUNT is %0d, expected %0d", count[7:0], rx_model.dumps.size() % 256));
     end
     while (log_checked < rx_model.dumps.size()) begin
-      rx_dump_t d = rx_model.dumps[log_checked];
+      rx_dump_t d;
+      d = rx_model.dumps[log_checked];
       read_register(RLOG_BASE + 16'(log_checked % 256), entry);
       if (entry[31:28] != 4'(d.channel)) begin
         miss($sformatf("range log entry %0d: channel %0d, expected %0d", log_checked, entry[31:28], d.channel));
@@ -1287,21 +1345,33 @@ module prut_rcg_tb;
 
   // Dump, log and bank checks once the receive side is quiet
   task automatic check_receive_side();
+    realtime written;
+
+    // A dump carries the time of its sample edge, half an rx period after
+    // the model takes it, so the last one can still look unwritten here and
+    // check_dumps would pass over it
+    if (rx_model.dumps.size() > 0) begin
+      written = real'(rx_model.dumps[rx_model.dumps.size() - 1].accept_ps) / 1000.0 + DUMP_WRITTEN_NS;
+      if (written > $realtime) wait_ns(written - $realtime);
+    end
     check_dumps();
     check_log();
     expect_read(DUMP_BANK_ADDR, {16'd0, rx_model.dump_bank()}, 32'h0000_FFFF, "DUMP_BANK");
   endtask
 
   function automatic bit [15:0] tx_enables();
-    bit [15:0] value = '0;
-    prut_tx_model m = tx_model.main();
+    bit [15:0]    value;
+    prut_tx_model m;
+    value = '0;
+    m     = tx_model.main();
     foreach (m.channel[c]) value[c] = m.channel[c].enable;
     return value;
   endfunction
 
   // Snapshot registers, after SNAPSHOT_NS of rest
   task automatic check_snapshots(input bit reference_valid);
-    prut_tx_model m = tx_model.main();
+    prut_tx_model m;
+    m = tx_model.main();
     expect_read(TX_STATUS_ADDR, {7'd0, reference_valid, 8'(m.misaligned), tx_enables()}, 32'h01FF_FFFF,
                 "TX_STATUS");
     expect_read(RX_STATUS_ADDR, {8'(rx_model.loop_drops), 8'(rx_model.overruns), rx_model.enables()},
@@ -1376,7 +1446,7 @@ module prut_rcg_tb;
     flit_t  out;
     longint k;
     ring_issue(1'b1, addr, data, id);
-    while (!ring_issue_edge.exists(id)) @(negedge ring_clk);
+    while (!ring_issue_edge.exists(id)) @(ring_served);
     k = ring_issue_edge[id];
     while (ring_edge < k) @(posedge ring_clk);
     #(delay * RING_PERIOD);
@@ -1394,8 +1464,10 @@ module prut_rcg_tb;
   task automatic lost_write(input int side, input bit [15:0] addr, input bit [31:0] data);
     real delays [3] = '{0.25, 2.25, 4.25};
     bit  reached = 1'b0;
-    int  lost_bit = (side == 0) ? TX_WRITE_LOST : RX_WRITE_LOST;
-    int  reset_bit = (side == 0) ? TX_IN_RESET : RX_IN_RESET;
+    int  lost_bit;
+    int  reset_bit;
+    lost_bit  = (side == 0) ? TX_WRITE_LOST : RX_WRITE_LOST;
+    reset_bit = (side == 0) ? TX_IN_RESET : RX_IN_RESET;
     for (int t = 0; t < 3 && !reached; t++) begin
       bit accepted;
       #(2000.0);
@@ -1442,14 +1514,16 @@ module prut_rcg_tb;
     longint  release_edge;
     realtime fall_low;
     realtime fall_high;
-    int      stretch = (side == 0) ? TX_RESET_STRETCH : RX_RESET_STRETCH;
-    realtime period = (side == 0) ? tx_period : RX_PERIOD;
+    int      stretch;
+    realtime period;
 
+    stretch = (side == 0) ? TX_RESET_STRETCH : RX_RESET_STRETCH;
+    period  = (side == 0) ? tx_period : RX_PERIOD;
     if (side == 0) release_tx_reset();
     else release_rx_reset();
-    fall_low  = $realtime + (stretch + 1) * period;
-    fall_high = $realtime + (stretch + 4) * period;
-    while (ring_time(ring_edge + 1) < fall_low - 6 * RING_PERIOD) @(negedge ring_clk);
+    fall_low  = $realtime + real'(stretch + 1) * period;
+    fall_high = $realtime + real'(stretch + 4) * period;
+    while (ring_time(ring_edge + 1) < fall_low - 6.0 * RING_PERIOD) @(ring_served);
     for (int n = 0; n < 14; n++) begin
       int id;
       ring_issue(1'b1, addr, data, id);
@@ -1462,16 +1536,16 @@ module prut_rcg_tb;
         if (first < 0) first = k;
         post_last[side] = k;
         if (side == 0) model_tx_write(control, 0, addr - TX_CHANNEL_BASE, data, k);
-        else model_rx_write((addr - RX_CHANNEL_BASE) / 8, (addr - RX_CHANNEL_BASE) % 8, data, k, grid_slot, 1'b0);
+        else model_rx_write((addr - RX_CHANNEL_BASE) / 8, (addr - RX_CHANNEL_BASE) % 8, data, k, rx_model.rounds, 1'b0);
       end
     end
     if (first < 0) begin
       miss("no write taken after the reset ended");
     end else begin
-      if (ring_time(first) + 5 * RING_PERIOD < fall_low) begin
+      if (ring_time(first) + 5.0 * RING_PERIOD < fall_low) begin
         miss($sformatf("write at ring edge %0d taken before the domain left reset (%0.1f ns)", first, fall_low));
       end
-      if (ring_time(first) > fall_high + 4 * RING_PERIOD) begin
+      if (ring_time(first) > fall_high + 4.0 * RING_PERIOD) begin
         miss($sformatf("first write after the reset taken only at ring edge %0d (reset ended by %0.1f ns)",
                        first, fall_high));
       end
@@ -1488,8 +1562,10 @@ module prut_rcg_tb;
   // fetch in flight
   task automatic check_words_waiting(input int c);
     bit [31:0]    data;
-    prut_tx_model m = tx_model.main();
-    int           model_count = m.waiting_words(c);
+    prut_tx_model m;
+    int           model_count;
+    m           = tx_model.main();
+    model_count = m.waiting_words(c);
     read_register(COMMAND_BASE + 16'(c), data);
     if (int'(data[5:0]) > model_count + 1 || int'(data[5:0]) + 1 < model_count) begin
       miss($sformatf("channel %0d: %0d command words waiting, model %0d", c, data[5:0], model_count));
@@ -1497,8 +1573,9 @@ module prut_rcg_tb;
   endtask
 
   task automatic start_measure();
-    longint frame_start;
-    prut_tx_model m = tx_model.main();
+    longint       frame_start;
+    prut_tx_model m;
+    m            = tx_model.main();
     frame_start  = tx_edge + 2 * MODEL_LAG;
     frame_start += CHANNELS - ((frame_start - m.frame_origin) % CHANNELS);
     window_from  = frame_start + 9;
@@ -1512,14 +1589,16 @@ module prut_rcg_tb;
   task automatic stop_measure(input int frames, input int rx_channels);
     real    tx_rate;
     real    rx_rate;
-    real    rx_total = 0.0;
-    longint frames_done = (tx_edge - window_from) / CHANNELS;
+    real    rx_total;
+    longint frames_done;
+    rx_total    = 0.0;
+    frames_done = (tx_edge - window_from) / CHANNELS;
     if (frames_done > frames) frames_done = frames;
     window_to = window_from + frames_done * CHANNELS;
     for (int c = 0; c < rx_channels; c++) rx_total += real'(rx_model.integrated[c] - rx_measure_count[c]);
-    rx_rate = rx_total / rx_channels / ((grid_slot - rx_measure_from_slot) * GRID * RX_PERIOD / 1000.0);
+    rx_rate = rx_total / real'(rx_channels) / (real'((grid_slot - rx_measure_from_slot) * GRID) * RX_PERIOD / 1000.0);
     wait_tx_edge(window_to + MODEL_LAG + 2);
-    tx_rate = real'(window_valid) / CHANNELS / (frames_done * CHANNELS * tx_period / 1000.0);
+    tx_rate = real'(window_valid) / real'(CHANNELS) / (real'(frames_done * CHANNELS) * tx_period / 1000.0);
     note($sformatf("throughput over %0d frames: %0d valid samples; rx %0d samples accepted", frames_done,
                    window_valid, rx_model.accepted));
     rx_rate_measured = rx_rate;
@@ -1768,8 +1847,10 @@ module prut_rcg_tb;
     own_count = 0;
     for (int c = 0; c < 4; c++) add_own_signal(c, 2046 - 10 - 6 * c, RX_CODE_RATE_NOMINAL, 32'd0, 20);
     begin
-      prut_tx_model m = tx_model.main();
-      longint aligned = m.epoch_edge + ((tx_edge + 200 - m.epoch_edge) / CHANNELS + 1) * CHANNELS;
+      prut_tx_model m;
+      longint       aligned;
+      m       = tx_model.main();
+      aligned = m.epoch_edge + ((tx_edge + 200 - m.epoch_edge) / CHANNELS + 1) * CHANNELS;
       schedule_epoch(aligned);
     end
     start_rx();
@@ -1849,7 +1930,7 @@ module prut_rcg_tb;
     // A write sampled just before the ring reset is not performed
     wait_ns(2000.0);
     ring_issue(1'b1, TX_CHANNEL_BASE + 16'(8 * 6 + TX_CHANNEL_CTRL), 32'h0, id);
-    while (!ring_issue_edge.exists(id)) @(negedge ring_clk);
+    while (!ring_issue_edge.exists(id)) @(ring_served);
     k = ring_issue_edge[id];
     while (ring_edge < k) @(posedge ring_clk);
     #(5.0);
@@ -1880,12 +1961,13 @@ module prut_rcg_tb;
     bit [31:0] status;
     flit_t     out;
     longint    r;
-    int        busy_bit = (side == 0) ? TX_BUSY : RX_BUSY;
+    int        busy_bit;
+    busy_bit = (side == 0) ? TX_BUSY : RX_BUSY;
     post(side, ((side == 0) ? TX_CHANNEL_BASE : RX_CHANNEL_BASE) + 16'(8 * c + index), data, k, ok);
     if (!ok) return;
     if (side == 0) model_tx_write(1'b0, c, index, data, k);
-    else model_rx_write(c, index, data, k, grid_slot, 1'b0);
-    while (ring_edge < k + 13) @(negedge ring_clk);
+    else model_rx_write(c, index, data, k, rx_model.rounds, 1'b0);
+    while (ring_edge < k + 13) @(ring_served);
     ring_transfer(1'b0, STATUS_ADDR, 32'h0, out, r);
     if (out.data[busy_bit]) miss($sformatf("write to the stopped side at ring edge %0d still busy at edge %0d", k, r));
   endtask
@@ -1980,7 +2062,8 @@ module prut_rcg_tb;
                   WINDOW_END, 16'hFFFF};
     foreach (addresses[n]) begin
       for (int write = 0; write < 2; write++) begin
-        int kind = access_kind(write[0], addresses[n]);
+        int kind;
+        kind = access_kind(write[0], addresses[n]);
         if (kind == ACCESS_DECODED && write == 1) continue;
         if (kind == ACCESS_DECODED) begin
           expect_access(1'b0, addresses[n], 32'h0, 1'b0, "decoded read");
@@ -2022,7 +2105,7 @@ module prut_rcg_tb;
     ring_issue(1'b1, CODE_BASE + 16'(128 * 2 + 40), 32'h0, id_second);
     ring_collect(id, out, k);
     if (out.error) miss("first of two back-to-back rx writes refused");
-    else model_rx_write(2, RX_CARRIER_PHASE, 32'h0200_0000, k, grid_slot, 1'b1);
+    else model_rx_write(2, RX_CARRIER_PHASE, 32'h0200_0000, k, rx_model.rounds, 1'b1);
     post_last[1] = k;
     ring_collect(id_second, out, k);
     if (!out.error) miss("code write accepted while the rx buffer is busy");
@@ -2095,10 +2178,13 @@ module prut_rcg_tb;
   task automatic watch_burst(input realtime dump_time, input bit [15:0] bank, input int log_count);
     flit_t     out;
     longint    k;
-    realtime   limit = dump_time + (GRID + GRID + 8 * GRID + 1) * RX_PERIOD + 9 * RING_PERIOD;
-    bit        bank_done = 1'b0;
-    bit        log_done = 1'b0;
-    while ((!bank_done || !log_done) && $realtime < limit + 20 * RING_PERIOD) begin
+    realtime   limit;
+    bit        bank_done;
+    bit        log_done;
+    limit     = dump_time + real'(GRID + GRID + 8 * GRID + 1) * RX_PERIOD + 9.0 * RING_PERIOD;
+    bank_done = 1'b0;
+    log_done  = 1'b0;
+    while ((!bank_done || !log_done) && $realtime < limit + 20.0 * RING_PERIOD) begin
       int id;
       int id_count;
       ring_issue(1'b0, DUMP_BANK_ADDR, 32'h0, id);
@@ -2141,7 +2227,7 @@ module prut_rcg_tb;
     start_rx();
 
     // Dump 0 of every channel on one sample, bank 0
-    while (rx_model.dumps.size() < CHANNELS) @(negedge rx_clk);
+    while (rx_model.dumps.size() < CHANNELS) @(rx_served);
     dump_time = real'(rx_model.dumps[0].accept_ps) / 1000.0;
     watch_burst(dump_time, 16'h0000, CHANNELS);
 
@@ -2149,7 +2235,12 @@ module prut_rcg_tb;
     quiet_grid(40);
     wait_ns(500.0);
     for (int c = 0; c < CHANNELS; c++) rx_write(c, RX_CODE_PHASE, 32'd1023 - 20);
-    while (rx_model.dumps.size() < 2 * CHANNELS) @(negedge rx_clk);
+
+    // The last write can be slower than the quiet slots. It lands within
+    // WRITE_RECEIVE_NS and its channel then fetches two code words, so eight
+    // more quiet slots keep every channel on the same first sample.
+    if (grid_quiet_until < grid_slot + 8) quiet_grid(8);
+    while (rx_model.dumps.size() < 2 * CHANNELS) @(rx_served);
     dump_time = real'(rx_model.dumps[CHANNELS].accept_ps) / 1000.0;
     watch_burst(dump_time, 16'hFFFF, 2 * CHANNELS);
     end_traffic();
@@ -2209,7 +2300,7 @@ module prut_rcg_tb;
 
     // The count saturates
     for (int n = 0; n < 260; n++) add_extra_sample(grid_next + GRID * n + 8);
-    wait_ns(260 * GRID * RX_PERIOD + 2000.0);
+    wait_ns(real'(260 * GRID) * RX_PERIOD + 2000.0);
     wait_ns(SNAPSHOT_NS);
     check_snapshots(1'b0);
   endtask
@@ -2251,9 +2342,9 @@ module prut_rcg_tb;
 
     // A ring write to channel 12's carrier rate, performed between its dump
     // and its update three rounds later, cancels the update
-    while (rx_model.dumps.size() < 4) @(negedge rx_clk);
+    while (rx_model.dumps.size() < 4) @(rx_served);
     dump_time = real'(rx_model.dumps[0].accept_ps) / 1000.0;
-    while ($realtime < dump_time + 450.0) @(negedge ring_clk);
+    while ($realtime < dump_time + 450.0) @(ring_served);
     rx_write(12, RX_CARRIER_RATE, rx_model.channel[12].carrier_rate, 1'b1);
     wait_ns(5000.0);
     check_dumps();
@@ -2276,7 +2367,7 @@ module prut_rcg_tb;
     check_dumps();
 
     // Second dumps of the loop channels, after their updates
-    while (rx_model.dumps.size() < 10) @(negedge rx_clk);
+    while (rx_model.dumps.size() < 10) @(rx_served);
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
@@ -2342,7 +2433,8 @@ module prut_rcg_tb;
     for (int round_index = 0; round_index < 24; round_index++) begin
       wait_ns(10000.0);
       for (int c = 0; c < CHANNELS; c++) begin
-        prut_tx_model m = tx_model.main();
+        prut_tx_model m;
+        m = tx_model.main();
         if (m.waiting_words(c) < 3) begin
           push_command(c, 32'h9E37_79B9 * (c * 64 + pushed[c] + 1));
           pushed[c]++;
@@ -2402,7 +2494,8 @@ module prut_rcg_tb;
     // Let the lagging transmit model reach the pins
     repeat (MODEL_LAG + 20) @(negedge tx_clk);
     if ($test$plusargs("latency")) begin
-      prut_tx_model m = tx_model.main();
+      prut_tx_model m;
+      m = tx_model.main();
       foreach (m.applied[id]) begin
         if (tx_write_flit.exists(id)) note($sformatf("tx write %0d applied %0.1f ns after its flit", id,
                                                      tx_time(m.applied[id]) - tx_write_flit[id]));

@@ -87,7 +87,8 @@ package prut_rcg_tb_pkg;
 
   // Five significant digits, fixed point
   function automatic string significant5(real value);
-    real magnitude = (value < 0.0) ? -value : value;
+    real magnitude;
+    magnitude = (value < 0.0) ? -value : value;
     if (magnitude >= 10000.0) return $sformatf("%.0f", value);
     if (magnitude >= 1000.0)  return $sformatf("%.1f", value);
     if (magnitude >= 100.0)   return $sformatf("%.2f", value);
