@@ -38,7 +38,8 @@ FLOW_ENV = FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF
 .SECONDARY:
 
 .PHONY: all synth floorplan place reports route-estimate ci-flow equiv early check-floorplan check-floorplan-fault image \
-        trunk-segment versions FORCE clock route gds clock-check clock-check-fault signoff check-floorplan-final
+        trunk-segment versions FORCE clock route gds clock-check clock-check-fault signoff check-floorplan-final \
+        routed-timing
 all: place reports check-floorplan image
 
 # ------------------------------------------------------------------ Stamps ---
@@ -227,6 +228,12 @@ $(BUILD)/spef/ss.spef: $(FINAL).odb flow/extract.tcl
 	@mkdir -p $(@D) $(BUILD)/reports
 	$(FLOW_ENV) STAGE=11_final $(PNR) flow/extract.tcl > $(BUILD)/spef/extract.log 2>&1 \
 		|| (tail -40 $(BUILD)/spef/extract.log; false)
+
+# Setup and hold of every mode and corner on the extracted wires
+routed-timing: $(BUILD)/spef/ss.spef
+	$(FLOW_ENV) $(SPEF_ENV) $(PNR) flow/routed_timing.tcl > $(BUILD)/reports/11_final_timing.log 2>&1 \
+		|| (tail -40 $(BUILD)/reports/11_final_timing.log; false)
+	cat $(BUILD)/reports/11_final_scenes.tsv
 
 # The check must fail on a final DEF with one trunk inverter taken out, and
 # say why

@@ -14,7 +14,8 @@ set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set tap_width 900.0
+set tap_width 450.0
+set split_limit 800
 set band_reach 300.0
 set trunk_nets {}
 set taps {}
@@ -69,13 +70,6 @@ proc add_cell {master name x y input output_pin} {
 
 proc add_inverter {name x y input} { add_cell sky130_fd_sc_hd__clkinv_16 $name $x $y $input Y }
 
-# The first inverter of a pair is a clkinv_8, which loads the gate or
-# multiplexer ahead of it half as much as a clkinv_16.
-proc add_pair {name x y input {first sky130_fd_sc_hd__clkinv_8}} {
-    set middle [add_cell $first ${name}_first $x $y $input Y]
-    add_inverter $name [expr {$x + 5.52}] $y $middle
-}
-
 # Moves every load of a net onto the output of a new cell placed at x y
 proc buffer_net {name net x y} {
     set loads [loads_of $net]
@@ -88,40 +82,41 @@ proc buffer_net {name net x y} {
 }
 
 # ----------------------------------------------------------------- Trunk ---
-# A trunk is a balanced binary tree of clkinv_16 stages laid along one row of
-# the domain: the root at the clock controller drives two stages a quarter
-# of the span to each side, and so on, until the last stages, the taps, are
-# at most tap_width apart. The level count is even and the root is a pair,
-# whose small first inverter is all that the gate or multiplexer ahead of it
-# drives. Each sink moves to the tap whose share of the span holds it.
+# A trunk is laid along one row of the domain. A clkinv_8 at the clock
+# controller, all that the gate or multiplexer ahead of it drives, feeds a
+# clkinv_16 for each half of the span. Each of these drives a node a quarter
+# of the span out, where a clkinv_16 for each side of the node drives the
+# taps of that side, at most tap_width apart. Each sink moves to the tap
+# whose share of the span holds it.
+# Every driver has a wire to one side of its own. A trunk of forks, each
+# stage driving both sides, spent 0.43 ns in the root and up to 0.68 ns in
+# the stage that drove four taps.
 proc build_trunk {name source sinks x y} {
     set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
     set span [expr {max($east - $west, 1.0)}]
-    set levels [expr {max(1, int(ceil(log($span / $::tap_width) / log(2))))}]
-    set levels [expr {$levels + $levels % 2}]
-    set count [expr {1 << $levels}]
+    set count [expr {1 << max(2, int(ceil(log($span / $::tap_width) / log(2))))}]
     set share [expr {$span / $count}]
-    puts [format "Trunk %s: %d sinks, %.0f to %.0f um at y %.0f, %d levels, %d taps %.0f um apart" \
-        $name [llength $sinks] $west $east $y $levels $count $share]
+    puts [format "Trunk %s: %d sinks, %.0f to %.0f um at y %.0f, %d taps %.0f um apart" \
+        $name [llength $sinks] $west $east $y $count $share]
 
-    set root [add_pair ${name}_0 $x $y $source]
-    set nodes [list [list ${name}_0 [expr {($west + $east) / 2}] $root]]
-    set placed {}
-    for {set level 1} {$level <= $levels} {incr level} {
-        set next {}
-        set offset [expr {$span / (1 << ($level + 1))}]
-        foreach node $nodes {
-            lassign $node label x input
-            lappend ::trunk_nets $input
-            foreach {side sign} {w -1 e 1} {
-                set position [expr {$x + $sign * $offset}]
-                set output [add_inverter $label$side $position $y $input]
-                lappend next [list $label$side $position $output]
+    set first [add_cell sky130_fd_sc_hd__clkinv_8 ${name}_0 $x $y $source Y]
+    lappend ::trunk_nets $first
+    set nodes {}
+    foreach {side sign offset} {w -1 2.76 e 1 8.28} {
+        set root [add_inverter ${name}_0$side [expr {$x + $offset}] $y $first]
+        lappend ::trunk_nets $root
+        set node [expr {($west + $east) / 2 + $sign * $span / 4}]
+        foreach {half step} {w -1 e 1} {
+            set branch [add_inverter ${name}_0$side$half [expr {$node + 2.76 * $step}] $y $root]
+            lappend ::trunk_nets $branch
+            for {set index 0} {$index < $count / 4} {incr index} {
+                set position [expr {$node + $step * ($index + 0.5) * $share}]
+                set label ${name}_0$side$half$index
+                lappend nodes [list $label $position [add_inverter $label $position $y $branch]]
             }
         }
-        set nodes $next
     }
     set ordered [lsort -real -index 1 $nodes]
 
@@ -146,8 +141,27 @@ proc build_trunk {name source sinks x y} {
             }
             lappend ::taps $across $name
         }
+
+        # A tap of more than split_limit sinks is split in two by x, each half
+        # with a clkinv_16 of its own on the same driver. On the placement,
+        # leaf trees of 870 to 1,340 sinks took 0.69 to 0.88 ns, and those of
+        # 240 to 763 sinks 0.49 to 0.79 ns.
         if {[info exists group($index,along)]} {
-            foreach iterm $group($index,along) {
+            set along $group($index,along)
+            if {[llength $along] > $::split_limit} {
+                set along [lsort -real -index 0 [lmap iterm $along { list [lindex [pin_centre $iterm] 0] $iterm }]]
+                set half [expr {[llength $along] / 2}]
+                set east_tap [add_inverter ${label}s [expr {$x + $share / 4}] $y [$driver getNet]]
+                foreach item [lrange $along $half end] {
+                    set iterm [lindex $item 1]
+                    $iterm disconnect
+                    $iterm connect $east_tap
+                }
+                lappend ::taps $east_tap $name
+                [$::block findInst ${label}_cell] setLocation [dbu [expr {$x - $share / 4}]] [dbu $y]
+                set along [lmap item [lrange $along 0 [expr {$half - 1}]] { lindex $item 1 }]
+            }
+            foreach iterm $along {
                 $iterm disconnect
                 $iterm connect $tap
             }
@@ -157,6 +171,16 @@ proc build_trunk {name source sinks x y} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $tap
         }
+    }
+
+    # Drivers left without taps go too
+    foreach label [list ${name}_0ww ${name}_0we ${name}_0ew ${name}_0ee ${name}_0w ${name}_0e] {
+        set net [$::block findNet $label]
+        if {[llength [loads_of $net]]} continue
+        set at [lsearch -exact $::trunk_nets $net]
+        set ::trunk_nets [lreplace $::trunk_nets $at $at]
+        odb::dbInst_destroy [$::block findInst ${label}_cell]
+        odb::dbNet_destroy $net
     }
 }
 
@@ -263,9 +287,8 @@ foreach port {tx_clk rx_clk ring_clk} {
     lappend trunk_nets [buffer_net clock_pin_$port [pin_net $port] $x $y]
 }
 
-# scan_clk runs from its pin buffer to a pair beside the ring multiplexer,
-# which drives the three multiplexers and the capture synchronizers.
-# In func mode scan_clk is data, so the placement gave it a port buffer and
+# scan_clk runs from its pin buffer to the three multiplexers and the capture
+# synchronizers. In func mode scan_clk is data, so the placement gave it a port buffer and
 # a repeater chain. The chain comes out, and the pins behind it, each of which
 # it reached through an even number of inverters, join the pin's net.
 set scan_pin [pin_net scan_clk]
@@ -298,20 +321,52 @@ foreach iterm $scan_sinks {
 }
 puts "scan_clk: [llength $repeaters] repeaters taken out, [llength $scan_sinks] pins on the trunk"
 
-# The pair's first inverter stands at the ring multiplexer and drives three
-# second inverters beside it, one for each multiplexer, so that each long
-# run to a clock controller has a driver of its own.
-lassign [pin_place scan_clk] x y
-set scan_net [buffer_net clock_pin_scan_clk $scan_pin $x $y]
+# Each multiplexer gets a run of its own from the pin. A clkinv_16 beside the
+# pin buffer drives the wire along the west margin and round the corner of
+# the west macro column, where a second one takes the run east to the
+# multiplexer. A run through the ring multiplexer's corner took 1.37 ns to
+# the receive multiplexer, against 0.78 ns for rx_clk.
+# The second inverter stands under or over the column, not beyond it, so that
+# the first wire cannot take the 60 um channel east of the column, which holds
+# the ring pins of the command memory. The run east keeps scan_clearance from
+# the column, and so stays 50 um or more from the trunk rows.
+set scan_clearance 60.0
+set column_east 0.0
+set column_south 1e9
+set column_north 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[um [$box xMin]] > 200} continue
+    set column_east  [expr {max($column_east, [um [$box xMax]])}]
+    set column_south [expr {min($column_south, [um [$box yMin]])}]
+    set column_north [expr {max($column_north, [um [$box yMax]])}]
+}
+
+proc scan_run {name source x y pin_x pin_y} {
+    set corner_x [expr {$::column_east - 20}]
+    if {$y > $pin_y} {
+        set corner_y [expr {$::column_north + $::scan_clearance}]
+    } else {
+        set corner_y [expr {$::column_south - $::scan_clearance}]
+    }
+    set first [add_inverter ${name}_first $pin_x $pin_y $source]
+    set last [add_inverter $name $corner_x $corner_y $first]
+    lappend ::trunk_nets $first $last
+    puts [format "Scan run %s: second inverter at %.0f %.0f, multiplexer at %.0f %.0f" \
+        $name $corner_x $corner_y $x $y]
+    return $last
+}
+
+lassign [pin_place scan_clk] pin_x pin_y
+set scan_net [buffer_net clock_pin_scan_clk $scan_pin $pin_x $pin_y]
 lappend trunk_nets $scan_net
 set scan_loads [loads_of $scan_net]
-lassign $occ(ring) x y
-set scan_end(ring) [add_pair clock_scan $x [expr {$y + 2 * $gap}] $scan_net sky130_fd_sc_hd__clkinv_16]
-set scan_first [$block findNet clock_scan_first]
-lappend trunk_nets $scan_first $scan_end(ring)
-foreach {domain offset} {tx 5.52 rx 11.04} {
-    set scan_end($domain) [add_inverter clock_scan_$domain [expr {$x + $offset}] [expr {$y + 3 * $gap}] $scan_first]
-    lappend trunk_nets $scan_end($domain)
+set offset 16.0
+foreach {domain name} {tx u_tx_occ.u_clock_mux.u_cell rx u_rx_occ.u_clock_mux.u_cell ring u_ring_clk_mux.u_cell} {
+    lassign [centre [$block findInst $name]] x y
+    set scan_end($domain) [scan_run clock_scan_$domain $scan_net $x $y [expr {$pin_x + $offset}] $pin_y]
+    set offset [expr {$offset + 6}]
 }
 foreach iterm $scan_loads {
     set domain [lindex [split [[$iterm getInst] getName] _.] 1]
@@ -341,8 +396,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------- Padding ---
-# Every tap is brought to the latest tap of its domain by clkbuf_2 cells
-# before its pair, one per round, while the gap exceeds half a cell's delay.
+# Every tap is brought to the latest tap of its domain by pad cells ahead of
+# its inverter, one per round, while the gap exceeds the last pad's delay.
 proc sinks_below {net} {
     set found {}
     set queue [list $net]

@@ -17,22 +17,24 @@ cell area without the 1,804,117 um2 of the macros, as synthesized for run 1
 and with taps and buffers for the placements.
 Figures on SRAM paths rest on the typical-only SRAM model and are estimates.
 
-=== =================== ============== ====== ===== ===== ======== === ==========
-No. Record              Stage reached  WNS    TNS   Hold  Overflow DRC Area (um2)
-=== =================== ============== ====== ===== ===== ======== === ==========
-1   first_synthesis.rst stitch (stops) +0.12  n/a   n/a   n/a      n/a 565,508
-2   first_placement.rst global route   +0.453 0.000 0.503 35,316   n/a 802,599
-3   first_placement.rst global route   +0.715 0.000 0.503 90       n/a 794,066
-4   trunk_segment.rst   trunk segment  n/a    n/a   n/a   n/a      n/a n/a
-5   first_placement.rst early sign-off n/a    n/a   n/a   n/a      n/a n/a
-6   first_layout.rst    clock tree     n/a    n/a   n/a   n/a      n/a n/a
-7   first_layout.rst    global route   +0.89  0.000 -0.09 127      n/a 830,447
-8   first_layout.rst    GDS, sign-off  +1.191 0.000 +0.107 323     0   833,347
-9   second_layout.rst   GDS            +1.009 0.000 +0.133 218     0   n/a
-10  second_layout.rst   GDS            +1.127 0.000 +0.137 13      0   n/a
-11  second_layout.rst   GDS            +0.933 0.000 +0.149 15      0   n/a
-12  second_layout.rst   GDS            +1.181 0.000 +0.137 0       0   834,348
-=== =================== ============== ====== ===== ===== ======== === ==========
+=== =================== ============== ====== ===== ====== ======== === ==========
+No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um2)
+=== =================== ============== ====== ===== ====== ======== === ==========
+1   first_synthesis.rst stitch (stops) +0.12  n/a   n/a    n/a      n/a 565,508
+2   first_placement.rst global route   +0.453 0.000 0.503  35,316   n/a 802,599
+3   first_placement.rst global route   +0.715 0.000 0.503  90       n/a 794,066
+4   trunk_segment.rst   trunk segment  n/a    n/a   n/a    n/a      n/a n/a
+5   first_placement.rst early sign-off n/a    n/a   n/a    n/a      n/a n/a
+6   first_layout.rst    clock tree     n/a    n/a   n/a    n/a      n/a n/a
+7   first_layout.rst    global route   +0.89  0.000 -0.09  127      n/a 830,447
+8   first_layout.rst    GDS, sign-off  +1.191 0.000 +0.107 323      0   833,347
+9   second_layout.rst   GDS            +1.009 0.000 +0.133 218      0   n/a
+10  second_layout.rst   GDS            +1.127 0.000 +0.137 13       0   n/a
+11  second_layout.rst   GDS            +0.933 0.000 +0.149 15       0   n/a
+12  second_layout.rst   GDS            +1.181 0.000 +0.137 0        0   834,348
+13  third_layout.rst    clock check    +0.885 0.000 +0.133 0        0   832,073
+14  third_layout.rst    GDS            +1.009 0.000 +0.135 0        0   829,014
+=== =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
 the registers need 36 chains and the RTL has 32. Runs 2 and 3 went through
@@ -57,3 +59,9 @@ Runs 9 to 11 are the three attempts on clock insertion in
 ``second_layout.rst``, with the electrical, hold and congestion fixes, and
 run 12 is the last layout, on a new synthesis. Their slack and hold are
 global-route estimates, with the maximum RC rules.
+
+Run 13 routed a trunk of forks with eight taps, on the placement of run 12
+built again on 4 threads, and its slack and hold are global-route estimates.
+Run 14 is the fourth attempt on clock insertion, on a new synthesis with the
+faster clock multiplexer. Its slack and hold come from extracted wires, and
+its clock check fails only in shift mode at ss, in tx and rx.
