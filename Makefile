@@ -271,7 +271,7 @@ versions:
 # checks, equivalence of its netlist, early sign-off of the placed layout,
 # the floorplan check and its failing case, and the tables against their
 # generator.
-CI_SIGNOFF_ONLY := lock,design,bench,mutants
+CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
 ci: ci-signoff ci-flow equiv early check-floorplan-fault tables-check
 

@@ -644,6 +644,15 @@ the 480 um column, five channels of 60 um and five macros of 683 um, so
 4,276 um, and leaves an east margin of 458 um. The row's 417 um height leaves
 bands of about 370 um north and south for the logic.
 
+The RTL is frozen at commit 5d1fc6d, with CHANNELS 16. Its synthesis has
+35,683 cells, 17,627 of them flip-flops. At the start of placement the
+standard cells with their scan twins take 678,232 um2 and the macros
+1,804,117 um2, so 45% starting utilization and the 4:1 outline give a core of
+4,727.42 um by 1,166.88 um and a die of 4,747.66 um by 1,188.64 um
+(5.643 mm2). The floorplan script derives these figures from the netlist, so
+they follow any later netlist. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
 11 Clock structure
 ==================
 
