@@ -267,7 +267,7 @@ versions:
 
 # ---------------------------------------------------------------------- CI ---
 # The landing test: sign-off of the lock, the design description and the
-# bench (with mutants), the flow through legal placement with its stage
+# bench with coverage and mutants, the flow through legal placement with its stage
 # checks, equivalence of its netlist, early sign-off of the placed layout,
 # the floorplan check and its failing case, and the tables against their
 # generator.
