@@ -70,9 +70,9 @@ module prut_rcg_tb;
   logic [15:0]            ring_out_addr;
   logic [31:0]            ring_out_data;
   logic                   epoch_in;
-  logic                   scan_clk;
+  bit                     scan_clk;
   logic                   scan_en;
-  logic                   test_mode;
+  bit                     test_mode;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
@@ -147,24 +147,31 @@ module prut_rcg_tb;
     end
   end
 
+  // ring_clk stands low while the capture section clocks the ring from
+  // scan_clk
+  bit ring_clock_on;
+
   initial begin
-    ring_clk  = 1'b0;
-    ring_edge = 0;
+    ring_clk      = 1'b0;
+    ring_edge     = 0;
+    ring_clock_on = 1'b1;
     #(RING_START);
     forever begin
-      ring_clk = 1'b1;
-      ring_edge++;
+      if (ring_clock_on) begin
+        ring_clk = 1'b1;
+        ring_edge++;
+      end
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
     end
   end
 
-  // scan_clk is held still in func mode
-  assign scan_clk  = 1'b0;
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in   = '0;
+  // scan_clk moves only in the capture section, test_mode also at power-on
+  initial scan_clk = 1'b0;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
 
   function automatic realtime tx_time(longint at_edge);
     return TX_START + real'(at_edge - 1) * tx_period;
@@ -1041,10 +1048,40 @@ module prut_rcg_tb;
   assign rx_rst_n   = rx_rst_n_drive;
   assign ring_rst_n = ring_rst_n_drive;
 
+  // Every pin starts high and falls before the first clock edge, in test
+  // mode so that the pins drive the internal resets directly. In a two-state
+  // simulation from random values, an asynchronous reset whose net starts
+  // low gives no edge, and its registers keep their start values until
+  // their clock runs.
   initial begin
+    test_mode        = 1'b1;
+    tx_rst_n_drive   = 1'b1;
+    rx_rst_n_drive   = 1'b1;
+    ring_rst_n_drive = 1'b1;
+    #(0.5);
     tx_rst_n_drive   = 1'b0;
     rx_rst_n_drive   = 1'b0;
     ring_rst_n_drive = 1'b0;
+    #(0.3);
+    test_mode        = 1'b0;
+  end
+
+  // Outputs in the first cycle of a reset, before any clock edge
+  always @(negedge tx_rst_n) begin
+    #(1.0);
+    if (tx_rst_n === 1'b0 && {tx_out_valid, tx_out_tag, tx_out_i, tx_out_q} !== '0) begin
+      miss($sformatf("tx outputs 1 ns into the tx reset: valid %b tag %h i %h q %h", tx_out_valid, tx_out_tag,
+                     tx_out_i, tx_out_q));
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    #(1.0);
+    if (ring_rst_n === 1'b0 && {ring_out_valid, ring_out_write, ring_out_done, ring_out_error, ring_out_addr,
+                                ring_out_data} !== '0) begin
+      miss($sformatf("ring outputs 1 ns into the ring reset: %h", {ring_out_valid, ring_out_write, ring_out_done,
+                                                                     ring_out_error, ring_out_addr, ring_out_data}));
+    end
   end
 
   // The internal reset follows the pin at once, so the outputs are cleared
@@ -1105,7 +1142,7 @@ module prut_rcg_tb;
     post_last[1]      = -1000;
   endtask
 
-  // Power-on: every reset low from time zero
+  // Power-on: every reset pin low since shortly after time zero
   task automatic bring_up();
     #(60.0);
     ring_check_on = 1'b1;
@@ -1733,8 +1770,13 @@ module prut_rcg_tb;
     start_tx(k0);
     wait_ns(15000.0);
 
-    // A 12 ns pulse: the ring must still see the flag
-    @(posedge tx_clk);
+    // A 12 ns pulse, while channel 1 is at the head of the ring: the ring
+    // must still see the flag
+    begin
+      prut_tx_model m;
+      m = tx_model.main();
+      do @(posedge tx_clk); while (m.head(tx_edge) != 1);
+    end
     #(3.0);
     assert_tx_reset();
     #(12.0);
@@ -1791,10 +1833,13 @@ module prut_rcg_tb;
     read_register(COMMAND_BASE + 16'd0, word);
     if (word[5:0] != 0) miss($sformatf("channel 0 keeps %0d stale command words after the tx reset", word[5:0]));
 
+    // The reset brought the ring back to channel 0, so the first frame
+    // starts with channel 0 although no channel write has turned the ring
+    // since. The channels are set up while the side runs.
+    start_tx(k0);
     for (int c = 0; c < 2; c++) begin
       setup_tx(c, tx_chip_of(c) + 150, TX_CODE_RATE_NOMINAL, 32'h0, 32'sd1048576 * (c + 1), 24'h0, 0, 1'b1);
     end
-    start_tx(k0);
     wait_ns(40000.0);
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
@@ -2221,7 +2266,13 @@ module prut_rcg_tb;
     fork
       for (int c = 0; c < CHANNELS; c++) setup_rx(c, 1023 - 20, RX_CODE_RATE_NOMINAL, 32'h0100_0000 * c, 0,
                                                   rx_ctrl(1, 0, 0, 0));
-      for (int c = 0; c < 4; c++) setup_tx(c, tx_chip_of(c), TX_CODE_RATE_NOMINAL, 0, 32'sd4194304, 24'h0, 0, 1);
+      begin
+        for (int c = 0; c < 4; c++) setup_tx(c, tx_chip_of(c), TX_CODE_RATE_NOMINAL, 0, 32'sd4194304, 24'h0, 0, 1);
+
+        // Every other channel only gets a code phase of its own, so that no
+        // two channels of a burst share a range
+        for (int c = 4; c < CHANNELS; c++) tx_write(c, TX_CODE_PHASE, 32'(tx_chip_of(c)));
+      end
     join
     start_tx(k0);
     start_rx();
@@ -2273,6 +2324,7 @@ module prut_rcg_tb;
     check_snapshots(1'b1);
     wait_ns(5000.0);
     report_latency();
+    capture_section();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2309,30 +2361,36 @@ module prut_rcg_tb;
   // Loop filter and ranges
   // --------------------------------------------------------------------------
 
-  // Loop channels 0, 4, 8 and 12 use one code memory each and dump in one
-  // round, so that channel 4q has q updates ahead of its own. Channels 2 and
-  // 6 cross code words half a word away from them, so no two channels of a
-  // memory ever wait for one return buffer.
+  // Twelve loop channels dump in one round, so the queue holds twelve
+  // entries and each update waits for those of the lower loop channels.
+  // Channels 0, 4, 8 and 12 receive their own signals. The others see only
+  // noise, and their high delay gain lets every update move the code phase
+  // of their next dump. Channels 2 and 6 cross code words half a word away
+  // from the loop channels. Channel 11 starts just before the code wrap, so
+  // its late replica meets chip 4091 while the prompt is at chip 0.
   task automatic test_loop();
     longint  k0;
     realtime dump_time;
-    int      loop_channel [4] = '{0, 4, 8, 12};
+    int      loop_channel [12] = '{0, 1, 3, 4, 5, 7, 8, 9, 12, 13, 14, 15};
+    int      dumps_expected;
 
     for (int c = 0; c < 4; c++) queue_code_span(c, tx_chip_of(c), 450);
     for (int c = 0; c < 4; c++) queue_code_span(c, tx_chip_of(c) + 50, 400);
-    foreach (loop_channel[n]) queue_code_span(loop_channel[n], 1023 - 30, 1300);
+    foreach (loop_channel[n]) queue_code_span(loop_channel[n], 1023 - 30, (loop_channel[n] % 4 == 0) ? 1300 : 1100);
     queue_code_span(2, 2609, 1300);
     queue_code_span(6, 2385, 1300);
+    queue_code_span(11, CODE_CHIPS - 5, 1100);
     for (int c = 0; c < 4; c++) add_own_signal(4 * c, 1023 - 30, RX_CODE_RATE_FAST, 32'h0002_0000 * c, 14);
     load_codes();
     fork
       begin
         foreach (loop_channel[n]) begin
           setup_rx(loop_channel[n], 1023 - 30, RX_CODE_RATE_FAST, 32'h0800_0000 * n, 32'h0000_4000,
-                   rx_ctrl(1, 1, 6, 10));
+                   rx_ctrl(1, 1, (loop_channel[n] % 4 == 0) ? 6 : 14, 10));
         end
         setup_rx(2, 2609, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 0, 0, 0));
         setup_rx(6, 2385, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 0, 0, 0));
+        setup_rx(11, CODE_CHIPS - 5, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 0, 0, 0));
       end
       for (int c = 0; c < 4; c++) setup_tx(c, tx_chip_of(c), TX_CODE_RATE_NOMINAL, 0, 32'sd4194304 * c, 24'h0, 0, 1);
     join
@@ -2340,10 +2398,10 @@ module prut_rcg_tb;
     for (int n = 1; n <= 12; n++) schedule_epoch(k0 + n * 400 * CHANNELS);
     start_rx();
 
-    // A ring write to channel 12's carrier rate, performed between its dump
-    // and its update three rounds later, cancels the update
-    while (rx_model.dumps.size() < 4) @(rx_served);
-    dump_time = real'(rx_model.dumps[0].accept_ps) / 1000.0;
+    // A ring write to channel 12's carrier rate, performed while its dump
+    // waits in the middle of the queue, cancels the update
+    while (rx_model.dumps.size() < 13) @(rx_served);
+    dump_time = real'(rx_model.dumps[12].accept_ps) / 1000.0;
     while ($realtime < dump_time + 450.0) @(ring_served);
     rx_write(12, RX_CARRIER_RATE, rx_model.channel[12].carrier_rate, 1'b1);
     wait_ns(5000.0);
@@ -2366,8 +2424,10 @@ module prut_rcg_tb;
     for (int n = 1; n <= 6; n++) schedule_epoch(k0 + n * 400 * CHANNELS);
     check_dumps();
 
-    // Second dumps of the loop channels, after their updates
-    while (rx_model.dumps.size() < 10) @(rx_served);
+    // Second dumps of the loop channels, after their updates, and channel
+    // 11's dump at chip 1023
+    dumps_expected = 2 * $size(loop_channel) + 4;
+    while (rx_model.dumps.size() < dumps_expected) @(rx_served);
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
@@ -2446,6 +2506,89 @@ module prut_rcg_tb;
     check_snapshots(1'b1);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Capture mode
+  // --------------------------------------------------------------------------
+
+  // Ends the epoch run, in which every transmit channel is valid. In capture
+  // mode each trigger gives the transmit side exactly two clock pulses, and
+  // the ring runs on scan_clk. The transmit model cannot follow the pulses,
+  // so this section checks the pins by itself and nothing runs after it.
+  task automatic capture_section();
+    bit [28:0]                held;
+    bit [28:0]                seen;
+    bit                       moved;
+    flit_t                    sent [$];
+    logic [$bits(flit_t)-1:0] observed;
+    flit_t                    expected;
+    flit_t                    read_id;
+
+    // Every slot so far checked, then ring_clk stopped low
+    repeat (MODEL_LAG + 20) @(negedge tx_clk);
+    tx_check_on   = 1'b0;
+    ring_check_on = 1'b0;
+    @(ring_served);
+    ring_clock_on = 1'b0;
+    wait_ns(2.0 * RING_PERIOD);
+    ring_in_drive = '0;
+    test_mode     = 1'b1;
+
+    // No pulse without a trigger
+    repeat (8) @(negedge tx_clk);
+    held  = {tx_out_valid, tx_out_tag, tx_out_i, tx_out_q};
+    moved = 1'b0;
+    if (!held[28]) miss("capture: no valid transmit sample held after entering capture mode");
+    repeat (40) begin
+      @(negedge tx_clk);
+      seen = {tx_out_valid, tx_out_tag, tx_out_i, tx_out_q};
+      if (seen != held && !moved) begin
+        moved = 1'b1;
+        miss($sformatf("capture: tx outputs move without a trigger, from %h to %h", held, seen));
+      end
+    end
+
+    // Two pulses per trigger, so the output moves on by two slots
+    for (int n = 0; n < 3; n++) begin
+      scan_clk = 1'b1;
+      #(20.0);
+      scan_clk = 1'b0;
+      repeat (16) @(negedge tx_clk);
+      seen = {tx_out_valid, tx_out_tag, tx_out_i, tx_out_q};
+      if (!seen[28] || seen[27:24] != held[27:24] + 4'd2) begin
+        miss($sformatf("capture: trigger %0d moves tx from tag %0d to valid %0d tag %0d, expected tag %0d", n,
+                       held[27:24], seen[28], seen[27:24], 4'(held[27:24] + 4'd2)));
+      end
+      held = seen;
+    end
+
+    // An ID read on a free-running scan_clk. Transmit and receive are held
+    // in reset, which keeps their clock controllers closed.
+    tx_rst_n_drive = 1'b0;
+    rx_rst_n_drive = 1'b0;
+    wait_ns(100.0);
+    read_id = '{valid: 1'b1, write: 1'b0, done: 1'b0, error: 1'b0, addr: ID_ADDR, data: 32'h0};
+    for (int edge_index = 1; edge_index <= 12; edge_index++) begin
+      sent.push_back((edge_index == 2) ? read_id : '0);
+      ring_in_drive = sent[edge_index - 1];
+      #(20.0);
+      scan_clk = 1'b1;
+      #(20.0);
+      scan_clk = 1'b0;
+      if (edge_index > 6) begin
+        expected = sent[edge_index - 7];
+        if (expected.valid) begin
+          expected.done = 1'b1;
+          expected.data = ID_VALUE;
+        end
+        observed = {ring_out_valid, ring_out_write, ring_out_done, ring_out_error, ring_out_addr, ring_out_data};
+        if (observed !== expected) begin
+          miss($sformatf("capture: ring output after scan_clk edge %0d is %h, expected %h", edge_index, observed,
+                         expected));
+        end
+      end
+    end
+    ring_in_drive = '0;
+  endtask
 
   // ==========================================================================
   // Run
