@@ -12,7 +12,10 @@ RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 include tools/tools.mk
 include $(wildcard mk/*.mk)
 
-THREADS := 8
+# Threads of the layout and synthesis tools, pinned so that runs repeat
+# exactly, and of the sign-off command
+THREADS         := 4
+SIGNOFF_THREADS := 8
 BUILD   := build/flow
 STAMPS  := $(BUILD)/stamps
 MODES   := func shift capture
@@ -253,7 +256,7 @@ clock-check-fault: $(FINAL).odb
 OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim latency-check
 
 signoff: gds
-	signoff run signoff/prut_rcg.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) --out build/signoff/full; status=$$?; \
 		for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 		$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL).v || status=1; \
 		exit $$status
@@ -276,7 +279,7 @@ CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 ci: ci-signoff ci-flow equiv early check-floorplan-fault tables-check
 
 ci-signoff:
-	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
 tables-check:
 	python3 scripts/gen_tables.py --check

@@ -659,9 +659,11 @@ from a report, a review or a failing test, named in its commit.
 Insertion delay is limited to 3.5 ns from the block pin to every flip-flop and
 SRAM clock pin, through the clock controller, and skew to 0.6 ns within each
 domain in every mode. Each clock gets a balanced trunk on met3 of
-sky130_fd_sc_hd__clkinv_16 pairs about 1.2 mm apart, with a double-width,
-double-space rule, and the tree builder builds only the leaves below the trunk
-taps. Near taps are padded to the far ones. The OCCs sit at the centres of
+sky130_fd_sc_hd__clkinv_16 stages about 1.5 mm apart, at single width with
+double spacing, and the tree builder builds only the leaves below the trunk
+taps. A double-width met3 wire does not fit between the power grid's via
+stacks, so the router stepped it onto met4 about every 16 um
+(runs/trunk_segment.rst). Near taps are padded to the far ones. The OCCs sit at the centres of
 their trunks, and scan_clk has its own trunk from the west pin to the two OCCs
 and the ring multiplexer.
 

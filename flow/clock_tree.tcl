@@ -71,9 +71,9 @@ proc add_cell {master name x y input output_pin} {
 proc add_inverter {name x y input} { add_cell sky130_fd_sc_hd__clkinv_16 $name $x $y $input Y }
 
 # Moves every load of a net onto the output of a new cell placed at x y
-proc buffer_net {name net x y} {
+proc buffer_net {name net x y {master sky130_fd_sc_hd__clkbuf_16} {output_pin X}} {
     set loads [loads_of $net]
-    set output [add_cell sky130_fd_sc_hd__clkbuf_16 $name $x $y $net X]
+    set output [add_cell $master $name $x $y $net $output_pin]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
@@ -321,15 +321,17 @@ foreach iterm $scan_sinks {
 }
 puts "scan_clk: [llength $repeaters] repeaters taken out, [llength $scan_sinks] pins on the trunk"
 
-# Each multiplexer gets a run of its own from the pin. A clkinv_16 beside the
-# pin buffer drives the wire along the west margin and round the corner of
-# the west macro column, where a second one takes the run east to the
-# multiplexer. A run through the ring multiplexer's corner took 1.37 ns to
-# the receive multiplexer, against 0.78 ns for rx_clk.
-# The second inverter stands under or over the column, not beyond it, so that
-# the first wire cannot take the 60 um channel east of the column, which holds
-# the ring pins of the command memory. The run east keeps scan_clearance from
-# the column, and so stays 50 um or more from the trunk rows.
+# Each multiplexer gets a run of its own from the pin. A clkinv_16 at the pin
+# feeds one clkinv_16 per run beside it, which drives the wire along the west
+# margin and round the corner of the west macro column. A third clkinv_16
+# halfway along the run and a fourth next to the multiplexer follow, so that
+# no stage drives more than about 1.6 mm and the multiplexer sees a sharp
+# edge. Shorter stages cost more in their own delay than they save on the
+# wire.
+# The run keeps scan_clearance from the column, and so stays 50 um or more
+# from the trunk rows. A halfway inverter that falls short of the corner
+# stands at the corner instead, so that the first wire cannot take the 60 um
+# channel east of the column, which holds the ring pins of the command memory.
 set scan_clearance 60.0
 set column_east 0.0
 set column_south 1e9
@@ -350,16 +352,22 @@ proc scan_run {name source x y pin_x pin_y} {
     } else {
         set corner_y [expr {$::column_south - $::scan_clearance}]
     }
+    set to_corner [expr {abs($corner_x - $pin_x) + abs($corner_y - $pin_y)}]
+    set beyond [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+    set past [expr {($to_corner + $beyond) / 2 - $to_corner}]
+    set middle_x [expr {$corner_x + min(max($past, 0.0), $x - $corner_x)}]
+
     set first [add_inverter ${name}_first $pin_x $pin_y $source]
-    set last [add_inverter $name $corner_x $corner_y $first]
-    lappend ::trunk_nets $first $last
-    puts [format "Scan run %s: second inverter at %.0f %.0f, multiplexer at %.0f %.0f" \
-        $name $corner_x $corner_y $x $y]
+    set middle [add_inverter ${name}_middle $middle_x $corner_y $first]
+    set last [add_inverter $name [expr {$x - 8}] $y $middle]
+    lappend ::trunk_nets $first $middle $last
+    puts [format "Scan run %s: %.0f um to the corner, %.0f um beyond, halfway inverter at %.0f %.0f, multiplexer at %.0f %.0f" \
+        $name $to_corner $beyond $middle_x $corner_y $x $y]
     return $last
 }
 
 lassign [pin_place scan_clk] pin_x pin_y
-set scan_net [buffer_net clock_pin_scan_clk $scan_pin $pin_x $pin_y]
+set scan_net [buffer_net clock_pin_scan_clk $scan_pin $pin_x $pin_y sky130_fd_sc_hd__clkinv_16 Y]
 lappend trunk_nets $scan_net
 set scan_loads [loads_of $scan_net]
 set offset 16.0
@@ -381,8 +389,11 @@ detailed_placement
 check_placement
 
 # ---------------------------------------------------------------- Wiring ---
-# The trunk wires route on met3 and met4 at twice the width and spacing
-create_ndr -name trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+# The trunk wires route on met3 and met4 at twice the spacing, and on met4 at
+# twice the width. A met3 wire of twice the width does not fit between the
+# via stacks that join the met1 rails to the met4 straps, so it steps round
+# every strap on met4, and a 1.2 mm segment takes 0.36 ns instead of 0.30.
+create_ndr -name trunk -width {met3 *1 met4 *2} -spacing {met3 *2 met4 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
 }

@@ -12,6 +12,12 @@ file mkdir $flow_dir/reports
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $flow_dir/reports/10_route_drc.rpt -verbose 1
 
+# Any violation that the router leaves stops the step
+set report [open $flow_dir/reports/10_route_drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+if {$violations} { error "detailed route leaves $violations violations, see $flow_dir/reports/10_route_drc.rpt" }
+
 check_wiring
 check_antennas
 

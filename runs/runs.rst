@@ -34,6 +34,9 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 12  second_layout.rst   GDS            +1.181 0.000 +0.137 0        0   834,348
 13  third_layout.rst    clock check    +0.885 0.000 +0.133 0        0   832,073
 14  third_layout.rst    GDS            +1.009 0.000 +0.135 0        0   829,014
+15  third_layout.rst    extraction     +0.881 0.000 +0.128 1        0   835,208
+16  third_layout.rst    extraction     +0.897 0.000 +0.138 0        0   835,217
+17  third_layout.rst    GDS            +0.899 0.000 +0.131 0        0   835,217
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -65,3 +68,13 @@ built again on 4 threads, and its slack and hold are global-route estimates.
 Run 14 is the fourth attempt on clock insertion, on a new synthesis with the
 faster clock multiplexer. Its slack and hold come from extracted wires, and
 its clock check fails only in shift mode at ss, in tx and rx.
+
+Runs 15 to 17 start from a new synthesis of the current RTL and share one
+placement, with slack and hold from extracted wires. Run 15 is the clock step
+of run 14, whose global route overflowed one gcell and was routed on for the
+comparison only. Run 16 has the new scan_clk runs with the trunk wires still
+at double width on met3. Run 17 is the fifth attempt on clock insertion, with
+the new runs and every trunk wire at single width on met3. Its clock check
+fails only in shift mode at ss, in tx and rx, by 0.05 ns at most. The trunk
+segment of run 4 was timed again under the core power grid, at 0.30 ns per mm
+for the double-width wire and 0.25 ns per mm at single width.

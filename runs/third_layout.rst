@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. third_layout.rst
-.. Clock insertion delay at ss, fourth attempt
+.. Clock insertion delay at ss, fourth and fifth attempts
 .. ----------------------------------------------------------------------------
 
-=============================================
-Third layout: clock insertion, fourth attempt
-=============================================
+========================================================
+Third layout: clock insertion, fourth and fifth attempts
+========================================================
 
 1 Run
 =====
@@ -248,3 +248,213 @@ and pass. The bench and ``make ci-flow`` were not run after the multiplexer
 change. Moving rx_clk to the centre of the receive macros' clock pins
 (x 1,862 um instead of 2,188 um) would shorten its 571 um pin wire, for an
 estimated 0.05 ns, and was not tried.
+
+8 Fifth attempt
+===============
+
+8.1 Run
+-------
+
+The fifth attempt gives each scan_clk run a stage halfway along and a last
+stage next to its multiplexer, and routes every trunk wire on met3 at single
+width with double spacing. It was built from a new synthesis of the current
+RTL through GDS and extracted, with ``make THREADS=4 gds clock-check
+routed-timing``. Func, capture and the ring meet 3.5 ns in every row, and
+skew is at most 0.38 ns. Shift mode at ss still misses, by 0.046 ns in tx and
+0.027 ns in rx. The global route has no overflow, the detailed route ends
+with no violation, and setup and hold are met in every scene on extracted
+wires.
+
+The new synthesis moved the scan_clk pin from y 935 um to y 548 um on the
+west edge. The run to the transmit multiplexer grew from 3.06 mm to 3.19 mm,
+and that to the receive multiplexer shrank from 2.96 mm to 2.40 mm.
+
+8.2 Cause
+---------
+
+The trunk segment of run 4 (0.214 ns/mm) was timed without the power grid.
+In the block, a met3 wire of twice the width does not fit between the via
+stacks that join the met1 rails to the met4 straps, one every 13.57 um, so
+the router steps round each strap on met4. The scan_clk run to the transmit
+multiplexer of the fourth layout went onto met4 about every 16 um of its
+2,336 um and had 0.214 pF/mm, twice the 0.108 pF/mm of the segment alone.
+The trunk wires of that layout had 0.12 to 0.24 pF/mm. The segment is now timed under the block's core grid
+(``make trunk-segment``, ``trunk_segment.rst``), where it takes 0.30 ns/mm at
+double width and 0.25 ns/mm at single width, both with double spacing.
+
+At these costs a clkinv_16 stage adds more delay of its own than a shorter
+wire saves, so stages 1.0 to 1.2 mm apart were slower than stages about
+1.5 mm apart (section 8.5).
+
+8.3 Changes
+-----------
+
+The changes made for this run are listed below.
+
+======================================= ===================================================
+Change                                  Reason
+======================================= ===================================================
+A clkinv_16 at the scan_clk pin, in     Each run has three inverters, so the pin stage must
+place of the clkbuf_16, feeds one       invert. With three loads it is about 0.04 ns faster
+clkinv_16 per run                       than the clkbuf_16.
+A clkinv_16 halfway along each run,     No stage drives more than 1.6 mm, and the
+and one next to its multiplexer         multiplexer takes 0.36 ns in shift mode as in func
+                                        mode, against 0.59 ns for the fourth attempt's runs
+                                        on this placement.
+Trunk rule on met3 at single width and  The wire fits between the via stacks. On the same
+double spacing (met4 unchanged)         placement the trunk wires hold 11% less
+                                        capacitance, and those of the latest paths about
+                                        a quarter less (0.184 against 0.256 pF for the
+                                        first stage of the transmit trunk).
+``flow/trunk_segment.tcl`` times both   The earlier segment had no power grid.
+rules under the core power grid
+======================================= ===================================================
+
+8.4 Clock figures
+-----------------
+
+Three clock steps were routed and extracted on the same placement: that of
+the fourth attempt, the new scan_clk runs alone (trunk wires at double
+width), and this layout. Their insertion delay at ss is listed below in ns,
+with the skew in brackets. The fourth attempt's step overflowed one met1
+gcell in the global route of this placement, and was routed on for the
+comparison only.
+
+============ ============== ============== ============
+Mode, domain Fourth attempt New runs alone This layout
+============ ============== ============== ============
+func tx      3.190 (0.38)   3.179 (0.38)   3.041 (0.37)
+func rx      3.383 (0.40)   3.380 (0.42)   3.214 (0.38)
+func ring    2.627 (0.24)   2.621 (0.24)   2.467 (0.24)
+shift tx     3.804 (0.38)   3.671 (0.38)   3.546 (0.37)
+shift rx     3.752 (0.40)   3.660 (0.42)   3.527 (0.38)
+shift ring   2.773 (0.24)   2.707 (0.24)   2.651 (0.24)
+============ ============== ============== ============
+
+The clock check of this layout is listed below, insertion delay and skew in
+ns at both corners. Capture mode equals func mode for tx and rx and shift
+mode for the ring.
+
+======= ====== ========= ========= ======= ========= ======= =======
+Mode    Domain Clock     Sinks     ss      ss skew   ff      ff skew
+======= ====== ========= ========= ======= ========= ======= =======
+func    tx     tx_clk        6,493 3.041   0.367     1.127   0.141
+func    rx     rx_clk       10,175 3.214   0.383     1.186   0.140
+func    ring   ring_clk        953 2.467   0.241     0.944   0.096
+shift   tx     scan_clk      6,493 3.546   0.366     1.369   0.141
+shift   rx     scan_clk     10,175 3.527   0.383     1.353   0.140
+shift   ring   scan_clk        953 2.651   0.241     1.039   0.096
+capture tx     tx_clk        6,493 3.041   0.367     1.127   0.141
+capture rx     rx_clk       10,175 3.214   0.383     1.186   0.140
+capture ring   scan_clk        953 2.651   0.241     1.039   0.096
+======= ====== ========= ========= ======= ========= ======= =======
+
+The shift paths now read as follows, up to the multiplexer (stage, cell,
+output arrival in ns, wire driven in um). The trunks below the multiplexers
+are those of func mode.
+
+.. code-block:: text
+
+   shift tx, scan_clk to u_tx.u_channel.ring_q\[3601\]$_DFF_PN0_/CLK
+     scan_clk                                       port             0.0      14
+     clock_pin_scan_clk_cell                        clkinv_16     0.3698      25
+     clock_scan_tx_first_cell                       clkinv_16     0.6185    1569
+     clock_scan_tx_middle_cell                      clkinv_16     0.9900    1580
+     clock_scan_tx_cell                             clkinv_16     1.2043      45
+     u_tx_occ.u_clock_mux.u_cell                    mux2_8        1.5597      42
+   shift rx, scan_clk to u_rx.u_fetch.address_q\[0\]$_DFF_PN0_/CLK
+     scan_clk                                       port             0.0      14
+     clock_pin_scan_clk_cell                        clkinv_16     0.3698      25
+     clock_scan_rx_first_cell                       clkinv_16     0.5925    1185
+     clock_scan_rx_middle_cell                      clkinv_16     0.9040    1191
+     clock_scan_rx_cell                             clkinv_16     1.0860      26
+     u_rx_occ.u_clock_mux.u_cell                    mux2_8        1.4417      44
+   shift ring, scan_clk to u_ring.u_command.u_rd_ptr_sync.stage1_q\[48\]$_DFF_PN0_/CLK
+     scan_clk                                       port             0.0      14
+     clock_pin_scan_clk_cell                        clkinv_16     0.3698      25
+     clock_scan_ring_first_cell                     clkinv_16     0.5912    1043
+     clock_scan_ring_middle_cell                    clkinv_16     0.8540     764
+     clock_scan_ring_cell                           clkinv_16     0.9830       9
+     u_ring_clk_mux.u_cell                          mux2_8        1.3201      55
+
+Ahead of the multiplexer output, shift mode still spends 0.51 ns more than
+func mode in tx and 0.31 ns more in rx. The functional clocks pass a pin
+buffer and the pulse gate within 0.6 mm of their pins, while scan_clk crosses
+3.19 and 2.40 mm from the west pin. Meeting 3.5 ns in shift mode needs about
+0.05 ns more, either from the trunks below the multiplexers or from a
+shorter scan_clk run.
+
+8.5 Trials
+----------
+
+Placement estimates take every clock wire at the 0.215 pF/mm of met3 and see
+no routing rule. On this placement they put shift tx at 3.595 ns for the
+fourth attempt's step and at 3.621 ns for this layout, against 3.804 and
+3.546 ns extracted, so they were not used to judge the runs. The runs were
+compared instead in a test layout of one run under the core grid, from a
+port with the buf_4 driver into a mux2_8, routed and extracted with the
+maximum RC rules. On the fourth attempt's run, 3.06 mm long, it gave the
+multiplexer output at 1.826 ns, against 1.749 ns in the fourth layout. Every
+run below starts at a clkbuf_16 at the pin, except the last, which starts at
+a clkinv_16 there. The stages after it are clkinv_16, the first one beside
+the pin. The multiplexer output at ss is listed below in ns for a run of
+3.06 mm.
+
+================================================ ============ ============
+Stages after the pin                             Double width Single width
+================================================ ============ ============
+Two, 0.72 mm apart (fourth attempt)              1.826        1.420
+Two, 1.53 mm apart                               1.813        1.439
+Four, 1.0 mm apart, last at the multiplexer      1.939        1.613
+Four, 1.2, 1.2 and 0.63 mm apart, last at it     1.953        1.618
+Three, 1.5 mm apart, last at the multiplexer     1.799        1.434
+================================================ ============ ============
+
+The last design is the one of this layout. It is as fast as the two-stage
+runs, and it alone gives the multiplexer a sharp edge. A clkbuf_16 per run at
+the pin, with no pin inverter, was 0.07 ns slower.
+
+8.6 Timing and routing
+----------------------
+
+The slack of every scene on extracted wires, maximum RC at ss and minimum RC
+at ff, is listed below in ns. No endpoint fails.
+
+======= ====== ========= ========= ======== ========
+Mode    Corner Setup WNS Setup TNS Hold WNS Hold TNS
+======= ====== ========= ========= ======== ========
+func    ss     +0.899    0.000     +0.572   0.000
+func    ff     +4.464    0.000     +0.131   0.000
+shift   ss     +4.688    0.000     +0.572   0.000
+shift   ff     +9.650    0.000     +0.131   0.000
+capture ss     +0.899    0.000     +0.572   0.000
+capture ff     +4.464    0.000     +0.131   0.000
+======= ====== ========= ========= ======== ========
+
+The routing figures are listed below.
+
+==================================== ===============================
+Figure                               Value
+==================================== ===============================
+Global route overflow                0
+Tightest global route area           107% of what detailed routing
+                                     can fill (111% in the fourth
+                                     layout)
+Antenna violations after repair      0
+Detailed route violations            0
+Standard cell area after repair      835,217 um2
+==================================== ===============================
+
+8.7 Not checked
+---------------
+
+The sign-off command was not run. The floorplan check of the final DEF
+(``make check-floorplan-final``) fails on this layout, on the fourth
+attempt's step and on the new runs alone, with ``scan_out[11] gives its chain
+inverted``. Timing repair put a bufinv_8 into the end of chain 11 (four
+inverting cells in all, so the chain is not inverted). The check takes the
+bufinv_8 for a buffer, because its buffer pattern also matches bufinv, and
+its chain walk tests for buffers before inverters. The removed-trunk case of
+the clock check (``make clock-check-fault``) passes. The OCC simulation, the
+equivalence check, the bench and ``make ci-flow`` were not run on the new
+synthesis.

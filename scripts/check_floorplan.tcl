@@ -211,9 +211,11 @@ proc output_of {inst} {
     return "NULL"
 }
 
+# bufinv matches the buffer names too, but inverts
 proc is_buffer {inst} {
-    regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|dlybuf)[a-z0-9]*_[0-9]+$} \
-        [[$inst getMaster] getName]
+    expr {![is_inverter $inst] &&
+          [regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|dlybuf)[a-z0-9]*_[0-9]+$} \
+              [[$inst getMaster] getName]]}
 }
 
 proc is_diode {inst} {
