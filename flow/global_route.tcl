@@ -40,7 +40,12 @@ if {$overflows} { error "global route overflows in $overflows gcells, see $conge
 # mode and with a smaller margin
 estimate_parasitics -global_routing
 global_route -start_incremental
+# test_mode and scan_en are constants in every mode, which hides their nets
+# from slew repair, while sign-off judges their slew too. Their nets are
+# repaired with the constants lifted.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach mode $modes {
     set_mode $mode
     repair_timing -hold -hold_margin 0.10

@@ -18,7 +18,12 @@ report_scenes
 # which took one SRAM data pin past the limit. Hold gets 0.15 ns in hand at
 # ff, where the estimates take the maximum RC rules and the final wires the
 # minimum ones.
+# test_mode and scan_en are constants in every mode, which hides their nets
+# from slew repair, while sign-off judges their slew too. Their nets are
+# repaired with the constants lifted.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.05
 
 # Hold is repaired in each mode in turn. In shift mode the crossings between
