@@ -68,6 +68,17 @@ modes  = ["shift", "capture"]
 reason = "in test mode a multiplexer bypasses each reset synchronizer and the tester drives the internal reset straight from the pin, releasing it only between shifts and captures while the clocks stand (specification section 3.2); the constraints bound these paths by set_max_delay"
 
 [[crossing]]
+scheme = "other"
+from   = ["tx_rst_n", "rx_rst_n", "ring_rst_n"]
+to     = ["u_tx_reset.count_q", "u_tx_reset.release_q", "u_tx_reset.in_reset_q",
+          "u_rx_reset.count_q", "u_rx_reset.release_q", "u_rx_reset.in_reset_q",
+          "u_ring_reset.count_q", "u_ring_reset.release_q", "u_ring_reset.in_reset_q",
+          "u_tx_occ.occ_count_q", "u_tx_occ.occ_enable_q", "u_tx_occ.occ_trigger_last_q",
+          "u_rx_occ.occ_count_q", "u_rx_occ.occ_enable_q", "u_rx_occ.occ_trigger_last_q"]
+modes  = ["func"]
+reason = "registers cleared with the pin whose next state equals their reset value for at least the first cycle after the release: the stretch counter, release and in-reset registers wait for the synchronizer's second stage, and the clock controller's registers for its mode synchronizers, which reset to test mode (specification section 3.2), so a release near a clock edge cannot change them"
+
+[[crossing]]
 scheme = "reset"
 from   = ["tx_rst_n", "rx_rst_n", "ring_rst_n"]
 modes  = ["func"]
