@@ -37,6 +37,7 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 15  third_layout.rst    extraction     +0.881 0.000 +0.128 1        0   835,208
 16  third_layout.rst    extraction     +0.897 0.000 +0.138 0        0   835,217
 17  third_layout.rst    GDS            +0.899 0.000 +0.131 0        0   835,217
+18  frozen_signoff.rst  GDS, sign-off  +0.977 0.000 +0.131 0        1   835,217
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -78,3 +79,9 @@ the new runs and every trunk wire at single width on met3. Its clock check
 fails only in shift mode at ss, in tx and rx, by 0.05 ns at most. The trunk
 segment of run 4 was timed again under the core power grid, at 0.30 ns per mm
 for the double-width wire and 0.25 ns per mm at single width.
+
+Run 18 is the whole sign-off of the layout of run 17 (frozen_signoff.rst),
+whose slack and hold are the sign-off's on extracted wires, with the DRC
+count of KLayout's deck; the same row holds the layout rebuilt with the slew
+repair of the test inputs, which passed the electrical, crossings and slack
+checks.
