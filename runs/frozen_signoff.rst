@@ -83,9 +83,25 @@ The npc.2 error lies where detailed placement abuts an and2_0 and an
 o21ai_0. The flow pads only conb_1 against this rule. It is listed in
 signoff/pending and was not mended in this session.
 
-3 Not checked
+3 Second run
+============
+
+The whole sign-off ran again, with ``--record``, on the layout rebuilt with
+the slew repair and the new crossing entry (run 19, commit da2352f, in a
+separate build folder). Its verdict was SIGNOFF OPEN: 27 checks passed, and
+drc is open on the same npc.2 error, which signoff/pending lists. Setup slack
+was +0.970 ns and hold slack +0.130 ns. The run wrote runs/signoff.csv, and
+runs/layout.png is this layout. Lines from the report::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  crossings    16 of 16 items passed
+   OPEN  drc          3 of 4 items passed
+   SIGNOFF OPEN prut_rcg (not signed off): 27 passed; open: drc
+
+4 Not checked
 =============
 
-The whole sign-off was not repeated on the layout of run 18, apart from the
-three checks above and the run with ``--record`` noted in runs/runs.rst if it
-finished. Shift-mode insertion stays open (``third_layout.rst``).
+The project's own checks ran on the layout of run 18 only. The clock check
+on the layout of run 19 gave shift mode 3.562 ns (tx) and 3.533 ns (rx) at
+ss, func and capture 3.224 ns at most, and was not repeated in make signoff.
+Shift-mode insertion stays open (``third_layout.rst``).

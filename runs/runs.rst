@@ -38,6 +38,7 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 16  third_layout.rst    extraction     +0.897 0.000 +0.138 0        0   835,217
 17  third_layout.rst    GDS            +0.899 0.000 +0.131 0        0   835,217
 18  frozen_signoff.rst  GDS, sign-off  +0.977 0.000 +0.131 0        1   835,217
+19  frozen_signoff.rst  GDS, sign-off  +0.970 0.000 +0.130 0        1   n/a
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -82,6 +83,7 @@ for the double-width wire and 0.25 ns per mm at single width.
 
 Run 18 is the whole sign-off of the layout of run 17 (frozen_signoff.rst),
 whose slack and hold are the sign-off's on extracted wires, with the DRC
-count of KLayout's deck; the same row holds the layout rebuilt with the slew
-repair of the test inputs, which passed the electrical, crossings and slack
-checks.
+count of KLayout's deck.
+Run 19 is the whole sign-off, with --record, of the layout rebuilt with the
+slew repair of the test inputs and the new crossing entry; it ended OPEN,
+with the npc.2 error listed.
