@@ -113,3 +113,16 @@ max = 11
 [[goal]]
 figure = "bench_max_tx_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 45% starting utilization and a 4:1 die,
+# 4,747.66 um by 1,188.64 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 5643300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.95
+max = 4.05
