@@ -16,12 +16,15 @@ BENCH_RTL_FILES = $(if $(wildcard design.json),$(RTL_FILES),$(BENCH_RTL_PACKAGES
 	$(filter %_pkg.sv,$(filter-out $(BENCH_RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
+# The reset-release checker binds into the RTL's reset and clock-controller
+# units, so only these builds read it. The sign-off bench sees the ports only.
 BENCH_TB_FILES := \
 	model/prut_rcg_model_pkg.sv \
 	tb/prut_rcg_tb_pkg.sv \
 	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
-	tb/prut_rcg_tb.sv
+	tb/prut_rcg_tb.sv \
+	tb/prut_reset_release_check.sv
 
 # Kit cells in the RTL, read in place without timing checks
 BENCH_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -2633,6 +2633,21 @@ module prut_rcg_tb;
     finish_run();
   end
 
+  // Every run releases the reset pins at power-on, so a build with the
+  // checkers bound must have checked some registers
+  function automatic void report_release_checks();
+    if (release_checkers == 0) begin
+      note("reset release: no register checker in this build");
+      return;
+    end
+    $display("RESET RELEASE: %0d checks on %0d registers, %0d failed", release_checks, release_checkers,
+             release_failures);
+    if (release_checks == 0) miss("reset release: no register was checked after a release", 1'b1);
+    if (release_failures > 0) miss($sformatf("reset release: %0d checks failed", release_failures), 1'b1);
+    if (release_waiting > 0) miss($sformatf("reset release: %0d registers saw no clock edge after a release",
+                                            release_waiting), 1'b1);
+  endfunction
+
   task automatic finish_run();
     // Let the lagging transmit model reach the pins
     repeat (MODEL_LAG + 20) @(negedge tx_clk);
@@ -2652,6 +2667,7 @@ module prut_rcg_tb;
     end
     if (tx_mismatches > 0) miss($sformatf("%0d transmit slots differ from the model", tx_mismatches), 1'b1);
     if (ring_mismatches > 0) miss($sformatf("%0d ring flits differ", ring_mismatches), 1'b1);
+    report_release_checks();
     $display("SUMMARY test %s: %0d tx writes, %0d rx writes, %0d dumps read (%0d with a valid range, %0d without), %0d misses, %0d tx branches at most",
              test_name, tx_writes_posted, rx_writes_posted, dumps_read, ranges_valid, ranges_invalid, misses,
              tx_model.largest);

@@ -82,6 +82,17 @@ package prut_rcg_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Reset release checks
+  // ==========================================================================
+
+  // Counted by the register checkers that an RTL build binds into the
+  // design. A build without them leaves release_checkers at 0.
+  int release_checkers = 0;
+  int release_checks   = 0;
+  int release_failures = 0;
+  int release_waiting  = 0;
+
+  // ==========================================================================
   // Formatting
   // ==========================================================================
 

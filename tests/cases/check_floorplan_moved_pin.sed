@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------------
+# check_floorplan_moved_pin.sed
+# Bad floorplan input: scan_clk moved 100 um north
+# ----------------------------------------------------------------------------
+/^ *- scan_clk + NET scan_clk /,/PLACED/s/PLACED ( 400 190060 )/PLACED ( 400 290060 )/
