@@ -96,8 +96,10 @@ foreach key [array names macro_tie] {
 puts "Macro ties: [array size macro_tie] kept"
 
 # ------------------------------------------------------------- Legalize ---
-# A tie cell that abuts some cells breaks the kit's npc.2 rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The npc shapes of tie cells and of and2_0 leave a notch narrower than the
+# kit's npc.2 spacing against some neighbours, either way round, so both
+# masters keep one site free on each side (scripts/npc_neighbours.py).
+set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -51,7 +51,7 @@ foreach mode $modes {
     repair_timing -hold -hold_margin 0.10
 }
 set_mode func
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 

@@ -35,7 +35,7 @@ foreach mode $modes {
 set_mode func
 
 # ------------------------------------------------------------- Legalize ---
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
