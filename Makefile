@@ -96,7 +96,7 @@ $(BUILD)/$1.odb: $(STAMPS)/$1
 	$(FLOW_ENV) SDC=$(SDC_FUNC) $(PNR) flow/$2.tcl > $(BUILD)/$1.log 2>&1 || (tail -40 $(BUILD)/$1.log; false)
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(NETLIST) flow/registers.tcl))
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST) flow/registers.tcl flow/pin_map.tcl))
 $(eval $(call stage,2_scan,scan_swap,$(BUILD)/1_floorplan.odb flow/registers.tcl))
 $(eval $(call stage,3_grid,power_grid,$(BUILD)/2_scan.odb))
 $(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb))
@@ -167,8 +167,8 @@ check-floorplan: $(PLACED).odb
 check-floorplan-final: $(BUILD)/11_final.odb
 	$(FLOW_ENV) DEF=$(BUILD)/11_final.def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
-# The check must fail on a placed DEF with one macro flipped, and on one whose
-# first scan output buffer inverts, and say why
+# The check must fail on a placed DEF with one macro flipped, on one whose
+# first scan output buffer inverts and on one with scan_clk moved, and say why
 check-floorplan-fault: $(PLACED).odb
 	@mkdir -p $(BUILD)/faults
 	sed -f tests/cases/check_floorplan_flipped_macro.sed $(PLACED).def > $(BUILD)/faults/flipped_macro.def
@@ -179,6 +179,31 @@ check-floorplan-fault: $(PLACED).odb
 	! $(FLOW_ENV) DEF=$(BUILD)/faults/inverted_chain.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
 		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/inverted_chain.log 2>&1
 	grep 'scan_out\[0\] gives its chain inverted' $(BUILD)/faults/inverted_chain.log
+	sed -f tests/cases/check_floorplan_moved_pin.sed $(PLACED).def > $(BUILD)/faults/moved_pin.def
+	! cmp -s $(PLACED).def $(BUILD)/faults/moved_pin.def
+	! $(FLOW_ENV) DEF=$(BUILD)/faults/moved_pin.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/moved_pin.log 2>&1
+	grep 'port scan_clk is at 290.060 um on the west edge, not at 190.06 um' $(BUILD)/faults/moved_pin.log
+
+# ------------------------------------------------------------- npc pairs ---
+# Abutted kit cells whose npc shapes break npc.2, from the cell layouts, and
+# the padding that every legalization of the flow must give them. The
+# script must fail on a cell library without cells.
+NPC_SCRIPTS := flow/detail_place.tcl flow/clock_tree.tcl flow/timing_repair.tcl flow/global_route.tcl
+
+npc-neighbours:
+	@mkdir -p $(BUILD)/npc
+	$(PYTHON_EXE) scripts/npc_neighbours.py --pairs $(BUILD)/npc/pairs.tsv --padding $(BUILD)/npc/padding.tcl
+	@for script in $(NPC_SCRIPTS); do \
+		grep -qxF "$$(cat $(BUILD)/npc/padding.tcl)" $$script || { echo "$$script lacks the npc padding"; exit 1; }; \
+	done; echo "npc padding found in $(NPC_SCRIPTS)"
+
+npc-neighbours-fault:
+	@mkdir -p $(BUILD)/faults
+	! $(PYTHON_EXE) scripts/npc_neighbours.py --gds tests/cases/npc_neighbours_no_cells.gds > $(BUILD)/faults/npc.log 2>&1
+	grep 'NPC FAIL: no sky130_fd_sc_hd__\* cell' $(BUILD)/faults/npc.log
+
+.PHONY: npc-neighbours npc-neighbours-fault
 
 # ----------------------------------------------------------------- Picture ---
 image: $(BUILD)/images/6_detail.png
@@ -251,12 +276,14 @@ clock-check-fault: $(FINAL).odb
 # The whole sign-off of the final layout, then the project's own checks:
 # insertion and skew, starting utilization and the floorplan, the scan shift
 # and unknown-value simulations on the routed netlist, the clock-controller
-# pulses and the measured transmit latency. Every check runs, and any miss
-# fails the target.
-OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim latency-check
+# pulses, the measured transmit latency and the hand-off views. Every check
+# runs, and any miss fails the target.
+# SIGNOFF_ARGS passes options such as --record or --release to the command.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim latency-check views-check
 
-signoff: gds
-	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) --out build/signoff/full; status=$$?; \
+signoff: gds views
+	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 		for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 		$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL).v || status=1; \
 		exit $$status

@@ -139,6 +139,26 @@ No port accepts a transfer while the logic behind it is in reset, and the first
 cycle after a reset ends is an ordinary cycle: a flit or sample arriving then
 is taken.
 
+3.2.1 Pin release
+~~~~~~~~~~~~~~~~~
+
+A reset pin is released at any time relative to the clocks. Apart from the
+first stages of synchronizers, every register that a pin clears must keep its
+reset value at the first rising edge of its own clock after the release, so
+a release close to that edge cannot disturb it. The registers are listed
+below.
+
+=========================== ================================== ============================================
+Unit                        Registers                          Held by
+=========================== ================================== ============================================
+reset synchronizer, each    count_q, release_q, in_reset_q     second stage of the release synchronizer
+OCC, tx and rx              occ_count_q, occ_enable_q,         mode synchronizers, which reset to test mode
+                            occ_trigger_last_q
+=========================== ================================== ============================================
+
+Both synchronizers have two stages, so these registers in fact hold for the
+first two edges, and the testbench checks both.
+
 3.3 Modes
 ---------
 
@@ -649,9 +669,74 @@ The RTL is frozen at commit 5d1fc6d, with CHANNELS 16. Its synthesis has
 standard cells with their scan twins take 678,232 um2 and the macros
 1,804,117 um2, so 45% starting utilization and the 4:1 outline give a core of
 4,727.42 um by 1,166.88 um and a die of 4,747.66 um by 1,188.64 um
-(5.643 mm2). The floorplan script derives these figures from the netlist, so
-they follow any later netlist. After the freeze an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+(5.643 mm2). The floorplan script sets this outline as constants, so it holds
+for any later netlist, and the floorplan check reports the starting
+utilization on it. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+10.1 Pins
+---------
+
+Every pin stands at a designed position (``flow/pin_map.tcl``), and the
+floorplan check holds each one to it within 0.01 um. Buses go in bit order at
+a fixed pitch on the layer's track grid, grouped by interface. North and south
+pins are on met2, west and east pins on met3. The groups are listed below,
+with positions in um along the edge (x on the north and south edges, y on the
+west and east edges), and the pins of a group follow in the order given.
+
+====== ========= ======== =================================================================
+Edge   First     Pitch    Pins, in order
+====== ========= ======== =================================================================
+north  1,199.91           tx_rst_n
+north  2,113.93           tx_clk
+north  2,999.89  +2.76    tx_out_valid, tx_out_tag[0:3], tx_out_i[0:11], tx_out_q[0:11]
+south  1,359.99           rx_rst_n
+south  2,424.89           rx_clk
+south  2,560.13  +2.76    rx_in_valid, rx_in_i[0:7], rx_in_q[0:7]
+west   1,059.78  -2.72    ring_clk, ring_rst_n, ring_in_valid, ring_in_write, ring_in_done,
+                          ring_in_error, ring_in_addr[0:15], ring_in_data[0:31]
+west   889.78    -2.72    scan_in[0:39]
+west   770.10    -2.72    scan_out[0:39]
+west   640.22    -2.72    test_mode, scan_en
+west   190.06             scan_clk
+east   1,059.78  -2.72    ring_out_valid, ring_out_write, ring_out_done, ring_out_error,
+                          ring_out_addr[0:15], ring_out_data[0:31]
+east   889.78             epoch_in
+====== ========= ======== =================================================================
+
+tx_clk and rx_clk stand above and below the centre of the span of their
+datapath clock gate's registers, where the clock controller and the trunks
+start. The ring pins stand at the height of the ring logic, in the north band
+west of the transmit clock controller, and the scan pins below them. A map
+with the ring pins above the west column and the scan pins below it made the
+receive clock's latest tap 0.2 ns later (runs/closure.rst). scan_clk stands
+at y 190 um, beside the lower macro of the west column, where its runs round
+the column to the two clock controllers come out about equal in delay
+(section 11). The transmit outputs stand over the transmit output registers,
+and the receive inputs beside rx_clk.
+
+10.2 Power grid
+---------------
+
+The grid has met1 rails on every row, met4 straps 1.6 um wide every
+27.14 um, and met5 straps 1.6 um wide every 54.4 um for each supply (22 VPWR,
+21 VGND), each over the full 4,747.66 um of the die. The met5 straps are the
+block's supply pins, and the chip feeds them at their west and east ends
+only. The static drop is limited to 3% per rail (54 mV at 1.8 V).
+
+The worst drop lies halfway along the straps. A strap of resistance R, fed at
+both ends and loaded evenly with a current I, drops I R / 8 at its middle.
+With the 135 mW of the workload at the typical corner (the seven macros at
+4 mW each included), each supply carries 75 mA. met5 has 0.0285 ohm per
+square, so a strap has 0.0285 x 4,747.66 / 1.6 = 84.6 ohm. On met5 alone,
+the 21 VGND straps each carry 3.57 mA and drop 3.57 mA x 84.6 ohm / 8 =
+37.7 mV (2.1%). The met1 rails run in parallel through the met4 straps: 215
+rails of 0.48 um at 0.125 ohm per square conduct like 23.5 um of met5,
+which with the 33.6 um of met5 lowers the bound to 22 mV (1.2%). The
+sign-off ir check of the layout fed at those end points found 1.61% (VPWR,
+29.0 mV) and 1.60% (VGND), between the two bounds, so the grid needs no
+change.
+
 
 11 Clock structure
 ==================

@@ -14,13 +14,17 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # ---------------------------------------------------------------- Outline ---
-# The core holds the cells, counted with their scan twins, and the macros at
-# the starting utilization. The die is four times as wide as it is tall.
-set utilization 0.45
+# The outline is that of the frozen netlist, 45% starting utilization on a
+# 4:1 die (specification section 10). The cell area is counted with the scan
+# twins, only to report the utilization on this outline.
 set row_height 2.72
 set site_width 0.46
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
+set margin_x    10.12
+set margin_y    10.88
+set core_width  4727.42
+set core_height 1166.88
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -34,17 +38,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# A core of w by h inside a 4:1 die: w = 4 (h + 2 my) - 2 mx, and w h = A
-set linear [expr {8 * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 16.0 * $core_area)) / 8.0}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.4f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site unithd \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -178,39 +174,17 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------- Pins ---
-# Each clock enters at the centre of the macros that it clocks, where its
-# trunk starts.
-proc macro_span {domain} {
-    set west 1e9
-    set east -1e9
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach pin {clk0 clk1} {
-            if {[clock_domain [$inst findITerm $pin]] ne $domain} continue
-            set box [$inst getBBox]
-            set west [expr {min($west, [$box xMin])}]
-            set east [expr {max($east, [$box xMax])}]
-        }
+source [file join [file dirname [info script]] pin_map.tcl]
+foreach pin [pin_table] {
+    lassign $pin name edge layer position
+    switch $edge {
+        north { set location [list $position $die_height] }
+        south { set location [list $position 0] }
+        west  { set location [list 0 $position] }
+        east  { set location [list $die_width $position] }
     }
-    return [list $west $east]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
 }
-
-lassign [macro_span tx] west east
-set tx_clk_x [expr {($west + $east) / 2.0 / $dbu}]
-lassign [macro_span rx] west east
-set rx_clk_x [expr {($west + $east) / 2.0 / $dbu}]
-place_pin -pin_name tx_clk -layer met2 -location [list $tx_clk_x $die_height] -force_to_die_boundary
-place_pin -pin_name rx_clk -layer met2 -location [list $rx_clk_x 0] -force_to_die_boundary
-
-set north_pins {tx_rst_n tx_out_i[*] tx_out_q[*] tx_out_tag[*] tx_out_valid}
-set south_pins {rx_rst_n rx_in_i[*] rx_in_q[*] rx_in_valid}
-set west_pins  {ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in[*] scan_out[*]}
-set east_pins  {ring_out_* epoch_in}
-set_io_pin_constraint -region top:*    -pin_names [get_ports $north_pins]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports $south_pins]
-set_io_pin_constraint -region left:*   -pin_names [get_ports $west_pins]
-set_io_pin_constraint -region right:*  -pin_names [get_ports $east_pins]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
 
 # ------------------------------------------------------------------- Taps ---
 tapcell -distance 14 \

@@ -12,7 +12,10 @@
 # of the datapath clock gate's registers. scan_clk stands beside the lower
 # macro of the west column, where its runs round the column to the transmit
 # and receive clock controllers come out equal in delay
-# (specification section 11).
+# (specification section 11). The ring pins stand at the height of the ring
+# logic, which fills the north band west of the transmit clock controller.
+# A map with the ring pins above the west column and the scan pins below it
+# made the receive clock's latest tap 0.2 ns later.
 
 set pin_groups {
     north met2 1199.91  0.00 {tx_rst_n}

@@ -37,12 +37,9 @@ set macro_plan {
     u_code_ram3 R0 row
 }
 
-set pin_sides {
-    north {tx_clk tx_rst_n tx_out_*}
-    south {rx_clk rx_rst_n rx_in_*}
-    west  {ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in* scan_out*}
-    east  {ring_out_* epoch_in}
-}
+# Designed pin positions, held to 0.01 um
+source [file join $flow pin_map.tcl]
+set pin_tolerance 0.01
 
 set physical_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_3}
 
@@ -146,19 +143,20 @@ foreach {label box} $gaps {
 }
 
 # --------------------------------------------------------------------- Pins ---
+foreach pin [pin_table] {
+    lassign $pin name edge layer position
+    set planned($name) [list $edge $layer $position]
+}
+set pin_count 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
-    set side ""
-    foreach {edge patterns} $pin_sides {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { set side $edge }
-        }
-    }
-    if {$side eq ""} {
-        fail "port $name is not in the port table"
+    if {![info exists planned($name)]} {
+        fail "port $name is not in the pin map"
         continue
     }
+    lassign $planned($name) side planned_layer planned_position
+    unset planned($name)
     set pins [$bterm getBPins]
     if {![llength $pins]} {
         fail "port $name has no pin"
@@ -170,7 +168,19 @@ foreach bterm [$block getBTerms] {
                      [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
     if {$found ne $side} { fail "port $name is on the $found edge, not $side" }
     if {$layer ni $signal_layers} { fail "port $name is on $layer" }
+    if {$layer ne $planned_layer} { fail "port $name is on $layer, not $planned_layer" }
+    if {$side in {north south}} {
+        set position [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    } else {
+        set position [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {abs($position - $planned_position) > $pin_tolerance} {
+        fail [format "port %s is at %.3f um on the %s edge, not at %.2f um" $name $position $side $planned_position]
+    }
+    incr pin_count
 }
+foreach name [array names planned] { fail "pin map names $name, which is no port" }
+puts [format "Pins: %d ports checked against the pin map, tolerance %.2f um" $pin_count $pin_tolerance]
 
 # ----------------------------------------------------------- Routing layers ---
 # met5 carries the supplies only, and every routing step of the flow keeps

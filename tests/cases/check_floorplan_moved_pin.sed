@@ -2,4 +2,4 @@
 # check_floorplan_moved_pin.sed
 # Bad floorplan input: scan_clk moved 100 um north
 # ----------------------------------------------------------------------------
-/^ *- scan_clk + NET scan_clk /,/PLACED/s/PLACED ( 400 190060 )/PLACED ( 400 290060 )/
+/^ *- scan_clk + NET scan_clk /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( 400 190060 )/\1 ( 400 290060 )/
