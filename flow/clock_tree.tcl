@@ -142,24 +142,29 @@ proc build_trunk {name source sinks x y} {
             lappend ::taps $across $name
         }
 
-        # A tap of more than split_limit sinks is split in two by x, each half
-        # with a clkinv_16 of its own on the same driver. On the placement,
-        # leaf trees of 870 to 1,340 sinks took 0.69 to 0.88 ns, and those of
-        # 240 to 763 sinks 0.49 to 0.79 ns.
+        # A tap of more than split_limit sinks is split by x into parts of at
+        # most that many, each with a clkinv_16 of its own on the same driver,
+        # placed across the tap's share of the trunk. On the placement, leaf
+        # trees of 870 to 1,340 sinks took 0.69 to 0.88 ns, and those of 240
+        # to 763 sinks 0.49 to 0.79 ns.
         if {[info exists group($index,along)]} {
             set along $group($index,along)
-            if {[llength $along] > $::split_limit} {
+            set parts [expr {([llength $along] + $::split_limit - 1) / $::split_limit}]
+            if {$parts > 1} {
                 set along [lsort -real -index 0 [lmap iterm $along { list [lindex [pin_centre $iterm] 0] $iterm }]]
-                set half [expr {[llength $along] / 2}]
-                set east_tap [add_inverter ${label}s [expr {$x + $share / 4}] $y [$driver getNet]]
-                foreach item [lrange $along $half end] {
-                    set iterm [lindex $item 1]
-                    $iterm disconnect
-                    $iterm connect $east_tap
+                set size [expr {([llength $along] + $parts - 1) / $parts}]
+                for {set part 1} {$part < $parts} {incr part} {
+                    set part_x [expr {$x - $share / 2 + ($part + 0.5) * $share / $parts}]
+                    set part_tap [add_inverter ${label}s$part $part_x $y [$driver getNet]]
+                    foreach item [lrange $along [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+                        set iterm [lindex $item 1]
+                        $iterm disconnect
+                        $iterm connect $part_tap
+                    }
+                    lappend ::taps $part_tap $name
                 }
-                lappend ::taps $east_tap $name
-                [$::block findInst ${label}_cell] setLocation [dbu [expr {$x - $share / 4}]] [dbu $y]
-                set along [lmap item [lrange $along 0 [expr {$half - 1}]] { lindex $item 1 }]
+                [$::block findInst ${label}_cell] setLocation [dbu [expr {$x - $share / 2 + 0.5 * $share / $parts}]] [dbu $y]
+                set along [lmap item [lrange $along 0 [expr {$size - 1}]] { lindex $item 1 }]
             }
             foreach iterm $along {
                 $iterm disconnect
@@ -240,13 +245,20 @@ foreach {domain prefix root_name gate_name} $domains {
     }
     if {$gate ne ""} { set gated [loads_of [[$gate findITerm GCLK] getNet]] }
 
-    # The controller stands at the centre of the domain's sinks
+    # The controller stands at the centre of the span of the gated sinks,
+    # whose trunk is the latest by the gate's delay, and at the median height
+    # of all the domain's sinks. At the centre of all the sinks it stood up to
+    # 550 um off the gated span's centre, so one half of the gated trunk took
+    # twice the wire of the other and held the domain's latest taps.
     set xs {}
     set ys {}
     foreach iterm [concat $gated $ungated] {
         lassign [pin_centre $iterm] x y
         lappend xs $x
         lappend ys $y
+    }
+    if {[llength $gated]} {
+        set xs [lmap iterm $gated { lindex [pin_centre $iterm] 0 }]
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [median $ys]
@@ -347,7 +359,7 @@ foreach inst [$block getInsts] {
 
 proc scan_run {name source x y pin_x pin_y} {
     set corner_x [expr {$::column_east - 20}]
-    if {$y > $pin_y} {
+    if {$y > ($::column_north + $::column_south) / 2} {
         set corner_y [expr {$::column_north + $::scan_clearance}]
     } else {
         set corner_y [expr {$::column_south - $::scan_clearance}]
@@ -384,7 +396,7 @@ foreach iterm $scan_loads {
 }
 
 # --------------------------------------------------------------- Legalize ---
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
 check_placement
 
@@ -490,7 +502,7 @@ foreach inst [$block getInsts] {
 }
 foreach net $trunk_nets { set_dont_touch [list [$net getName]] }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
