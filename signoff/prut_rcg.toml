@@ -44,6 +44,38 @@ lef   = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no sky130_fd_sc_hd cell can meet"
 
+# ----------------------------------------------------------------- Power ---
+# The chip feeds each met5 strap at its west and east ends, 0.8 um inside the
+# die, and nowhere between (flow/power_grid.tcl: VPWR from y 24.48 um, VGND
+# from y 51.68 um, each every 54.4 um).
+[power]
+sources.VPWR = [
+    ["met5", 0.80, 24.48], ["met5", 4746.86, 24.48], ["met5", 0.80, 78.88], ["met5", 4746.86, 78.88],
+    ["met5", 0.80, 133.28], ["met5", 4746.86, 133.28], ["met5", 0.80, 187.68], ["met5", 4746.86, 187.68],
+    ["met5", 0.80, 242.08], ["met5", 4746.86, 242.08], ["met5", 0.80, 296.48], ["met5", 4746.86, 296.48],
+    ["met5", 0.80, 350.88], ["met5", 4746.86, 350.88], ["met5", 0.80, 405.28], ["met5", 4746.86, 405.28],
+    ["met5", 0.80, 459.68], ["met5", 4746.86, 459.68], ["met5", 0.80, 514.08], ["met5", 4746.86, 514.08],
+    ["met5", 0.80, 568.48], ["met5", 4746.86, 568.48], ["met5", 0.80, 622.88], ["met5", 4746.86, 622.88],
+    ["met5", 0.80, 677.28], ["met5", 4746.86, 677.28], ["met5", 0.80, 731.68], ["met5", 4746.86, 731.68],
+    ["met5", 0.80, 786.08], ["met5", 4746.86, 786.08], ["met5", 0.80, 840.48], ["met5", 4746.86, 840.48],
+    ["met5", 0.80, 894.88], ["met5", 4746.86, 894.88], ["met5", 0.80, 949.28], ["met5", 4746.86, 949.28],
+    ["met5", 0.80, 1003.68], ["met5", 4746.86, 1003.68], ["met5", 0.80, 1058.08], ["met5", 4746.86, 1058.08],
+    ["met5", 0.80, 1112.48], ["met5", 4746.86, 1112.48], ["met5", 0.80, 1166.88], ["met5", 4746.86, 1166.88],
+]
+sources.VGND = [
+    ["met5", 0.80, 51.68], ["met5", 4746.86, 51.68], ["met5", 0.80, 106.08], ["met5", 4746.86, 106.08],
+    ["met5", 0.80, 160.48], ["met5", 4746.86, 160.48], ["met5", 0.80, 214.88], ["met5", 4746.86, 214.88],
+    ["met5", 0.80, 269.28], ["met5", 4746.86, 269.28], ["met5", 0.80, 323.68], ["met5", 4746.86, 323.68],
+    ["met5", 0.80, 378.08], ["met5", 4746.86, 378.08], ["met5", 0.80, 432.48], ["met5", 4746.86, 432.48],
+    ["met5", 0.80, 486.88], ["met5", 4746.86, 486.88], ["met5", 0.80, 541.28], ["met5", 4746.86, 541.28],
+    ["met5", 0.80, 595.68], ["met5", 4746.86, 595.68], ["met5", 0.80, 650.08], ["met5", 4746.86, 650.08],
+    ["met5", 0.80, 704.48], ["met5", 4746.86, 704.48], ["met5", 0.80, 758.88], ["met5", 4746.86, 758.88],
+    ["met5", 0.80, 813.28], ["met5", 4746.86, 813.28], ["met5", 0.80, 867.68], ["met5", 4746.86, 867.68],
+    ["met5", 0.80, 922.08], ["met5", 4746.86, 922.08], ["met5", 0.80, 976.48], ["met5", 4746.86, 976.48],
+    ["met5", 0.80, 1030.88], ["met5", 4746.86, 1030.88], ["met5", 0.80, 1085.28], ["met5", 4746.86, 1085.28],
+    ["met5", 0.80, 1139.68], ["met5", 4746.86, 1139.68],
+]
+
 # ----------------------------------------------------------- Environment ---
 # The neighbouring blocks drive and load every port like a buf_4 and 10 fF.
 [[timing.port]]
@@ -57,6 +89,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------- Views ---
+# The LEF abstract and the func-mode Liberty views are committed for chip
+# integration, and must equal the ones built from the layout.
+[[rebuilt]]
+committed = "views/prut_rcg.lef"
+built     = "build/views/prut_rcg.lef"
+
+[[rebuilt]]
+committed = "views/prut_rcg_func_*.lib"
+built     = "build/views/prut_rcg_func_*.lib"
+
+# ---------------------------------------------------------------- Faults ---
+# The crossing entry of scheme "other" rests on registers that keep their
+# reset value after a pin release. The release checker of the testbench
+# (make bench) must catch a stretch counter that counts from the first edge.
+[[fault]]
+patch   = "tests/cases/reset_release_early.patch"
+command = "make bench-4state-tx_reset"
+says    = "after clock edge 1 of the release"
 
 # ------------------------------------------------------------- Crossings ---
 # The schemes of the specification's crossing table (section 9). The test
