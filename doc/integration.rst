@@ -65,7 +65,7 @@ every 54.4 um: 22 VPWR straps from y 24.48 um and 21 VGND straps from
 y 51.68 um (centres). The chip grid must join every strap at both its west
 and east ends, where the LEF gives it a pin shape, and the static drop was
 analysed with exactly those 86 feed points. Within the block the drop is
-1.61% of 1.8 V on VPWR and 1.60% on VGND at the workload's 135 mW (typical
+1.60% of 1.8 V on VPWR and 1.59% on VGND at the workload's 134 mW (typical
 corner, the seven macros at 4 mW each), against the specification's 3% per
 rail. The drop of the chip grid up to the feed points comes on top, so the
 chip must keep its own share of the rail's budget below 1.4%.

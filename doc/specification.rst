@@ -680,29 +680,8 @@ report, a review or a failing test, named in its commit.
 Every pin stands at a designed position (``flow/pin_map.tcl``), and the
 floorplan check holds each one to it within 0.01 um. Buses go in bit order at
 a fixed pitch on the layer's track grid, grouped by interface. North and south
-pins are on met2, west and east pins on met3. The groups are listed below,
-with positions in um along the edge (x on the north and south edges, y on the
-west and east edges), and the pins of a group follow in the order given.
-
-====== ========= ======== =================================================================
-Edge   First     Pitch    Pins, in order
-====== ========= ======== =================================================================
-north  1,199.91           tx_rst_n
-north  2,113.93           tx_clk
-north  2,999.89  +2.76    tx_out_valid, tx_out_tag[0:3], tx_out_i[0:11], tx_out_q[0:11]
-south  1,359.99           rx_rst_n
-south  2,424.89           rx_clk
-south  2,560.13  +2.76    rx_in_valid, rx_in_i[0:7], rx_in_q[0:7]
-west   1,059.78  -2.72    ring_clk, ring_rst_n, ring_in_valid, ring_in_write, ring_in_done,
-                          ring_in_error, ring_in_addr[0:15], ring_in_data[0:31]
-west   889.78    -2.72    scan_in[0:39]
-west   770.10    -2.72    scan_out[0:39]
-west   640.22    -2.72    test_mode, scan_en
-west   190.06             scan_clk
-east   1,059.78  -2.72    ring_out_valid, ring_out_write, ring_out_done, ring_out_error,
-                          ring_out_addr[0:15], ring_out_data[0:31]
-east   889.78             epoch_in
-====== ========= ======== =================================================================
+pins are on met2, west and east pins on met3. The groups and positions are
+listed in the integration notes (section 2).
 
 tx_clk and rx_clk stand above and below the centre of the span of their
 datapath clock gate's registers, where the clock controller and the trunks
@@ -733,9 +712,9 @@ the 21 VGND straps each carry 3.57 mA and drop 3.57 mA x 84.6 ohm / 8 =
 37.7 mV (2.1%). The met1 rails run in parallel through the met4 straps: 215
 rails of 0.48 um at 0.125 ohm per square conduct like 23.5 um of met5,
 which with the 33.6 um of met5 lowers the bound to 22 mV (1.2%). The
-sign-off ir check of the layout fed at those end points found 1.61% (VPWR,
-29.0 mV) and 1.60% (VGND), between the two bounds, so the grid needs no
-change.
+sign-off ir check of the closure layout fed at those end points found 1.60%
+(VPWR, 28.9 mV) and 1.59% (VGND), between the two bounds, so the grid needs no
+change (runs/closure.rst).
 
 
 11 Clock structure
@@ -748,9 +727,18 @@ sky130_fd_sc_hd__clkinv_16 stages about 1.5 mm apart, at single width with
 double spacing, and the tree builder builds only the leaves below the trunk
 taps. A double-width met3 wire does not fit between the power grid's via
 stacks, so the router stepped it onto met4 about every 16 um
-(runs/trunk_segment.rst). Near taps are padded to the far ones. The OCCs sit at the centres of
-their trunks, and scan_clk has its own trunk from the west pin to the two OCCs
-and the ring multiplexer.
+(runs/trunk_segment.rst). Near taps are padded to the far ones. Each fast
+domain's OCC stands at the centre of the span of the registers behind its
+datapath clock gate, whose trunk is the later one by the gate's delay, and
+the clock pin stands above or below it. scan_clk has its own runs from the
+west pin to the two OCCs and the ring multiplexer, each with three clkinv_16
+stages.
+
+Shift mode misses the insertion limit at ss by up to 0.027 ns (tx 3.527 ns,
+rx 3.525 ns) after six attempts (runs/third_layout.rst, runs/closure.rst).
+Its path holds the scan_clk run of 2.5 to 3.1 mm to the OCC (1.2 ns with the
+pin stage), the multiplexer (0.36 ns), the datapath gate (0.41 ns), four
+trunk stages (1.1 ns) and a leaf tree (0.4 to 0.7 ns).
 
 12 Test
 =======

@@ -39,6 +39,12 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 17  third_layout.rst    GDS            +0.899 0.000 +0.131 0        0   835,217
 18  frozen_signoff.rst  GDS, sign-off  +0.977 0.000 +0.131 0        1   835,217
 19  frozen_signoff.rst  GDS, sign-off  +0.970 0.000 +0.130 0        1   n/a
+20  closure.rst         global route   n/a    n/a   n/a    3        n/a n/a
+21  closure.rst         GDS            +0.807 0.000 +0.130 0        0   n/a
+22  closure.rst         clock check    n/a    n/a   n/a    0        0   n/a
+23  closure.rst         clock check    n/a    n/a   n/a    0        0   n/a
+24  closure.rst         GDS, sign-off  +0.875 0.000 +0.130 0        0   770,466
+25  sram_margin.rst     SRAM margin    n/a    n/a   n/a    n/a      n/a n/a
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -87,3 +93,14 @@ count of KLayout's deck.
 Run 19 is the whole sign-off, with --record, of the layout rebuilt with the
 slew repair of the test inputs and the new crossing entry; it ended OPEN,
 with the npc.2 error listed.
+
+Runs 20 to 24 took the frozen design to its closure layout (closure.rst):
+the outline as constants, designed pins, the npc padding of and2_0, clock
+controllers at the centre of their gated registers and the strap-end feed
+points of the ir check. Run 20 stopped in global routing on three gcell
+edges over the adjusted capacity. Runs 21 to 23 compared tap splits and pin
+maps by the clock check, and run 21 also by routed timing. Run 24 is the
+closure layout, built and signed off from a clean checkout with --record.
+Run 25 timed the SRAM ports of run 24 with the macros scaled by the kit's
+corner ratios (sram_margin.rst); no path failed.
+
