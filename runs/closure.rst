@@ -233,8 +233,15 @@ failed only on its stale pending row::
            fail pending/rule/npc.2: nothing fails under the pending row prut_rcg:drc:rule/npc.2: remove the row
    SIGNOFF FAIL prut_rcg (not signed off): 29 passed; failed: drc; not applicable: lock, frozen, levels, record
 
-The row was taken off (commit ac347d8) and runs/signoff.csv holds this run's
-figures. The own checks gave the results below.
+The row was taken off (commit ac347d8), and the same target ran again on a
+clean checkout of commit 379d272 (42 minutes). The layout came out equal, the
+recorded figures did not change, and the command ended::
+
+   PASS  drc          3 of 3 items passed, 1793 s
+   SIGNOFF PASS prut_rcg: 30 passed; not applicable: lock, frozen, levels, record
+
+The target still exits with an error, because the project's clock check
+fails. The own checks of both runs gave the results below.
 
 =========================== ====================================================== =======
 Check                       Result                                                 Verdict
@@ -302,3 +309,20 @@ Router violations, DRC errors        0, 0
 Line and branch coverage             99.6%, 99.0%
 Mutants caught, all and control      27/30, 20/20
 ==================================== ====================
+
+10 Release run
+==============
+
+``signoff run signoff/prut_rcg.toml --release -j 8`` was run on the same
+closure layout, in the build of the first clean checkout after the npc.2 row
+had been taken off (checkout at commit 379d272, 41 minutes). It ended::
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1840 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS prut_rcg: 31 passed; not applicable: lock, frozen, levels
+
+The lock check was not applicable because the checkout stood apart from the
+locked files. The command's verdict covers its own checks only. The design is
+not signed off, because the project's clock check still fails in shift mode
+at ss (section 6), and that miss stays in signoff/pending.

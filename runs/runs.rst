@@ -100,7 +100,9 @@ controllers at the centre of their gated registers and the strap-end feed
 points of the ir check. Run 20 stopped in global routing on three gcell
 edges over the adjusted capacity. Runs 21 to 23 compared tap splits and pin
 maps by the clock check, and run 21 also by routed timing. Run 24 is the
-closure layout, built and signed off from a clean checkout with --record.
+closure layout, built and signed off from clean checkouts with --record,
+first at adc0485 (drc failed on its stale npc.2 row) and then at 379d272
+(SIGNOFF PASS from the command, with the clock check failing in shift mode).
 Run 25 timed the SRAM ports of run 24 with the macros scaled by the kit's
 corner ratios (sram_margin.rst); no path failed.
 
