@@ -11,3 +11,6 @@ SIM_FOUR_STATE = $(SIM)
 SIM_OWN_LINES = ^poppy: 
 EQUIV         = sh tools/equiv.sh
 TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
+# Comment line that the layout tool puts first in every LEF, Liberty and SDC
+# file it writes
+PNR_STAMP_LINE = generated-by: laypnr
