@@ -30,6 +30,16 @@ VIEWS_CELLS  = $(foreach corner,$(VIEWS_CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky1
 VIEWS_INPUTS = $(VIEWS_FINAL).odb flow/setup.tcl flow/write_views.tcl $(RUN_LEFS) $(RUN_LIBS)
 VIEWS_RUN    = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_DIR=$(VIEWS_SDC_DIR) $(PNR) flow/write_views.tcl
 
+# $(call unstamp,FILES): the writer's own stamp comes off the first line of
+# each view, so that a view holds only what the layout gives it. A view
+# without the stamp stops the build, because the writer has changed.
+define unstamp
+	for view in $1; do \
+		head -n 1 $$view | grep -q '$(PNR_STAMP_LINE)' || { echo "views: $$view has no writer stamp on line 1"; exit 1; }; \
+		sed -i 1d $$view; \
+	done
+endef
+
 .PHONY: views views-check views-check-fault views-update
 
 views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_PORTS) $(VIEWS_DIR)/prut_rcg.gds
@@ -44,6 +54,7 @@ $(VIEWS_STAMPS)/parasitics: FORCE | $(VIEWS_FINAL).odb
 
 $(VIEWS_LEF) $(VIEWS_NETLIST) &: $(VIEWS_STAMPS)/layout
 	VIEW=layout $(VIEWS_RUN) > $(VIEWS_DIR)/layout.log 2>&1 || (tail -40 $(VIEWS_DIR)/layout.log; false)
+	$(call unstamp,$(VIEWS_LEF))
 
 $(VIEWS_SPEFS) &: $(VIEWS_STAMPS)/parasitics
 	VIEW=parasitics $(VIEWS_RUN) > $(VIEWS_DIR)/parasitics.log 2>&1 || (tail -40 $(VIEWS_DIR)/parasitics.log; false)
@@ -56,6 +67,7 @@ $(VIEWS_STAMPS)/constraints: FORCE | $(VIEWS_FINAL).odb $(VIEWS_SPEFS)
 
 $(VIEWS_SDCS) &: $(VIEWS_STAMPS)/constraints
 	VIEW=constraints $(VIEWS_RUN) > $(VIEWS_DIR)/constraints.log 2>&1 || (tail -40 $(VIEWS_DIR)/constraints.log; false)
+	$(call unstamp,$(VIEWS_SDCS))
 
 # The Liberty views and the port timing read a copy of the constraints whose
 # clock ports have no driving cell, so that every arc counts from the clock
@@ -86,6 +98,7 @@ $(VIEWS_STAMPS)/ports_%: FORCE | $(VIEWS_FINAL).odb $(VIEWS_DIR)/prut_rcg_%.spef
 
 $(VIEWS_DIR)/prut_rcg_func_%.lib: $(VIEWS_STAMPS)/liberty_%
 	CORNER=$* VIEW=liberty $(VIEWS_RUN) > $(VIEWS_DIR)/liberty_$*.log 2>&1 || (tail -40 $(VIEWS_DIR)/liberty_$*.log; false)
+	$(call unstamp,$@)
 
 $(VIEWS_REPORTS)/ports_%.tsv: $(VIEWS_STAMPS)/ports_%
 	@mkdir -p $(@D)
