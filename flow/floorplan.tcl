@@ -55,6 +55,12 @@ set west_margin 80.0
 set channel 60.0
 set column_gap 60.0
 
+# The channel east of the column carries the command memory's ring pins and
+# the write wires that leave the column gap, about 150 nets. At 60 um global
+# routing overflowed there by one track once the SRAM port registers were
+# held beside their pins.
+set column_channel 70.0
+
 proc macro {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { return $inst }
@@ -97,7 +103,8 @@ foreach {pattern orientation} {
     u_code_ram3.* R0
 } {
     set inst [macro $pattern]
-    set x [on_sites [expr {$previous_east + $channel}]]
+    set width [expr {$previous_east == $column_east ? $column_channel : $channel}]
+    set x [on_sites [expr {$previous_east + $width}]]
     set y [on_rows [expr {$core_y + ($core_height - [height_of $inst]) / 2}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     set low  [expr {min($y, $previous_low)}]

@@ -9,6 +9,11 @@ read_stage 3_grid
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
 
+# ------------------------------------------------------------ SRAM ports ---
+# The regions hold through every later legalization, so the port registers
+# stay beside their pins to the end of the flow.
+source [file join [file dirname [info script]] sram_groups.tcl]
+
 # ----------------------------------------------------------------- Pins ---
 # A first placement without the pins tells place_pins where the logic of
 # each port lies along its edge.

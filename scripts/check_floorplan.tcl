@@ -22,6 +22,7 @@ set utilization_tolerance 0.01
 set aspect_target         4.0
 set aspect_tolerance      0.02
 set channel_width         60.0
+set column_channel_width  70.0
 set width_tolerance       0.5
 set chain_limit           500
 set signal_layers         {met1 met2 met3 met4}
@@ -122,8 +123,9 @@ for {set index 1} {$index < [llength $row]} {incr index} {
 foreach {label box} $gaps {
     lassign $box x1 y1 x2 y2
     set width [expr {[um [expr {$label eq "column gap" ? $y2 - $y1 : $x2 - $x1}]]}]
-    if {abs($width - $channel_width) > $width_tolerance} {
-        fail [format "%s is %.2f um, not %.0f" $label $width $channel_width]
+    set planned [expr {$label eq "channel 1" ? $column_channel_width : $channel_width}]
+    if {abs($width - $planned) > $width_tolerance} {
+        fail [format "%s is %.2f um, not %.0f" $label $width $planned]
     }
     set covered 0
     foreach blockage [$block getBlockages] {
