@@ -13,8 +13,17 @@ set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set tap_width 450.0
+# Trunk and run stages are inv_16. Against clkinv_16 it has less input
+# capacitance (0.034 pF against 0.038) and a lower output resistance at ss,
+# and a rise and fall together take 6% less. On the placement it took 0.13 to
+# 0.2 ns off the latest sink of each fast domain.
+set trunk_inverter sky130_fd_sc_hd__inv_16
+
+# Taps stand at most tap_width apart. The receive trunk of the ungated
+# registers spans 4.1 mm once the code memories' read registers stand at
+# their faces, and at 450 um it got 16 taps, four on each branch inverter.
+# At 520 um every trunk has 8, and the latest sink came 0.04 ns earlier.
+set tap_width 520.0
 set split_limit 800
 set band_reach 300.0
 set trunk_nets {}
@@ -68,7 +77,7 @@ proc add_cell {master name x y input output_pin} {
     return $output
 }
 
-proc add_inverter {name x y input} { add_cell sky130_fd_sc_hd__clkinv_16 $name $x $y $input Y }
+proc add_inverter {name x y input} { add_cell $::trunk_inverter $name $x $y $input Y }
 
 # Moves every load of a net onto the output of a new cell placed at x y
 proc buffer_net {name net x y {master sky130_fd_sc_hd__clkbuf_16} {output_pin X}} {
@@ -83,11 +92,16 @@ proc buffer_net {name net x y {master sky130_fd_sc_hd__clkbuf_16} {output_pin X}
 
 # ----------------------------------------------------------------- Trunk ---
 # A trunk is laid along one row of the domain. A clkinv_8 at the clock
-# controller, all that the gate or multiplexer ahead of it drives, feeds a
-# clkinv_16 for each half of the span. Each of these drives a node a quarter
-# of the span out, where a clkinv_16 for each side of the node drives the
+# controller, all that the gate or multiplexer ahead of it drives, feeds an
+# inverter for each half of the span. Each of these drives a node a quarter
+# of the span out, where an inverter for each side of the node drives the
 # taps of that side, at most tap_width apart. Each sink moves to the tap
 # whose share of the span holds it.
+# A controller that stands more than feed_reach from the centre of the span
+# drives the trunk through an inverter, and the pair of half inverters stands
+# halfway between it and the farther node, so that the run to the latest taps
+# is shared evenly between the two stages. With the pair at the centre, the
+# feed drove 1.5 mm and its slow edge cost the next stage 0.2 ns.
 # Every driver has a wire to one side of its own. A trunk of forks, each
 # stage driving both sides, spent 0.43 ns in the root and up to 0.68 ns in
 # the stage that drove four taps.
@@ -101,11 +115,20 @@ proc build_trunk {name source sinks x y} {
     puts [format "Trunk %s: %d sinks, %.0f to %.0f um at y %.0f, %d taps %.0f um apart" \
         $name [llength $sinks] $west $east $y $count $share]
 
-    set first [add_cell sky130_fd_sc_hd__clkinv_8 ${name}_0 $x $y $source Y]
+    set centre [expr {($west + $east) / 2}]
+    set split_x $x
+    if {abs($centre - $x) > $::feed_reach} {
+        set first [add_inverter ${name}_0 $x $y $source]
+        set far [expr {$x < $centre ? $centre + $span / 4 : $centre - $span / 4}]
+        set split_x [expr {($x + $far) / 2}]
+        puts [format "Trunk %s: fed from %.0f, halves split at %.0f" $name $x $split_x]
+    } else {
+        set first [add_cell sky130_fd_sc_hd__clkinv_8 ${name}_0 $x $y $source Y]
+    }
     lappend ::trunk_nets $first
     set nodes {}
     foreach {side sign offset} {w -1 2.76 e 1 8.28} {
-        set root [add_inverter ${name}_0$side [expr {$x + $offset}] $y $first]
+        set root [add_inverter ${name}_0$side [expr {$split_x + $offset}] $y $first]
         lappend ::trunk_nets $root
         set node [expr {($west + $east) / 2 + $sign * $span / 4}]
         foreach {half step} {w -1 e 1} {
@@ -143,7 +166,7 @@ proc build_trunk {name source sinks x y} {
         }
 
         # A tap of more than split_limit sinks is split by x into parts of at
-        # most that many, each with a clkinv_16 of its own on the same driver,
+        # most that many, each with an inverter of its own on the same driver,
         # placed across the tap's share of the trunk. On the placement, leaf
         # trees of 870 to 1,340 sinks took 0.69 to 0.88 ns, and those of 240
         # to 763 sinks 0.49 to 0.79 ns.
@@ -226,14 +249,25 @@ proc move_cells {cells x y} {
     }
 }
 
+# Clock pins, placed at the core edge beside the pin
+proc pin_net {name} { [[ord::get_db_block] findBTerm $name] getNet }
+proc pin_place {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 20])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 5])}]
+    list [um $x] [um $y]
+}
+
 set domains {
-    tx   u_tx_occ       u_tx_occ.u_clock_mux.u_cell u_tx.u_datapath_gate.u_cell
-    rx   u_rx_occ       u_rx_occ.u_clock_mux.u_cell u_rx.u_datapath_gate.u_cell
-    ring u_ring_clk_mux u_ring_clk_mux.u_cell       {}
+    tx   u_tx_occ       u_tx_occ.u_clock_mux.u_cell u_tx.u_datapath_gate.u_cell tx_clk
+    rx   u_rx_occ       u_rx_occ.u_clock_mux.u_cell u_rx.u_datapath_gate.u_cell rx_clk
+    ring u_ring_clk_mux u_ring_clk_mux.u_cell       {}                          {}
 }
 set gap 10.88
+set feed_reach 300.0
 
-foreach {domain prefix root_name gate_name} $domains {
+foreach {domain prefix root_name gate_name clock_pin} $domains {
     set root [$block findInst $root_name]
     set root_net [[output_of $root] getNet]
     set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
@@ -245,11 +279,11 @@ foreach {domain prefix root_name gate_name} $domains {
     }
     if {$gate ne ""} { set gated [loads_of [[$gate findITerm GCLK] getNet]] }
 
-    # The controller stands at the centre of the span of the gated sinks,
-    # whose trunk is the latest by the gate's delay, and at the median height
-    # of all the domain's sinks. At the centre of all the sinks it stood up to
-    # 550 um off the gated span's centre, so one half of the gated trunk took
-    # twice the wire of the other and held the domain's latest taps.
+    # The ring multiplexer stands at the centre of its sinks' span. A fast
+    # domain's controller stands below or above its clock pin, within one
+    # inverter stage of the scan_clk pin, and feeds its trunks from there
+    # (specification section 11). Every controller stands at the median
+    # height of its domain's sinks.
     set xs {}
     set ys {}
     foreach iterm [concat $gated $ungated] {
@@ -262,6 +296,7 @@ foreach {domain prefix root_name gate_name} $domains {
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [median $ys]
+    if {$clock_pin ne ""} { set x [lindex [pin_place $clock_pin] 0] }
     move_cells [occ_cells $prefix] $x [expr {$y + $gap}]
     set occ($domain) [list $x $y]
     puts [format "Clock root %s placed at %.0f %.0f" $domain $x $y]
@@ -282,16 +317,6 @@ foreach {domain prefix root_name gate_name} $domains {
 }
 
 # ----------------------------------------------------------- Pin buffers ---
-# Each clock pin drives a clkbuf_16, which drives the wire on
-proc pin_net {name} { [[ord::get_db_block] findBTerm $name] getNet }
-proc pin_place {name} {
-    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-    set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 20])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 5])}]
-    list [um $x] [um $y]
-}
-
 # Each pin buffer stands at its pin, so that the wire to the controller is
 # driven by the clkbuf_16 and not by the neighbour's buf_4.
 foreach port {tx_clk rx_clk ring_clk} {
@@ -333,18 +358,22 @@ foreach iterm $scan_sinks {
 }
 puts "scan_clk: [llength $repeaters] repeaters taken out, [llength $scan_sinks] pins on the trunk"
 
-# Each multiplexer gets a run of its own from the pin. A clkinv_16 at the pin
-# feeds one clkinv_16 per run beside it, which drives the wire along the west
-# margin and round the corner of the west macro column. A third clkinv_16
+# Each multiplexer gets a run of its own from the pin. An inverter at the pin
+# feeds one inverter per run beside it, which drives the wire along the west
+# margin and round the corner of the west macro column. A third inverter
 # halfway along the run and a fourth next to the multiplexer follow, so that
 # no stage drives more than about 1.6 mm and the multiplexer sees a sharp
 # edge. Shorter stages cost more in their own delay than they save on the
 # wire.
 # The run keeps scan_clearance from the column, and so stays 50 um or more
 # from the trunk rows. A halfway inverter that falls short of the corner
-# stands at the corner instead, so that the first wire cannot take the 60 um
+# stands at the corner instead, so that the first wire cannot take the 70 um
 # channel east of the column, which holds the ring pins of the command memory.
+# A run of at most scan_reach is one inverter stage from the pin inverter
+# to the multiplexer. The multiplexer then sees a slow edge (0.1 ns more in
+# it), and the path loses two stages (0.4 ns).
 set scan_clearance 60.0
+set scan_reach 1800.0
 set column_east 0.0
 set column_south 1e9
 set column_north 0.0
@@ -370,6 +399,12 @@ proc scan_run {name source x y pin_x pin_y} {
     set middle_x [expr {$corner_x + min(max($past, 0.0), $x - $corner_x)}]
 
     set first [add_inverter ${name}_first $pin_x $pin_y $source]
+    if {$to_corner + $beyond <= $::scan_reach} {
+        lappend ::trunk_nets $first
+        puts [format "Scan run %s: %.0f um in one stage to the multiplexer at %.0f %.0f" \
+            $name [expr {$to_corner + $beyond}] $x $y]
+        return $first
+    }
     set middle [add_inverter ${name}_middle $middle_x $corner_y $first]
     set last [add_inverter $name [expr {$x - 8}] $y $middle]
     lappend ::trunk_nets $first $middle $last
@@ -379,7 +414,7 @@ proc scan_run {name source x y pin_x pin_y} {
 }
 
 lassign [pin_place scan_clk] pin_x pin_y
-set scan_net [buffer_net clock_pin_scan_clk $scan_pin $pin_x $pin_y sky130_fd_sc_hd__clkinv_16 Y]
+set scan_net [buffer_net clock_pin_scan_clk $scan_pin $pin_x $pin_y $trunk_inverter Y]
 lappend trunk_nets $scan_net
 set scan_loads [loads_of $scan_net]
 set offset 16.0

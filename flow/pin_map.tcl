@@ -8,21 +8,21 @@
 # edges, at a fixed pitch on the layer's track grid. Buses go in bit order.
 # Positions are in um: x on the north and south edges, y on the west and east.
 #
-# The clock pins stand where their trunks start, above or below the centre
-# of the datapath clock gate's registers. scan_clk stands beside the lower
-# macro of the west column, where its runs round the column to the transmit
-# and receive clock controllers come out equal in delay
-# (specification section 11). The ring pins stand at the height of the ring
+# tx_clk and rx_clk stand above and below their clock controllers, which
+# stand within one clock inverter stage of scan_clk, so that the functional
+# and the scan clock reach each controller in about the same time
+# (specification section 11). scan_clk stands beside the lower macro of the
+# west column. The ring pins stand at the height of the ring
 # logic, which fills the north band west of the transmit clock controller.
 # A map with the ring pins above the west column and the scan pins below it
 # made the receive clock's latest tap 0.2 ns later.
 
 set pin_groups {
     north met2 1199.91  0.00 {tx_rst_n}
-    north met2 2113.93  0.00 {tx_clk}
+    north met2  680.11  0.00 {tx_clk}
     north met2 2999.89  2.76 {tx_out_valid tx_out_tag[0:3] tx_out_i[0:11] tx_out_q[0:11]}
     south met2 1359.99  0.00 {rx_rst_n}
-    south met2 2424.89  0.00 {rx_clk}
+    south met2 1250.05  0.00 {rx_clk}
     south met2 2560.13  2.76 {rx_in_valid rx_in_i[0:7] rx_in_q[0:7]}
     west  met3 1059.78 -2.72 {ring_clk ring_rst_n ring_in_valid ring_in_write ring_in_done
                               ring_in_error ring_in_addr[0:15] ring_in_data[0:31]}
