@@ -123,9 +123,9 @@ for {set index 1} {$index < [llength $row]} {incr index} {
 foreach {label box} $gaps {
     lassign $box x1 y1 x2 y2
     set width [expr {[um [expr {$label eq "column gap" ? $y2 - $y1 : $x2 - $x1}]]}]
-    set planned [expr {$label eq "channel 1" ? $column_channel_width : $channel_width}]
-    if {abs($width - $planned) > $width_tolerance} {
-        fail [format "%s is %.2f um, not %.0f" $label $width $planned]
+    set planned_width [expr {$label eq "channel 1" ? $column_channel_width : $channel_width}]
+    if {abs($width - $planned_width) > $width_tolerance} {
+        fail [format "%s is %.2f um, not %.0f" $label $width $planned_width]
     }
     set covered 0
     foreach blockage [$block getBlockages] {
