@@ -13,7 +13,10 @@ Prut-RCG plan reviews
 The plan was reviewed twice before the RTL was written, against the
 requirements alone, by working concrete cases through it (R1 to R13, then S1
 to S4). S5 was found while the transmit unit was written, and the
-specification was changed the same way. Every finding that held is listed
+specification was changed the same way. The clock structure of release 1.1
+(clock controllers beside the scan_clk pin, clock pins moved to them, inv_16
+trunks) was reviewed once more the same way, against the requirements and the
+changed plan alone (C1 to C8). Every finding that held is listed
 below with the fix that the specification now carries and the test or run
 that covers it. Test names are runs of prut_rcg_tb (test=NAME)
 unless stated otherwise.
@@ -37,8 +40,8 @@ R7   a command word can be read while it is being written             high     p
 R8   rotation used the previous slot's phase; SRAM read stations      medium   lookup from the T1 phase; two flit stages per SRAM     every test (sample and ring
      returned stale data                                                       read (5.2, 4.1)                                        checks)
 R9   testbench periods of 12.219 ns fall below the throughput goal    medium   bench runs at exactly 12.218 and 13.020 ns             workload figures
-R10  scan-shift insertion delay above 3.5 ns with buffer trunks       high     met3 trunks of clkinv_16 pairs (11)                    clock check, runs 13 to 24,
-                                                                                                                                        open (section 2)
+R10  scan-shift insertion delay above 3.5 ns with buffer trunks       high     met3 trunks; release 1.1: controllers within one       clock check, runs 13 to 31
+                                                                               inverter stage of scan_clk, inv_16 trunks (11)
 R11  unbalanced trunk taps exceed 0.6 ns skew                         high     near taps padded to far ones (11)                      clock check, run 24
 R12  register total and chain split miscounted                        medium   recounted, 32 chains (12)                              floorplan and scan check in CI
 R13  seven macros in one row leave 20 um channels                     high     256x32 macros stacked west, 60 um channels (10)        global route, floorplan check,
@@ -53,6 +56,18 @@ S4   a loop update computed before a ring write overwrites it         medium   a
                                                                                (6.4)
 S5   channels of one code memory that enter a new word in one frame   high     a slot needs only its own chip's word; the next word   test=fetch
      queue for the return buffer and lose up to three slots                    is fetched in the same visit (5.4, 6.2)
+C1   inv_16 stages pass a rise faster than a fall, so the low phase   medium   pulse rule stated at the OCC output; the split is      sign-off slack, sram-margin
+     at the registers is shorter than half a period                            measured (0.46 ns at ss) and timed as it comes (3.3)   (run 31)
+C2   test_mode selects the ring multiplexer directly; a change while  medium   rule 1: test_mode changes with ring_clk and scan_clk   not simulated (open)
+     ring_clk is high cuts a short pulse into the ring tree                    low (3.3)
+C3   rule 2 gave no margin at the pins; scan_en can reach a           medium   rule 2: 5 ns from every scan_clk edge at the pins      not simulated (open)
+     multiplexer before the fall of scan_clk does                              (3.3)
+C4   restart after a reset given only as about three cycles           medium   none: the internal reset ends at least 400 ns after    test=tx_reset, rx_reset
+                                                                               the pin (3.2), long after the gate opens
+C5   the feed inverter was named as the clkinv_8                      low      text: an inv_16 feed inverter (11.1)                   clock check, run 30
+C6   the ring domain had no budget line                               low      ring path stated (11.1)                                clock check, run 30
+C7   the clock of the OCC's own registers was not stated              low      clocked from the pin, left out of the domain (11.1)    clock check
+C8   planned and routed run lengths were mixed, overruns not listed   low      both lengths and every overrun given (11.1)            clock check, run 30
 ==== ================================================================ ======== ====================================================== ===============================
 
 2 State

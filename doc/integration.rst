@@ -38,10 +38,10 @@ west and east edges. North and south pins are met2 shapes 0.14 um wide and
 Edge   First     Pitch    Pins, in order
 ====== ========= ======== =================================================================
 north  1,199.91           tx_rst_n
-north  2,113.93           tx_clk
+north  680.11             tx_clk
 north  2,999.89  +2.76    tx_out_valid, tx_out_tag[0:3], tx_out_i[0:11], tx_out_q[0:11]
 south  1,359.99           rx_rst_n
-south  2,424.89           rx_clk
+south  1,250.05           rx_clk
 south  2,560.13  +2.76    rx_in_valid, rx_in_i[0:7], rx_in_q[0:7]
 west   1,059.78  -2.72    ring_clk, ring_rst_n, ring_in_valid, ring_in_write, ring_in_done,
                           ring_in_error, ring_in_addr[0:15], ring_in_data[0:31]
@@ -56,6 +56,20 @@ east   889.78             epoch_in
 
 The map is ``flow/pin_map.tcl``, and the floorplan check holds every pin of
 the layout to it within 0.01 um.
+
+Release 1.1 moved two pins, and every other pin stands where release 1.0 had
+it. The changes are listed below.
+
+======== ====== ============ ============ ===========================================
+Pin      Edge   1.0 (um)     1.1 (um)     Reason
+======== ====== ============ ============ ===========================================
+tx_clk   north  2,113.93     680.11       beside the transmit clock controller
+rx_clk   south  2,424.89     1,250.05     beside the receive clock controller
+======== ====== ============ ============ ===========================================
+
+The clock controllers now stand within one inverter stage of scan_clk, so
+that shift mode meets the insertion limit (specification, section 11), and
+each functional clock pin stands above or below its controller.
 
 3 Supplies
 ==========
@@ -83,12 +97,12 @@ mode all three domains.
 ======= ====== ========= ======= ======= ======= =======
 Mode    Domain Clock pin ss      ss skew ff      ff skew
 ======= ====== ========= ======= ======= ======= =======
-func    tx     tx_clk    3.007   0.395   1.114   0.180
-func    rx     rx_clk    3.068   0.379   1.156   0.178
-func    ring   ring_clk  2.260   0.343   0.878   0.151
-shift   tx     scan_clk  3.527   0.395   1.362   0.180
-shift   rx     scan_clk  3.525   0.379   1.375   0.178
-shift   ring   scan_clk  2.697   0.343   1.067   0.151
+func    tx     tx_clk    3.272   0.389   1.210   0.151
+func    rx     rx_clk    3.317   0.418   1.250   0.177
+func    ring   ring_clk  2.593   0.532   0.996   0.224
+shift   tx     scan_clk  3.284   0.390   1.250   0.151
+shift   rx     scan_clk  3.290   0.418   1.277   0.177
+shift   ring   scan_clk  2.916   0.532   1.128   0.224
 ======= ====== ========= ======= ======= ======= =======
 
 The Liberty views give the same delays as clock-tree arcs of the clock pins,

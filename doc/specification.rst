@@ -185,14 +185,24 @@ multiplexer is used (a glitch-free one cannot switch away from a stopped
 scan_clk).
 
 1. test_mode changes only while scan_en is low, so the pulse gate closes on its
-   synchronized copy of test_mode before anything else moves.
-2. scan_en changes only while scan_clk is low and the pulse gate is closed.
+   synchronized copy of test_mode before anything else moves. test_mode also
+   selects the ring multiplexer directly, so it changes only while ring_clk
+   and scan_clk are both low.
+2. scan_en changes only while scan_clk is low and the pulse gate is closed,
+   at least 5 ns after a fall of scan_clk at the pin and 5 ns before its next
+   rise. The margin covers the different delays of the two pins to the
+   multiplexers (1.1 ns for scan_clk at ss, section 11).
 3. The capture trigger (a rising edge of scan_clk with scan_en low) comes at
    least eight functional cycles after scan_en falls, and the next one at least
    eight functional cycles after the second pulse.
 
-Under this protocol no clock pulse at a register is shorter than half a
-functional period, and each trigger gives exactly two pulses. The two pulses
+Under this protocol no clock pulse at the OCC output is shorter than half a
+functional period, and each trigger gives exactly two pulses. The trees below
+the OCC pass a rising edge faster than a falling one, so at the registers the
+low phase is shorter than half a period: on the release 1.1 layout by up to
+0.46 ns at ss (5.65 ns at the read clock of u_code_ram0) and 0.15 ns at ff.
+The timing checks time every half-cycle path, the SRAM reads among them, with
+the edges as they arrive. The two pulses
 are adjacent functional cycles and start two to three cycles after the
 trigger. A trigger that comes while the two pulses are still due is ignored.
 The pulse gate is closed while the domain's reset pin is low, and opens in
@@ -574,9 +584,22 @@ new reference arrives.
 ==========
 
 Each SRAM sits behind a wrapper that registers the read data at the rising
-edge after the macro's falling-edge output, in flip-flops placed next to the
-read pins. A read requested at edge E has its data registered at E + 1. A write
-at edge E completes before E + 1.
+edge after the macro's falling-edge output. A read requested at edge E has its
+data registered at E + 1. A write at edge E completes before E + 1.
+
+The read-data registers of every port, and the address, data and enable
+registers that serve one port only, are held by placement regions beside that
+port's pins (``flow/sram_groups.tcl``), because the SRAM paths rest on a
+typical-only model and their margin must not go to wire. On the release 1.1
+layout every read path ends 10 to 138 um from its read pin. Three
+kinds of register cannot stand beside one port. The receive write address
+and data registers feed all four code memories, so they stand in one region
+along the four memories' south faces. Registers that also feed more than
+eight other registers, such as the ring's flit register and the command
+address bits, and registers more than two cells from the pin, such as the
+command buffer's pointer compare, belong to the logic around them and are
+placed with it. The worst path and distance of every port are listed in
+runs/sram_margin.rst.
 
 =========== ================================= ======================= ===================== =========================
 Instance    Macro                             Port 0 (RW)             Port 1 (R)            Contents
@@ -628,7 +651,8 @@ The die is 4:1, with the long edges north and south, sized for 45% starting
 utilization of standard cells and macros over the core. The five 512x32 macros
 stand in one row across the middle, and the two 256x32 macros are stacked at
 the west end of the row. Transmit logic fills the north band and receive logic
-the south band. Channels between macros are 60 um wide and hold no cells. The
+the south band. Channels between macros are 60 um wide, the one east of the
+column 70 um, and they hold no cells. The
 row, from west to east, is listed below.
 
 ========================== =========== ==========================================
@@ -637,7 +661,7 @@ Position                   Orientation Note
 west margin, 80 um                     ring and scan pins, ring logic
 column: u_dump_ram (upper) R0          read port north, write port into the gap
 column: u_rlog_ram (lower) MX          write port into the 60 um gap, read port south
-channel, 60 um                         ring-domain side pins
+channel, 70 um                         ring-domain side pins
 u_cmd_ram                  R0          ring write port on its west edge
 channel, 60 um                         tx side pins
 u_code_ram0                MY
@@ -661,7 +685,11 @@ twins take 0.676 mm2, so 45% starting utilization needs a core of
 (1.804 + 0.676) / 0.45 = 5.51 mm2, which at 4:1 is 4,734 um by 1,164 um (die
 4,755 um by 1,186 um with its 10 um ring). The row takes 80 um of west margin,
 the 480 um column, five channels of 60 um and five macros of 683 um, so
-4,276 um, and leaves an east margin of 458 um. The row's 417 um height leaves
+4,276 um, and leaves an east margin of 458 um. The channel east of the column
+is 70 um, which leaves 448 um. It carries about 150 nets (the command memory's
+ring pins and the write wires out of the column gap), and at 60 um global
+routing overflowed there by one track once the SRAM port registers were held
+beside their pins (section 8). The row's 417 um height leaves
 bands of about 370 um north and south for the logic.
 
 The RTL is frozen at commit 5d1fc6d, with CHANNELS 16. Its synthesis has
@@ -683,15 +711,15 @@ a fixed pitch on the layer's track grid, grouped by interface. North and south
 pins are on met2, west and east pins on met3. The groups and positions are
 listed in the integration notes (section 2).
 
-tx_clk and rx_clk stand above and below the centre of the span of their
-datapath clock gate's registers, where the clock controller and the trunks
-start. The ring pins stand at the height of the ring logic, in the north band
+tx_clk (x 680.11 um) and rx_clk (x 1,250.05 um) stand above and below their
+clock controllers, which stand within one inverter stage of scan_clk
+(section 11). Release 1.0 had them at x 2,113.93 and 2,424.89 um, above and
+below the centres of their trunks. The ring pins stand at the height of the ring logic, in the north band
 west of the transmit clock controller, and the scan pins below them. A map
 with the ring pins above the west column and the scan pins below it made the
 receive clock's latest tap 0.2 ns later (runs/closure.rst). scan_clk stands
-at y 190 um, beside the lower macro of the west column, where its runs round
-the column to the two clock controllers come out about equal in delay
-(section 11). The transmit outputs stand over the transmit output registers,
+at y 190 um, beside the lower macro of the west column, 1.65 mm of run from
+the transmit controller and 1.40 mm from the receive controller. The transmit outputs stand over the transmit output registers,
 and the receive inputs beside rx_clk.
 
 10.2 Power grid
@@ -722,23 +750,101 @@ change (runs/closure.rst).
 
 Insertion delay is limited to 3.5 ns from the block pin to every flip-flop and
 SRAM clock pin, through the clock controller, and skew to 0.6 ns within each
-domain in every mode. Each clock gets a balanced trunk on met3 of
-sky130_fd_sc_hd__clkinv_16 stages about 1.5 mm apart, at single width with
-double spacing, and the tree builder builds only the leaves below the trunk
-taps. A double-width met3 wire does not fit between the power grid's via
-stacks, so the router stepped it onto met4 about every 16 um
-(runs/trunk_segment.rst). Near taps are padded to the far ones. Each fast
-domain's OCC stands at the centre of the span of the registers behind its
-datapath clock gate, whose trunk is the later one by the gate's delay, and
-the clock pin stands above or below it. scan_clk has its own runs from the
-west pin to the two OCCs and the ring multiplexer, each with three clkinv_16
-stages.
+domain in every mode. The clock check judges both at ss with the 5% late
+derate of the constraints and a sky130_fd_sc_hd__buf_4 driving each clock pin.
 
-Shift mode misses the insertion limit at ss by up to 0.027 ns (tx 3.527 ns,
-rx 3.525 ns) after six attempts (runs/third_layout.rst, runs/closure.rst).
-Its path holds the scan_clk run of 2.5 to 3.1 mm to the OCC (1.2 ns with the
-pin stage), the multiplexer (0.36 ns), the datapath gate (0.41 ns), four
-trunk stages (1.1 ns) and a leaf tree (0.4 to 0.7 ns).
+Each fast domain's OCC (pulse gate, multiplexer and the datapath clock gate
+below it) stands in the domain's band close to the west column, within one
+inverter stage of the scan_clk pin, and its functional clock pin stands on
+the edge right above or below it. From the OCC each domain has two trunks on
+met3, one behind the datapath clock gate and one on the ungated clock, built
+from sky130_fd_sc_hd__inv_16 stages at single width with double spacing. A
+feed inverter at the OCC drives to a pair of half inverters, which stand
+halfway between the OCC and the trunk node farther from it. Each half
+inverter drives a node a quarter of the trunk's span from its centre, where a
+branch inverter for each side drives the taps of that side, at most 520 um
+apart. A tap drives a leaf tree of its own, which the tree builder makes, and
+taps are padded to the latest tap of their domain. Registers across the macro
+row from their trunk hang from taps of their own on the same branch. The ring
+domain has one trunk, whose multiplexer stands at the centre of its span.
+scan_clk has an inverter at its pin, which drives one run to each
+multiplexer. The runs to the two OCCs are one inverter each. The run to the
+ring multiplexer, 2.1 mm, has three.
+
+11.1 Insertion budget
+---------------------
+
+The budget follows the latest sink of each domain through every stage. A
+stage is allotted the kit's delay of its cell at ss (1.60 V, 100 C) for the
+edge that it passes, at the capacitance that it drives and an input slew of
+0.1 to 0.3 ns, times the 5% derate. A wire counts 0.129 fF per um, as the
+extracted trunk segment gave (runs/trunk_segment.rst), and an inverter
+input 0.034 pF (inv_16) or 0.038 pF (clkinv_16). Wire resistance adds under
+0.03 ns a stage and is left out. The table below holds the budget for the
+latest transmit sink in shift mode, the worst case of both structures,
+against the stages measured on the routed layouts at ss. Release 1.0 is the
+closure layout, and release 1.1 the layout of the run that the README names
+(runs/closure.rst).
+
+================================= ================ =========== =========== ===========
+Stage (1.0, then 1.1)             Drives           Allotted    Measured    Measured
+                                                   ns          1.0, ns     1.1, ns
+================================= ================ =========== =========== ===========
+1.0 port driver and pin inverter  three runs       0.50        0.37
+1.0 scan run, first inverter      1.55 mm          0.25        0.25
+1.0 scan run, halfway inverter    1.55 mm          0.36        0.38
+1.0 last inverter                 multiplexer      0.14        0.22
+1.0 multiplexer                   gate, trunk      0.35        0.36
+1.0 datapath gate                 clkinv_8         0.41        0.41
+1.0 clkinv_8                      half pair        0.21        0.20
+1.0 half inverter                 0.67 mm          0.24        0.23
+1.0 branch inverter               0.60 mm, 4 taps  0.31        0.34
+1.0 tap inverter                  0.52 mm          0.33        0.37
+1.0 leaf tree, two levels         25 registers     0.45        0.40
+**1.0 total**                                      **3.56**    **3.52**
+1.1 port driver and pin inverter  three runs       0.42                    0.28
+1.1 scan run, one inverter        1.46 mm          0.27                    0.28
+1.1 multiplexer                   gate, trunk      0.47                    0.52
+1.1 datapath gate                 feed inverter    0.46                    0.47
+1.1 feed inverter                 1.10 mm          0.21                    0.21
+1.1 half inverter                 1.07 mm          0.36                    0.39
+1.1 branch inverter               0.59 mm, 4 taps  0.25                    0.32
+1.1 tap inverter                  0.34 mm          0.43                    0.39
+1.1 leaf tree, two levels         25 registers     0.43                    0.42
+**1.1 total**                                      **3.30**                **3.28**
+================================= ================ =========== =========== ===========
+
+In release 1.0 no stage overran its allotment by more than 0.08 ns (the last
+inverter, whose input is the slow edge at the end of a 1.55 mm run, and the
+tap inverter), but the allotments themselves add up to 3.56 ns. The cause
+was the structure. The OCC stood at the centre of the trunk, 2.1 mm east of
+the west column, so scan_clk needed three inverters to reach the multiplexer
+with a sharp edge, and the clkinv_8 after the gate was needed to keep the
+inverter count even. Seven inverters between the pin and the taps, with the
+multiplexer and the gate, left no margin.
+
+Release 1.1 moves the OCC to within one inverter stage of the scan_clk pin.
+The scan run loses two inverters, and an inv_16 feed inverter takes the place
+of the clkinv_8 after the gate and carries the distance from the OCC to the
+trunk. The functional clock
+pins move with their OCCs, so func mode takes the same path from the
+multiplexer on. inv_16 replaces clkinv_16 in trunk and run stages, because
+its input takes 12% less capacitance and its rise and fall together are 6%
+faster at ss. The allotments add up to 3.30 ns. The multiplexer (its input
+edge is slow after 1.46 mm of routed run, planned as 1.65 mm), the half
+inverter and the branch inverter (its taps include the taps of registers
+across the macro row) run over by 0.05, 0.03 and 0.07 ns. The ring domain's
+latest path, in shift mode, passes the pin inverter, a three-inverter run of
+2.1 mm, the multiplexer, a clkinv_8, a half, a branch and an across tap
+inverter, and a leaf tree of three levels, 2.92 ns in all.
+
+The OCC's own registers (the capture synchronizer, the pulse counter and the
+pulse gate's enable) are clocked from the functional clock pin ahead of the
+pulse gate, so that the gate can open again after a reset. They drive only
+the pulse gate. The clock check therefore leaves them out of the domain and
+holds them to no skew limit. The
+measured insertion of each mode, domain and corner is in the integration
+notes (section 4) and runs/closure.rst.
 
 12 Test
 =======

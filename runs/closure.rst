@@ -326,3 +326,123 @@ The lock check was not applicable because the checkout stood apart from the
 locked files. The command's verdict covers its own checks only. The design is
 not signed off, because the project's clock check still fails in shift mode
 at ss (section 6), and that miss stays in signoff/pending.
+
+11 Release 1.1 runs
+===================
+
+Release 1.1 took the same frozen RTL from the closure layout (run 24) to a
+layout that meets the insertion limit in every mode, with the SRAM port
+registers held beside their pins. Runs 26 and 27 were built in a scratch
+copy of the flow, runs 28 on the placement of run 24, and runs 29 and 30 with
+``make THREADS=4 route clock-check routed-timing`` on the committed flow. The
+changes and results are listed below, insertion at ss in ns.
+
+=== ====================================================== ==================================================
+Run Change                                                 Result
+=== ====================================================== ==================================================
+26  SRAM port registers in regions beside their pins       global route overflowed by one track on 1 to 14
+    (flow/sram_groups.tcl), 60 um channels                 gcell edges, most in the channel east of the
+                                                           column just below the column gap
+27  run 26 with that channel at 70 um                      routed, no overflow, no router violation; read
+                                                           registers 65 to 128 um from their pins; shift
+                                                           3.550 (tx), 3.784 (rx), the receive trunk of the
+                                                           ungated registers now spanning 4.1 mm with 16 taps
+28  trials of the clock structure on the placement of run  tree builder settings moved the latest sink by up
+    24 (placed and tree estimates, four routed)            to 0.1 ns either way; wider trunk spacing, routed:
+                                                           3.631 (tx), 3.675 (rx); controllers beside the
+                                                           scan_clk pin, routed: shift 3.459, 3.420, func
+                                                           3.431, 3.475
+29  run 27's placement with the controllers beside the     routed: shift 3.553 (tx), 3.492 (rx), func 3.477,
+    scan_clk pin and the clock pins moved to them          3.493
+30  run 29 with inv_16 trunk stages and taps up to 520 um  routed: shift 3.284 (tx), 3.290 (rx), func 3.272,
+    apart                                                  3.317, ring 2.916; the release 1.1 layout
+=== ====================================================== ==================================================
+
+12 Seventh clock attempt
+========================
+
+The attempt started from a budget (specification, section 11.1). Each stage
+of the latest transmit path in shift mode was allotted the kit's delay of its
+cell at ss for the edge it passes, at the load it drives, with the 5%
+derate. On the closure layout the allotments add up to 3.56 ns, and the stages
+measured 3.52 ns. No stage ran over its allotment by more than 0.08 ns. The
+structure was at fault, not a stage: with the controller at the centre of the
+trunk, 2.1 mm east of the west column, scan_clk passed the pin inverter, three
+run inverters, the multiplexer, the gate and four trunk inverters before the
+leaf tree.
+
+Trials on the closure placement (run 28) settled what to change. The tree
+builder's settings (cluster size and diameter, slew aim, skew limit, buffer
+list, one call per tap) only moved leaf trees between two and four levels,
+by up to 0.1 ns either way on different domains, so none was kept. Trunks
+at three times the spacing routed with more detours and came out 0.1 ns
+later. Clock controllers within one inverter stage of the scan_clk pin, with
+the functional clock pins beside them and a feed inverter to the trunk, cut
+two inverters from the scan path and met 3.5 ns routed with 0.03 ns to
+spare. With the trunk's half inverters halfway between the controller and
+the farther node, the feed and the half inverter share the run, and the
+latest sink came 0.03 ns earlier again.
+
+On the placement with the SRAM regions (run 29) that structure missed by
+0.053 ns in shift mode for tx. The last step replaced clkinv_16 with inv_16
+in every trunk and run stage. inv_16 has 12% less input capacitance, and its
+rise and fall together are 6% faster at ss, so every stage and the stage
+ahead of it gain. That took 0.13 to 0.27 ns off every fast domain and mode
+(run 30). The latest paths of run 30 read as follows (stage, cell, output
+arrival in ns, wire driven in um).
+
+.. code-block:: text
+
+   shift tx, scan_clk to u_tx.u_channel.ring_q[2392]/CLK
+     clock_pin_scan_clk_cell                        inv_16        0.2779      22
+     clock_scan_tx_first_cell                       inv_16        0.5544    1462
+     u_tx_occ.u_clock_mux.u_cell                    mux2_8        1.0701      52
+     u_tx.u_datapath_gate.u_cell                    sdlclkp_4     1.5407      13
+     clock_tx_gated_0_cell                          inv_16        1.7530    1095
+     clock_tx_gated_0e_cell                         inv_16        2.1475    1067
+     clock_tx_gated_0ee_cell                        inv_16        2.4679     592
+     clock_tx_gated_0ee1_cell                       inv_16        2.8524     338
+     clkbuf_1_1__f_clock_tx_gated_0ee1              inv_16        3.0967     127
+     clkbuf_leaf_6_clock_tx_gated_0ee1              clkinv_16     3.2760     195
+   func rx, rx_clk to u_rx.u_range.phase_q[216]/CLK
+     clock_pin_rx_clk_cell                          clkbuf_16     0.3358     268
+     u_rx_occ.u_pulse_gate.u_cell                   sdlclkp_4     0.6936      27
+     u_rx_occ.u_clock_mux.u_cell                    mux2_8        1.1009      75
+     clock_rx_free_0_cell                           inv_16        1.2992     959
+     clock_rx_free_0w_cell                          inv_16        1.7072    1145
+     clock_rx_free_0we_cell                         inv_16        2.1046     912
+     clock_rx_free_0we1x_cell                       inv_16        2.5161    1079
+     clkbuf_0_clock_rx_free_0we1x                   inv_16        2.7559     316
+     clkbuf_2_2_0_clock_rx_free_0we1x               inv_16        2.9576     185
+     clkbuf_3_3__f_clock_rx_free_0we1x              inv_16        3.1338     184
+     clkbuf_leaf_10_clock_rx_free_0we1x             clkinv_16     3.3088     279
+
+The clock check of the closure layout and of run 30 is listed below, at ss,
+insertion in ns with the skew in brackets.
+
+============ ============== ==============
+Mode, domain Run 24 (1.0)   Run 30 (1.1)
+============ ============== ==============
+func tx      3.007 (0.40)   3.272 (0.39)
+func rx      3.068 (0.38)   3.317 (0.42)
+func ring    2.260 (0.34)   2.593 (0.53)
+shift tx     3.527 (0.40)   3.284 (0.39)
+shift rx     3.525 (0.38)   3.290 (0.42)
+shift ring   2.697 (0.34)   2.916 (0.53)
+============ ============== ==============
+
+Func and capture mode now take the same path from the multiplexer on as
+shift mode, and are 0.27 ns later than in release 1.0. The ring domain is
+later and its skew larger. Its registers now span 48 to 2,269 um along the
+block (385 to 2,067 um in run 24), because the SRAM regions hold its read
+registers at the west column's read faces, and its latest sink, a read
+register of the range-log memory, hangs from a tap across the column. Its skew of 0.53 ns is the
+smallest margin of the clock check (0.07 ns). Cloning the datapath gate at
+the taps was not needed and not tried: a clone below a tap adds a stage for
+the gated registers, as many as the gate above the trunk takes away.
+
+At ff, hold is met in every scene by 0.118 ns or more on the routed layout
+of run 30. The worst setup slack at ss fell from 0.718 to 0.246 ns in func
+mode. It is the recovery check of the transmit reset's release into the
+fetch unit, which crosses the block through 40 buffers and is launched from
+a register whose clock comes 0.51 ns later than the endpoint's.

@@ -45,6 +45,11 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 23  closure.rst         clock check    n/a    n/a   n/a    0        0   n/a
 24  closure.rst         GDS, sign-off  +0.875 0.000 +0.130 0        0   770,466
 25  sram_margin.rst     SRAM margin    n/a    n/a   n/a    n/a      n/a n/a
+26  closure.rst         global route   n/a    n/a   n/a    1 to 14  n/a n/a
+27  closure.rst         GDS            +0.930 0.000 +0.130 0        0   n/a
+28  closure.rst         clock check    n/a    n/a   n/a    n/a      n/a n/a
+29  closure.rst         GDS            +0.812 0.000 +0.118 0        0   n/a
+30  closure.rst         GDS            +0.246 0.000 +0.132 0        0   n/a
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -104,5 +109,15 @@ closure layout, built and signed off from clean checkouts with --record,
 first at adc0485 (drc failed on its stale npc.2 row) and then at 379d272
 (SIGNOFF PASS from the command, with the clock check failing in shift mode).
 Run 25 timed the SRAM ports of run 24 with the macros scaled by the kit's
-corner ratios (sram_margin.rst); no path failed.
+corner ratios; no path failed.
+
+Runs 26 to 30 took the same frozen design to release 1.1 (closure.rst,
+sections 11 and 12). Run 26 held the SRAM port registers beside their pins
+and overflowed in global routing in the channel east of the west column, and
+run 27 routed clean with that channel at 70 um. Runs 28 tried clock
+structures on the placement of run 24. Run 29 moved the clock controllers
+beside the scan_clk pin, and run 30 added inv_16 trunk stages and met the
+insertion limit in every mode. The SRAM margin was timed again on run 30, and
+no path failed (sram_margin.rst). Slack and hold of runs 27, 29 and 30 are
+the flow's routed timing on extracted wires, and DRC is the router's count.
 
