@@ -73,12 +73,13 @@ C8   planned and routed run lengths were mixed, overruns not listed   low      b
 2 State
 =======
 
-Every finding but R10 is closed by the test or run named in the table. R10
-is open: after six attempts, clock insertion in shift mode at ss is 3.527 ns
-(tx) and 3.525 ns (rx) on the closure layout (run 24, runs/closure.rst,
-section 6), against the specification's 3.5 ns. The miss stands in
-signoff/pending with that figure and its cause, the scan_clk run of 2.5 to
-3.1 mm to each clock controller ahead of the datapath gate and four trunk
-stages. Func and capture mode meet the limit in every domain (3.068 ns at
-most), and skew is 0.40 ns at most in every mode.
-
+Every finding of R1 to R13 and S1 to S5 is closed by the test or run named in
+the table. R10 was closed in release 1.1, after six attempts had left shift
+mode at 3.527 ns: with the clock controllers within one inverter stage of the
+scan_clk pin and inv_16 trunks, the routed layout meets 3.5 ns in every mode
+and domain, 3.317 ns at most (func rx) and 3.290 ns in shift mode, with skew
+of 0.532 ns at most (ring), and the sign-off run of that layout passed the
+clock check (run 31, runs/closure.rst). Of the review of that change, C1 and
+C4 to C8 are closed. C2 and C3 are rules of the tester protocol that no
+simulation covers, because the clock-controller bench drives neither the
+ring multiplexer nor the pin timing of scan_en, and they stay open.

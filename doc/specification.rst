@@ -714,13 +714,14 @@ listed in the integration notes (section 2).
 tx_clk (x 680.11 um) and rx_clk (x 1,250.05 um) stand above and below their
 clock controllers, which stand within one inverter stage of scan_clk
 (section 11). Release 1.0 had them at x 2,113.93 and 2,424.89 um, above and
-below the centres of their trunks. The ring pins stand at the height of the ring logic, in the north band
-west of the transmit clock controller, and the scan pins below them. A map
-with the ring pins above the west column and the scan pins below it made the
-receive clock's latest tap 0.2 ns later (runs/closure.rst). scan_clk stands
-at y 190 um, beside the lower macro of the west column, 1.65 mm of run from
-the transmit controller and 1.40 mm from the receive controller. The transmit outputs stand over the transmit output registers,
-and the receive inputs beside rx_clk.
+below the centres of their trunks. The ring pins stand at the height of the
+ring logic, in the north band west of the transmit clock controller, and the
+scan pins below them. A map with the ring pins above the west column and the
+scan pins below it made the receive clock's latest tap 0.2 ns later
+(runs/closure.rst). scan_clk stands at y 190 um, beside the lower macro of
+the west column, 1.65 mm of run from the transmit controller and 1.40 mm from
+the receive controller. The transmit outputs stand over the transmit output
+registers, and the receive inputs from x 2,560.13 um, as in release 1.0.
 
 10.2 Power grid
 ---------------
