@@ -79,10 +79,10 @@ every 54.4 um: 22 VPWR straps from y 24.48 um and 21 VGND straps from
 y 51.68 um (centres). The chip grid must join every strap at both its west
 and east ends, where the LEF gives it a pin shape, and the static drop was
 analysed with exactly those 86 feed points. Within the block the drop is
-1.60% of 1.8 V on VPWR and 1.59% on VGND at the workload's 134 mW (typical
+1.61% of 1.8 V on VPWR and 1.60% on VGND at the workload's 135 mW (typical
 corner, the seven macros at 4 mW each), against the specification's 3% per
 rail. The drop of the chip grid up to the feed points comes on top, so the
-chip must keep its own share of the rail's budget below 1.4%.
+chip must keep its own share of the rail's budget below 1.39%.
 
 4 Clocks
 ========
@@ -167,8 +167,12 @@ multiplexer.
 
 1. Outside test, test_mode, scan_en and every scan_in are held low, and
    scan_out is 0.
-2. test_mode changes only while scan_en is low.
-3. scan_en changes only while scan_clk is low and no capture is under way.
+2. test_mode changes only while scan_en is low, and while ring_clk and
+   scan_clk are both low, because it selects the ring domain's clock
+   multiplexer directly.
+3. scan_en changes only while scan_clk is low and no capture is under way, at
+   least 5 ns after a fall of scan_clk at the pin and 5 ns before its next
+   rise.
 4. Shift: test_mode 1, scan_en 1, scan_clk at up to 25 MHz.
 5. Capture: test_mode 1, scan_en 0. A rising edge of scan_clk triggers the
    tx and rx clock controllers, each of which passes exactly two pulses of its
@@ -177,7 +181,10 @@ multiplexer.
    second pulse. The ring domain is clocked by scan_clk in capture mode.
 
 The clock-controller simulation (``make occ-sim``) shows two pulses per
-trigger and no pulse shorter than half a functional period.
+trigger and no pulse at the controller shorter than half a functional period.
+The trees below the controllers pass a rise faster than a fall, so at the
+registers the low phase is up to 0.46 ns shorter than half a period at ss.
+Rules 2 and 3 as written here are not covered by that simulation.
 
 8 Views
 =======
@@ -220,15 +227,11 @@ cells slow down and speed up at those corners (up to 2.44 at ss, down to
 0.08 at ff), every macro path still meets timing (runs/sram_margin.rst).
 These figures are estimates.
 
-10 Not signed off
-=================
+10 Sign-off
+===========
 
-Clock insertion in shift mode at the slow corner is 3.527 ns (tx) and
-3.525 ns (rx) against the specification's 3.5 ns, after six attempts. The
-limit lies in the path itself: scan_clk crosses about 2.5 to 3.1 mm from its
-west pin to the two clock controllers, and below the multiplexer the
-datapath clock gate, four trunk stages and the leaf trees follow. Shift runs
-at 25 MHz with 5.7 ns or more of setup slack at ss, so the miss fails no
-path of shift mode, but the top must allow for the extra 0.03 ns when balancing.
-Every other target is met. The sign-off verdict and its open items are in the
-README.
+Release 1.1 meets every target of the specification, clock insertion in
+shift mode included (section 4), and its sign-off passed (README). Release
+1.0 missed the insertion limit in shift mode at ss (3.527 ns tx, 3.525 ns
+rx); a top that was balanced to release 1.0 must take the new figures of
+section 4 and the moved clock pins of section 2.

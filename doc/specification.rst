@@ -743,7 +743,7 @@ rails of 0.48 um at 0.125 ohm per square conduct like 23.5 um of met5,
 which with the 33.6 um of met5 lowers the bound to 22 mV (1.2%). The
 sign-off ir check of the closure layout fed at those end points found 1.60%
 (VPWR, 28.9 mV) and 1.59% (VGND), between the two bounds, so the grid needs no
-change (runs/closure.rst).
+change (runs/closure.rst). The release 1.1 layout gave 1.61% and 1.60%.
 
 
 11 Clock structure

@@ -446,3 +446,80 @@ of run 30. The worst setup slack at ss fell from 0.718 to 0.246 ns in func
 mode. It is the recovery check of the transmit reset's release into the
 fetch unit, which crosses the block through 40 buffers and is launched from
 a register whose clock comes 0.51 ns later than the endpoint's.
+
+13 Sign-off of release 1.1
+==========================
+
+A clean checkout of commit 4f97f50 ran ``make signoff SIGNOFF_ARGS=--record``
+(50 minutes on 8 threads for the command and 4 for the flow):
+synthesis, the flow to GDS, the views, the whole sign-off and every own check
+on one layout, equal to run 30 in every clock figure. The command ended::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  clocks       27 of 27 items passed, 643 s
+   PASS  slack        66 of 66 items passed, 475 s
+   PASS  ir           2 of 2 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 1962 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prut_rcg: 30 passed; not applicable: lock, frozen, levels, record
+
+The own checks gave the results below.
+
+=========================== ====================================================== =======
+Check                       Result                                                 Verdict
+=========================== ====================================================== =======
+clock-check                 insertion at ss 3.317 ns at most (func rx), shift      pass
+                            3.290 ns (rx); skew 0.532 ns at most (ring)
+check-floorplan             utilization 0.4500, aspect 3.994, 240 pins on the map  pass
+check-floorplan-final       the same on the final layout                           pass
+occ-sim                     two pulses per trigger, shortest 6.109 ns              pass
+latency-check               9 cycles, spread 0                                     pass
+views-check                 pins, arcs of every corner, clock latencies            pass
+scan-sim (routed netlist)   40 chains, 17,607 flip-flops, longest 463              pass
+xcheck (RTL, synthesis,     no unknown control output after reset                  pass
+routed netlist)
+=========================== ====================================================== =======
+
+The target exited 0, so the command and every own check passed on one
+layout. The worst routed paths of each mode and corner, from the sign-off's
+slack check on extracted wires, are listed below (slack in ns). Capture mode
+gives the same setup and hold paths as func mode. The worst check at ss is
+the recovery of the transmit reset's release (section 12).
+
+======= ====== ======== ====== ============================================== ============================================
+Mode    Corner Check    Slack  Start                                          End
+======= ====== ======== ====== ============================================== ============================================
+func    ss     recovery +0.544 u_tx_reset.release_q                           u_tx.u_fetch.code_addr_q[34] (reset)
+func    ss     setup    +0.977 u_tx.u_pipeline.u_multiplier_in_phase          u_tx.u_pipeline.u_multiplier_in_phase
+                               .upper_q[2]                                    .scaled_q[12]
+func    tt     setup    +4.337 u_code_ram2.u_macro/dout1[23]                  u_code_ram2.rdata1_q[23]
+func    ff     setup    +4.733 u_code_ram2.u_macro/dout1[23]                  u_code_ram2.rdata1_q[23]
+shift   ss     setup    +9.311 u_tx_occ.u_occ_trigger_sync.stage2_q           u_tx_occ.occ_count_q[1]
+func    ss     hold     +0.521 u_tx.u_fetch.code_addr_q[29]                   u_code_ram3.u_macro/addr1[2]
+func    ff     hold     +0.119 rx_in_q[3]                                     u_rx.u_sequencer.input_q_q[3]
+shift   ss     hold     +0.509 scan_in[15]                                    u_rx.u_range.log_next_q[0] (scan input)
+shift   ff     hold     +0.119 rx_in_q[3]                                     u_rx.u_sequencer.input_q_q[3]
+======= ====== ======== ====== ============================================== ============================================
+
+The other figures of the run are listed below against release 1.0 (run 24).
+Power and the static drop are estimates, because the SRAMs' power is only
+the 4 mW each that the configuration states.
+
+==================================== ==================== ====================
+Figure                               Release 1.0 (run 24) Release 1.1 (run 31)
+==================================== ==================== ====================
+Setup slack, worst check             +0.875 ns            +0.544 ns
+Hold slack, worst scene              +0.130 ns            +0.119 ns
+Static drop, worst rail              1.60% (28.9 mV)      1.61% (28.9 mV)
+Power, workload at tt                133.7 mW             135.2 mW
+Cell area (no fill, decap, tap)      770,466 um2          774,522 um2
+Utilization of the core              47.7%                47.8%
+Wire length                          3.51 m               3.64 m
+Router violations, DRC errors        0, 0                 0, 0
+Line and branch coverage             99.6%, 99.0%         99.6%, 99.0%
+Mutants caught, all and control      27/30, 20/20         27/30, 20/20
+Cells from synthesis                 35,676               35,676
+==================================== ==================== ====================
+
+Power rose by 1.5 mW and wire length by 0.13 m against release 1.0. Their
+share between the new clock feeds and the SRAM regions was not analysed.

@@ -50,6 +50,7 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 28  closure.rst         clock check    n/a    n/a   n/a    n/a      n/a n/a
 29  closure.rst         GDS            +0.812 0.000 +0.118 0        0   n/a
 30  closure.rst         GDS            +0.246 0.000 +0.132 0        0   n/a
+31  closure.rst         GDS, sign-off  +0.544 0.000 +0.119 0        0   774,522
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -120,4 +121,8 @@ beside the scan_clk pin, and run 30 added inv_16 trunk stages and met the
 insertion limit in every mode. The SRAM margin was timed again on run 30, and
 no path failed (sram_margin.rst). Slack and hold of runs 27, 29 and 30 are
 the flow's routed timing on extracted wires, and DRC is the router's count.
+Run 31 is the layout of run 30 rebuilt from a clean checkout of commit
+4f97f50 and signed off with --record (SIGNOFF PASS, every own check passed);
+its slack and hold are the sign-off's, its worst check the recovery of the
+transmit reset, and its DRC count KLayout's.
 
