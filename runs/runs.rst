@@ -51,6 +51,7 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 29  closure.rst         GDS            +0.812 0.000 +0.118 0        0   n/a
 30  closure.rst         GDS            +0.246 0.000 +0.132 0        0   n/a
 31  closure.rst         GDS, sign-off  +0.544 0.000 +0.119 0        0   774,522
+32  closure.rst         release run    +0.544 0.000 +0.119 0        0   774,522
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -124,5 +125,6 @@ the flow's routed timing on extracted wires, and DRC is the router's count.
 Run 31 is the layout of run 30 rebuilt from a clean checkout of commit
 4f97f50 and signed off with --record (SIGNOFF PASS, every own check passed);
 its slack and hold are the sign-off's, its worst check the recovery of the
-transmit reset, and its DRC count KLayout's.
+transmit reset, and its DRC count KLayout's. Run 32 is the release run of the
+command on that layout (SIGNOFF PASS).
 
