@@ -280,7 +280,7 @@ clock-check-fault: $(FINAL).odb
 # runs, and any miss fails the target.
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim latency-check views-check
+OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim clock-pins-sim latency-check views-check
 
 signoff: gds views
 	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \

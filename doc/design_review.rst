@@ -58,10 +58,11 @@ S5   channels of one code memory that enter a new word in one frame   high     a
      queue for the return buffer and lose up to three slots                    is fetched in the same visit (5.4, 6.2)
 C1   inv_16 stages pass a rise faster than a fall, so the low phase   medium   pulse rule stated at the OCC output; the split is      sign-off slack, sram-margin
      at the registers is shorter than half a period                            measured (0.46 ns at ss) and timed as it comes (3.3)   (run 31)
-C2   test_mode selects the ring multiplexer directly; a change while  medium   rule 1: test_mode changes with ring_clk and scan_clk   not simulated (open)
-     ring_clk is high cuts a short pulse into the ring tree                    low (3.3)
-C3   rule 2 gave no margin at the pins; scan_en can reach a           medium   rule 2: 5 ns from every scan_clk edge at the pins      not simulated (open)
-     multiplexer before the fall of scan_clk does                              (3.3)
+C2   test_mode selects the ring multiplexer directly; a change while  medium   rule 1: test_mode changes with ring_clk and scan_clk   make clock-pins-sim
+     ring_clk is high cuts a short pulse into the ring tree                    low, 2 ns after a fall and 5 ns before a rise (3.3)    (cases keep, break_rule1)
+C3   rule 2 gave no margin at the pins; scan_en can reach a           medium   rule 2: scan_en 2 ns after a fall of scan_clk and      make clock-pins-sim
+     multiplexer before the fall of scan_clk does                              12 ns before a rise at the pins; 5 ns was too little   (keep, break_rule2,
+                                                                               for the rx select, 9.7 ns behind the pin (3.3)         keep at 5 ns)
 C4   restart after a reset given only as about three cycles           medium   none: the internal reset ends at least 400 ns after    test=tx_reset, rx_reset
                                                                                the pin (3.2), long after the gate opens
 C5   the feed inverter was named as the clkinv_8                      low      text: an inv_16 feed inverter (11.1)                   clock check, run 30
@@ -80,6 +81,12 @@ scan_clk pin and inv_16 trunks, the routed layout meets 3.5 ns in every mode
 and domain, 3.317 ns at most (func rx) and 3.290 ns in shift mode, with skew
 of 0.532 ns at most (ring), and the sign-off run of that layout passed the
 clock check (run 31, runs/closure.rst). Of the review of that change, C1 and
-C4 to C8 are closed. C2 and C3 are rules of the tester protocol that no
-simulation covers, because the clock-controller bench drives neither the
-ring multiplexer nor the pin timing of scan_en, and they stay open.
+C4 to C8 are closed. C2 and C3 are closed by the pin-level bench of the clock
+multiplexers and controllers (tb/prut_clock_pins_tb.sv), which drives
+test_mode, scan_en and the clocks at the pins with the pin-to-multiplexer
+delays of the routed layout at ss. It passes with every rule kept, and shows
+the short pulse that each rule avoids when the rule is broken. It also showed
+that rule 2's margin of release 1.1, 5 ns before a scan_clk rise, cuts the rx
+domain's scan_clk high phase to 16.0 ns, because scan_en reaches the rx
+multiplexer 9.7 ns after the pin. The rule now asks for 12 ns before a rise
+(specification, section 3.3).

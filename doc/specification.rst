@@ -187,11 +187,32 @@ scan_clk).
 1. test_mode changes only while scan_en is low, so the pulse gate closes on its
    synchronized copy of test_mode before anything else moves. test_mode also
    selects the ring multiplexer directly, so it changes only while ring_clk
-   and scan_clk are both low.
+   and scan_clk are both low, at least 2 ns after a fall of either clock at
+   its pin and 5 ns before its next rise.
 2. scan_en changes only while scan_clk is low and the pulse gate is closed,
-   at least 5 ns after a fall of scan_clk at the pin and 5 ns before its next
-   rise. The margin covers the different delays of the two pins to the
-   multiplexers (1.1 ns for scan_clk at ss, section 11).
+   at least 2 ns after a fall of scan_clk at the pin and 12 ns before its next
+   rise.
+
+The margins cover the different delays of the pins to the multiplexers at ss
+on the release 1.1 layout, which the table below lists (rise and fall, with a
+buf_4 driving each pin). scan_en reaches the rx controller's multiplexer
+through the buffers that hold its shift-mode paths to the registers, so a
+change must come well before the next scan_clk rise. Release 1.1 was handed
+off with 5 ns on both sides in rule 2. The pin-level bench (make
+clock-pins-sim) shows that 5 ns before a rise cuts the rx clock's high phase
+to 16.0 ns, and it passes at the margins above.
+
+==================================== ===================
+Path at ss                           Delay, ns
+==================================== ===================
+scan_en to the tx multiplexer select 3.72 / 3.56
+scan_en to the rx multiplexer select 9.45 / 9.71
+test_mode to the ring multiplexer    2.43 / 2.34
+scan_clk to the tx and rx data input 0.56 / 0.48
+scan_clk to the ring data input      0.89 / 0.81
+ring_clk to the ring data input      0.47 / 0.44
+==================================== ===================
+
 3. The capture trigger (a rising edge of scan_clk with scan_en low) comes at
    least eight functional cycles after scan_en falls, and the next one at least
    eight functional cycles after the second pulse.
