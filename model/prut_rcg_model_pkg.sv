@@ -12,9 +12,10 @@ package prut_rcg_model_pkg;
   // Common definitions
   // ==========================================================================
 
-  localparam int GROUPS       = (CHANNELS + 3) / 4;
-  localparam int WORD_CHIPS   = 32;
-  localparam int PHASE_CYCLES = 5;
+  localparam int GROUPS         = (CHANNELS + 3) / 4;
+  localparam int WORD_CHIPS     = 32;
+  localparam int PHASE_CYCLES   = 5;
+  localparam int LOOP_TAKE_SLOT = 5;
 
   // Channel register offsets
   localparam int TX_CHANNEL_CTRL  = 0;
@@ -776,6 +777,7 @@ package prut_rcg_model_pkg;
   typedef struct packed {
     bit             valid;
     bit [4:0]       channel;
+    longint         round;
     bit [5:0][19:0] sums;
     bit [3:0]       dll_shift;
     bit [3:0]       pll_shift;
@@ -873,6 +875,36 @@ package prut_rcg_model_pkg;
       ambiguity_note   = "";
     endfunction
 
+    function prut_rx_model copy();
+      prut_rx_model other;
+      other                  = new(code);
+      other.channel          = channel;
+      other.fetch_pending    = fetch_pending;
+      other.waiting          = waiting;
+      other.computing        = computing;
+      other.ready            = ready;
+      other.dumps            = dumps;
+      other.loop_events      = loop_events;
+      other.running          = running;
+      other.held             = held;
+      other.held_i           = held_i;
+      other.held_q           = held_q;
+      other.held_ps          = held_ps;
+      other.have_accepted    = have_accepted;
+      other.last_accept_edge = last_accept_edge;
+      other.overruns         = overruns;
+      other.loop_drops       = loop_drops;
+      other.rounds           = rounds;
+      other.accepted         = accepted;
+      other.integrated       = integrated;
+      other.last_activity    = last_activity;
+      other.unsure_from      = unsure_from;
+      other.unsure_until     = unsure_until;
+      other.ambiguities      = ambiguities;
+      other.ambiguity_note   = ambiguity_note;
+      return other;
+    endfunction
+
     function void drop_update();
       if (loop_drops < 255) loop_drops++;
     endfunction
@@ -884,24 +916,48 @@ package prut_rcg_model_pkg;
     // 'first_round' is the earliest round in which the write may have been
     // performed. A write that changes the channel must not land on a round
     // in which the channel integrated or took a loop update since then,
-    // because the model could not tell which came first.
+    // because the model could not tell which came first. A write to a
+    // stopped side turns the ring once on its own, so its place is known.
     function void write(int c, int index, bit [31:0] data, longint first_round, bit same_value);
       rx_channel_t ch;
-      if (!same_value && last_activity[c] >= first_round) begin
-        ambiguities++;
-        ambiguity_note = $sformatf("rx write to channel %0d register %0d lands near its activity in round %0d",
-                                   c, index, last_activity[c]);
-      end
-      foreach (loop_events[n]) begin
-        if (loop_events[n].channel == c && loop_events[n].round >= first_round) begin
+      bit          cancels;
+      cancels = (index != RX_CARRIER_PHASE);
+      if (running) begin
+        if (!same_value && last_activity[c] >= first_round) begin
           ambiguities++;
-          ambiguity_note = $sformatf("rx write to channel %0d lands near its loop update in round %0d",
-                                     c, loop_events[n].round);
+          ambiguity_note = $sformatf("rx write to channel %0d register %0d lands near its activity in round %0d",
+                                     c, index, last_activity[c]);
         end
+        foreach (loop_events[n]) begin
+          if (loop_events[n].channel == c && loop_events[n].round >= first_round) begin
+            ambiguities++;
+            ambiguity_note = $sformatf("rx write to channel %0d lands near its loop update in round %0d",
+                                       c, loop_events[n].round);
+          end
+        end
+        if (cancels) check_cancel_place(c, first_round);
       end
+
+      // Rotation: the update computed in the last round is added as its
+      // channel passes, and the ring write wins over it
       if (!running) begin
-        for (int other = 0; other < c; other++) head_work(other);
+        ready     = computing;
+        computing = '0;
+        if (waiting.size() > 0) begin
+          ambiguities++;
+          ambiguity_note = $sformatf("rx write rotation for channel %0d with a loop dump still queued", c);
+        end
+        for (int other = 0; other < c; other++) begin
+          inject(other);
+          head_work(other);
+        end
+        if (cancels && ready.valid && ready.channel == c) begin
+          ready.valid = 1'b0;
+          drop_update();
+        end
+        inject(c);
       end
+
       ch = channel[c];
       case (index)
         RX_CHANNEL_CTRL: begin
@@ -935,23 +991,55 @@ package prut_rcg_model_pkg;
 
       // The write's own visit issues the first fetch
       if (!running) begin
-        for (int other = c; other < CHANNELS; other++) head_work(other);
+        head_work(c);
+        for (int other = c + 1; other < CHANNELS; other++) begin
+          inject(other);
+          head_work(other);
+        end
       end else begin
         issue(c);
       end
 
-      // A write to the rates, code phase or control cancels earlier updates
-      if (index != RX_CARRIER_PHASE) begin
+      // A write to the rates, code phase or control cancels earlier updates.
+      // In its round the filter has already taken the oldest dump in the take
+      // slot, so cancelling that dump from a later slot leaves the take spent.
+      if (cancels) begin
         for (int n = waiting.size() - 1; n >= 0; n--) begin
-          if (waiting[n].channel == c) begin
+          if (!waiting[n].valid || waiting[n].channel != c) continue;
+          drop_update();
+          if (running && n == 0 && c > LOOP_TAKE_SLOT) begin
+            waiting[0].valid = 1'b0;
+          end else begin
             waiting.delete(n);
-            drop_update();
           end
         end
         if (computing.valid && computing.channel == c) begin
           computing.valid = 1'b0;
           drop_update();
         end
+      end
+    endfunction
+
+    // A cancelling write whose round is not known must come after the dump
+    // and on one side of its take, because the next take moves by a round
+    // between the two sides. The take slot itself is not ordered against
+    // the injection stage of channel 5.
+    function void check_cancel_place(int c, longint first_round);
+      bit undecided;
+      undecided = 1'b0;
+      foreach (waiting[n]) begin
+        if (!waiting[n].valid || waiting[n].channel != c) continue;
+        if (waiting[n].round >= first_round) undecided = 1'b1;
+        if (n == 0 && c > LOOP_TAKE_SLOT && first_round < rounds) undecided = 1'b1;
+        if (n == 0 && c == LOOP_TAKE_SLOT) undecided = 1'b1;
+      end
+      if (computing.valid && computing.channel == c) begin
+        if (computing.round >= first_round || first_round < rounds - 1) undecided = 1'b1;
+        if (first_round == rounds - 1 && c <= LOOP_TAKE_SLOT) undecided = 1'b1;
+      end
+      if (undecided) begin
+        ambiguities++;
+        ambiguity_note = $sformatf("rx write to channel %0d may land before or after the filter takes its dump", c);
       end
     endfunction
 
@@ -986,20 +1074,7 @@ package prut_rcg_model_pkg;
       if (waiting.size() > 0) computing = waiting.pop_front();
 
       for (int c = 0; c < CHANNELS; c++) begin
-        // Loop update at the injection stage
-        if (ready.valid && ready.channel == c) begin
-          loop_event_t event_record;
-          event_record.channel      = 5'(c);
-          event_record.round        = rounds;
-          event_record.code_step    = code_increment(ready);
-          event_record.carrier_step = carrier_increment(ready);
-          channel[c].code_rate    = channel[c].code_rate + event_record.code_step;
-          channel[c].carrier_rate = channel[c].carrier_rate + event_record.carrier_step;
-          loop_events.push_back(event_record);
-          ready.valid      = 1'b0;
-          last_activity[c] = rounds;
-        end
-
+        inject(c);
         take_in(c);
         if (held && channel[c].enable && channel[c].current_valid && channel[c].following_valid) begin
           process(c);
@@ -1012,6 +1087,21 @@ package prut_rcg_model_pkg;
       end
       held = 1'b0;
       rounds++;
+    endfunction
+
+    // Loop update at the injection stage
+    function void inject(int c);
+      loop_event_t event_record;
+      if (!ready.valid || ready.channel != c) return;
+      event_record.channel      = 5'(c);
+      event_record.round        = rounds;
+      event_record.code_step    = code_increment(ready);
+      event_record.carrier_step = carrier_increment(ready);
+      channel[c].code_rate    = channel[c].code_rate + event_record.code_step;
+      channel[c].carrier_rate = channel[c].carrier_rate + event_record.carrier_step;
+      loop_events.push_back(event_record);
+      ready.valid      = 1'b0;
+      last_activity[c] = rounds;
     endfunction
 
     // Code words. The current word holds the late chip, and the word after
@@ -1099,11 +1189,12 @@ package prut_rcg_model_pkg;
         if (ch.loop) begin
           entry.valid     = 1'b1;
           entry.channel   = 5'(c);
+          entry.round     = rounds;
           entry.sums      = record.sums;
           entry.dll_shift = ch.dll_shift;
           entry.pll_shift = ch.pll_shift;
           for (int n = waiting.size() - 1; n >= 0; n--) begin
-            if (waiting[n].channel == c) begin
+            if (waiting[n].valid && waiting[n].channel == c) begin
               waiting.delete(n);
               drop_update();
             end

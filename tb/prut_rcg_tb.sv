@@ -38,6 +38,13 @@ module prut_rcg_tb;
   localparam bit [31:0] RX_CODE_RATE_NOMINAL = 32'd915364741;
   localparam bit [31:0] RX_CODE_RATE_FAST    = 32'd3865470566;
 
+  // Own signal level of loop channels 11 and 14 in the loop run, and the lead
+  // of the channel 13 write there ahead of the grid edge of its round. The
+  // write reaches the receiver about 110 ns after its flit, so it lands in
+  // the middle of the span that ends at channel 13's slot.
+  localparam int        LOOP_SIGNAL          = 30;
+  localparam realtime   LOOP_AIM_NS          = 57.0;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -504,10 +511,35 @@ module prut_rcg_tb;
     own_count++;
   endfunction
 
+  // Receive models for the rounds in which one write may land, kept until
+  // a dump of its channel shows which round it was. The write is taken
+  // before the model's round rx_branch_round[b]. rx_model is one of them.
+  prut_rx_model rx_branch [$];
+  longint       rx_branch_round [$];
+  int           rx_branch_channel;
+  int           rx_branch_index;
+  bit [31:0]    rx_branch_data;
+  int           rx_branch_dumps;
+
+  function automatic void receive_models(output prut_rx_model models [$]);
+    models.delete();
+    models.push_back(rx_model);
+    foreach (rx_branch[b]) if (rx_branch[b] != rx_model) models.push_back(rx_branch[b]);
+  endfunction
+
   function automatic void apply_rx_writes(realtime now);
+    prut_rx_model models [$];
+    receive_models(models);
+    foreach (rx_branch[b]) begin
+      if (rx_branch[b].rounds == rx_branch_round[b]) begin
+        rx_branch[b].write(rx_branch_channel, rx_branch_index, rx_branch_data, rx_branch_round[b], 1'b1);
+      end
+    end
     while (rx_write_due.size() > 0 && rx_write_due[0] <= now) begin
-      rx_model.write(rx_write_channel[0], rx_write_index[0], rx_write_data[0], rx_write_first[0],
-                     rx_write_same[0]);
+      foreach (models[m]) begin
+        models[m].write(rx_write_channel[0], rx_write_index[0], rx_write_data[0], rx_write_first[0],
+                        rx_write_same[0]);
+      end
       void'(rx_write_channel.pop_front());
       void'(rx_write_index.pop_front());
       void'(rx_write_data.pop_front());
@@ -529,6 +561,8 @@ module prut_rcg_tb;
   event      rx_served;
 
   always @(negedge rx_clk) begin
+    prut_rx_model models [$];
+    receive_models(models);
     feed_next  = rx_edge + 1;
     feed_valid = 1'b0;
     noise_state = {noise_state[30:0], noise_state[31] ^ noise_state[21] ^ noise_state[1] ^ noise_state[0]};
@@ -543,8 +577,10 @@ module prut_rcg_tb;
         if (!rx_model.sample(feed_next, feed_i, feed_q, picoseconds(rx_time(feed_next)))) begin
           miss($sformatf("bench: grid sample at rx edge %0d is not accepted by the model", feed_next));
         end
+        for (int m = 1; m < models.size(); m++) void'(models[m].sample(feed_next, feed_i, feed_q,
+                                                                      picoseconds(rx_time(feed_next))));
       end
-      rx_model.round();
+      foreach (models[m]) models[m].round();
       grid_slot++;
       grid_next += GRID;
     end else if (extra_edges.size() > 0 && extra_edges[0] == feed_next) begin
@@ -554,6 +590,8 @@ module prut_rcg_tb;
       if (rx_model.sample(feed_next, feed_i, feed_q, picoseconds(rx_time(feed_next)))) begin
         miss($sformatf("bench: extra sample at rx edge %0d is accepted by the model", feed_next));
       end
+      for (int m = 1; m < models.size(); m++) void'(models[m].sample(feed_next, feed_i, feed_q,
+                                                                    picoseconds(rx_time(feed_next))));
     end
     while (extra_edges.size() > 0 && extra_edges[0] <= feed_next) void'(extra_edges.pop_front());
     -> rx_served;
@@ -872,6 +910,137 @@ module prut_rcg_tb;
     end
     rx_writes_posted++;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // A receive write whose round is not known
+  // --------------------------------------------------------------------------
+
+  // Grid edge of round r, while the grid runs
+  function automatic realtime round_time(longint r);
+    return rx_time(grid_next) + real'(r - rx_model.rounds) * real'(GRID) * RX_PERIOD;
+  endfunction
+
+  // One receive model for each round from 'first' to 'last' in which the
+  // write may land, set up before the grid reaches round 'first'
+  function automatic void branch_rx_write(int c, int index, bit [31:0] data, longint first, longint last);
+    if (rx_model.rounds > first) miss($sformatf("bench: receive branches from round %0d set up in round %0d", first,
+                                                rx_model.rounds));
+    rx_branch.delete();
+    rx_branch_round.delete();
+    rx_branch_channel = c;
+    rx_branch_index   = index;
+    rx_branch_data    = data;
+    rx_branch_dumps   = rx_model.dumps.size();
+    for (longint r = first; r < last; r++) begin
+      rx_branch.push_back(rx_model.copy());
+      rx_branch_round.push_back(r);
+    end
+    rx_branch.push_back(rx_model);
+    rx_branch_round.push_back(last);
+  endfunction
+
+  // Posts the write and keeps the rounds that its flit allows. The earliest
+  // is the first whose slot of the channel can start after the flit, with
+  // the longest wait of a sample for slot 0; the latest is the one that the
+  // model takes for any other write.
+  task automatic post_branched_write();
+    longint  k;
+    bit      ok;
+    realtime t;
+    longint  low;
+    longint  high;
+    int      c;
+    c = rx_branch_channel;
+    post(1, RX_CHANNEL_BASE + 16'(8 * c + rx_branch_index), rx_branch_data, k, ok);
+    if (!ok) return;
+    rx_writes_posted++;
+
+    t   = ring_time(k);
+    low = rx_branch_round[0] - 2;
+    while (round_time(low) + real'(GRID + 1 + c) * RX_PERIOD <= t) low++;
+    high = low;
+    while (round_time(high) + real'(c + 1) * RX_PERIOD < t + WRITE_RECEIVE_NS) high++;
+    if (low < rx_branch_round[0] || high > rx_branch_round[rx_branch_round.size() - 1]) begin
+      miss($sformatf("bench: write to channel %0d at ring edge %0d lands in rounds %0d to %0d, branches %0d to %0d",
+                     c, k, low, high, rx_branch_round[0], rx_branch_round[rx_branch_round.size() - 1]));
+    end
+    for (int b = rx_branch.size() - 1; b >= 0; b--) begin
+      if (rx_branch_round[b] == high) rx_model = rx_branch[b];
+      if (rx_branch_round[b] < low || rx_branch_round[b] > high) begin
+        rx_branch.delete(b);
+        rx_branch_round.delete(b);
+      end
+    end
+    note($sformatf("write to channel %0d at ring edge %0d may land in rounds %0d to %0d", c, k, low, high));
+  endtask
+
+  // Reads the channel's next dump and keeps the one model that it matches.
+  // Returns the round in which that model took the write.
+  task automatic choose_rx_branch(output longint landed);
+    int        c;
+    int        at [$];
+    int        found [$];
+    realtime   written;
+    bit [31:0] word [8];
+    rx_dump_t  d;
+    bit [15:0] base;
+
+    c = rx_branch_channel;
+    landed = -1;
+    forever begin
+      bit every;
+      every = 1'b1;
+      at.delete();
+      foreach (rx_branch[b]) begin
+        int n;
+        n = -1;
+        for (int i = rx_branch_dumps; i < rx_branch[b].dumps.size() && n < 0; i++) begin
+          if (rx_branch[b].dumps[i].channel == c) n = i;
+        end
+        at.push_back(n);
+        if (n < 0) every = 1'b0;
+      end
+      if (every) break;
+      @(rx_served);
+    end
+
+    written = 0.0;
+    foreach (rx_branch[b]) begin
+      realtime t;
+      t = real'(rx_branch[b].dumps[at[b]].accept_ps) / 1000.0 + DUMP_WRITTEN_NS;
+      if (t > written) written = t;
+    end
+    if (written > $realtime) wait_ns(written - $realtime);
+
+    d    = rx_branch[0].dumps[at[0]];
+    base = DUMP_BASE + 16'(d.number[0] * 128 + c * 8);
+    for (int w = 0; w < 8; w++) read_register(base + 16'(w), word[w]);
+    foreach (rx_branch[b]) begin
+      bit        same;
+      bit [31:0] top;
+      d    = rx_branch[b].dumps[at[b]];
+      top  = {d.number, 4'd0, 4'(d.channel), d.phi};
+      same = ((word[7] & 32'hFF0F_FFFF) == top);
+      for (int w = 0; w < 6; w++) begin
+        if (word[w] != {{12{d.sums[w][19]}}, d.sums[w]}) same = 1'b0;
+      end
+      if (same) found.push_back(b);
+    end
+
+    if (found.size() == 1) begin
+      rx_model = rx_branch[found[0]];
+      landed   = rx_branch_round[found[0]];
+      d        = rx_model.dumps[at[found[0]]];
+      note($sformatf("dump %0d of channel %0d shows its write in round %0d", d.number, c, landed));
+    end else if (found.size() == 0) begin
+      miss($sformatf("dump %0d of channel %0d fits its write in none of rounds %0d to %0d: word 7 %h", d.number, c,
+                     rx_branch_round[0], rx_branch_round[rx_branch_round.size() - 1], word[7]));
+    end else begin
+      miss($sformatf("bench: dump %0d of channel %0d fits its write in %0d rounds", d.number, c, found.size()));
+    end
+    rx_branch.delete();
+    rx_branch_round.delete();
+  endtask
 
   task automatic tx_write(input int c, input int index, input bit [31:0] data);
     longint k;
@@ -2363,16 +2532,22 @@ module prut_rcg_tb;
 
   // Twelve loop channels dump in one round, so the queue holds twelve
   // entries and each update waits for those of the lower loop channels.
-  // Channels 0, 4, 8 and 12 receive their own signals. The others see only
-  // noise, and their high delay gain lets every update move the code phase
-  // of their next dump. Channels 2 and 6 cross code words half a word away
-  // from the loop channels. Channel 11 starts just before the code wrap, so
-  // its late replica meets chip 4091 while the prompt is at chip 0.
+  // Channels 0, 4, 8, 11, 12 and 14 receive their own signals. The others
+  // see only noise, and their high delay gain lets every update move the
+  // code phase of their next dump. Channel 14 has the highest delay gain,
+  // so that a round more or less before its first update shows in its next
+  // dump. Channels 2 and 6 cross code words half a word away from the loop
+  // channels. Channel 11 starts just before the code wrap, so its late
+  // replica meets chip 4091 while the prompt is at chip 0. It is a loop
+  // channel too, and its first dump comes alone.
   task automatic test_loop();
     longint  k0;
     realtime dump_time;
     int      loop_channel [12] = '{0, 1, 3, 4, 5, 7, 8, 9, 12, 13, 14, 15};
     int      dumps_expected;
+    longint  last_round;
+    longint  take;
+    longint  landed;
 
     for (int c = 0; c < 4; c++) queue_code_span(c, tx_chip_of(c), 450);
     for (int c = 0; c < 4; c++) queue_code_span(c, tx_chip_of(c) + 50, 400);
@@ -2381,21 +2556,56 @@ module prut_rcg_tb;
     queue_code_span(6, 2385, 1300);
     queue_code_span(11, CODE_CHIPS - 5, 1100);
     for (int c = 0; c < 4; c++) add_own_signal(4 * c, 1023 - 30, RX_CODE_RATE_FAST, 32'h0002_0000 * c, 14);
+    add_own_signal(11, CODE_CHIPS - 5, RX_CODE_RATE_FAST, 32'h0, LOOP_SIGNAL);
+    add_own_signal(14, 1023 - 30, RX_CODE_RATE_FAST, 32'h0, LOOP_SIGNAL);
     load_codes();
     fork
       begin
         foreach (loop_channel[n]) begin
+          int dll_shift;
+          dll_shift = (loop_channel[n] % 4 == 0) ? 6 : 14;
+          if (loop_channel[n] == 14) dll_shift = 15;
           setup_rx(loop_channel[n], 1023 - 30, RX_CODE_RATE_FAST, 32'h0800_0000 * n, 32'h0000_4000,
-                   rx_ctrl(1, 1, (loop_channel[n] % 4 == 0) ? 6 : 14, 10));
+                   rx_ctrl(1, 1, dll_shift, 10));
         end
         setup_rx(2, 2609, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 0, 0, 0));
         setup_rx(6, 2385, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 0, 0, 0));
-        setup_rx(11, CODE_CHIPS - 5, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 0, 0, 0));
+        setup_rx(11, CODE_CHIPS - 5, RX_CODE_RATE_FAST, 0, 0, rx_ctrl(1, 1, 15, 15));
       end
       for (int c = 0; c < 4; c++) setup_tx(c, tx_chip_of(c), TX_CODE_RATE_NOMINAL, 0, 32'sd4194304 * c, 24'h0, 0, 1);
     join
     start_tx(k0);
     for (int n = 1; n <= 12; n++) schedule_epoch(k0 + n * 400 * CHANNELS);
+    start_rx();
+
+    // Receive side stopped in the round after channel 11's dump, the round
+    // in which the filter computes its update. The rotation for a write to
+    // channel 10 adds the update, so the write to channel 11's carrier rate
+    // after it finds nothing to cancel.
+    while (rx_model.dumps.size() < 1) @(rx_served);
+    quiet_grid(1 << 20);
+    last_round = rx_model.rounds;
+
+    // The enable falls after the dump's sample is accepted
+    wait_ns(30.0);
+    fork
+      rx_control(1'b0);
+      begin
+        while (rx_model.rounds <= last_round) @(rx_served);
+        grid_on = 1'b0;
+      end
+    join
+    rx_model.running = 1'b0;
+    if (rx_model.dumps[0].channel != 11 || !rx_model.computing.valid || rx_model.computing.channel != 11 ||
+        rx_model.waiting.size() > 0) begin
+      miss("bench: channel 11's update is not the only one left when the receive side stops");
+    end
+    wait_ns(2000.0);
+    expect_read(STATUS_ADDR, 32'h10, 32'h30, "STATUS with rx stopped");
+    stopped_write(1, 10, RX_CARRIER_PHASE, 32'h4000_0000);
+    stopped_write(1, 11, RX_CARRIER_RATE, 32'h0);
+    wait_ns(SNAPSHOT_NS);
+    check_snapshots(1'b1);
     start_rx();
 
     // A ring write to channel 12's carrier rate, performed while its dump
@@ -2404,9 +2614,21 @@ module prut_rcg_tb;
     dump_time = real'(rx_model.dumps[12].accept_ps) / 1000.0;
     while ($realtime < dump_time + 450.0) @(ring_served);
     rx_write(12, RX_CARRIER_RATE, rx_model.channel[12].carrier_rate, 1'b1);
+
+    // A write to channel 13's code rate lands in its slot of the round in
+    // which the filter took its dump. The filter takes channel 14's dump only
+    // in the next round. Channel 13's next dump shows the round of the write.
+    while (rx_write_due.size() > 0) @(rx_served);
+    take = -1;
+    foreach (rx_model.waiting[n]) if (take < 0 && rx_model.waiting[n].channel == 13) take = rx_model.rounds + n;
+    if (take < 0) miss("bench: channel 13's dump is not queued");
+    while (rx_model.rounds < take - 2) @(rx_served);
+    branch_rx_write(13, RX_CODE_RATE, RX_CODE_RATE_FAST + 32'h1000_0000, take - 2, take + 1);
+    do @(ring_served); while (ring_time(ring_edge + 2) < round_time(take) - LOOP_AIM_NS);
+    post_branched_write();
     wait_ns(5000.0);
     check_dumps();
-    if (rx_model.loop_drops != 1) miss($sformatf("bench: the cancel case gave %0d drops in the model",
+    if (rx_model.loop_drops != 2) miss($sformatf("bench: the cancel cases gave %0d drops in the model",
                                                  rx_model.loop_drops));
     wait_ns(SNAPSHOT_NS);
     check_snapshots(1'b1);
@@ -2423,6 +2645,22 @@ module prut_rcg_tb;
     start_tx(k0);
     for (int n = 1; n <= 6; n++) schedule_epoch(k0 + n * 400 * CHANNELS);
     check_dumps();
+
+    // Channel 13's second dump comes first, at its faster code rate
+    choose_rx_branch(landed);
+    if (landed != take) begin
+      miss($sformatf("bench: the write to channel 13 landed in round %0d, the filter took its dump in round %0d",
+                     landed, take));
+    end
+    foreach (rx_model.loop_events[n]) begin
+      if (rx_model.loop_events[n].channel == 14) begin
+        if (rx_model.loop_events[n].round != take + 2) begin
+          miss($sformatf("bench: channel 14's update is added in round %0d, not %0d", rx_model.loop_events[n].round,
+                         take + 2));
+        end
+        break;
+      end
+    end
 
     // Second dumps of the loop channels, after their updates, and channel
     // 11's dump at chip 1023
