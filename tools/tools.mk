@@ -14,3 +14,4 @@ TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqch
 # Comment line that the layout tool puts first in every LEF, Liberty and SDC
 # file it writes
 PNR_STAMP_LINE = generated-by: laypnr
+ECO_POINTS    = sh tools/eco_points.sh
