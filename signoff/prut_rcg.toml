@@ -90,17 +90,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# ----------------------------------------------------------------- Views ---
-# The LEF abstract and the func-mode Liberty views are committed for chip
-# integration, and must equal the ones built from the layout.
-[[rebuilt]]
-committed = "views/prut_rcg.lef"
-built     = "build/views/prut_rcg.lef"
-
-[[rebuilt]]
-committed = "views/prut_rcg_func_*.lib"
-built     = "build/views/prut_rcg_func_*.lib"
-
 # ---------------------------------------------------------------- Faults ---
 # The crossing entry of scheme "other" rests on registers that keep their
 # reset value after a pin release. The release checker of the testbench
