@@ -168,11 +168,15 @@ multiplexer.
 1. Outside test, test_mode, scan_en and every scan_in are held low, and
    scan_out is 0.
 2. test_mode changes only while scan_en is low, and while ring_clk and
-   scan_clk are both low, because it selects the ring domain's clock
-   multiplexer directly.
+   scan_clk are both low, at least 2 ns after a fall of either clock at its
+   pin and 5 ns before its next rise, because it selects the ring domain's
+   clock multiplexer directly.
 3. scan_en changes only while scan_clk is low and no capture is under way, at
-   least 5 ns after a fall of scan_clk at the pin and 5 ns before its next
-   rise.
+   least 2 ns after a fall of scan_clk at the pin and 12 ns before its next
+   rise. scan_en reaches the rx clock controller's multiplexer 9.7 ns after
+   the pin at ss. Release 1.1 was handed off with 5 ns before a rise, which
+   is too little: at 5 ns the rx domain's scan_clk high phase is cut to
+   16.0 ns.
 4. Shift: test_mode 1, scan_en 1, scan_clk at up to 25 MHz.
 5. Capture: test_mode 1, scan_en 0. A rising edge of scan_clk triggers the
    tx and rx clock controllers, each of which passes exactly two pulses of its
@@ -182,9 +186,12 @@ multiplexer.
 
 The clock-controller simulation (``make occ-sim``) shows two pulses per
 trigger and no pulse at the controller shorter than half a functional period.
-The trees below the controllers pass a rise faster than a fall, so at the
-registers the low phase is up to 0.46 ns shorter than half a period at ss.
-Rules 2 and 3 as written here are not covered by that simulation.
+The pin-level simulation (``make clock-pins-sim``) drives both controllers
+and the ring multiplexer at the pins, with the routed delays from the pins to
+the multiplexers at ss. It passes with rules 2 and 3 kept at their margins,
+and shows the short pulse that each rule avoids when it is broken. The trees
+below the controllers pass a rise faster than a fall, so at the registers the
+low phase is up to 0.46 ns shorter than half a period at ss.
 
 8 Views
 =======
