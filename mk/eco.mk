@@ -19,7 +19,7 @@ ECO_FILES = $(shell git ls-files 2>/dev/null | grep -v -e '^runs/' -e '^README' 
 # its netlist from synthesis
 ECO_KEEP = -o build/flow/11_final.odb -o build/flow/11_final.def -o build/flow/synth/prut_rcg.v
 
-.PHONY: eco eco-source eco-synth eco-gds eco-views eco-equiv eco-checks eco-views-update
+.PHONY: eco eco-source eco-synth eco-gds eco-views eco-equiv eco-checks eco-views-update eco-image
 
 eco: $(ECO_FLOW)/11_final.odb eco-gds
 
@@ -118,3 +118,18 @@ eco-checks: eco-views
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) -C $(ECO_SRC) $(ECO_KEEP) $$check THREADS=$(THREADS) || status=1; done; \
 	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) scan-sim xcheck CHECKS_NETLIST=build/flow/11_final.v || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------ Picture ---
+# The ECO layout with its new cells marked in red
+ECO_DIE_UM := 4747.66 1188.64
+
+eco-image: $(ECO_DIR)/images/eco_cells.png
+
+$(ECO_DIR)/images/eco_cells.png: $(ECO_FLOW)/11_final.odb eco/image.tcl eco/mark_cells.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FLOW)/11_final.def CELLS=$(ECO_FLOW)/reports/new_cells.tsv \
+		IMAGE=$(@D)/eco_full.png openroad -exit -no_splash eco/image.tcl > $(@D)/eco_image.log 2>&1 \
+		|| (tail -20 $(@D)/eco_image.log; false)
+	python3 eco/mark_cells.py $(ECO_FLOW)/reports/new_cells.tsv $(ECO_DIE_UM) \
+		$$(identify -format '%w %h' $(@D)/eco_full.png) > $(@D)/marks.txt
+	convert $(@D)/eco_full.png -draw "$$(cat $(@D)/marks.txt)" -resize 1200x -colors 64 $@
