@@ -16,7 +16,10 @@ to S4). S5 was found while the transmit unit was written, and the
 specification was changed the same way. The clock structure of release 1.1
 (clock controllers beside the scan_clk pin, clock pins moved to them, inv_16
 trunks) was reviewed once more the same way, against the requirements and the
-changed plan alone (C1 to C8). Every finding that held is listed
+changed plan alone (C1 to C8). The release 1.2 change (TX_CONTROL.invert and
+revision 0x02, made as an ECO) was reviewed against the change request and
+the changed specification and interface description, with a directed
+simulation of the transmit unit (E1 to E4). Every finding that held is listed
 below with the fix that the specification now carries and the test or run
 that covers it. Test names are runs of prut_rcg_tb (test=NAME)
 unless stated otherwise.
@@ -69,6 +72,15 @@ C5   the feed inverter was named as the clkinv_8                      low      t
 C6   the ring domain had no budget line                               low      ring path stated (11.1)                                clock check, run 30
 C7   the clock of the OCC's own registers was not stated              low      clocked from the pin, left out of the domain (11.1)    clock check
 C8   planned and routed run lengths were mixed, overruns not listed   low      both lengths and every overrun given (11.1)            clock check, run 30
+E1   the invert table ignored that every TX_CONTROL write also sets   medium   table by side state and enable value; a change while   test=enable (running, drain,
+     enable: 0x2 to a stopped side showed nothing at the next start,           running keeps enable at 1 (interface 1)                stopped, waiting cases)
+     whose enabling write set invert from its own bit
+E2   the copy's testbench and model still expected revision 0x01 and  high     model of invert with the frame rule, ID 0x02, cases    test=enable, tx_reset,
+     had no invert, so nothing checked the change                              for W at S(f, 0) + 7 and + 8                           ring_reset, errors, workload
+E3   a TX_CONTROL write taken just before the ring's in-reset flag    low      stated as the outcome, TX_CONTROL rewritten after a    not tested: the window lies
+     arrives is still performed during a ring reset                            ring reset (interface 3.3 and 4); RTL as in 1.1        inside the crossing
+E4   chain length, changed-section list and the synchronizer's stage  low      text corrected                                         none (text)
+     count disagreed between documents
 ==== ================================================================ ======== ====================================================== ===============================
 
 2 State
@@ -90,3 +102,9 @@ that rule 2's margin of release 1.1, 5 ns before a scan_clk rise, cuts the rx
 domain's scan_clk high phase to 16.0 ns, because scan_en reaches the rx
 multiplexer 9.7 ns after the pin. The rule now asks for 12 ns before a rise
 (specification, section 3.3).
+
+E1, E2 and E4 are closed in the release 1.2 copy: its interface description
+states the outcome of a TX_CONTROL write for every state of the side, and its
+testbench checks the switching frame exactly, the revision and the latency
+with invert at 1. E3 is a property of release 1.1's write receiver that
+release 1.2 keeps, and is stated rather than changed.
