@@ -70,7 +70,8 @@ of the runs table.
 3 The ECO run
 =============
 
-The run of ``make eco`` at commit 76396c2 took 2 minutes at 8 threads. Its
+The run of ``make eco`` at commit 76396c2 (run 33) took 2 minutes at 8
+threads. Its
 figures are listed below, from the script's log and sign-off's frozen
 check.
 
@@ -164,7 +165,45 @@ cones at x 2,900 to 3,100 um below the tx_out_q pins.
 .. image:: eco_layout.png
    :width: 900
 
-7 Not checked
+7 Sign-off (runs 34 and 35)
+===========================
+
+Run 34 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean checkout of
+commit dce61ab, in 87 minutes at 8 threads. It rebuilt release 1.1 from
+synthesis, ran the ECO, which gave the same 438 added and 5 removed cells
+and the same layout as run 33, proved the ECO netlist equal to the patched
+RTL, and ran the command and every own check on both layouts. The target
+exited 0. The last lines of the two sign-off reports and of the ECO's own
+checks were::
+
+    PASS  drc          3 of 3 items passed, 2095 s
+    SIGNOFF PASS prut_rcg: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
+    PASS  frozen       7 of 7 items passed, 225 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS prut_rcg_eco: 31 passed; not applicable: levels, faults, record
+    CLOCK CHECK PASS: build/flow/11_final.def
+    FLOORPLAN CHECK PASS: build/flow/11_final.def
+    LATENCY PASS: 9 cycles, spread 0; inverted 9 cycles, spread 0
+    VIEWS CHECK PASS
+    SCAN PASS 40 chains, 17609 flops, longest 463, 575 bits a chain in 1038 cycles
+    prut_xcheck_tb on build/flow/11_final.v: pass
+
+Run 35 is ``signoff run --release`` on both configurations of the same
+checkout and layouts::
+
+    SIGNOFF PASS prut_rcg: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS prut_rcg_eco: 32 passed; not applicable: levels, faults
+
+The checkout of that run lay outside the project's usual place, so the lock
+check of the release 1.1 configuration had no locked files to compare and
+was not applicable there; it passed in the release run of the same
+checkout. The main figures of the ECO layout were cell area 777,230 um2
+(774,522 for release 1.1), power 135.0 mW (135.2), wire 3.70 m (3.64) and a
+static drop of 1.61% (1.61%).
+
+8 Not checked
 =============
 
 The trial runs of section 2 are described from their logs, which are not

@@ -52,6 +52,9 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 30  closure.rst         GDS            +0.246 0.000 +0.132 0        0   n/a
 31  closure.rst         GDS, sign-off  +0.544 0.000 +0.119 0        0   774,522
 32  closure.rst         release run    +0.544 0.000 +0.119 0        0   774,522
+33  eco_release_1_2.rst ECO, GDS       +0.538 0.000 +0.119 0        0   777,230
+34  eco_release_1_2.rst GDS, sign-off  +0.538 0.000 +0.119 0        0   777,230
+35  eco_release_1_2.rst release run    +0.538 0.000 +0.119 0        0   777,230
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -128,3 +131,13 @@ its slack and hold are the sign-off's, its worst check the recovery of the
 transmit reset, and its DRC count KLayout's. Run 32 is the release run of the
 command on that layout (SIGNOFF PASS).
 
+Runs 33 to 35 are release 1.2, the functional ECO on the database of run 31
+(eco_release_1_2.rst). Run 33 is the first run of ``make eco`` as committed,
+after trial runs of the script that the record describes; its slack and
+hold are sign-off's on extracted wires (``--only timing``), its overflow
+that of the incremental global route, and DRC the router's count. Run 34 is
+one ``make signoff SIGNOFF_ARGS=--record`` of a clean checkout of commit
+dce61ab, which rebuilt release 1.1, ran the ECO and signed off both
+configurations (SIGNOFF PASS on each, every own check passed); the row gives
+the ECO layout, whose release 1.1 base reproduced run 31 exactly. Run 35 is
+the release run of the command on both layouts.
