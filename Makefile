@@ -282,18 +282,10 @@ clock-check-fault: $(FINAL).odb
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim clock-pins-sim latency-check views-check
 
-# Release 1.2 follows on the same run: the ECO on the release 1.1 database,
-# the proof of its netlist against the patched RTL, the command on the ECO
-# configuration and the same own checks on the ECO layout.
 signoff: gds views
 	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 		for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 		$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL).v || status=1; \
-		if $(MAKE) eco eco-views; then \
-			$(MAKE) eco-equiv || status=1; \
-			signoff run signoff/prut_rcg_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
-			$(MAKE) eco-checks || status=1; \
-		else status=1; fi; \
 		exit $$status
 
 # ------------------------------------------------------------- Clock trunk ---
@@ -311,16 +303,12 @@ versions:
 # generator.
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-eco-signoff ci-flow equiv early check-floorplan-fault tables-check
+ci: ci-signoff ci-flow equiv early check-floorplan-fault tables-check
 
 ci-signoff:
 	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
-# The release 1.2 copy's design, bench, coverage and mutants
-ci-eco-signoff: eco-source
-	signoff run signoff/prut_rcg_eco.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci_eco
-
 tables-check:
 	python3 scripts/gen_tables.py --check
 
-.PHONY: ci ci-signoff ci-eco-signoff tables-check
+.PHONY: ci ci-signoff tables-check

@@ -7,7 +7,8 @@
 Prut-RCG integration notes
 ==============================
 
-Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
+These notes are of release 1.2, whose changes from release 1.1 section 11
+lists. Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
 sits between the transmit beam combiner to the north and the receive front
 end to the south. Its views are built by ``make views`` from the routed
 layout (section 8). The figures below come from the layout that the sign-off
@@ -159,7 +160,7 @@ ring     tx and rx run on with their configuration and take no ring request
 ======
 
 Scan is full, with 40 chains that each stay within one domain: tx 15 chains
-(longest 433 flip-flops), rx 22 (longest 463) and ring 3 (longest 317), each
+(longest 434 flip-flops), rx 22 (longest 463) and ring 3 (longest 317), each
 from scan_in[k] to scan_out[k]. The chain listing comes with the build
 (``build/flow/scan_chains.lst``). The tester must keep the protocol below
 (specification, section 3.3), because each clock controller uses a plain
@@ -237,8 +238,50 @@ These figures are estimates.
 10 Sign-off
 ===========
 
+Release 1.2 is signed off on its own configuration, with the same limits
+as release 1.1 and a frozen check against the release 1.1 layout (README).
 Release 1.1 meets every target of the specification, clock insertion in
 shift mode included (section 4), and its sign-off passed (README). Release
 1.0 missed the insertion limit in shift mode at ss (3.527 ns tx, 3.525 ns
 rx); a top that was balanced to release 1.0 must take the new figures of
 section 4 and the moved clock pins of section 2.
+
+11 Changes in release 1.2
+=========================
+
+Release 1.2 is a functional ECO on the routed database of release 1.1
+(specification, section 14). The changes that a chip team sees are listed
+below.
+
+===================================== ==================================================================
+Item                                  Change from release 1.1
+===================================== ==================================================================
+TX_CONTROL bit 1                      invert: when 1, tx_out_q of every valid sample is negated, one
+                                      setting per frame (interface description, section 1); reset 0
+ID[7:0]                               reads 0x02 (0x01 in release 1.1)
+LEF abstract, pins, outline           unchanged; the committed LEF is byte for byte that of release 1.1,
+                                      and sign-off's frozen check finds no change of ports, pin shapes,
+                                      pin order or outline
+placement and clock tree              unchanged but for the ECO's cells: 5 cells removed, none moved,
+                                      two new flip-flops on existing transmit leaf nets
+scan chains                           chains 3 and 10 hold one more flip-flop each (434 and 433)
+Liberty views                         arc values moved by up to 0.32 ns, listed below
+===================================== ==================================================================
+
+The ECO routes its own nets again and the router moves some neighbours'
+wires, so the Liberty figures of some ports moved. The table below gives the
+largest change of any value of an arc group, in ns, between the release 1.1
+and 1.2 views of each corner. Every other arc moved by less than 0.01 ns,
+and the receive ports did not move.
+
+=============================== ========= ========= =========
+Arc group                       ss        tt        ff
+=============================== ========= ========= =========
+ring_clk minimum period         0.324     0.158     0.089
+ring_out_* clock to output      0.099     0.118     0.077
+tx_out_q clock to output        0.030     0.015     0.008
+epoch_in setup and hold         0.027     0.015     0.007
+ring_in_* setup and hold        0.024     0.013     0.007
+tx_rst_n setup                  0.011     0.006     0.003
+tx_clk tree and period          0.008     0.004     0.002
+=============================== ========= ========= =========

@@ -7,6 +7,9 @@
 Prut-RCG interface description
 ==============================
 
+This description is of release 1.2. It differs from release 1.1 in the
+TX_CONTROL invert field and the revision in ID (sections 1, 3.2, 3.3 and 4).
+
 1 Transmit samples
 ==================
 
@@ -25,6 +28,34 @@ side running, channel enabled, words present 1, sample of the slot
 channel disabled or a code word missing      0 for that slot
 drain frame after TX_CONTROL.enable falls    0
 rotation for a write to a stopped side       0
+============================================ =============================================
+
+When TX_CONTROL.invert is 1 (release 1.2), tx_out_q of every valid slot is
+the negation of the quadrature sample of section 5.3 of the specification, so
+the transmitted spectrum is inverted. The sample lies within -2047 to 2047, so
+the negation is exact. tx_out_i, tx_out_tag and tx_out_valid do not change,
+and an invalid slot still shows 0 on every output. All samples of one frame at
+the pins use one setting. Frame f uses the value that the transmit side holds
+after edge S(f, 0) + 7, so a TX_CONTROL write that the transmit side performs
+at edge W (section 3.3) applies from the first frame f with S(f, 0) + 7 >= W.
+The outcomes of a write in each state of the side are listed below.
+
+Every TX_CONTROL write sets both fields, so a change of invert while the side
+runs must keep enable at 1. A write that keeps enable at 1 does not restart a
+running side.
+
+============================================ =============================================
+TX_CONTROL write performed at edge W         First samples that use its invert value
+============================================ =============================================
+side running, enable kept at 1               frame f, the first with S(f, 0) + 7 >= W
+side running, enable 0                       none: the current frame completes and the drain
+                                             frame follows (specification, section 5.5)
+side stopped, waiting or in the drain        frame 0 of the start that follows, if the write
+frame, enable 1                              sets enable; a later write before the start
+                                             replaces the value
+side stopped or in the drain frame, enable 0 none: the side stays stopped, and the write that
+                                             next sets enable decides the value
+tx reset                                     invert is 0 from the reset on
 ============================================ =============================================
 
 epoch_in is sampled at every rising edge of tx_clk. It should be high for one
@@ -80,7 +111,7 @@ are snapshots, refreshed about every 300 ns, or synchronized counts.
 ======= =========== ====== ==================================================================
 Address Name        Access Fields
 ======= =========== ====== ==================================================================
-0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] 0x01
+0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] 0x02 (revision)
 0x0001  STATUS      R/W1C  [0] TX_WRITE_LOST, [1] RX_WRITE_LOST (sticky, written 1 clears);
                            [2] tx in reset, [3] rx in reset (synchronized flags);
                            [4] tx running, [5] rx running (snapshots);
@@ -107,7 +138,7 @@ number of CHANNELS or more, or k of 6 or 7, is refused.
 ========== ================= =============================================================
 Address    Name              Fields
 ========== ================= =============================================================
-0x0100     TX_CONTROL        [0] enable
+0x0100     TX_CONTROL        [0] enable, [1] invert (section 1); other bits are ignored
 +0         TX_CHANNEL_CTRL   [0] enable, [25:16] bit_period (chips per command bit - 1)
 +1         TX_CARRIER_PHASE  carrier_phase
 +2         TX_CARRIER_RATE   carrier_rate
@@ -118,6 +149,17 @@ Address    Name              Fields
 ========== ================= =============================================================
 
 A TX_CODE_PHASE value of 4092 or more is refused.
+
+The transmit side performs a TX_CONTROL write at edge W, the fifth rising edge
+of tx_clk after the ring_clk edge k + 1, where k is the edge that samples the
+write's flit at ring_in. The request crosses a three-stage toggle
+synchronizer (specification, section 9), so on silicon W can be one tx_clk
+edge later. A TX_CONTROL write whose request the transmit side has taken
+before the ring's in-reset flag reaches it is still performed, although the
+ring is reset, so software writes TX_CONTROL again after a ring reset. Both fields take their new values at
+edge W, and the enable acts as section 5.5 of the specification states. The
+revision in ID[7:0] is 0x02 from release 1.2 on, the first with the invert
+field, and 0x01 in release 1.1.
 
 3.4 Receive registers
 ---------------------
@@ -191,6 +233,10 @@ second write while the buffer is busy             refused with error
 write to a domain in reset                        refused with error
 posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set
 write to a stopped side                           performed within one rotation; outputs stay invalid
-ring reset with a write in flight                 the receiver performs nothing; see section 4.3 of the specification
+ring reset with a write in flight                 the receiver performs nothing, but a TX_CONTROL write that it has
+                                                  already taken is performed (section 3.3); see section 4.3 of the
+                                                  specification
 two writes to one register                        the later one wins
+TX_CONTROL.invert write and a running frame       the frame keeps its setting; the new value applies from the first
+                                                  frame f with S(f, 0) + 7 >= W (section 1)
 ================================================= ===================================================================

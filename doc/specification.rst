@@ -7,6 +7,11 @@
 Prut-RCG block specification
 ===================================
 
+This specification is of release 1.2, which adds spectral inversion of the
+transmitted samples (TX_CONTROL.invert, section 5.3) and reads revision 0x02
+in ID. Release 1.2 is a functional change made on the routed database of
+release 1.1, whose layout it keeps (section 14).
+
 1 Design
 ========
 
@@ -122,8 +127,8 @@ Reset      What the domain itself shows                 What the other domains d
 ========== ============================================ ======================================================
 tx alone   tx_out_valid 0 and all tx outputs 0; every   ring: posted writes to tx end with error; a tx write
            tx register cleared (channel configuration,  in flight is lost and sets TX_WRITE_LOST; command
-           command pointers, frame count); the side is  write pointers held at 0 (buffers emptied) from the
-           disabled after the reset                     flag until two ring cycles after it falls.
+           command pointers, frame count, invert); the  write pointers held at 0 (buffers emptied) from the
+           side is disabled after the reset             flag until two ring cycles after it falls.
                                                         rx: ranges marked invalid until a new epoch reference
                                                         arrives after the reset
 rx alone   samples ignored; every rx register cleared;  ring: posted writes to rx end with error; a write in
@@ -395,6 +400,9 @@ In a valid slot (5.4) the update is:
 * tx_out_i = sat12((s * c + 128) >> 8), tx_out_q = sat12((s * n + 128) >> 8),
   where >> is an arithmetic shift and sat12 limits to -2047 to 2047.
   tx_out_tag = c (the channel number).
+* With TX_CONTROL.invert set, tx_out_q is negated in T9, which conjugates the
+  sample. The setting is taken when channel 0 enters T8, so every sample of a
+  frame uses the same setting (interface description, section 1).
 
 In an invalid slot nothing advances, and tx_out_valid, tx_out_i, tx_out_q and
 tx_out_tag are all 0 for that slot. The same holds in every cycle in which the
@@ -889,11 +897,71 @@ are written from this specification. The testbench runs the clocks at exactly
 the SDC periods. Its workload run drives every channel on both sides and
 prints the figures below.
 
-================================== =============================================================== ========
-Figure line                        Meaning                                                         Goal
-================================== =============================================================== ========
-FIGURE tx_msps_per_channel         valid transmit samples per channel per us, over whole frames    >= 5.115
-FIGURE rx_msps                     receive samples integrated per us                               >= 4.8
-FIGURE tx_latency_cycles           slot start to output register, largest over channels            <= 11
-FIGURE tx_latency_spread_cycles    largest minus smallest latency over channels                    0
-================================== =============================================================== ========
+========================================= =============================================================== ========
+Figure line                               Meaning                                                         Goal
+========================================= =============================================================== ========
+FIGURE tx_msps_per_channel                valid transmit samples per channel per us, over whole frames    >= 5.115
+FIGURE rx_msps                            receive samples integrated per us                               >= 4.8
+FIGURE tx_latency_cycles                  slot start to output register, largest over channels            <= 11
+FIGURE tx_latency_spread_cycles           largest minus smallest latency over channels                    0
+FIGURE tx_latency_inverted_cycles         the same latency with TX_CONTROL.invert 1                       <= 11
+FIGURE tx_latency_inverted_spread_cycles  the same spread with TX_CONTROL.invert 1                        0
+========================================= =============================================================== ========
+
+14 Release 1.2
+==============
+
+Release 1.2 adds spectral inversion of the transmitted samples and the
+revision 0x02 in ID. It was made as a functional ECO on the routed database
+of release 1.1, so its outline, pins, placement and clock tree are those of
+release 1.1, apart from the cells that the change adds and removes.
+
+14.1 Logic
+----------
+
+Two flip-flops are new, both in the transmit domain, and thirteen existing
+registers take a new next-state function. They are listed below.
+
+=============================================== ======== ==========================================
+Register                                        State    Function
+=============================================== ======== ==========================================
+u_tx.u_write.invert_q                           new      TX_CONTROL.invert, ungated tx_clk
+u_tx.u_pipeline.sample_invert_q                 new      frame setting, taken when channel 0
+                                                         enters T8, gated tx_clk
+u_tx.u_pipeline.out_quadrature_q[11:1]          changed  T9 output register, negated when the
+                                                         frame setting is 1
+u_ring.flit_q[1][3:2]                           changed  flit data bits 1 and 0 of an ID read
+=============================================== ======== ==========================================
+
+Bit 0 of out_quadrature_q keeps its function, because a negation leaves
+the least significant bit of a two's complement number as it is.
+
+14.2 ECO method
+---------------
+
+No tool computes a functional patch, so the change is made by copying logic
+from a synthesis of the release 1.2 RTL (make eco).
+
+1. The release 1.2 RTL is synthesized with the script and settings of
+   release 1.1.
+2. The release 1.1 layout's netlist is compared with the release 1.2 RTL
+   register by register. The registers that differ, the new ones and every
+   register whose fan-in reads a new one are the changed registers.
+3. The fan-in cone of each changed register's data input, back to registers,
+   ports and macro pins, is copied from the new netlist into the routed
+   database under new names. Register names match between the two, gate
+   names do not. A new register takes the clock and reset nets of the
+   nearest register on the same nets in the new netlist, and follows that
+   register in its scan chain.
+4. Cells of the old cones that drive nothing any more are removed.
+5. The new cells start at the centre of the pins that they connect to. A new
+   load more than 60 um from an existing driver takes a buffer of its own
+   beside that driver, so the driver's own paths keep their timing. Every
+   start cell and net is then held while the new wires are repaired, and the
+   new cells are legalized with every other cell locked.
+6. Only the nets whose pins changed are routed again, incrementally, followed
+   by the antenna check and the fill.
+
+The ECO netlist is proved equal to the release 1.2 RTL. The two new
+flip-flops join transmit chains 3 and 10, which grow to 434 and 433
+flip-flops.

@@ -157,6 +157,14 @@ package prut_rcg_model_pkg;
     longint    latest;
   } tx_write_t;
 
+  // A TX_CONTROL write as the invert field sees it: the edge W that
+  // performs it and the value of bit 1
+  typedef struct packed {
+    longint    performed;
+    bit        value;
+    longint    earliest;
+  } invert_change_t;
+
   typedef struct packed {
     int                      generation;
     longint                  frame_start;
@@ -183,6 +191,10 @@ package prut_rcg_model_pkg;
     int             ambiguities;
     string          ambiguity_note;
     longint         applied [int];
+    bit             invert_held;
+    invert_change_t invert_changes [$];
+    tx_sample_t     plain;
+    bit             plain_inverted;
 
     function new(prut_code_book book);
       code = book;
@@ -207,6 +219,10 @@ package prut_rcg_model_pkg;
       misaligned     = 0;
       ambiguities    = 0;
       ambiguity_note = "";
+      invert_held    = 1'b0;
+      invert_changes.delete();
+      plain          = '0;
+      plain_inverted = 1'b0;
     endfunction
 
     function prut_tx_model copy();
@@ -229,6 +245,8 @@ package prut_rcg_model_pkg;
       other.ambiguities    = ambiguities;
       other.ambiguity_note = ambiguity_note;
       other.applied        = applied;
+      other.invert_held    = invert_held;
+      other.invert_changes = invert_changes;
       return other;
     endfunction
 
@@ -236,14 +254,16 @@ package prut_rcg_model_pkg;
       if (state != other.state || epoch_edge != other.epoch_edge || frame_origin != other.frame_origin ||
           drain_start != other.drain_start || misaligned != other.misaligned ||
           reference_open != other.reference_open || reference_work != other.reference_work ||
-          command_buffer != other.command_buffer) return 0;
+          command_buffer != other.command_buffer || invert_held != other.invert_held) return 0;
       foreach (channel[c]) if (channel[c] != other.channel[c]) return 0;
       foreach (code_buffer[g]) if (code_buffer[g] != other.code_buffer[g]) return 0;
       if (commands.size() != other.commands.size() || pending.size() != other.pending.size() ||
-          references.size() != other.references.size()) return 0;
+          references.size() != other.references.size() ||
+          invert_changes.size() != other.invert_changes.size()) return 0;
       foreach (commands[n]) if (commands[n] != other.commands[n]) return 0;
       foreach (pending[n]) if (pending[n] != other.pending[n]) return 0;
       foreach (references[n]) if (references[n] != other.references[n]) return 0;
+      foreach (invert_changes[n]) if (invert_changes[n] != other.invert_changes[n]) return 0;
       return 1;
     endfunction
 
@@ -355,6 +375,27 @@ package prut_rcg_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Invert field
+    // ------------------------------------------------------------------------
+
+    // The value held after edge 'at_edge'
+    function bit invert_after(longint at_edge);
+      bit value;
+      value = invert_held;
+      foreach (invert_changes[n]) if (invert_changes[n].performed <= at_edge) value = invert_changes[n].value;
+      return value;
+    endfunction
+
+    // Every later lookup lies at slot - 8 or after, so a change 16 edges
+    // old folds into the held value
+    function void settle_invert(longint slot);
+      while (invert_changes.size() > 0 && invert_changes[0].performed <= slot - CHANNELS) begin
+        invert_held = invert_changes[0].value;
+        void'(invert_changes.pop_front());
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // One tx_clk edge
     // ------------------------------------------------------------------------
 
@@ -372,8 +413,14 @@ package prut_rcg_model_pkg;
         drain_start = -1;
       end
 
+      settle_invert(slot);
+      plain          = '0;
+      plain_inverted = 1'b0;
       if (running_at(slot)) begin
-        out = visit(head(slot), slot, drain_start >= 0 && slot >= drain_start);
+        out            = visit(head(slot), slot, drain_start >= 0 && slot >= drain_start);
+        plain          = out;
+        plain_inverted = invert_after(slot - head(slot) + 7);
+        if (out.valid && plain_inverted) out.q = -out.q;
       end
 
       if (epoch_event) begin
@@ -609,6 +656,8 @@ package prut_rcg_model_pkg;
     longint        clear_edge;
     int            ambiguities;
     string         ambiguity_note;
+    tx_sample_t    plain;
+    bit            plain_inverted;
 
     function new(prut_code_book book);
       code         = book;
@@ -631,6 +680,9 @@ package prut_rcg_model_pkg;
         foreach (branch[0].commands[n]) begin
           if (branch[0].commands[n].earliest > at_slot) fresh.commands.push_back(branch[0].commands[n]);
         end
+        foreach (branch[0].invert_changes[n]) begin
+          if (branch[0].invert_changes[n].earliest > at_slot) fresh.invert_changes.push_back(branch[0].invert_changes[n]);
+        end
       end
       branch.delete();
       branch.push_back(fresh);
@@ -639,9 +691,11 @@ package prut_rcg_model_pkg;
       generation++;
     endfunction
 
+    // 'performed' is the edge W of a TX_CONTROL write, unused for others
     function void write(bit control, int channel, int index, bit [31:0] data, longint earliest,
-                        longint latest);
-      tx_write_t w;
+                        longint latest, longint performed);
+      tx_write_t      w;
+      invert_change_t change;
       w.id       = next_id++;
       w.control  = control;
       w.channel  = 5'(channel);
@@ -650,6 +704,12 @@ package prut_rcg_model_pkg;
       w.earliest = earliest;
       w.latest   = latest;
       foreach (branch[b]) branch[b].pending.push_back(w);
+      if (control) begin
+        change.performed = performed;
+        change.value     = data[1];
+        change.earliest  = earliest;
+        foreach (branch[b]) branch[b].invert_changes.push_back(change);
+      end
     endfunction
 
     function void push_command(int channel, bit [31:0] word, longint earliest, longint latest);
@@ -711,6 +771,8 @@ package prut_rcg_model_pkg;
       match    = (keep.size() > 0);
       expected = match ? observed : result[0];
       if (!match) keep.push_back(expanded[0]);
+      plain          = keep[0].plain;
+      plain_inverted = keep[0].plain_inverted;
 
       branch.delete();
       foreach (keep[k]) begin

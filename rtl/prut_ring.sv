@@ -233,7 +233,7 @@ module prut_ring
 
   always_comb begin
     case (index)
-      3'd0:    register_value = {16'h5052, 8'(CHANNELS), 8'h01};
+      3'd0:    register_value = {16'h5052, 8'(CHANNELS), 8'h02};
       3'd1:    register_value = {24'h000000, status};
       3'd2:    register_value = {7'h00, tx_shadow[TX_SHADOW_WIDTH-2:CHANNELS], 16'(tx_shadow[CHANNELS-1:0])};
       3'd3:    register_value = {rx_shadow[RX_SHADOW_WIDTH-2:CHANNELS], 16'(rx_shadow[CHANNELS-1:0])};

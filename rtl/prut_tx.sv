@@ -40,6 +40,7 @@ module prut_tx
   logic                 gated_clk;
   logic                 ring_hold;
   logic                 side_enable;
+  logic                 invert;
   logic                 rotation_request;
   logic [FIELDS-1:0]    inject;
   logic [31:0]          write_data;
@@ -86,6 +87,7 @@ module prut_tx
     .ack_toggle       (ack_toggle),
     .ring_hold        (ring_hold),
     .side_enable      (side_enable),
+    .invert           (invert),
     .rotation_request (rotation_request),
     .advance_next     (advance_next),
     .head_next        (head_next),
@@ -194,6 +196,7 @@ module prut_tx
     .rst_n        (rst_n),
     .slot_valid   (slot_valid),
     .slot_channel (slot_channel),
+    .invert       (invert),
     .lookup_phase (lookup_phase),
     .lookup_index (lookup_index),
     .tx_out_i     (tx_out_i),

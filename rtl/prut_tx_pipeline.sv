@@ -13,6 +13,7 @@ module prut_tx_pipeline
   input  logic                 rst_n,
   input  logic                 slot_valid,
   input  logic [HEAD_BITS-1:0] slot_channel,
+  input  logic                 invert,
   input  logic [7:0]           lookup_phase,
   input  logic [6:0]           lookup_index,
   output logic [11:0]          tx_out_i,
@@ -24,7 +25,9 @@ module prut_tx_pipeline
   // Stages T2 to T8 run on the gated clock with the channel ring, which
   // carries the slot's own fields up to T4. The output register (T9) runs on
   // the ungated clock. T8 holds zeros for every invalid slot, so the pins
-  // show zeros while the gate is closed.
+  // show zeros while the gate is closed. The spectral inversion setting is
+  // taken when channel 0 enters T8 and negates the quadrature output of the
+  // whole frame in T9.
 
   logic [7:2]                valid_q;
   logic [7:2][HEAD_BITS-1:0] channel_q;
@@ -37,12 +40,14 @@ module prut_tx_pipeline
   logic [11:0]               sample_quadrature_q;
   logic [3:0]                sample_tag_q;
   logic                      sample_valid_q;
+  logic                      sample_invert_q;
   logic [11:0]               out_in_phase_q;
   logic [11:0]               out_quadrature_q;
   logic [3:0]                out_tag_q;
   logic                      out_valid_q;
   logic [11:0]               in_phase_limited;
   logic [11:0]               quadrature_limited;
+  logic [11:0]               quadrature_out;
 
   // ----------------------------------------------------------- Slot flags ---
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -118,6 +123,18 @@ module prut_tx_pipeline
     end
   end
 
+  // ---------------------------------------------------- Frame inversion ---
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_invert_q <= 1'b0;
+    end else if (channel_q[7] == '0) begin
+      sample_invert_q <= invert;
+    end
+  end
+
+  // The sample is within -2047 to 2047, so its negation cannot overflow
+  assign quadrature_out = sample_invert_q ? -sample_quadrature_q : sample_quadrature_q;
+
   // -------------------------------------------------- T9: output register ---
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +144,7 @@ module prut_tx_pipeline
       out_valid_q      <= 1'b0;
     end else begin
       out_in_phase_q   <= sample_in_phase_q;
-      out_quadrature_q <= sample_quadrature_q;
+      out_quadrature_q <= quadrature_out;
       out_tag_q        <= sample_tag_q;
       out_valid_q      <= sample_valid_q;
     end

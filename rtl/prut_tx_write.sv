@@ -20,6 +20,7 @@ module prut_tx_write
   output logic                 ack_toggle,
   output logic                 ring_hold,
   output logic                 side_enable,
+  output logic                 invert,
   output logic                 rotation_request,
   input  logic                 advance_next,
   input  logic [HEAD_BITS-1:0] head_next,
@@ -39,6 +40,7 @@ module prut_tx_write
   logic [2:0]           write_field_q;
   logic [31:0]          write_data_q;
   logic                 side_enable_q;
+  logic                 invert_q;
   logic                 inject_any_q;
   logic [FIELDS-1:0]    inject_q;
   logic                 new_request;
@@ -127,8 +129,10 @@ module prut_tx_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       side_enable_q <= 1'b0;
+      invert_q      <= 1'b0;
     end else if (pending_q & write_control_q) begin
       side_enable_q <= write_data_q[0];
+      invert_q      <= write_data_q[1];
     end
   end
 
@@ -152,6 +156,7 @@ module prut_tx_write
 
   assign ack_toggle       = ack_q;
   assign side_enable      = side_enable_q;
+  assign invert           = invert_q;
   assign rotation_request = pending_q & !write_control_q;
   assign inject           = inject_q;
   assign write_data       = write_data_q;

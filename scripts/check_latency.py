@@ -8,9 +8,11 @@ to the specification's limits:
 
     python3 scripts/check_latency.py LOG
 
-The run must end with BENCH PASS and print each figure exactly once. The
-largest latency over channels must be 11 cycles or less and the spread over
-channels 0. Exit 0 only then.
+The run must end with BENCH PASS and print each figure exactly once, for
+invert 0 (tx_latency_*) and for invert 1 (tx_latency_inverted_*). In each set
+the largest latency over channels must be 11 cycles or less and the spread
+over channels 0, and the two sets must give the same latency. Exit 0 only
+then.
 """
 
 import re
@@ -19,7 +21,10 @@ import sys
 LATENCY_LIMIT = 11.0
 SPREAD_LIMIT  = 0.0
 
-FIGURE = re.compile(r"^FIGURE (tx_latency_cycles|tx_latency_spread_cycles) (\S+)$")
+# Figure prefix and the words that name its set in a message
+SETS = (("tx_latency", "latency"), ("tx_latency_inverted", "inverted latency"))
+
+FIGURE = re.compile(r"^FIGURE (tx_latency(?:_inverted)?_(?:spread_)?cycles) (\S+)$")
 
 
 def main():
@@ -51,23 +56,31 @@ def main():
     failures = []
     if "BENCH PASS" not in (line.strip() for line in lines):
         failures.append("the run did not end with BENCH PASS")
-    for name in ("tx_latency_cycles", "tx_latency_spread_cycles"):
-        if name not in figures:
-            failures.append(f"no {name} figure")
 
-    latency = figures.get("tx_latency_cycles")
-    spread  = figures.get("tx_latency_spread_cycles")
-    if latency is not None and latency > LATENCY_LIMIT:
-        failures.append(f"latency {latency:g} cycles over {LATENCY_LIMIT:g}")
-    if spread is not None and spread > SPREAD_LIMIT:
-        failures.append(f"latency spread {spread:g} cycles, not {SPREAD_LIMIT:g}")
+    results = {}
+    for prefix, words in SETS:
+        latency = figures.get(f"{prefix}_cycles")
+        spread  = figures.get(f"{prefix}_spread_cycles")
+        for name, value in ((f"{prefix}_cycles", latency), (f"{prefix}_spread_cycles", spread)):
+            if value is None:
+                failures.append(f"no {name} figure")
+        if latency is not None and latency > LATENCY_LIMIT:
+            failures.append(f"{words} {latency:g} cycles over {LATENCY_LIMIT:g}")
+        if spread is not None and spread > SPREAD_LIMIT:
+            failures.append(f"{words} spread {spread:g} cycles, not {SPREAD_LIMIT:g}")
+        results[prefix] = (latency, spread)
+
+    plain, inverted = results["tx_latency"][0], results["tx_latency_inverted"][0]
+    if plain is not None and inverted is not None and plain != inverted:
+        failures.append(f"inverted latency {inverted:g} cycles, plain {plain:g}")
 
     for failure in failures:
         print(f"LATENCY FAIL: {failure}")
     if failures:
         return 1
 
-    print(f"LATENCY PASS: {latency:g} cycles, spread {spread:g}")
+    print("LATENCY PASS: {:g} cycles, spread {:g}; inverted {:g} cycles, spread {:g}".format(
+        *results["tx_latency"], *results["tx_latency_inverted"]))
     return 0
 
 

@@ -387,6 +387,8 @@ module prut_rcg_tb;
       end
     end
 
+    watch_invert(slot, observed);
+
     // Latency and throughput from the pins
     if (latency_from >= 0 && slot + 9 > latency_from && observed.valid) begin
       c = int'(observed.tag);
@@ -892,7 +894,7 @@ module prut_rcg_tb;
     latest = tx_edge_from(t + WRITE_RECEIVE_NS);
     tx_write_flit[tx_model.next_id] = t;
     if (!control) latest += CHANNELS;
-    tx_model.write(control, c, index, data, tx_edge_from(t), latest);
+    tx_model.write(control, c, index, data, tx_edge_from(t), latest, control ? control_edge(at_edge) : -1);
     tx_writes_posted++;
   endfunction
 
@@ -1049,11 +1051,11 @@ module prut_rcg_tb;
     if (ok) model_tx_write(1'b0, c, index, data, k);
   endtask
 
-  task automatic tx_control(input bit enable);
+  task automatic tx_control(input bit enable, input bit invert = 1'b0);
     longint k;
     bit     ok;
-    post(0, TX_CONTROL_ADDR, {31'd0, enable}, k, ok);
-    if (ok) model_tx_write(1'b1, 0, 0, {31'd0, enable}, k);
+    post(0, TX_CONTROL_ADDR, {30'd0, invert, enable}, k, ok);
+    if (ok) model_tx_write(1'b1, 0, 0, {30'd0, invert, enable}, k);
   endtask
 
   task automatic rx_write(input int c, input int index, input bit [31:0] data, input bit same = 1'b0);
@@ -1184,8 +1186,8 @@ module prut_rcg_tb;
   endtask
 
   // Enables the transmit side and gives it an epoch; returns the epoch edge
-  task automatic start_tx(output longint k0);
-    tx_control(1'b1);
+  task automatic start_tx(output longint k0, input bit invert = 1'b0);
+    tx_control(1'b1, invert);
     #(1000.0);
     k0 = tx_edge + 20;
     schedule_epoch(k0);
@@ -1591,7 +1593,7 @@ module prut_rcg_tb;
   // Latency from slot start to the output register, from the pins alone:
   // channel c's slots start at k0 + 2 + c modulo CHANNELS, and the latency
   // limit of 11 cycles lies below CHANNELS
-  task automatic report_latency();
+  task automatic report_latency(input string name = "tx_latency");
     longint largest  = -1;
     longint smallest = 1 << 30;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1609,8 +1611,141 @@ module prut_rcg_tb;
       largest  = 0;
       smallest = 0;
     end
-    $display("FIGURE tx_latency_cycles %s", significant5(real'(largest)));
-    $display("FIGURE tx_latency_spread_cycles %s", significant5(real'(largest - smallest)));
+    $display("FIGURE %s_cycles %s", name, significant5(real'(largest)));
+    $display("FIGURE %s_spread_cycles %s", name, significant5(real'(largest - smallest)));
+  endtask
+
+  // ==========================================================================
+  // Invert field
+  // ==========================================================================
+
+  // Samples of each frame, by its start edge, that show tx_out_q as the
+  // model computes it or negated. A sample with q 0 shows neither.
+  bit     invert_watch_on;
+  longint invert_origin;
+  int     frame_plain [longint];
+  int     frame_negated [longint];
+  int     channel_negated [CHANNELS];
+  longint last_valid_slot;
+
+  initial begin
+    invert_watch_on = 1'b0;
+    invert_origin   = 0;
+    last_valid_slot = -1;
+    foreach (channel_negated[c]) channel_negated[c] = 0;
+  end
+
+  function automatic void watch_invert(longint slot, tx_sample_t observed);
+    tx_sample_t plain;
+    tx_sample_t negated;
+    longint     start;
+    if (observed.valid) last_valid_slot = slot;
+    plain = tx_model.plain;
+    if (!invert_watch_on || slot < invert_origin || !observed.valid || !plain.valid || plain.q == 0) return;
+    start     = slot - (slot - invert_origin) % CHANNELS;
+    negated   = plain;
+    negated.q = -plain.q;
+    if (observed == plain) begin
+      frame_plain[start] = frame_plain.exists(start) ? frame_plain[start] + 1 : 1;
+    end else if (observed == negated) begin
+      frame_negated[start] = frame_negated.exists(start) ? frame_negated[start] + 1 : 1;
+      channel_negated[plain.tag]++;
+    end
+  endfunction
+
+  function automatic void start_invert_watch(longint origin);
+    frame_plain.delete();
+    frame_negated.delete();
+    foreach (channel_negated[c]) channel_negated[c] = 0;
+    invert_origin   = origin;
+    invert_watch_on = 1'b1;
+  endfunction
+
+  // Edge W of a TX_CONTROL write sampled at ring edge k: the fifth rising
+  // edge of tx_clk after ring edge k + 1
+  function automatic longint control_edge(longint k);
+    realtime t;
+    longint  e;
+    t = ring_time(k + 1);
+    e = tx_edge_from(t);
+    if (tx_time(e) <= t) e++;
+    return e + 4;
+  endfunction
+
+  // First frame start S(f, 0) counted from 'origin' with S(f, 0) + 7 >= W
+  function automatic longint first_frame_after(longint origin, longint w);
+    if (w - 7 <= origin) return origin;
+    return origin + ((w - 7 - origin + CHANNELS - 1) / CHANNELS) * CHANNELS;
+  endfunction
+
+  // Returns in the ring cycle in which a flit queued at once is sampled at
+  // ring edge 'planned', with the transmit buffer free and, for an offset of
+  // 0 or more, W that many edges after a frame start counted from 'origin'
+  task automatic wait_control_slot(input longint origin, input int offset, output longint planned);
+    while (ring_edge < post_last[0] + 20) @(ring_served);
+    forever begin
+      @(ring_served);
+      planned = ring_edge + 2;
+      if (ring_queue.size() > 0) continue;
+      if (offset < 0 || (control_edge(planned) - origin) % CHANNELS == offset) break;
+    end
+  endtask
+
+  task automatic collect_control(input int id, input bit [31:0] data, input longint planned, input string what,
+                                 output longint w);
+    flit_t  out;
+    longint k;
+    ring_collect(id, out, k);
+    w = control_edge(k);
+    if (k != planned) miss($sformatf("bench: %s: flit sampled at ring edge %0d, planned for %0d", what, k, planned));
+    if (!out.valid || !out.done || out.error) begin
+      miss($sformatf("%s: TX_CONTROL write at ring edge %0d leaves as %h, expected done without error", what, k,
+                     out));
+    end else begin
+      model_tx_write(1'b1, 0, 0, data, k);
+      post_last[0] = k;
+    end
+  endtask
+
+  task automatic control_at_offset(input bit [31:0] data, input longint origin, input int offset,
+                                   input string what, output longint w);
+    longint planned;
+    int     id;
+    wait_control_slot(origin, offset, planned);
+    ring_issue(1'b1, TX_CONTROL_ADDR, data, id);
+    collect_control(id, data, planned, what, w);
+  endtask
+
+  // Judges the frames that start from 'first' to 'last': each shows one
+  // setting, the old one ahead of the frame at 'switch_start' and the new
+  // one from it on
+  task automatic check_invert_frames(input longint first, input longint last, input longint switch_start,
+                                     input bit old_setting, input bit new_setting, input string what);
+    int bad;
+    bad = 0;
+    wait_tx_edge(last + CHANNELS + MODEL_LAG + 2);
+    for (longint start = first; start <= last; start += CHANNELS) begin
+      int plain_count;
+      int negated_count;
+      bit expected;
+      plain_count   = frame_plain.exists(start) ? frame_plain[start] : 0;
+      negated_count = frame_negated.exists(start) ? frame_negated[start] : 0;
+      expected      = (start >= switch_start) ? new_setting : old_setting;
+      if (plain_count > 0 && negated_count > 0) begin
+        miss($sformatf("%s: frame at edge %0d mixes settings, %0d samples plain and %0d negated", what, start,
+                       plain_count, negated_count));
+        bad++;
+      end else if (plain_count + negated_count == 0) begin
+        miss($sformatf("%s: frame at edge %0d has no sample that shows its setting", what, start));
+        bad++;
+      end else if ((negated_count > 0) != expected) begin
+        miss($sformatf("%s: frame at edge %0d shows invert %0d, expected %0d (new setting from the frame at %0d)",
+                       what, start, negated_count > 0, expected, switch_start));
+        bad++;
+      end
+    end
+    if (bad == 0) note($sformatf("%s: frames %0d to %0d as expected, new setting from the frame at edge %0d", what,
+                                 first, last, switch_start));
   endtask
 
   // ==========================================================================
@@ -1839,7 +1974,7 @@ module prut_rcg_tb;
       if (c < 4)       rx_chip[c] = 1023 - 20 - 4 * c;
       else if (c < 12) rx_chip[c] = 2046 - 30 - 3 * c;
       else             rx_chip[c] = 3069 - 150 - 2 * c;
-      queue_code_span(c, tx_chip_of(c), 150);
+      queue_code_span(c, tx_chip_of(c), 200);
       queue_code_span(c, rx_chip[c], (c < 12) ? 200 : 800);
     end
     for (int c = 4; c < 12; c++) add_own_signal(c, rx_chip[c], RX_CODE_RATE_NOMINAL, 32'd0, 9);
@@ -1871,6 +2006,8 @@ module prut_rcg_tb;
     for (int c = 0; c < CHANNELS; c++) push_command(c, 32'h5A5A_0000 | c);
     wait_ns(45000.0);
     stop_measure(2000, CHANNELS);
+    report_latency();
+    invert_workload();
     end_traffic();
     for (int c = 0; c < CHANNELS; c++) check_words_waiting(c);
     wait_ns(DUMP_WRITTEN_NS);
@@ -1879,7 +2016,24 @@ module prut_rcg_tb;
     report_rx_rate(misses_before);
     check_snapshots(1'b1);
     expect_read(STATUS_ADDR, 32'h30, 32'hFF, "STATUS in the workload");
-    report_latency();
+  endtask
+
+  // Every channel with invert 1, and the latency again, after a restart
+  // with the field set
+  task automatic invert_workload();
+    longint k0;
+    tx_control(1'b0);
+    wait_ns(2000.0);
+    start_tx(k0, 1'b1);
+    start_invert_watch(k0 + 2);
+    wait_ns(4000.0);
+    check_invert_frames(k0 + 2, k0 + 2 + 12 * CHANNELS, k0 + 2, 1'b1, 1'b1, "workload with invert 1");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_negated[c] < 8) miss($sformatf("workload with invert 1: channel %0d shows %0d negated samples",
+                                                 c, channel_negated[c]));
+    end
+    invert_watch_on = 1'b0;
+    report_latency("tx_latency_inverted");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2010,10 +2164,52 @@ module prut_rcg_tb;
       setup_tx(c, tx_chip_of(c) + 150, TX_CODE_RATE_NOMINAL, 32'h0, 32'sd1048576 * (c + 1), 24'h0, 0, 1'b1);
     end
     wait_ns(40000.0);
+    invert_tx_reset();
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
     check_snapshots(1'b1);
+  endtask
+
+  // Channels 8 to 11 run on the code words loaded at the start of the test
+  task automatic setup_tx_invert_channels();
+    for (int c = 8; c < 12; c++) begin
+      setup_tx(c, tx_chip_of(c) + 20, TX_CODE_RATE_NOMINAL, 32'h1000_0000 * c, 32'sd2097152 * (c - 9), 24'h0, 0,
+               1'b1);
+    end
+  endtask
+
+  // A tx reset in mid-traffic with invert 1. TX_CONTROL is refused while
+  // the ring sees the side in reset and taken in the first cycle after, so
+  // that write alone sets the field for the next start. A second reset
+  // clears it, and the restart with invert 0 shows no negated sample.
+  task automatic invert_tx_reset();
+    longint k0;
+    tx_control(1'b1, 1'b1);
+    wait_ns(3000.0);
+    assert_tx_reset();
+    wait_ns(600.0);
+    first_write_after_reset(0, TX_CONTROL_ADDR, 32'h0000_0003, 1'b1);
+    wait_ns(1000.0);
+    setup_tx_invert_channels();
+    k0 = tx_edge + 20;
+    schedule_epoch(k0);
+    start_invert_watch(k0 + 2);
+    wait_ns(3000.0);
+    check_invert_frames(k0 + 2, k0 + 2 + 8 * CHANNELS, k0 + 2, 1'b1, 1'b1,
+                        "start after TX_CONTROL in the first cycle after the tx reset");
+
+    assert_tx_reset();
+    wait_ns(600.0);
+    release_tx_reset();
+    wait_ns(1000.0);
+    expect_read(STATUS_ADDR, 32'h0, 32'h0000_0005, "STATUS after the tx reset with invert 1");
+    setup_tx_invert_channels();
+    start_tx(k0);
+    start_invert_watch(k0 + 2);
+    wait_ns(3000.0);
+    check_invert_frames(k0 + 2, k0 + 2 + 8 * CHANNELS, k0 + 2, 1'b0, 1'b0, "restart after the tx reset");
+    invert_watch_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2156,10 +2352,58 @@ module prut_rcg_tb;
     wait_ns(1500.0);
     tx_write(5, TX_CARRIER_RATE, 32'h0000_0000);
     wait_ns(30000.0);
+    invert_ring_reset(k0);
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
     check_snapshots(1'b1);
+  endtask
+
+  // TX_CONTROL in every ring cycle across the end of a ring reset: the
+  // first flit that the ring does not lose is taken and performed, and the
+  // side switches to invert 1 at the frame of its edge W
+  task automatic invert_ring_reset(input longint k0);
+    int     ids [$];
+    flit_t  out;
+    longint k;
+    longint first;
+    longint w;
+    longint start;
+    first = -1;
+    start_invert_watch(k0 + 2);
+    ring_reset(200.0);
+    for (int n = 0; n < 16; n++) begin
+      int id;
+      ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0003, id);
+      ids.push_back(id);
+    end
+    foreach (ids[n]) begin
+      ring_collect(ids[n], out, k);
+      if (out == '0) begin
+        if (first >= 0) miss($sformatf("TX_CONTROL write at ring edge %0d lost after one was taken", k));
+      end else if (first < 0) begin
+        first = k;
+        if (!out.valid || !out.done || out.error) begin
+          miss($sformatf("TX_CONTROL write in the first cycle after the ring reset (edge %0d) leaves as %h", k, out));
+        end else begin
+          model_tx_write(1'b1, 0, 0, 32'h0000_0003, k);
+          post_last[0] = k;
+        end
+      end else if (out.valid && out.done && !out.error) begin
+        model_tx_write(1'b1, 0, 0, 32'h0000_0003, k);
+        post_last[0] = k;
+      end
+    end
+    if (first < 0) begin
+      miss("no TX_CONTROL write taken after the ring reset");
+    end else begin
+      w     = control_edge(first);
+      start = first_frame_after(k0 + 2, w);
+      note($sformatf("TX_CONTROL after the ring reset taken at ring edge %0d, W %0d", first, w));
+      check_invert_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, start, 1'b0, 1'b1,
+                          "invert set by the first flit after the ring reset");
+    end
+    invert_watch_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2208,6 +2452,7 @@ module prut_rcg_tb;
     wait_ns(8000.0);
     wait_ns(SNAPSHOT_NS);
     expect_read(STATUS_ADDR, 32'h30, 32'h30, "STATUS with both sides running");
+    invert_running(k0);
 
     // Transmit side stopped in mid-traffic, configured, started again
     tx_control(1'b0);
@@ -2245,10 +2490,107 @@ module prut_rcg_tb;
     wait_ns(1000.0);
     schedule_epoch(tx_edge + 37);
     wait_ns(10000.0);
+    invert_stopped();
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
     check_snapshots(1'b1);
+  endtask
+
+  // Invert set and cleared while every channel runs, each write placed on
+  // one side of the rule S(f, 0) + 7 >= W. The second write sets bits that
+  // TX_CONTROL ignores.
+  task automatic invert_running(input longint k0);
+    longint w;
+    longint start;
+    start_invert_watch(k0 + 2);
+
+    control_at_offset(32'h0000_0003, k0 + 2, 7, "invert set at S(f, 0) + 7", w);
+    start = first_frame_after(k0 + 2, w);
+    check_invert_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, start, 1'b0, 1'b1, "invert set at S(f, 0) + 7");
+
+    control_at_offset(32'hA5A5_A5A5, k0 + 2, 8, "invert cleared at S(f, 0) + 8", w);
+    start = first_frame_after(k0 + 2, w);
+    check_invert_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, start, 1'b1, 1'b0,
+                        "invert cleared at S(f, 0) + 8");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_negated[c] == 0) miss($sformatf("invert while running: channel %0d shows no negated sample", c));
+    end
+    invert_watch_on = 1'b0;
+  endtask
+
+  // Writes during the drain frame, to the stopped side and to the side
+  // waiting for its epoch
+  task automatic invert_stopped();
+    prut_tx_model m;
+    longint       origin;
+    longint       planned;
+    longint       w;
+    longint       drained;
+    longint       drain_start;
+    longint       k;
+    bit           ok;
+    int           id;
+    int           ids [$];
+    flit_t        out;
+    m      = tx_model.main();
+    origin = m.frame_origin;
+
+    // Disable early in a frame, then invert 1 in every cycle until the
+    // buffer takes it, which is in the drain frame
+    drained = -1;
+    wait_control_slot(origin, 1, planned);
+    ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0000, id);
+    for (int n = 0; n < 10; n++) begin
+      int next_id;
+      ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0002, next_id);
+      ids.push_back(next_id);
+    end
+    collect_control(id, 32'h0000_0000, planned, "disable before the drain frame", w);
+    foreach (ids[n]) begin
+      ring_collect(ids[n], out, k);
+      if (!out.valid || !out.done) begin
+        miss($sformatf("TX_CONTROL write at ring edge %0d lost: %h", k, out));
+      end else if (!out.error) begin
+        model_tx_write(1'b1, 0, 0, 32'h0000_0002, k);
+        post_last[0] = k;
+        if (drained < 0) drained = control_edge(k);
+      end
+    end
+    wait_ns(1500.0);
+    wait_tx_edge(drained + 3 * CHANNELS + MODEL_LAG);
+    drain_start = last_valid_slot - (last_valid_slot - origin) % CHANNELS + CHANNELS;
+    if (drained < 0) begin
+      miss("bench: no TX_CONTROL write taken after the disable");
+    end else if (drained < drain_start || drained >= drain_start + CHANNELS) begin
+      miss($sformatf("bench: TX_CONTROL performed at edge %0d, outside the drain frame at edge %0d", drained,
+                     drain_start));
+    end else begin
+      note($sformatf("TX_CONTROL performed at edge %0d, %0d edges into the drain frame", drained,
+                     drained - drain_start));
+    end
+
+    // The stopped side performs the write within one rotation and shows 0
+    post(0, TX_CONTROL_ADDR, 32'h0000_0002, k, ok);
+    if (ok) begin
+      model_tx_write(1'b1, 0, 0, 32'h0000_0002, k);
+      while (ring_edge < k + 13) @(ring_served);
+      ring_transfer(1'b0, STATUS_ADDR, 32'h0, out, k);
+      if (out.data[TX_BUSY]) miss($sformatf("TX_CONTROL to the stopped side still busy at ring edge %0d", k));
+    end
+
+    // Enabled with invert 0, then invert 1 while the side waits, with the
+    // epoch 9 edges before W, so S(0, 0) + 7 = W
+    tx_control(1'b1, 1'b0);
+    wait_ns(1000.0);
+    wait_control_slot(0, -1, planned);
+    w = control_edge(planned);
+    schedule_epoch(w - 9);
+    ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0003, id);
+    collect_control(id, 32'h0000_0003, planned, "invert set while waiting", w);
+    start_invert_watch(w - 7);
+    check_invert_frames(w - 7, w - 7 + 2 * CHANNELS, w - 7, 1'b0, 1'b1, "invert set while waiting, W = S(0, 0) + 7");
+    invert_watch_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2372,6 +2714,9 @@ module prut_rcg_tb;
     wait_ns(2000.0);
     expect_read(STATUS_ADDR, 32'h0, 32'h0000_00FF, "STATUS after both resets");
     expect_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID at the end");
+
+    // Revision of release 1.2
+    expect_read(ID_ADDR, {24'd0, ID_REVISION}, 32'h0000_00FF, "ID revision");
 
     // The transmit side after all refusals
     for (int c = 0; c < 4; c++) begin
