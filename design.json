@@ -10,6 +10,7 @@
     "rtl/prut_occ.sv",
     "rtl/prut_rcg.sv",
     "rtl/prut_reset_sync.sv",
+    "rtl/prut_revision.sv",
     "rtl/prut_ring.sv",
     "rtl/prut_ring_command.sv",
     "rtl/prut_ring_sender.sv",

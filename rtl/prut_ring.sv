@@ -227,13 +227,18 @@ module prut_ring
 
   logic [31:0] register_value;
   logic [7:0]  status;
+  logic [7:0]  revision;
+
+  prut_revision u_revision (
+    .revision (revision)
+  );
 
   assign status = {rx_busy, tx_busy, rx_shadow[RX_SHADOW_WIDTH-1], tx_shadow[TX_SHADOW_WIDTH-1],
                    rx_in_reset_sync, tx_in_reset_sync, rx_lost, tx_lost};
 
   always_comb begin
     case (index)
-      3'd0:    register_value = {16'h5052, 8'(CHANNELS), 8'h02};
+      3'd0:    register_value = {16'h5052, 8'(CHANNELS), revision};
       3'd1:    register_value = {24'h000000, status};
       3'd2:    register_value = {7'h00, tx_shadow[TX_SHADOW_WIDTH-2:CHANNELS], 16'(tx_shadow[CHANNELS-1:0])};
       3'd3:    register_value = {rx_shadow[RX_SHADOW_WIDTH-2:CHANNELS], 16'(rx_shadow[CHANNELS-1:0])};
