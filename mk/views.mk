@@ -24,6 +24,11 @@ VIEWS_SPEFS   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/prut_rcg_$(corne
 VIEWS_SDCS    := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/prut_rcg_$(mode).sdc)
 VIEWS_PORTS   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/ports_$(corner).tsv)
 
+# Pins of the release that chip integration holds the block to
+VIEWS_RELEASE_PINS    := tests/cases/release_1_2_pins.txt
+VIEWS_RELEASE_ANTENNA := tests/cases/release_1_2_antenna.txt
+VIEWS_ANTENNA_CHANGES := $(VIEWS_DIR)/antenna_changes.tsv
+
 # Inputs of every session, taken when the recipe runs
 VIEWS_RULES  = $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 VIEWS_CELLS  = $(foreach corner,$(VIEWS_CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)
@@ -40,7 +45,7 @@ define unstamp
 	done
 endef
 
-.PHONY: views views-check views-check-fault views-update
+.PHONY: views views-check views-check-fault views-pins-check views-pins-check-fault views-update
 
 views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_PORTS) $(VIEWS_DIR)/prut_rcg.gds
 
@@ -112,28 +117,55 @@ $(VIEWS_DIR)/prut_rcg.gds: $(VIEWS_STAMPS)/gds
 	ln -f $(VIEWS_GDS) $@
 
 # ------------------------------------------------------------------- Check ---
-# Pins against the RTL, arcs against the routed port timing of each corner,
-# and the clock tree delays against the clock check
-VIEWS_CHECK = python3 scripts/check_views.py --rtl rtl/prut_rcg.sv --sdc $(VIEWS_SDC_DIR)/prut_rcg_common.sdc \
+# Pins against the RTL and the release, arcs against the routed port timing
+# of each corner, and the clock tree delays against the clock check. The
+# antenna figures that moved since the release are listed, not checked.
+VIEWS_PINS_CHECK = python3 scripts/check_views.py --pins-reference $(VIEWS_RELEASE_PINS) \
+	--antenna-reference $(VIEWS_RELEASE_ANTENNA)
+VIEWS_CHECK = $(VIEWS_PINS_CHECK) --rtl rtl/prut_rcg.sv --sdc $(VIEWS_SDC_DIR)/prut_rcg_common.sdc \
 	--clock-check $(VIEWS_CLOCKS) $(addprefix --ports ,$(VIEWS_PORTS))
 
 views-check: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_PORTS)
-	$(VIEWS_CHECK) --lef $(VIEWS_LEF) $(addprefix --liberty ,$(VIEWS_LIBS))
+	$(VIEWS_CHECK) --lef $(VIEWS_LEF) $(addprefix --liberty ,$(VIEWS_LIBS)) --antenna-changes $(VIEWS_ANTENNA_CHANGES)
 
-# The check must fail on a LEF with one pin's direction flipped, and on a
-# Liberty with one arc moved to another clock, and name the pin
+# The check must fail on a LEF with one pin's direction flipped, on a LEF
+# with one pin moved, and on a Liberty with one arc moved to another clock,
+# and name the pin
 views-check-fault: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_PORTS)
 	@mkdir -p $(VIEWS_DIR)/faults
 	sed -f tests/cases/check_views_flipped_pin.sed $(VIEWS_LEF) > $(VIEWS_DIR)/faults/flipped_pin.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/faults/flipped_pin.lef $(addprefix --liberty ,$(VIEWS_LIBS)) \
-		> $(VIEWS_DIR)/faults/flipped_pin.log 2>&1
+		--antenna-changes $(VIEWS_DIR)/faults/flipped_pin_antenna.tsv > $(VIEWS_DIR)/faults/flipped_pin.log 2>&1
 	grep 'LEF pin epoch_in is output, the RTL port is input' $(VIEWS_DIR)/faults/flipped_pin.log
+	sed -f tests/cases/check_views_moved_pin.sed $(VIEWS_LEF) > $(VIEWS_DIR)/faults/moved_pin.lef
+	! cmp -s $(VIEWS_LEF) $(VIEWS_DIR)/faults/moved_pin.lef
+	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/faults/moved_pin.lef $(addprefix --liberty ,$(VIEWS_LIBS)) \
+		--antenna-changes $(VIEWS_DIR)/faults/moved_pin_antenna.tsv > $(VIEWS_DIR)/faults/moved_pin.log 2>&1
+	grep 'LEF pin epoch_in rectangle on met3 is at 4746.86 892.35 4747.66 892.65, release 1.2 has 4746.86 889.63 4747.66 889.93' \
+		$(VIEWS_DIR)/faults/moved_pin.log
 	sed -f tests/cases/check_views_moved_arc.sed $(VIEWS_DIR)/prut_rcg_func_ss_100C_1v60.lib \
 		> $(VIEWS_DIR)/faults/prut_rcg_func_ss_100C_1v60.lib
 	! $(VIEWS_CHECK) --lef $(VIEWS_LEF) --liberty $(VIEWS_DIR)/faults/prut_rcg_func_ss_100C_1v60.lib \
-		$(addprefix --liberty ,$(filter-out %_ss_100C_1v60.lib,$(VIEWS_LIBS))) > $(VIEWS_DIR)/faults/moved_arc.log 2>&1
+		$(addprefix --liberty ,$(filter-out %_ss_100C_1v60.lib,$(VIEWS_LIBS))) \
+		--antenna-changes $(VIEWS_DIR)/faults/moved_arc_antenna.tsv > $(VIEWS_DIR)/faults/moved_arc.log 2>&1
 	grep 'ss_100C_1v60: epoch_in setup rise against rx_clk is in the Liberty but not in the routed timing' \
 		$(VIEWS_DIR)/faults/moved_arc.log
+
+# The committed LEF alone against the release pins, which needs no layout.
+# It must pass as committed and fail with one pin moved.
+views-pins-check:
+	@mkdir -p $(VIEWS_DIR)/committed
+	$(VIEWS_PINS_CHECK) --pins-only --lef $(VIEWS_COMMIT)/prut_rcg.lef \
+		--antenna-changes $(VIEWS_DIR)/committed/antenna_changes.tsv
+
+views-pins-check-fault:
+	@mkdir -p $(VIEWS_DIR)/faults
+	sed -f tests/cases/check_views_moved_pin.sed $(VIEWS_COMMIT)/prut_rcg.lef > $(VIEWS_DIR)/faults/committed_moved_pin.lef
+	! cmp -s $(VIEWS_COMMIT)/prut_rcg.lef $(VIEWS_DIR)/faults/committed_moved_pin.lef
+	! $(VIEWS_PINS_CHECK) --pins-only --lef $(VIEWS_DIR)/faults/committed_moved_pin.lef \
+		--antenna-changes $(VIEWS_DIR)/faults/committed_moved_pin_antenna.tsv > $(VIEWS_DIR)/faults/committed_moved_pin.log 2>&1
+	grep 'LEF pin epoch_in rectangle on met3 is at 4746.86 892.35 4747.66 892.65, release 1.2 has 4746.86 889.63 4747.66 889.93' \
+		$(VIEWS_DIR)/faults/committed_moved_pin.log
 
 # --------------------------------------------------------------- Committed ---
 # Copies of the LEF and Liberty views for the repository

@@ -3,22 +3,29 @@
 # check_views.py
 # Pins and timing arcs of the hand-off views
 # ----------------------------------------------------------------------------
-"""Holds the LEF abstract and the Liberty views of the block to the RTL ports
-and to the routed port timing of each corner:
+"""Holds the LEF abstract and the Liberty views of the block to the RTL ports,
+to the routed port timing of each corner and to the pins of a release:
 
     python3 scripts/check_views.py --rtl RTL --lef LEF --liberty LIB ...
         --ports TSV ... --sdc SDC --clock-check TSV
+        --pins-reference TXT --antenna-reference TXT --antenna-changes TSV
 
 A Liberty file and a port report pair by the corner that ends their names
-(prut_rcg_func_CORNER.lib, ports_CORNER.tsv). Exit 0 only if every pin and
-arc agrees.
+(prut_rcg_func_CORNER.lib, ports_CORNER.tsv). The references are written by
+lef_pins.py. The SIZE and every pin's direction, use, layers and rectangles
+must equal the release's, while the antenna figures that differ are only
+listed. With --pins-only, the LEF is held to the release and nothing else.
+Exit 0 only if every pin and arc agrees.
 """
 
 import argparse
+import collections
 import math
 import os
 import re
 import sys
+
+import lef_pins
 
 # Setup and hold arcs are the routed requirements themselves, and the
 # clock-to-output and clock tree arcs are nominal times that agree once the
@@ -156,6 +163,122 @@ def check_lef(path, ports, failures):
     if obstruction_layers != SIGNAL_LAYERS:
         failures.append(f"LEF obstructions are on {obstruction_layers}, not {SIGNAL_LAYERS}")
     return len(pins)
+
+
+# ------------------------------------------------------------ Release pins ---
+def reference_header(path, line):
+    match = re.match(r"# release (\S+) ", line)
+    if not match:
+        raise ViewError(f"{path}: the first line names no release")
+    return match.group(1)
+
+
+def read_pin_reference(path):
+    lines = open(path).read().splitlines()
+    if not lines:
+        raise ViewError(f"{path} is empty")
+    release = reference_header(path, lines[0])
+    size = None
+    pins = {}
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if len(words) == 4 and words[0] == "SIZE" and words[2] == "BY":
+            size = (words[1], words[3])
+        elif len(words) >= 6 and words[0] == "PIN" and words[2] == "DIRECTION" and words[-2] == "USE":
+            pins[words[1]] = {"direction": " ".join(words[3:-2]), "use": words[-1], "shapes": []}
+        elif len(words) == 7 and words[0] == "RECT" and words[1] in pins:
+            pins[words[1]]["shapes"].append((words[2], tuple(words[3:])))
+        else:
+            raise ViewError(f"{path}:{number}: unparsed line '{line}'")
+    if size is None:
+        raise ViewError(f"{path}: no SIZE")
+    return release, size, pins
+
+
+def read_antenna_reference(path):
+    lines = open(path).read().splitlines()
+    if not lines:
+        raise ViewError(f"{path} is empty")
+    release = reference_header(path, lines[0])
+    figures = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ViewError(f"{path}:{number}: unparsed line '{line}'")
+        pin, field, layer, value = fields
+        figures.setdefault(pin, {})[(field, layer)] = value
+    return release, figures
+
+
+def compare_shapes(name, release, reference, built, failures):
+    reference_layers = sorted({layer for layer, corners in reference})
+    built_layers = sorted({layer for layer, corners in built})
+    if reference_layers != built_layers:
+        failures.append(f"LEF pin {name} layer is {' '.join(built_layers) or 'none'}, "
+                        f"release {release} has {' '.join(reference_layers)}")
+    for layer in sorted(set(reference_layers) & set(built_layers)):
+        old = collections.Counter(corners for shape, corners in reference if shape == layer)
+        new = collections.Counter(corners for shape, corners in built if shape == layer)
+        missing = [corners for corners in old if corners not in new]
+        added = [corners for corners in new if corners not in old]
+        if len(missing) == 1 and len(added) == 1:
+            failures.append(f"LEF pin {name} rectangle on {layer} is at {' '.join(added[0])}, "
+                            f"release {release} has {' '.join(missing[0])}")
+            missing = added = []
+        for corners in missing:
+            failures.append(f"LEF pin {name} has no rectangle {' '.join(corners)} on {layer} of release {release}")
+        for corners in added:
+            failures.append(f"LEF pin {name} rectangle {' '.join(corners)} on {layer} is not in release {release}")
+        for corners in sorted(set(old) & set(new)):
+            if old[corners] != new[corners]:
+                failures.append(f"LEF pin {name} has the rectangle {' '.join(corners)} on {layer} "
+                                f"{new[corners]} times, release {release} {old[corners]} times")
+
+
+def compare_release(lef, pins_reference, antenna_reference, changes_path, failures):
+    """Size and pin shapes against a release, and the antenna figures that
+    moved since it, as a table"""
+    release, size, reference = read_pin_reference(pins_reference)
+    antenna_release, reference_antenna = read_antenna_reference(antenna_reference)
+    if antenna_release != release:
+        raise ViewError(f"{antenna_reference} is of release {antenna_release}, {pins_reference} of {release}")
+    try:
+        built_size, built = lef_pins.read_abstract(lef)
+    except lef_pins.LefError as error:
+        raise ViewError(str(error))
+
+    if built_size != size:
+        failures.append(f"LEF SIZE is {built_size[0]} BY {built_size[1]}, release {release} has {size[0]} BY {size[1]}")
+    for name in sorted(set(reference) - set(built), key=lef_pins.natural):
+        failures.append(f"LEF has no pin {name} of release {release}")
+    for name in sorted(set(built) - set(reference), key=lef_pins.natural):
+        failures.append(f"LEF pin {name} is not in release {release}")
+    common = sorted(set(reference) & set(built), key=lef_pins.natural)
+    for name in common:
+        for field in ("direction", "use"):
+            if built[name][field] != reference[name][field]:
+                failures.append(f"LEF pin {name} {field} is {built[name][field]}, "
+                                f"release {release} has {reference[name][field]}")
+        compare_shapes(name, release, reference[name]["shapes"], built[name]["shapes"], failures)
+
+    changes = []
+    for name in common:
+        old = reference_antenna.get(name, {})
+        new = built[name]["antenna"]
+        for field, layer in sorted(set(old) | set(new)):
+            before = old.get((field, layer), "-")
+            after = new.get((field, layer), "-")
+            if before != after:
+                changes.append((name, field, layer, before, after))
+    with open(changes_path, "w") as output:
+        output.write("\t".join(["pin", "field", "layer", f"{release} value", "new value"]) + "\n")
+        for row in changes:
+            output.write("\t".join(row) + "\n")
+
+    print(f"LEF: {len(common)} pins and the SIZE against release {release}")
+    print(f"LEF: {len(changes)} antenna figures on {len({row[0] for row in changes})} pins differ "
+          f"from release {release}, listed in {changes_path}")
+    return release
 
 
 # --------------------------------------------------------------- Liberty ---
@@ -527,42 +650,64 @@ def corner_of(path, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description="Pins and timing arcs of the hand-off views")
-    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--rtl")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--ports", action="append", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--clock-check", required=True)
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--ports", action="append", default=[])
+    parser.add_argument("--sdc")
+    parser.add_argument("--clock-check")
+    parser.add_argument("--pins-reference", required=True)
+    parser.add_argument("--antenna-reference", required=True)
+    parser.add_argument("--antenna-changes", required=True)
+    parser.add_argument("--pins-only", action="store_true")
     arguments = parser.parse_args()
 
+    if not arguments.pins_only:
+        for option in ("rtl", "liberty", "ports", "sdc", "clock_check"):
+            if not getattr(arguments, option):
+                parser.error(f"--{option.replace('_', '-')} is required without --pins-only")
+
     failures = []
+    release = None
     try:
-        for path in [arguments.rtl, arguments.lef, arguments.sdc, arguments.clock_check] + \
-                arguments.liberty + arguments.ports:
+        inputs = [arguments.lef, arguments.pins_reference, arguments.antenna_reference]
+        if not arguments.pins_only:
+            inputs += [arguments.rtl, arguments.sdc, arguments.clock_check] + arguments.liberty + arguments.ports
+        for path in inputs:
             if not os.path.isfile(path):
                 raise ViewError(f"{path} is missing")
-        ports = rtl_ports(arguments.rtl)
-        count = check_lef(arguments.lef, ports, failures)
-        print(f"LEF: {count} signal pins against {len(ports)} RTL port bits")
-        derate = derates(arguments.sdc)
-        insertions = clock_check_insertions(arguments.clock_check)
-        reports = {corner_of(path, "ports_"): path for path in arguments.ports}
-        for library in arguments.liberty:
-            corner = corner_of(library, "prut_rcg_func_")
-            if corner not in reports:
-                raise ViewError(f"{library}: no port timing of {corner}")
-            check_corner(corner, library, reports.pop(corner), ports, derate, insertions, failures)
-        for corner in reports:
-            failures.append(f"no Liberty for the port timing of {corner}")
+
+        if not arguments.pins_only:
+            ports = rtl_ports(arguments.rtl)
+            count = check_lef(arguments.lef, ports, failures)
+            print(f"LEF: {count} signal pins against {len(ports)} RTL port bits")
+
+        release = compare_release(arguments.lef, arguments.pins_reference, arguments.antenna_reference,
+                                  arguments.antenna_changes, failures)
+
+        if not arguments.pins_only:
+            derate = derates(arguments.sdc)
+            insertions = clock_check_insertions(arguments.clock_check)
+            reports = {corner_of(path, "ports_"): path for path in arguments.ports}
+            for library in arguments.liberty:
+                corner = corner_of(library, "prut_rcg_func_")
+                if corner not in reports:
+                    raise ViewError(f"{library}: no port timing of {corner}")
+                check_corner(corner, library, reports.pop(corner), ports, derate, insertions, failures)
+            for corner in reports:
+                failures.append(f"no Liberty for the port timing of {corner}")
     except (OSError, ViewError) as error:
         failures.append(str(error))
 
+    scope = ""
+    if arguments.pins_only:
+        scope = f" (release {release} pins only)" if release else " (release pins only)"
     if failures:
-        print(f"VIEWS CHECK FAIL: {len(failures)} faults")
+        print(f"VIEWS CHECK FAIL{scope}: {len(failures)} faults")
         for failure in failures[:100]:
             print(f"  {failure}")
         return 1
-    print("VIEWS CHECK PASS")
+    print(f"VIEWS CHECK PASS{scope}")
     return 0
 
 
