@@ -15,3 +15,4 @@ TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqch
 # file it writes
 PNR_STAMP_LINE = generated-by: laypnr
 ECO_POINTS    = sh tools/eco_points.sh
+ECO_POINTS_INPUTS = tools/eco_points.sh tools/eqcheck_points.yaml
