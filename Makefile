@@ -99,7 +99,7 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST) flow/registers.tcl flow/pin_map.tcl))
 $(eval $(call stage,2_scan,scan_swap,$(BUILD)/1_floorplan.odb flow/registers.tcl))
 $(eval $(call stage,3_grid,power_grid,$(BUILD)/2_scan.odb))
-$(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb flow/sram_groups.tcl))
+$(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb flow/sram_groups.tcl flow/registers.tcl flow/spares.tcl))
 $(eval $(call stage,5_stitch,scan_stitch,$(BUILD)/4_place.odb flow/registers.tcl))
 $(eval $(call stage,6_detail,detail_place,$(BUILD)/5_stitch.odb))
 
@@ -168,7 +168,8 @@ check-floorplan-final: $(BUILD)/11_final.odb
 	$(FLOW_ENV) DEF=$(BUILD)/11_final.def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
 # The check must fail on a placed DEF with one macro flipped, on one whose
-# first scan output buffer inverts and on one with scan_clk moved, and say why
+# first scan output buffer inverts, on one with scan_clk moved and on one
+# with a spare group short of its mix, and say why
 check-floorplan-fault: $(PLACED).odb
 	@mkdir -p $(BUILD)/faults
 	sed -f tests/cases/check_floorplan_flipped_macro.sed $(PLACED).def > $(BUILD)/faults/flipped_macro.def
@@ -184,6 +185,11 @@ check-floorplan-fault: $(PLACED).odb
 	! $(FLOW_ENV) DEF=$(BUILD)/faults/moved_pin.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
 		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/moved_pin.log 2>&1
 	grep 'port scan_clk is at 290.060 um on the west edge, not at 190.06 um' $(BUILD)/faults/moved_pin.log
+	sed -f tests/cases/check_floorplan_broken_spares.sed $(PLACED).def > $(BUILD)/faults/broken_spares.def
+	! cmp -s $(PLACED).def $(BUILD)/faults/broken_spares.def
+	! $(FLOW_ENV) DEF=$(BUILD)/faults/broken_spares.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/broken_spares.log 2>&1
+	grep 'spare group tx_0 lacks its nand2_1 spare_tx_0_nand2' $(BUILD)/faults/broken_spares.log
 
 # ------------------------------------------------------------- npc pairs ---
 # Abutted kit cells whose npc shapes break npc.2, from the cell layouts, and
@@ -288,6 +294,17 @@ signoff: gds views
 		$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL).v || status=1; \
 		exit $$status
 
+# ------------------------------------------------------------ Spare reach ---
+# Delay that one spare gate and its wires add to a path at ss, against the
+# wire length, from which the specification derives the spare spacing
+spare-reach:
+	@mkdir -p $(BUILD)/reports
+	$(FLOW_ENV) $(PNR) scripts/spare_reach.tcl > $(BUILD)/reports/spare_reach.log 2>&1 \
+		|| (tail -40 $(BUILD)/reports/spare_reach.log; false)
+	sed -n '/^Added delay/,$$p' $(BUILD)/reports/spare_reach.log
+
+.PHONY: spare-reach
+
 # ------------------------------------------------------------- Clock trunk ---
 trunk-segment:
 	$(FLOW_ENV) $(PNR) flow/trunk_segment.tcl
@@ -303,7 +320,7 @@ versions:
 # generator.
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-flow equiv early check-floorplan-fault tables-check
+ci: ci-signoff ci-flow equiv early check-floorplan-fault views-pins-check views-pins-check-fault tables-check
 
 ci-signoff:
 	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci

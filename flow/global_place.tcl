@@ -30,4 +30,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
 
+# ---------------------------------------------------------------- Spares ---
+# Spare groups go in after the timing-driven placement, so that they take
+# their place from the registers, and before the stitch, which chains their
+# flops with the others.
+source [file join [file dirname [info script]] spares.tcl]
+
 write_stage 4_place

@@ -345,6 +345,142 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ------------------------------------------------------------- Spare groups ---
+# Every register of tx, rx and ring lies within the reach of a complete group
+# of its own domain. Reach and mix are read from the script that places them.
+set text [read [set file [open [file join $flow spares.tcl]]]]
+close $file
+regexp -line {^set spare_reach\s+(\S+)} $text -> spare_reach
+regexp {\nset spare_mix\s+\{([^\}]*)\}} $text -> spare_mix
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A spare flop is gated when its clock passes the datapath gate on the way
+# back to the root.
+proc behind_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[string match *.u_datapath_gate.u_cell [$driver getName]]} { return 1 }
+        set net "NULL"
+        foreach pin $::clock_through {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    return 0
+}
+
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(tx|rx|ring)_([0-9]+)_(\w+)$} [$inst getName] -> domain group cell]} {
+        dict set spare_cells ${domain}_$group $cell $inst
+    }
+}
+foreach domain {tx rx ring} {
+    set spare_count($domain) 0
+    set spare_area($domain) 0.0
+    set spare_groups($domain) {}
+    set spare_flops($domain,0) 0
+    set spare_flops($domain,1) 0
+}
+dict for {group cells} $spare_cells {
+    set domain [lindex [split $group _] 0]
+    set complete 1
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst [dict values $cells] {
+        set master [$inst getMaster]
+        incr spare_count($domain)
+        set spare_area($domain) [expr {$spare_area($domain) + [um [$master getWidth]] * [um [$master getHeight]]}]
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set tie [expr {[dict exists $cells tie] ? [dict get $cells tie] : ""}]
+    if {$tie eq "" || [[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        fail "spare group $group has no tie cell"
+        continue
+    }
+    set low [[$tie findITerm LO] getNet]
+    foreach {name cell} $spare_mix {
+        if {![dict exists $cells $name] ||
+            [[[dict get $cells $name] getMaster] getName] ne "sky130_fd_sc_hd__$cell"} {
+            fail "spare group $group lacks its $cell spare_${group}_$name"
+            set complete 0
+            continue
+        }
+        foreach iterm [[dict get $cells $name] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
+                fail "spare input spare_${group}_$name/[[$iterm getMTerm] getName] is not on the group's tie"
+                set complete 0
+            }
+        }
+    }
+    if {![dict exists $cells flop] || ![is_scan_flop [[dict get $cells flop] getMaster]]} {
+        fail "spare group $group has no scan flop"
+        set complete 0
+    } else {
+        set flop [dict get $cells flop]
+        set clock [clock_pin $flop]
+        if {[clock_domain $clock] ne $domain} {
+            fail "spare flop [$flop getName] is clocked from '[clock_domain $clock]', not $domain"
+        }
+        incr spare_flops($domain,[behind_gate $clock])
+    }
+    if {$complete} {
+        set size [dict size $cells]
+        lappend spare_groups($domain) [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    }
+}
+
+set spare_distance 0.0
+foreach inst [$block getInsts] {
+    if {![is_flop [$inst getMaster]]} continue
+    set domain [clock_domain [clock_pin $inst]]
+    if {$domain ni {tx rx ring}} continue
+    lassign [centre $inst] x y
+    set nearest ""
+    foreach location $spare_groups($domain) {
+        lassign $location group_x group_y
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq ""} {
+        fail "register [$inst getName] has no complete spare group of $domain"
+        continue
+    }
+    set spare_distance [expr {max($spare_distance, $nearest)}]
+    if {$nearest > $spare_reach} {
+        fail [format "register %s is %.1f um from the nearest %s spare group, over %.0f" \
+            [$inst getName] $nearest $domain $spare_reach]
+    }
+}
+foreach domain {tx rx} {
+    if {!$spare_flops($domain,0) || !$spare_flops($domain,1)} {
+        fail "the $domain spare flops are not on both the ungated and the gated clock"
+    }
+}
+set total_area 0.0
+foreach domain {tx rx ring} {
+    set total_area [expr {$total_area + $spare_area($domain)}]
+    puts [format "Spares %-4s: %3d complete groups, %4d cells, %8.1f um2, flops %d ungated, %d gated" $domain \
+        [llength $spare_groups($domain)] $spare_count($domain) $spare_area($domain) \
+        $spare_flops($domain,0) $spare_flops($domain,1)]
+}
+puts [format "Spares: %.1f um2, largest register distance %.1f um, reach %.0f um" \
+    $total_area $spare_distance $spare_reach]
+
 # ------------------------------------------------------------------ Verdict ---
 puts [format "Starting utilization %.4f, die aspect %.3f, %d chains" $utilization $aspect $chains]
 if {[llength $failures]} {
