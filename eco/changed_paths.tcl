@@ -2,7 +2,7 @@
 # changed_paths.tcl
 # Worst paths into the ECO's registers on extracted wires
 # ----------------------------------------------------------------------------
-# laypnr eco/changed_paths.tcl, with FLOW_DIR (the layout's flow folder),
+# Run by the layout tool, with FLOW_DIR (the layout's flow folder),
 # REGISTERS (the cone report of eco/cones.py) and REPORT in the environment
 
 source [file join [file dirname [info script]] .. flow setup.tcl]

@@ -1,48 +1,79 @@
 # ----------------------------------------------------------------------------
 # eco.mk
-# Release 1.2: patched copy and functional ECO of the routed layout
+# Patched copies of the checkout and ECOs of the routed layout
 # ----------------------------------------------------------------------------
 
 # The flow's paths are spelled out here, because this file is read before the
 # Makefile sets them.
-ECO_DIR    := build/eco
-ECO_SRC    := $(ECO_DIR)/src
-ECO_FLOW   := $(ECO_SRC)/build/flow
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_PATCH  := eco/release_1_2.patch
-ECO_BASE   := build/flow
+ECO_DIR  := build/eco
+ECO_BASE := build/flow
 
-# Files of the checkout that the copy takes, read when make starts
+# Files of the checkout that a copy takes, read when make starts
 ECO_FILES = $(shell git ls-files 2>/dev/null | grep -v -e '^runs/' -e '^README' -e '^\.ci/')
 
-# The copy's own make must never rebuild the layout that the ECO wrote, nor
-# its netlist from synthesis
+# A copy's own make must never rebuild the layout that an ECO wrote, nor its
+# netlist from synthesis
 ECO_KEEP = -o build/flow/11_final.odb -o build/flow/11_final.def -o build/flow/synth/prut_rcg.v
+
+# The copy makes its own run-time SRAM views first, which its later steps
+# read without naming them as prerequisites
+ECO_RUN_VIEWS = $(addprefix build/flow/lef/,$(notdir $(SRAM_LEFS))) $(addprefix build/flow/lib/,$(notdir $(SRAM_LIBS)))
+
+# RTL files of a copy, as a shell expansion, since the copy may not exist
+# when make starts
+eco_rtl = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/$1/design.json"))["files"]))')
+
+# ------------------------------------------------------------ Source copies ---
+# $(call eco_copy,NAME,PATCH): the checkout's files with PATCH applied, under
+# build/eco/NAME/src. The copy keeps its build folder in build/eco/NAME/work,
+# so a new copy does not lose its layout. Its design description, with paths
+# from the checkout's root, is build/eco/NAME/design.json.
+define eco_copy
+$(ECO_DIR)/$1/stamps/source: FORCE
+	@test -n "$2" || (echo "eco: no patch is set for the copy $1"; false)
+	@test -n "$$(ECO_FILES)" || (echo "eco: git lists no files of the checkout"; false)
+	$$(call stamp,$$(ECO_FILES) $2)
+
+$(ECO_DIR)/$1/src/design.json: $(ECO_DIR)/$1/stamps/source
+	rm -rf $(ECO_DIR)/$1/src
+	mkdir -p $(ECO_DIR)/$1/src $(ECO_DIR)/$1/work
+	git ls-files -z | grep -z -v -e '^runs/' -e '^README' -e '^\.ci/' | tar --null -T - -cf - | tar -C $(ECO_DIR)/$1/src -xf -
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/$1/src < $2
+	ln -sfn ../work $(ECO_DIR)/$1/src/build
+	mkdir -p $(ECO_DIR)/$1/src/runs
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+		d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $$@ $(ECO_DIR)/$1/src $(ECO_DIR)/$1/design.json
+endef
+
+# ----------------------------------------------------------- Functional ECO ---
+# The patch's cones are copied into the routed database. No patch is pending:
+# give one on the command line, as in make eco ECO_PATCH=eco/NAME.patch.
+ECO_PATCH  ?=
+ECO_NAME   ?= functional
+
+# The targets below reach back into the base flow, so without a patch they
+# stop here rather than rebuild the base layout.
+ifneq ($(filter eco eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCH),)
+$(error eco: no functional ECO is pending, give its patch as ECO_PATCH=eco/NAME.patch)
+endif
+endif
+
+ECO_SRC    := $(ECO_DIR)/$(ECO_NAME)/src
+ECO_FLOW   := $(ECO_SRC)/build/flow
+ECO_WORK   := $(ECO_DIR)/$(ECO_NAME)
+ECO_STAMPS := $(ECO_WORK)/stamps
+ECO_RTL    := $(call eco_rtl,$(ECO_NAME))
+
+$(eval $(call eco_copy,$(ECO_NAME),$(ECO_PATCH)))
 
 .PHONY: eco eco-source eco-synth eco-gds eco-views eco-equiv eco-checks eco-views-update eco-image
 
 eco: $(ECO_FLOW)/11_final.odb eco-gds
 
-# ------------------------------------------------------------- Source copy ---
-# The checkout's files with the release 1.2 patch applied. The copy keeps its
-# build folder under build/eco, so a new copy does not lose the layout.
 eco-source: $(ECO_SRC)/design.json
-
-$(ECO_STAMPS)/source: FORCE
-	@test -n "$(ECO_FILES)" || (echo "eco: git lists no files of the checkout"; false)
-	$(call stamp,$(ECO_FILES) $(ECO_PATCH))
-
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/source
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC) $(ECO_DIR)/work
-	git ls-files -z | grep -z -v -e '^runs/' -e '^README' -e '^\.ci/' | tar --null -T - -cf - | tar -C $(ECO_SRC) -xf -
-	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(ECO_PATCH)
-	ln -sfn ../work $(ECO_SRC)/build
-	mkdir -p $(ECO_SRC)/runs
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-		d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
-		json.dump(d, open(sys.argv[3], "w"), indent=2)' $@ $(ECO_SRC) $(ECO_DIR)/design.json
 
 # ---------------------------------------------------------------- Synthesis ---
 eco-synth: $(ECO_SRC)/design.json
@@ -52,61 +83,53 @@ $(ECO_FLOW)/synth/prut_rcg.v: eco-synth
 
 # --------------------------------------------------------- Changed registers ---
 # The base layout's netlist against the patched RTL, register by register
-# RTL files of the copy, as a shell expansion, since the copy may not exist
-# when make starts
-ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
-
 $(ECO_STAMPS)/changed: FORCE | $(ECO_SRC)/design.json $(ECO_BASE)/11_final.v
-	$(call stamp,$(ECO_BASE)/11_final_no_scan_out.v $(ECO_RTL) tools/eco_points.sh tools/eqcheck_points.yaml)
+	$(call stamp,$(ECO_BASE)/11_final_no_scan_out.v $(ECO_RTL) $(ECO_POINTS_INPUTS))
 
-$(ECO_DIR)/changed_registers.txt: $(ECO_STAMPS)/changed
-	$(ECO_POINTS) $(ECO_DIR)/points $(ECO_BASE)/11_final_no_scan_out.v $(ECO_BASE)/lib $(THREADS) $@ $(ECO_RTL) \
-		> $(ECO_DIR)/points.log 2>&1 || (tail -20 $(ECO_DIR)/points.log; false)
-	tail -1 $(ECO_DIR)/points.log
+$(ECO_WORK)/changed_registers.txt: $(ECO_STAMPS)/changed
+	$(ECO_POINTS) $(ECO_WORK)/points $(ECO_BASE)/11_final_no_scan_out.v $(ECO_BASE)/lib $(THREADS) $@ $(ECO_RTL) \
+		> $(ECO_WORK)/points.log 2>&1 || (tail -20 $(ECO_WORK)/points.log; false)
+	tail -1 $(ECO_WORK)/points.log
 
 # ------------------------------------------------------------------ Cones ---
 ECO_LIBERTY = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(ECO_STAMPS)/edits: FORCE | $(ECO_DIR)/changed_registers.txt
+$(ECO_STAMPS)/edits: FORCE | $(ECO_WORK)/changed_registers.txt
 	+$(MAKE) eco-synth
-	$(call stamp,$(ECO_FLOW)/synth/prut_rcg.v $(NETLIST) $(ECO_DIR)/changed_registers.txt eco/cones.py eco/netlist.py)
+	$(call stamp,$(ECO_FLOW)/synth/prut_rcg.v $(NETLIST) $(ECO_WORK)/changed_registers.txt eco/cones.py eco/netlist.py)
 
-$(ECO_DIR)/edits.tcl: $(ECO_STAMPS)/edits
-	python3 eco/cones.py --new $(ECO_FLOW)/synth/prut_rcg.v --old $(NETLIST) --changed $(ECO_DIR)/changed_registers.txt \
-		--out $@ --report $(ECO_DIR)/cones.tsv $(ECO_LIBERTY)
+$(ECO_WORK)/edits.tcl: $(ECO_STAMPS)/edits
+	python3 eco/cones.py --new $(ECO_FLOW)/synth/prut_rcg.v --old $(NETLIST) --changed $(ECO_WORK)/changed_registers.txt \
+		--out $@ --report $(ECO_WORK)/cones.tsv $(ECO_LIBERTY)
 
 # ------------------------------------------------------------------- Layout ---
 ECO_ENV = FLOW_DIR=$(ECO_BASE) ECO_DIR=$(ECO_FLOW) SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF_DIR=$(LEF_DIR) THREADS=$(THREADS)
 
-$(ECO_STAMPS)/layout: FORCE | $(ECO_DIR)/edits.tcl $(ECO_BASE)/11_final.odb
-	$(call stamp,$(ECO_DIR)/edits.tcl $(ECO_BASE)/11_final.def $(ECO_BASE)/scan_chains.lst eco/eco.tcl flow/setup.tcl \
+$(ECO_STAMPS)/layout: FORCE | $(ECO_WORK)/edits.tcl $(ECO_BASE)/11_final.odb
+	$(call stamp,$(ECO_WORK)/edits.tcl $(ECO_BASE)/11_final.def $(ECO_BASE)/scan_chains.lst eco/eco.tcl flow/setup.tcl \
 		flow/registers.tcl $(SDC_FILES) $(RUN_LIBS) $(RUN_LEFS))
 
 $(ECO_FLOW)/11_final.odb: $(ECO_STAMPS)/layout
 	mkdir -p $(ECO_FLOW)
-	cp $(ECO_DIR)/edits.tcl $(ECO_FLOW)/edits.tcl
-	$(ECO_ENV) $(PNR) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -40 $(ECO_DIR)/eco.log; false)
+	cp $(ECO_WORK)/edits.tcl $(ECO_FLOW)/edits.tcl
+	$(ECO_ENV) $(PNR) eco/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || (tail -40 $(ECO_WORK)/eco.log; false)
 	cp $(ECO_BASE)/2_scan.def $(ECO_FLOW)/2_scan.def
 
 # ------------------------------------------------------- Stream and views ---
-# The copy makes its own run-time SRAM views first, which its later steps
-# read without naming them as prerequisites
-ECO_RUN_VIEWS = $(addprefix build/flow/lef/,$(notdir $(SRAM_LEFS))) $(addprefix build/flow/lib/,$(notdir $(SRAM_LIBS)))
-
 eco-gds: $(ECO_FLOW)/11_final.odb
 	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) $(ECO_RUN_VIEWS) gds THREADS=$(THREADS)
 
 eco-views: eco-gds
 	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) views THREADS=$(THREADS)
 
-# The hand-off views of release 1.2 are the ECO layout's
+# The hand-off views of the release are the ECO layout's
 eco-views-update: eco-views
 	$(MAKE) -C $(ECO_SRC) $(ECO_KEEP) views-update THREADS=$(THREADS)
 	cp $(ECO_SRC)/views/prut_rcg.lef $(ECO_SRC)/views/prut_rcg_func_*.lib views/
 
 # -------------------------------------------------------------- Equivalence ---
 eco-equiv: eco-gds
-	$(EQUIV) $(ECO_DIR)/equivalence $(ECO_FLOW)/11_final_no_scan_out.v $(ECO_FLOW)/synth/stages $(ECO_FLOW)/lib \
+	$(EQUIV) $(ECO_WORK)/equivalence $(ECO_FLOW)/11_final_no_scan_out.v $(ECO_FLOW)/synth/stages $(ECO_FLOW)/lib \
 		$(THREADS) $(ECO_RTL)
 
 # ------------------------------------------------------------ Own checks ---
@@ -123,9 +146,9 @@ eco-checks: eco-views
 # The ECO layout with its new cells marked in red
 ECO_DIE_UM := 4747.66 1188.64
 
-eco-image: $(ECO_DIR)/images/eco_cells.png
+eco-image: $(ECO_WORK)/images/eco_cells.png
 
-$(ECO_DIR)/images/eco_cells.png: $(ECO_FLOW)/11_final.odb eco/image.tcl eco/mark_cells.py
+$(ECO_WORK)/images/eco_cells.png: $(ECO_FLOW)/11_final.odb eco/image.tcl eco/mark_cells.py
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FLOW)/11_final.def CELLS=$(ECO_FLOW)/reports/new_cells.tsv \
 		IMAGE=$(@D)/eco_full.png openroad -exit -no_splash eco/image.tcl > $(@D)/eco_image.log 2>&1 \
@@ -133,3 +156,60 @@ $(ECO_DIR)/images/eco_cells.png: $(ECO_FLOW)/11_final.odb eco/image.tcl eco/mark
 	python3 eco/mark_cells.py $(ECO_FLOW)/reports/new_cells.tsv $(ECO_DIE_UM) \
 		$$(identify -format '%w %h' $(@D)/eco_full.png) > $(@D)/marks.txt
 	convert $(@D)/eco_full.png -draw "$$(cat $(@D)/marks.txt)" -resize 1200x -colors 64 $@
+
+# ----------------------------------------------------------- Metal-only ECO ---
+# Reconnections on the routed layout of the main build: no cell is added,
+# removed or moved, and only the changed nets are routed again. The trial
+# moves revision bit 0 from LO to HI (ID 0x20 to 0x21).
+METAL_NAME    := trial
+METAL_PATCH   := eco/revision_0x21.patch
+METAL_CHANGES := eco/revision_0x21.tcl
+METAL_WORK    := $(ECO_DIR)/$(METAL_NAME)
+METAL_SRC     := $(METAL_WORK)/src
+METAL_FLOW    := $(METAL_SRC)/build/flow
+METAL_STAMPS  := $(METAL_WORK)/stamps
+METAL_RTL     := $(call eco_rtl,$(METAL_NAME))
+
+$(eval $(call eco_copy,$(METAL_NAME),$(METAL_PATCH)))
+
+.PHONY: metal-trial metal-synth metal-gds metal-equiv metal-trial-signoff
+
+metal-trial: metal-equiv
+
+# ---------------------------------------------------------------- Synthesis ---
+# The copy's netlist is the trial's synthesis for sign-off and the source
+# of the equivalence hints
+metal-synth: $(METAL_SRC)/design.json
+	$(MAKE) -C $(METAL_SRC) synth THREADS=$(THREADS)
+
+# ------------------------------------------------------------------- Layout ---
+METAL_ENV = FLOW_DIR=$(ECO_BASE) ECO_DIR=$(METAL_FLOW) METAL_CHANGES=$(METAL_CHANGES) \
+            SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF_DIR=$(LEF_DIR) THREADS=$(THREADS)
+
+$(METAL_STAMPS)/layout: FORCE | $(METAL_SRC)/design.json $(ECO_BASE)/11_final.def $(RUN_LIBS) $(RUN_LEFS)
+	$(call stamp,$(ECO_BASE)/11_final.def $(METAL_CHANGES) eco/metal.tcl flow/setup.tcl $(RUN_LIBS) $(RUN_LEFS))
+
+# The copy's netlists of the old layout are removed, since its make keeps
+# the layout files as they are and would not write them again.
+$(METAL_FLOW)/11_final.odb: $(METAL_STAMPS)/layout
+	mkdir -p $(METAL_FLOW)
+	rm -f $(METAL_FLOW)/11_final.v $(METAL_FLOW)/11_final_no_scan_out.v
+	$(METAL_ENV) METAL_STEP=route $(PNR) eco/metal.tcl > $(METAL_WORK)/metal_route.log 2>&1 \
+		|| (tail -40 $(METAL_WORK)/metal_route.log; false)
+	$(METAL_ENV) METAL_STEP=store $(PNR) eco/metal.tcl > $(METAL_WORK)/metal_store.log 2>&1 \
+		|| (tail -40 $(METAL_WORK)/metal_store.log; false)
+	grep '^Metal ECO' $(METAL_WORK)/metal_route.log
+	cp $(ECO_BASE)/2_scan.def $(METAL_FLOW)/2_scan.def
+
+# ------------------------------------------------------- Stream and netlist ---
+metal-gds: metal-synth $(METAL_FLOW)/11_final.odb
+	$(MAKE) -C $(METAL_SRC) $(ECO_KEEP) $(ECO_RUN_VIEWS) gds THREADS=$(THREADS)
+
+# -------------------------------------------------------------- Equivalence ---
+metal-equiv: metal-gds
+	$(EQUIV) $(METAL_WORK)/equivalence $(METAL_FLOW)/11_final_no_scan_out.v $(METAL_FLOW)/synth/stages $(METAL_FLOW)/lib \
+		$(THREADS) $(METAL_RTL)
+
+# ----------------------------------------------------------------- Sign-off ---
+metal-trial-signoff:
+	signoff run signoff/prut_rcg_trial.toml -j 4 --out build/signoff/trial

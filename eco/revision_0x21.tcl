@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# revision_0x21.tcl
+# Layout reconnections of revision 0x21
+# ----------------------------------------------------------------------------
+
+# ID[0] from the HI output of its tie cell
+move_net u_ring.u_revision.u_bit0 LO HI
