@@ -44,7 +44,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1       # bit 0 of the revision moves from LO to HI, and every other net keeps the base DEF's wiring line for line
+max    = 2       # bit 0's net moves from LO to HI and the unused output's one-pin net takes LO; every other net keeps the base DEF's wiring line for line
 
 # ----------------------------------------------------------------- Modes ---
 [[mode]]
