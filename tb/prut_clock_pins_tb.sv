@@ -21,36 +21,74 @@ module prut_clock_pins_tb;
   // Pin to unit delays
   // --------------------------------------------------------------------------
 
-  // Rise and fall arrivals at ss on the routed release 1.1 layout
-  // (build/flow/11_final.def with build/flow/spef/ss.spef), each pin driven by
+  // Rise and fall arrivals at ss on the routed layout, each pin driven by
   // sky130_fd_sc_hd__buf_4 as in the constraints, read with report_arrival at
-  // the cell pin named on the right. The clock controller takes scan_en and
-  // test_mode on one port each, so it gets the figure of the pin that the
-  // rules protect.
-  localparam realtime TX_CLK_RISE         = 0.317;  // u_tx_occ.u_pulse_gate.u_cell/CLK
-  localparam realtime TX_CLK_FALL         = 0.325;
-  localparam realtime TX_SCAN_CLK_RISE    = 0.559;  // u_tx_occ.u_clock_mux.u_cell/A1
-  localparam realtime TX_SCAN_CLK_FALL    = 0.477;
-  localparam realtime TX_SCAN_EN_RISE     = 3.720;  // u_tx_occ.u_clock_mux.u_cell/S
-  localparam realtime TX_SCAN_EN_FALL     = 3.556;
-  localparam realtime TX_TEST_MODE_RISE   = 1.495;  // u_tx_occ.u_occ_test_sync stage 1 D
-  localparam realtime TX_TEST_MODE_FALL   = 1.348;
+  // the cell pin named on the right by flow/clock_pin_delays.tcl, which writes
+  // them as plusargs (+tx_clk_rise_ns=...). The clock controller takes scan_en
+  // and test_mode on one port each, so it gets the figure of the pin that the
+  // rules protect. A missing figure fails the bench.
+  realtime tx_clk_rise;          // u_tx_occ.u_pulse_gate.u_cell/CLK
+  realtime tx_clk_fall;
+  realtime tx_scan_clk_rise;     // u_tx_occ.u_clock_mux.u_cell/A1
+  realtime tx_scan_clk_fall;
+  realtime tx_scan_en_rise;      // u_tx_occ.u_clock_mux.u_cell/S
+  realtime tx_scan_en_fall;
+  realtime tx_test_mode_rise;    // u_tx_occ.u_occ_test_sync stage 1 D
+  realtime tx_test_mode_fall;
 
-  localparam realtime RX_CLK_RISE         = 0.322;  // u_rx_occ.u_pulse_gate.u_cell/CLK
-  localparam realtime RX_CLK_FALL         = 0.329;
-  localparam realtime RX_SCAN_CLK_RISE    = 0.554;  // u_rx_occ.u_clock_mux.u_cell/A1
-  localparam realtime RX_SCAN_CLK_FALL    = 0.475;
-  localparam realtime RX_SCAN_EN_RISE     = 9.448;  // u_rx_occ.u_clock_mux.u_cell/S
-  localparam realtime RX_SCAN_EN_FALL     = 9.712;
-  localparam realtime RX_TEST_MODE_RISE   = 4.442;  // u_rx_occ.u_occ_test_sync stage 1 D
-  localparam realtime RX_TEST_MODE_FALL   = 4.261;
+  realtime rx_clk_rise;          // u_rx_occ.u_pulse_gate.u_cell/CLK
+  realtime rx_clk_fall;
+  realtime rx_scan_clk_rise;     // u_rx_occ.u_clock_mux.u_cell/A1
+  realtime rx_scan_clk_fall;
+  realtime rx_scan_en_rise;      // u_rx_occ.u_clock_mux.u_cell/S
+  realtime rx_scan_en_fall;
+  realtime rx_test_mode_rise;    // u_rx_occ.u_occ_test_sync stage 1 D
+  realtime rx_test_mode_fall;
 
-  localparam realtime RING_CLK_RISE       = 0.471;  // u_ring_clk_mux.u_cell/A0
-  localparam realtime RING_CLK_FALL       = 0.442;
-  localparam realtime RING_SCAN_CLK_RISE  = 0.885;  // u_ring_clk_mux.u_cell/A1
-  localparam realtime RING_SCAN_CLK_FALL  = 0.810;
-  localparam realtime RING_TEST_MODE_RISE = 2.425;  // u_ring_clk_mux.u_cell/S
-  localparam realtime RING_TEST_MODE_FALL = 2.343;
+  realtime ring_clk_rise;        // u_ring_clk_mux.u_cell/A0
+  realtime ring_clk_fall;
+  realtime ring_scan_clk_rise;   // u_ring_clk_mux.u_cell/A1
+  realtime ring_scan_clk_fall;
+  realtime ring_test_mode_rise;  // u_ring_clk_mux.u_cell/S
+  realtime ring_test_mode_fall;
+
+  int missing_delays = 0;
+
+  task automatic read_delay(input string name, output realtime value);
+    if (!$value$plusargs({name, "_ns=%f"}, value)) begin
+      $display("BENCH FAIL: no plusarg +%s_ns", name);
+      missing_delays++;
+    end
+  endtask
+
+  // Read at time 0, before any pin moves
+  initial begin
+    read_delay("tx_clk_rise",         tx_clk_rise);
+    read_delay("tx_clk_fall",         tx_clk_fall);
+    read_delay("tx_scan_clk_rise",    tx_scan_clk_rise);
+    read_delay("tx_scan_clk_fall",    tx_scan_clk_fall);
+    read_delay("tx_scan_en_rise",     tx_scan_en_rise);
+    read_delay("tx_scan_en_fall",     tx_scan_en_fall);
+    read_delay("tx_test_mode_rise",   tx_test_mode_rise);
+    read_delay("tx_test_mode_fall",   tx_test_mode_fall);
+    read_delay("rx_clk_rise",         rx_clk_rise);
+    read_delay("rx_clk_fall",         rx_clk_fall);
+    read_delay("rx_scan_clk_rise",    rx_scan_clk_rise);
+    read_delay("rx_scan_clk_fall",    rx_scan_clk_fall);
+    read_delay("rx_scan_en_rise",     rx_scan_en_rise);
+    read_delay("rx_scan_en_fall",     rx_scan_en_fall);
+    read_delay("rx_test_mode_rise",   rx_test_mode_rise);
+    read_delay("rx_test_mode_fall",   rx_test_mode_fall);
+    read_delay("ring_clk_rise",       ring_clk_rise);
+    read_delay("ring_clk_fall",       ring_clk_fall);
+    read_delay("ring_scan_clk_rise",  ring_scan_clk_rise);
+    read_delay("ring_scan_clk_fall",  ring_scan_clk_fall);
+    read_delay("ring_test_mode_rise", ring_test_mode_rise);
+    read_delay("ring_test_mode_fall", ring_test_mode_fall);
+    if (missing_delays != 0) begin
+      $fatal(1, "%0d pin delays missing", missing_delays);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Pins
@@ -86,19 +124,19 @@ module prut_clock_pins_tb;
   logic ring_mux_select    = 1'b0;
 
   // Transport delays, so that no edge is swallowed
-  always @(tx_clk)    tx_occ_func_clk  <= #(tx_clk    ? TX_CLK_RISE         : TX_CLK_FALL)         tx_clk;
-  always @(scan_clk)  tx_occ_scan_clk  <= #(scan_clk  ? TX_SCAN_CLK_RISE    : TX_SCAN_CLK_FALL)    scan_clk;
-  always @(scan_en)   tx_occ_scan_en   <= #(scan_en   ? TX_SCAN_EN_RISE     : TX_SCAN_EN_FALL)     scan_en;
-  always @(test_mode) tx_occ_test_mode <= #(test_mode ? TX_TEST_MODE_RISE   : TX_TEST_MODE_FALL)   test_mode;
+  always @(tx_clk)    tx_occ_func_clk  <= #(tx_clk    ? tx_clk_rise         : tx_clk_fall)         tx_clk;
+  always @(scan_clk)  tx_occ_scan_clk  <= #(scan_clk  ? tx_scan_clk_rise    : tx_scan_clk_fall)    scan_clk;
+  always @(scan_en)   tx_occ_scan_en   <= #(scan_en   ? tx_scan_en_rise     : tx_scan_en_fall)     scan_en;
+  always @(test_mode) tx_occ_test_mode <= #(test_mode ? tx_test_mode_rise   : tx_test_mode_fall)   test_mode;
 
-  always @(rx_clk)    rx_occ_func_clk  <= #(rx_clk    ? RX_CLK_RISE         : RX_CLK_FALL)         rx_clk;
-  always @(scan_clk)  rx_occ_scan_clk  <= #(scan_clk  ? RX_SCAN_CLK_RISE    : RX_SCAN_CLK_FALL)    scan_clk;
-  always @(scan_en)   rx_occ_scan_en   <= #(scan_en   ? RX_SCAN_EN_RISE     : RX_SCAN_EN_FALL)     scan_en;
-  always @(test_mode) rx_occ_test_mode <= #(test_mode ? RX_TEST_MODE_RISE   : RX_TEST_MODE_FALL)   test_mode;
+  always @(rx_clk)    rx_occ_func_clk  <= #(rx_clk    ? rx_clk_rise         : rx_clk_fall)         rx_clk;
+  always @(scan_clk)  rx_occ_scan_clk  <= #(scan_clk  ? rx_scan_clk_rise    : rx_scan_clk_fall)    scan_clk;
+  always @(scan_en)   rx_occ_scan_en   <= #(scan_en   ? rx_scan_en_rise     : rx_scan_en_fall)     scan_en;
+  always @(test_mode) rx_occ_test_mode <= #(test_mode ? rx_test_mode_rise   : rx_test_mode_fall)   test_mode;
 
-  always @(ring_clk)  ring_mux_clk0    <= #(ring_clk  ? RING_CLK_RISE       : RING_CLK_FALL)       ring_clk;
-  always @(scan_clk)  ring_mux_clk1    <= #(scan_clk  ? RING_SCAN_CLK_RISE  : RING_SCAN_CLK_FALL)  scan_clk;
-  always @(test_mode) ring_mux_select  <= #(test_mode ? RING_TEST_MODE_RISE : RING_TEST_MODE_FALL) test_mode;
+  always @(ring_clk)  ring_mux_clk0    <= #(ring_clk  ? ring_clk_rise       : ring_clk_fall)       ring_clk;
+  always @(scan_clk)  ring_mux_clk1    <= #(scan_clk  ? ring_scan_clk_rise  : ring_scan_clk_fall)  scan_clk;
+  always @(test_mode) ring_mux_select  <= #(test_mode ? ring_test_mode_rise : ring_test_mode_fall) test_mode;
 
   // --------------------------------------------------------------------------
   // Clock section, wired as in prut_rcg
@@ -144,23 +182,29 @@ module prut_clock_pins_tb;
   assign domain_clk    = {ring_domain_clk, rx_domain_clk, tx_domain_clk};
   assign scan_selected = {ring_mux_select, rx_occ_scan_en, tx_occ_scan_en};
 
+  // Shortest phase in ps, by source (0 functional, 1 scan_clk). The pin
+  // paths pass rise and fall with different delays, so a phase at the
+  // multiplexer input is shorter than at the pin by their difference.
+  function automatic longint phase_limit(int unit, int source);
+    realtime period;
+    realtime skew;
+    if (source == 1) begin
+      period = SCAN_PERIOD;
+      skew   = (unit == 0) ? tx_scan_clk_rise - tx_scan_clk_fall
+             : (unit == 1) ? rx_scan_clk_rise - rx_scan_clk_fall
+             :               ring_scan_clk_rise - ring_scan_clk_fall;
+    end else begin
+      period = (unit == 0) ? TX_PERIOD : (unit == 1) ? RX_PERIOD : RING_PERIOD;
+      skew   = (unit == 0) ? tx_clk_rise - tx_clk_fall
+             : (unit == 1) ? rx_clk_rise - rx_clk_fall
+             :               ring_clk_rise - ring_clk_fall;
+    end
+    return longint'((period / 2.0 - ((skew < 0) ? -skew : skew)) * 1000.0);
+  endfunction
+
   for (genvar unit = 0; unit < 3; unit++) begin : g_monitor
-    localparam string   NAME        = (unit == 0) ? "tx" : (unit == 1) ? "rx" : "ring";
-    localparam string   FUNC_SOURCE = (unit == 0) ? "tx_clk" : (unit == 1) ? "rx_clk" : "ring_clk";
-    localparam realtime FUNC_PERIOD = (unit == 0) ? TX_PERIOD : (unit == 1) ? RX_PERIOD : RING_PERIOD;
-
-    // The pin paths pass rise and fall with different delays, so a phase at
-    // the multiplexer input is shorter than at the pin by their difference.
-    localparam realtime FUNC_SKEW = (unit == 0) ? TX_CLK_RISE - TX_CLK_FALL
-                                  : (unit == 1) ? RX_CLK_RISE - RX_CLK_FALL
-                                  :               RING_CLK_RISE - RING_CLK_FALL;
-    localparam realtime SCAN_SKEW = (unit == 0) ? TX_SCAN_CLK_RISE - TX_SCAN_CLK_FALL
-                                  : (unit == 1) ? RX_SCAN_CLK_RISE - RX_SCAN_CLK_FALL
-                                  :               RING_SCAN_CLK_RISE - RING_SCAN_CLK_FALL;
-
-    // Limits in ps, by source (0 functional, 1 scan_clk)
-    localparam longint FUNC_LIMIT = longint'((FUNC_PERIOD / 2.0 - ((FUNC_SKEW < 0) ? -FUNC_SKEW : FUNC_SKEW)) * 1000.0);
-    localparam longint SCAN_LIMIT = longint'((SCAN_PERIOD / 2.0 - ((SCAN_SKEW < 0) ? -SCAN_SKEW : SCAN_SKEW)) * 1000.0);
+    localparam string NAME        = (unit == 0) ? "tx" : (unit == 1) ? "rx" : "ring";
+    localparam string FUNC_SOURCE = (unit == 0) ? "tx_clk" : (unit == 1) ? "rx_clk" : "ring_clk";
 
     int unsigned rises  = 0;
     int          faults = 0;
@@ -191,7 +235,7 @@ module prut_clock_pins_tb;
             width       = longint'(($realtime - last_edge) * 1000.0);
             source      = scan_selected[unit] ? 1 : 0;
             source_name = scan_selected[unit] ? "scan_clk" : FUNC_SOURCE;
-            limit       = scan_selected[unit] ? SCAN_LIMIT : FUNC_LIMIT;
+            limit       = phase_limit(unit, source);
             phases[source]++;
 
             if (domain_clk[unit]) begin
@@ -397,22 +441,20 @@ module prut_clock_pins_tb;
             count = g_monitor[0].phases[source];
             high  = g_monitor[0].shortest_high[source];
             low   = g_monitor[0].shortest_low[source];
-            limit = source ? g_monitor[0].SCAN_LIMIT : g_monitor[0].FUNC_LIMIT;
           end
           1: begin
             count = g_monitor[1].phases[source];
             high  = g_monitor[1].shortest_high[source];
             low   = g_monitor[1].shortest_low[source];
-            limit = source ? g_monitor[1].SCAN_LIMIT : g_monitor[1].FUNC_LIMIT;
           end
           default: begin
             count = g_monitor[2].phases[source];
             high  = g_monitor[2].shortest_high[source];
             low   = g_monitor[2].shortest_low[source];
-            limit = source ? g_monitor[2].SCAN_LIMIT : g_monitor[2].FUNC_LIMIT;
           end
         endcase
-        name = source ? "scan_clk" : (unit == 0) ? "tx_clk" : (unit == 1) ? "rx_clk" : "ring_clk";
+        limit = phase_limit(unit, source);
+        name  = source ? "scan_clk" : (unit == 0) ? "tx_clk" : (unit == 1) ? "rx_clk" : "ring_clk";
         $display("RESULT %4s %9s %7d %11.3f ns %10.3f ns %6.3f ns",
                  unit_name(unit), name, count, high / 1000.0, low / 1000.0, limit / 1000.0);
         if (count < 4) begin
