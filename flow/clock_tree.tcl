@@ -430,6 +430,56 @@ foreach iterm $scan_loads {
     $iterm connect $scan_end($domain)
 }
 
+# ------------------------------------------------------------ Clock selects ---
+# scan_en reaches each clock controller on a net of its own (detail_place.tcl),
+# laid along that controller's scan_clk run: the buffer at the pin, a buf_8 at
+# the run's corner and one beside the multiplexer. Every cell and net of it is
+# held through repair, which otherwise hangs the selects back on the flop
+# tree.
+proc add_select_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set output [odb::dbNet_create $block $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${name}_buffer]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    lappend ::select_held [$inst getName] [$output getName]
+    return $output
+}
+
+set select_root [$block findInst scan_en_clock_select_buffer]
+set select_net [$block findNet scan_en_clock_select]
+if {$select_root eq "NULL" || $select_net eq "NULL"} { error "clock selects: no scan_en_clock_select net" }
+$select_root setDoNotTouch 0
+$select_net setDoNotTouch 0
+set select_held [list [$select_root getName] [$select_net getName]]
+lassign [pin_place scan_en] select_x select_y
+$select_root setLocation [dbu [expr {$select_x + 4}]] [dbu $select_y]
+foreach {domain name} {tx u_tx_occ.u_clock_mux.u_cell rx u_rx_occ.u_clock_mux.u_cell} {
+    lassign [centre [$block findInst $name]] x y
+    set corner_x [expr {$column_east - 30}]
+    if {$y > ($column_north + $column_south) / 2} {
+        set corner_y [expr {$column_north + $scan_clearance + 8}]
+    } else {
+        set corner_y [expr {$column_south - $scan_clearance - 8}]
+    }
+    set corner [add_select_buffer scan_en_select_${domain}_corner $corner_x $corner_y $select_net]
+    set last [add_select_buffer scan_en_select_$domain [expr {$x - 8}] [expr {$y + 8}] $corner]
+    foreach iterm [$select_net getITerms] {
+        if {![$iterm isInputSignal] || ![string match u_${domain}_occ.* [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        $iterm connect $last
+    }
+    puts [format "Clock select %s: corner buffer at %.0f %.0f, last beside the multiplexer at %.0f %.0f" \
+        $domain $corner_x $corner_y $x $y]
+}
+if {[llength [$select_net getITerms]] != 3} {
+    error "clock selects: the pin buffer drives [expr {[llength [$select_net getITerms]] - 1}] pins, not the two corner buffers"
+}
+set_dont_touch $select_held
+global_connect
+
 # --------------------------------------------------------------- Legalize ---
 set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
