@@ -29,7 +29,7 @@ sram-margin: sram-scale $(SRAM_FLOW)/spef/ss.spef
 	done
 	{ cat $(SRAM_REPORTS)/sram_margin_ss.tsv; grep -v '^#' $(SRAM_REPORTS)/sram_margin_ff.tsv; } > $(SRAM_MARGIN)
 	@awk -F'\t' '$$3 == "scaled" && $$9 != "-" { n++; if ($$9 < 0) { print "negative:", $$0; f++ } } \
-		END { printf "sram-margin: %d of %d scaled port checks negative, see $(SRAM_MARGIN)\n", f, n }' $(SRAM_MARGIN)
+		END { printf "sram-margin: %d of %d scaled port checks negative, see $(SRAM_MARGIN)\n", f, n; exit (f > 0 || n == 0) }' $(SRAM_MARGIN)
 
 # ------------------------------------------------------------------ Fault ---
 # The measurement must stop on a slow-corner file whose flip-flop has lost
