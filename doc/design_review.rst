@@ -19,7 +19,11 @@ trunks) was reviewed once more the same way, against the requirements and the
 changed plan alone (C1 to C8). The release 1.2 change (TX_CONTROL.invert and
 revision 0x02, made as an ECO) was reviewed against the change request and
 the changed specification and interface description, with a directed
-simulation of the transmit unit (E1 to E4). Every finding that held is listed
+simulation of the transmit unit (E1 to E4). The plan of release 2.0 (the
+release 1.2 function in the main RTL, revision cells and spare cells, a new
+layout on the outline and pins of release 1.2) was reviewed once more against
+the requirements and the change plan alone, by working concrete cases
+through it (V1 to V5). Every finding that held is listed
 below with the fix that the specification now carries and the test or run
 that covers it. Test names are runs of prut_rcg_tb (test=NAME)
 unless stated otherwise.
@@ -81,6 +85,21 @@ E3   a TX_CONTROL write taken just before the ring's in-reset flag    low      s
      arrives is still performed during a ring reset                            ring reset (interface 3.3 and 4); RTL as in 1.1        inside the crossing
 E4   chain length, changed-section list and the synchronizer's stage  low      text corrected                                         none (text)
      count disagreed between documents
+V1   spare spacing from the period (a nor4_1 drives about 1,050 um in high     spacing from a delay budget of 1.0 ns at ss on the     make check-floorplan,
+     12.218 ns) puts groups 1 mm apart; release 1.2 had paths with             paths that a fix touches, with buffers in the mix      check-floorplan-fault
+     0.5 ns of slack, and one load 560 um away cost 1.4 ns                     (specification 14.2)                                   (removed group)
+V2   nothing showed that a change can be made without touching the   high     metal-only mode of the ECO script and a trial on the   make metal-trial,
+     base layers; the 1.2 ECO removed fillers and placed new cells             2.0 database (ID 0x20 to 0x21) kept to base_layers     metal-trial-signoff
+                                                                               (14.3)                                                 (runs/metal_trial.rst)
+V3   spare flops only on the ungated tree cannot stand in for a      medium   spare flops of each fast domain on the ungated tree    clock check (spares as sinks),
+     flop behind the datapath gate (1.2 needed sample_invert_q)                and behind each datapath gate, in their domain's       scan shift simulation,
+                                                                               chains (14.2)                                          floorplan check
+V4   equal LEF PIN statements cannot hold, because their antenna     medium   the views check compares SIZE and each pin's name,     make views-check,
+     figures follow the new routes                                             direction, use, layer and rectangles with release      views-check-fault
+                                                                               1.2; moved antenna figures are listed (integration 11)
+V5   the tie repair of detailed placement gives every tied spare     medium   each group shares one tie cell; spare gates, tie       make check-floorplan
+     input its own tie cell, about three times a nand2_1's area                cells and tie nets are dont_touch; spare area counts   (tie and mix per group)
+                                                                               the tie cells (14.2)
 ==== ================================================================ ======== ====================================================== ===============================
 
 2 State

@@ -7,8 +7,10 @@
 Prut-RCG interface description
 ==============================
 
-This description is of release 1.2. It differs from release 1.1 in the
-TX_CONTROL invert field and the revision in ID (sections 1, 3.2, 3.3 and 4).
+This description is of release 2.0. Its ports, registers and timing at the
+pins are those of release 1.2, and only the revision in ID differs
+(section 3.2). Release 1.2 differed from release 1.1 in the TX_CONTROL invert
+field and the revision (sections 1, 3.2, 3.3 and 4).
 
 1 Transmit samples
 ==================
@@ -111,7 +113,7 @@ are snapshots, refreshed about every 300 ns, or synchronized counts.
 ======= =========== ====== ==================================================================
 Address Name        Access Fields
 ======= =========== ====== ==================================================================
-0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] 0x02 (revision)
+0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] revision (0x20)
 0x0001  STATUS      R/W1C  [0] TX_WRITE_LOST, [1] RX_WRITE_LOST (sticky, written 1 clears);
                            [2] tx in reset, [3] rx in reset (synchronized flags);
                            [4] tx running, [5] rx running (snapshots);
@@ -123,6 +125,21 @@ Address Name        Access Fields
 0x0004  DUMP_BANK   R      [15:0] bank of the newest complete dump of each channel
 0x0005  RLOG_COUNT  R      [7:0] range-log entries written, modulo 256
 ======= =========== ====== ==================================================================
+
+The revision byte of each release is listed below. The high nibble counts
+all-layer releases and the low nibble metal-only revisions of one all-layer
+release, so a metal-only revision changes the low nibble alone. Each bit
+comes from a tie cell whose output is chosen by one metal connection
+(specification, section 14.1).
+
+======== ======== ==========================================================
+Release  ID[7:0]  Change
+======== ======== ==========================================================
+1.0      0x01     first release
+1.1      0x01     clock structure and SRAM port placement; function unchanged
+1.2      0x02     TX_CONTROL.invert, made as a functional ECO on 1.1
+2.0      0x20     all-layer revision: revision cells and spare cells
+======== ======== ==========================================================
 
 The three counters saturate at 255 and are cleared only by their domain's
 reset. A write to STATUS clears the sticky bits whose data bits are 1 and
@@ -158,8 +175,7 @@ edge later. A TX_CONTROL write whose request the transmit side has taken
 before the ring's in-reset flag reaches it is still performed, although the
 ring is reset, so software writes TX_CONTROL again after a ring reset. Both fields take their new values at
 edge W, and the enable acts as section 5.5 of the specification states. The
-revision in ID[7:0] is 0x02 from release 1.2 on, the first with the invert
-field, and 0x01 in release 1.1.
+invert field exists from release 1.2 on (ID[7:0] 0x02 or later).
 
 3.4 Receive registers
 ---------------------

@@ -7,10 +7,10 @@
 Prut-RCG block specification
 ===================================
 
-This specification is of release 1.2, which adds spectral inversion of the
-transmitted samples (TX_CONTROL.invert, section 5.3) and reads revision 0x02
-in ID. Release 1.2 is a functional change made on the routed database of
-release 1.1, whose layout it keeps (section 14).
+This specification is of release 2.0, an all-layer revision with the
+function of release 1.2 (spectral inversion of the transmitted samples,
+TX_CONTROL.invert, section 5.3), revision cells that give ID[7:0] = 0x20, and
+spare cells for later metal-only changes (section 14).
 
 1 Design
 ========
@@ -728,7 +728,9 @@ standard cells with their scan twins take 678,232 um2 and the macros
 4,727.42 um by 1,166.88 um and a die of 4,747.66 um by 1,188.64 um
 (5.643 mm2). The floorplan script sets this outline as constants, so it holds
 for any later netlist, and the floorplan check reports the starting
-utilization on it. After the freeze an RTL change needs a reason from a
+utilization on it. Release 2.0 keeps the outline. Its synthesis has 35,792
+cells, and the spare cells that the layout adds (section 14.2) are counted
+apart. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 10.1 Pins
@@ -886,8 +888,10 @@ needs a lockup latch. No chain ends on the first stage of a synchronizer.
 scan_out is driven through an AND with scan_en, so it is 0 in func and
 capture. The first synthesis gave 17,617 scannable flip-flops (tx 6,488,
 rx 10,179, ring 950), so 36 chains were the least that meets the 500 limit,
-and 40 were chosen: tx 15, rx 22 and ring 3, the longest 463. Outside test
-mode the test controller holds scan_in low.
+and 40 were chosen: tx 15, rx 22 and ring 3, the longest 463. The 185 spare
+flip-flops of release 2.0 join their domains' chains (section 14.2), which
+then hold up to 467. Outside test mode the test controller holds scan_in
+low.
 
 13 Verification
 ===============
@@ -908,43 +912,175 @@ FIGURE tx_latency_inverted_cycles         the same latency with TX_CONTROL.inver
 FIGURE tx_latency_inverted_spread_cycles  the same spread with TX_CONTROL.invert 1                        0
 ========================================= =============================================================== ========
 
-14 Release 1.2
+14 Release 2.0
 ==============
 
-Release 1.2 adds spectral inversion of the transmitted samples and the
-revision 0x02 in ID. It was made as a functional ECO on the routed database
-of release 1.1, so its outline, pins, placement and clock tree are those of
-release 1.1, apart from the cells that the change adds and removes.
+Release 2.0 is an all-layer revision. Its function at the pins is that of
+release 1.2, apart from the revision in ID, and its outline, pin map, macro
+places, power grid and clock structure are those of release 1.2. Its layout
+is built again from synthesis. Its purpose is that later fixes can be made in
+metal alone, so it adds revision cells (section 14.1) and spare cells
+(section 14.2), which serve only later changes and no function of this
+release. The releases of the block are listed below.
 
-14.1 Logic
-----------
+======== ======== ==============================================================
+Release  ID[7:0]  Layout
+======== ======== ==============================================================
+1.0      0x01     first layout
+1.1      0x01     new layout: clock controllers beside scan_clk, SRAM port regions
+1.2      0x02     functional ECO on the 1.1 database (TX_CONTROL.invert)
+2.0      0x20     new layout on the 1.2 outline and pins, with the 1.2 function,
+                  revision cells and spare cells
+======== ======== ==============================================================
 
-Two flip-flops are new, both in the transmit domain, and thirteen existing
-registers take a new next-state function. They are listed below.
+14.1 Revision cells
+-------------------
 
-=============================================== ======== ==========================================
-Register                                        State    Function
-=============================================== ======== ==========================================
-u_tx.u_write.invert_q                           new      TX_CONTROL.invert, ungated tx_clk
-u_tx.u_pipeline.sample_invert_q                 new      frame setting, taken when channel 0
-                                                         enters T8, gated tx_clk
-u_tx.u_pipeline.out_quadrature_q[11:1]          changed  T9 output register, negated when the
-                                                         frame setting is 1
-u_ring.flit_q[1][3:2]                           changed  flit data bits 1 and 0 of an ID read
-=============================================== ======== ==========================================
+ID[7:0] is driven by eight tie cells (sky130_fd_sc_hd__conb_1) in the
+wrapper prut_revision, u_ring.u_revision.u_bit0 to u_bit7, one per bit. Each
+cell has a high and a low output, and the bit's net leaves from one of them,
+so that a new revision is one changed metal connection per changed bit.
+Synthesis keeps the cells as written and reads their outputs as signals, so
+the ring's read multiplexer has a gate input for every bit (an a22o_1 in the
+netlist of this release) and nothing of ID[7:0] is folded to a constant. The
+layout places each cell beside the gate that it drives and holds the cell and
+its net (dont_touch) through repair. Both outputs are li1 pins that met1
+reaches through a contact, so a metal change can take either.
 
-Bit 0 of out_quadrature_q keeps its function, because a negation leaves
-the least significant bit of a two's complement number as it is.
+A metal-only revision changes the low nibble of ID[7:0] and an all-layer one
+the high nibble (interface description, section 3.2).
 
-14.2 ECO method
----------------
+14.2 Spare cells
+----------------
 
-No tool computes a functional patch, so the change is made by copying logic
-from a synthesis of the release 1.2 RTL (make eco).
+Spare cells let a later metal-only change add logic. They serve no function
+of this release, so they are counted apart from the design's cells. They
+stand in groups spread over the standard-cell area of each domain: the
+transmit band, the receive band and the ring logic at the west end with its
+path along the north band. A group is placed by the flow after global
+placement (flow/spares.tcl) and holds the cells below, whose kinds and sizes
+follow the cells that the release 1.2 ECO needed (247 copied gates, 56 tap
+buffers and 133 repair cells). Its buffers (buf_1 and buf_2 gave 137 of the
+ECO's cells) also serve as repeaters for a fix that must reach further than
+one group. The a22o_1 and a221oi_1 gates of the ECO (93 cells) came from the
+ID read multiplexer, which the revision cells now avoid, so they are left out.
 
-1. The release 1.2 RTL is synthesized with the script and settings of
-   release 1.1.
-2. The release 1.1 layout's netlist is compared with the release 1.2 RTL
+============ ======= ======== ==================================================
+Cell         Count   Area     Use in a fix
+                     (um2)
+============ ======= ======== ==================================================
+conb_1       1       3.75     tie of the group: every gate input and the
+                              flop's D on LO, the flop's RESET_B on HI
+buf_2        1       5.00     buffer, repeater
+buf_4        1       7.51     repeater for a longer wire or a larger load
+inv_2        2       7.51     inversion, a polarity of a select
+nand2_1      1       3.75     gating, decoding
+nor2_1       1       3.75     gating, decoding
+xnor2_1      1       8.76     comparison, negation under control
+a22oi_1      1       7.51     two-input multiplexer with an inverter
+o21ai_1      1       5.00     and-or logic
+a21oi_1      1       5.00     and-or logic
+sdfrtp_1     1       31.28    register with reset, in full scan
+group        12      88.83
+============ ======= ======== ==================================================
+
+Spacing. A metal fix puts a spare gate into a path: the path's driver gets a
+wire to the gate, and the gate a wire back to the load. Release 1.2 had paths
+with 0.538 ns of setup slack, and one new load 560 um from its driver took a
++1.162 ns path to -0.249 ns, while a metal-only change cannot add a buffer.
+The spacing is therefore set by a delay budget, not by the period. A fix may
+cost 1.0 ns at ss of wire and spare-gate delay, which the paths that a fix is
+likely to touch can afford. ``make spare-reach`` (scripts/spare_reach.tcl)
+times such a path at ss with a nand2_1 driver, a wire of L um each way, half
+on met3 and half on met2, and each gate of the mix, against the same path
+without the gate. The added delay is listed below in ns, for the slowest
+input of each gate.
+
+======= ====== ====== ====== ======= ====== ======= ======= ======= =======
+L (um)  buf_2  buf_4  inv_2  nand2_1 nor2_1 xnor2_1 a22oi_1 o21ai_1 a21oi_1
+======= ====== ====== ====== ======= ====== ======= ======= ======= =======
+0       0.200  0.219  0.153  0.178   0.148  0.243   0.267   0.214   0.212
+100     0.636  0.614  0.521  0.748   0.598  0.888   0.844   0.800   0.774
+200     1.057  0.998  0.897  1.348   1.400  1.760   1.674   1.518   1.595
+======= ====== ====== ====== ======= ====== ======= ======= ======= =======
+
+The weakest gate, xnor2_1, reaches 1.0 ns at 113 um. The reach D is set to
+110 um: every register of a domain lies within 110 um (Manhattan) of a
+complete group of its own domain. With a dfrtp_1 driver the reach is 136 um,
+and the buffers and inverters reach 250 to 300 um, so a fix over a longer
+distance goes through the group's buf_4. The flow plans groups 10 um inside
+D, so that legalization cannot take a register out of reach, and the
+floorplan check holds every register to D and every group to the full mix.
+
+Count and area. Covering every register of the three domains within 110 um
+takes 66 transmit, 93 receive and 26 ring groups, 185 in all, so
+2,220 spare cells of 16,436 um2 (tie cells included), 2.0% of the
+814,422 um2 of standard cells (taps included, macros not) at detailed
+placement. This is the usual share. The flops split as below.
+
+======== ======= ============= ===========
+Domain   Groups  Ungated flops Gated flops
+======== ======= ============= ===========
+tx       66      43            23
+rx       93      62            31
+ring     26      26            0
+======== ======= ============= ===========
+
+Protection. Every spare gate, every group's tie cell and its two nets are
+dont_touch, so that repair leaves them and the tie repair of detailed
+placement does not give each tied input a tie cell of its own. A group's
+gates share its tie cell.
+
+Spare flip-flops. Each group has one scan flip-flop (sdfrtp_1) of its
+domain, with D and RESET_B tied, SCE on the domain's scan enable and its
+clock on the domain's tree. In the transmit and receive bands, groups with
+a register behind the datapath clock gate within reach alternate between the
+ungated tree and the gated one, so that a spare can stand in for a flop of
+either kind with its clock source unchanged (release 1.2 needed one of each).
+Every other group takes the ungated tree. Gated spares out in the ungated
+logic would stretch the gated trunks over the whole band, which put 0.1 ns
+on the latest sinks in a trial layout (shift tx 3.491 ns). Ring groups are
+on the ring tree. The spare flops are left free to the tree builder and to repair,
+which may resize them, and they are stitched into their domain's chains like
+every other flop, so a flop taken into use stays in full scan. The clock
+check counts them as sinks in every mode. The 40 chains hold tx 6,556,
+rx 10,262 and ring 976 flip-flops, the longest 467.
+
+
+14.3 Metal-only changes
+-----------------------
+
+A metal-only change reconnects existing cells, revision and spare cells,
+and keeps every base layer: the same cells in the same places, fill
+included. The ECO script's metal mode (eco/metal.tcl) reads the routed DEF
+and a list of reconnections (instance, old pin, new pin), holds every other
+net by turning its wiring into fixed special wiring, routes only the changed
+nets, and writes the base DEF again with the wiring of those nets replaced.
+It adds, removes and moves no cell and removes no filler. It stops if the
+router leaves a violation or an antenna violation.
+
+A trial of the method changes ID[7:0] from 0x20 to 0x21 (``make
+metal-trial``). A copy of the checkout takes eco/revision_0x21.patch (the
+revision wrapper and the testbench's expected value), the net of bit 0 moves
+from the LO to the HI pin of u_ring.u_revision.u_bit0, and the trial netlist
+is proved equal to the copy's RTL. Its sign-off configuration
+(signoff/prut_rcg_trial.toml) keeps base_layers, ports, pins, pin order,
+outline and the clock tree of the 2.0 layout, with the same limits. The
+record of the trial is runs/metal_trial.rst. A functional metal-only change
+uses the spare gates and flops in the same way, with more reconnections and
+the nets of the taken spares.
+
+14.4 Functional changes
+-----------------------
+
+A change that needs more logic than the spare cells hold is made as a
+functional ECO on the routed database, as release 1.2 was. No tool computes
+a functional patch, so the change is made by copying logic from a synthesis
+of the changed RTL (``make eco ECO_PATCH=FILE``).
+
+1. The changed RTL is synthesized with the script and settings of the
+   release.
+2. The release layout's netlist is compared with the changed RTL
    register by register. The registers that differ, the new ones and every
    register whose fan-in reads a new one are the changed registers.
 3. The fan-in cone of each changed register's data input, back to registers,
@@ -962,6 +1098,7 @@ from a synthesis of the release 1.2 RTL (make eco).
 6. Only the nets whose pins changed are routed again, incrementally, followed
    by the antenna check and the fill.
 
-The ECO netlist is proved equal to the release 1.2 RTL. The two new
-flip-flops join transmit chains 3 and 10, which grow to 434 and 433
-flip-flops.
+The ECO netlist is proved equal to the changed RTL. Release 1.2 made this
+way added 438 cells, removed 5 and moved none; 440 of its copied gates
+served the two revision bits that synthesis had folded into the read
+multiplexer, which the revision cells of release 2.0 avoid.
