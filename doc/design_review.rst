@@ -85,19 +85,19 @@ E3   a TX_CONTROL write taken just before the ring's in-reset flag    low      s
      arrives is still performed during a ring reset                            ring reset (interface 3.3 and 4); RTL as in 1.1        inside the crossing
 E4   chain length, changed-section list and the synchronizer's stage  low      text corrected                                         none (text)
      count disagreed between documents
-V1   spare spacing from the period (a nor4_1 drives 1,050 um in   high     spacing from a delay budget of 1.0 ns at ss on the     make check-floorplan,
+V1   spare spacing from the period (a nor4_1 drives 1,050 um in       high     spacing from a delay budget of 1.0 ns at ss on the     make check-floorplan,
      12.218 ns) puts groups 1 mm apart; release 1.2 had paths with             paths that a fix touches, with buffers in the mix      check-floorplan-fault
      0.5 ns of slack, and one load 560 um away cost 1.4 ns                     (specification 14.2)                                   (broken group)
-V2   nothing showed that a change can be made without touching the   high     metal-only mode of the ECO script and a trial on the   make metal-trial,
+V2   nothing showed that a change can be made without touching the    high     metal-only mode of the ECO script and a trial on the   make metal-trial,
      base layers; the 1.2 ECO removed fillers and placed new cells             2.0 database (ID 0x20 to 0x21) kept to base_layers     metal-trial-signoff
                                                                                (14.3)                                                 (runs/metal_trial.rst)
-V3   spare flops only on the ungated tree cannot stand in for a      medium   spare flops of each fast domain on the ungated tree    clock check (spares as sinks),
+V3   spare flops only on the ungated tree cannot stand in for a       medium   spare flops of each fast domain on the ungated tree    clock check (spares as sinks),
      flop behind the datapath gate (1.2 needed sample_invert_q)                and behind each datapath gate, in their domain's       scan shift simulation,
                                                                                chains (14.2)                                          floorplan check
-V4   equal LEF PIN statements cannot hold, because their antenna     medium   the views check compares SIZE and each pin's name,     make views-check,
-     figures follow the new routes                                             direction, use, layer and rectangles with release      views-check-fault
+V4   equal LEF PIN statements cannot hold, because their antenna      medium   the views check compares SIZE and each pin's name,     make views-check,
+     figures follow the new routes                                             direction, use, layer and rectangles with release      views-pins-check-fault
                                                                                1.2; moved antenna figures are listed (integration 11)
-V5   the tie repair of detailed placement gives every tied spare     medium   each group shares one tie cell; spare gates, tie       make check-floorplan
+V5   the tie repair of detailed placement gives every tied spare      medium   each group shares one tie cell; spare gates, tie       make check-floorplan
      input its own tie cell, about three times a nand2_1's area                cells and tie nets are dont_touch; spare area counts   (tie and mix per group)
                                                                                the tie cells (14.2)
 ==== ================================================================ ======== ====================================================== ===============================
