@@ -23,6 +23,7 @@ BENCH_TB_FILES := \
 	tb/prut_rcg_tb_pkg.sv \
 	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+	tb/models/sky130_fd_sc_hd__conb_1.sv \
 	tb/prut_rcg_tb.sv \
 	tb/prut_reset_release_check.sv
 
