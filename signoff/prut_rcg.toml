@@ -178,3 +178,14 @@ reason = "status snapshot words, held until acknowledged and taken into the ring
 scheme = "qualified"
 from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.phase_q"]
 reason = "epoch reference frame and phases, held while the reference toggle crosses and taken by the range unit on its synchronized edge"
+
+# ----------------------------------------------------------------- Views ---
+# The committed LEF abstract and func-mode Liberty views are those of the
+# release 2.0 layout, and must equal the ones built from it.
+[[rebuilt]]
+committed = "views/prut_rcg.lef"
+built     = "build/views/prut_rcg.lef"
+
+[[rebuilt]]
+committed = "views/prut_rcg_func_*.lib"
+built     = "build/views/prut_rcg_func_*.lib"
