@@ -220,25 +220,6 @@ $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 		> $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
 	convert $(@D)/$*_full.png -resize 1000x -colors 32 $@
 
-# The final layout with each spare group marked at its tie cell
-DIE_UM := 4747.66 1188.64
-
-spare-image: $(BUILD)/images/spares.png
-
-$(BUILD)/images/spares.png: $(FINAL).odb eco/image.tcl eco/mark_cells.py
-	@mkdir -p $(@D) $(BUILD)/reports
-	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
-		on && $$2 ~ /^spare_.*_tie$$/ { for (i = 1; i <= NF; i++) if ($$i == "(") { x = $$(i + 1); y = $$(i + 2) } \
-		printf "%s\t%s\t%.2f\t%.2f\n", $$2, $$3, x / 1000, y / 1000 }' $(FINAL).def > $(BUILD)/reports/spare_ties.tsv
-	test -s $(BUILD)/reports/spare_ties.tsv
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def CELLS=$(BUILD)/reports/spare_ties.tsv IMAGE=$(@D)/spares_full.png \
-		openroad -exit -no_splash eco/image.tcl > $(@D)/spares.log 2>&1 || (tail -20 $(@D)/spares.log; false)
-	python3 eco/mark_cells.py $(BUILD)/reports/spare_ties.tsv $(DIE_UM) $$(identify -format '%w %h' $(@D)/spares_full.png) \
-		> $(@D)/spare_marks.txt
-	convert $(@D)/spares_full.png -draw "$$(cat $(@D)/spare_marks.txt)" -resize 1200x -colors 64 $@
-
-.PHONY: spare-image
-
 # ---------------------------------------------------------------- Stream ---
 # GDS of the final DEF with the kit's cell and SRAM layouts, and the final
 # netlist without physical cells
@@ -266,6 +247,25 @@ $(FINAL).v: $(FINAL).odb flow/write_netlist.tcl
 
 runs/layout.png: $(BUILD)/images/11_final.png
 	cp $< $@
+
+# The final layout with each spare group marked at its tie cell
+DIE_UM := 4747.66 1188.64
+
+spare-image: $(BUILD)/images/spares.png
+
+$(BUILD)/images/spares.png: $(FINAL).odb eco/image.tcl eco/mark_cells.py
+	@mkdir -p $(@D) $(BUILD)/reports
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+		on && $$2 ~ /^spare_.*_tie$$/ { for (i = 1; i <= NF; i++) if ($$i == "(") { x = $$(i + 1); y = $$(i + 2) } \
+		printf "%s\t%s\t%.2f\t%.2f\n", $$2, $$3, x / 1000, y / 1000 }' $(FINAL).def > $(BUILD)/reports/spare_ties.tsv
+	test -s $(BUILD)/reports/spare_ties.tsv
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def CELLS=$(BUILD)/reports/spare_ties.tsv IMAGE=$(@D)/spares_full.png \
+		openroad -exit -no_splash eco/image.tcl > $(@D)/spares.log 2>&1 || (tail -20 $(@D)/spares.log; false)
+	python3 eco/mark_cells.py $(BUILD)/reports/spare_ties.tsv $(DIE_UM) $$(identify -format '%w %h' $(@D)/spares_full.png) \
+		> $(@D)/spare_marks.txt
+	convert $(@D)/spares_full.png -draw "$$(cat $(@D)/spare_marks.txt)" -resize 1200x -colors 64 $@
+
+.PHONY: spare-image
 
 # ------------------------------------------------------------- Clock check ---
 # Insertion delay and skew per domain, mode and corner. On the final layout

@@ -68,8 +68,8 @@ C1   inv_16 stages pass a rise faster than a fall, so the low phase   medium   p
 C2   test_mode selects the ring multiplexer directly; a change while  medium   rule 1: test_mode changes with ring_clk and scan_clk   make clock-pins-sim
      ring_clk is high cuts a short pulse into the ring tree                    low, 2 ns after a fall and 5 ns before a rise (3.3)    (cases keep, break_rule1)
 C3   rule 2 gave no margin at the pins; scan_en can reach a           medium   rule 2: scan_en 2 ns after a fall of scan_clk and      make clock-pins-sim
-     multiplexer before the fall of scan_clk does                              12 ns before a rise at the pins; 5 ns was too little   (keep, break_rule2,
-                                                                               for the rx select, 9.7 ns behind the pin (3.3)         keep at 5 ns)
+     multiplexer before the fall of scan_clk does                              12 ns before a rise at the pins; 5 ns was too little   (keep, break_rule2, with
+                                                                               for the rx select, 9.7 ns behind the pin in 1.1 (3.3)  the layout's pin delays)
 C4   restart after a reset given only as about three cycles           medium   none: the internal reset ends at least 400 ns after    test=tx_reset, rx_reset
                                                                                the pin (3.2), long after the gate opens
 C5   the feed inverter was named as the clkinv_8                      low      text: an inv_16 feed inverter (11.1)                   clock check, run 30
@@ -127,3 +127,16 @@ states the outcome of a TX_CONTROL write for every state of the side, and its
 testbench checks the switching frame exactly, the revision and the latency
 with invert at 1. E3 is a property of release 1.1's write receiver that
 release 1.2 keeps, and is stated rather than changed.
+
+V1 to V5 of the release 2.0 plan are closed by the runs of the 2.0 layout
+(runs/release_2_0.rst). Every register lies within 107.8 um of a complete
+group of its domain against a reach of 110 um, and the floorplan check fails
+on a group whose mix is broken (V1, V5). The spare flops of both clock kinds
+are sinks of the clock check in every mode and pass the scan shift
+simulation in their chains (V3). The views check holds the LEF to release
+1.2's pins and lists the moved antenna figures (V4). The metal-only trial
+changed ID to 0x21 with every base layer kept (V2, runs/metal_trial.rst).
+The pin-level bench, now fed from the layout, showed that the first 2.0
+layout brought scan_en to the rx multiplexer 14.65 ns after the pin, which
+broke rule 2's 12 ns margin; the selects now have a held net of their own
+and follow the pin by 1.85 ns (specification, section 3.3).

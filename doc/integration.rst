@@ -7,7 +7,7 @@
 Prut-RCG integration notes
 ==============================
 
-These notes are of release 1.2, whose changes from release 1.1 section 11
+These notes are of release 2.0, whose changes from release 1.2 section 11
 lists. Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
 sits between the transmit beam combiner to the north and the receive front
 end to the south. Its views are built by ``make views`` from the routed
@@ -98,12 +98,12 @@ mode all three domains.
 ======= ====== ========= ======= ======= ======= =======
 Mode    Domain Clock pin ss      ss skew ff      ff skew
 ======= ====== ========= ======= ======= ======= =======
-func    tx     tx_clk    3.272   0.389   1.210   0.151
-func    rx     rx_clk    3.317   0.418   1.250   0.177
-func    ring   ring_clk  2.593   0.532   0.996   0.224
-shift   tx     scan_clk  3.284   0.390   1.250   0.151
-shift   rx     scan_clk  3.290   0.418   1.277   0.177
-shift   ring   scan_clk  2.916   0.532   1.128   0.224
+func    tx     tx_clk    3.318   0.366   1.222   0.144
+func    rx     rx_clk    3.311   0.413   1.215   0.154
+func    ring   ring_clk  2.526   0.480   0.953   0.169
+shift   tx     scan_clk  3.394   0.366   1.284   0.144
+shift   rx     scan_clk  3.286   0.413   1.242   0.154
+shift   ring   scan_clk  2.840   0.480   1.083   0.169
 ======= ====== ========= ======= ======= ======= =======
 
 The Liberty views give the same delays as clock-tree arcs of the clock pins,
@@ -159,9 +159,9 @@ ring     tx and rx run on with their configuration and take no ring request
 7 Test
 ======
 
-Scan is full, with 40 chains that each stay within one domain: tx 15 chains
-(longest 434 flip-flops), rx 22 (longest 463) and ring 3 (longest 317), each
-from scan_in[k] to scan_out[k]. The chain listing comes with the build
+Scan is full, with 40 chains that each stay within one domain: tx 15 chains,
+rx 22 and ring 3, 17,794 flip-flops with the 185 spare flip-flops, the
+longest 467, each from scan_in[k] to scan_out[k]. The chain listing comes with the build
 (``build/flow/scan_chains.lst``). The tester must keep the protocol below
 (specification, section 3.3), because each clock controller uses a plain
 multiplexer.
@@ -174,10 +174,9 @@ multiplexer.
    clock multiplexer directly.
 3. scan_en changes only while scan_clk is low and no capture is under way, at
    least 2 ns after a fall of scan_clk at the pin and 12 ns before its next
-   rise. scan_en reaches the rx clock controller's multiplexer 9.7 ns after
-   the pin at ss. Release 1.1 was handed off with 5 ns before a rise, which
-   is too little: at 5 ns the rx domain's scan_clk high phase is cut to
-   16.0 ns.
+   rise. scan_en reaches the clock controllers' multiplexers at most
+   1.85 ns after the pin at ss (9.7 ns in release 1.1, whose 5 ns margin
+   before a rise cut the rx domain's scan_clk high phase to 16.0 ns).
 4. Shift: test_mode 1, scan_en 1, scan_clk at up to 25 MHz.
 5. Capture: test_mode 1, scan_en 0. A rising edge of scan_clk triggers the
    tx and rx clock controllers, each of which passes exactly two pulses of its
@@ -188,8 +187,9 @@ multiplexer.
 The clock-controller simulation (``make occ-sim``) shows two pulses per
 trigger and no pulse at the controller shorter than half a functional period.
 The pin-level simulation (``make clock-pins-sim``) drives both controllers
-and the ring multiplexer at the pins, with the routed delays from the pins to
-the multiplexers at ss. It passes with rules 2 and 3 kept at their margins,
+and the ring multiplexer at the pins, with the delays from the pins to the
+multiplexers at ss read from the routed layout. It passes with rules 2 and 3
+kept at their margins,
 and shows the short pulse that each rule avoids when it is broken. The trees
 below the controllers pass a rise faster than a fall, so at the registers the
 low phase is up to 0.46 ns shorter than half a period at ss.
@@ -199,7 +199,10 @@ low phase is up to 0.46 ns shorter than half a period at ss.
 
 The views are built by ``make views`` into build/views from the routed
 layout, and ``make views-check`` holds them to the RTL ports, to the routed
-timing of the ports (within 20 ps) and to the clock check. The LEF and the
+timing of the ports (within 20 ps) and to the clock check. It also holds
+the LEF's SIZE and every pin's name, direction, use, layer and rectangles to
+release 1.2 (tests/cases/release_1_2_pins.txt), and lists the pins' antenna
+figures that moved in build/views/antenna_changes.tsv. The LEF and the
 Liberty views are also committed in views/, and sign-off requires them to
 equal the ones built.
 
@@ -238,50 +241,81 @@ These figures are estimates.
 10 Sign-off
 ===========
 
-Release 1.2 is signed off on its own configuration, with the same limits
-as release 1.1 and a frozen check against the release 1.1 layout (README).
-Release 1.1 meets every target of the specification, clock insertion in
-shift mode included (section 4), and its sign-off passed (README). Release
-1.0 missed the insertion limit in shift mode at ss (3.527 ns tx, 3.525 ns
-rx); a top that was balanced to release 1.0 must take the new figures of
-section 4 and the moved clock pins of section 2.
+Release 2.0 is signed off on signoff/prut_rcg.toml from a clean checkout
+(README). Releases 1.1 and 1.2 were signed off on their own commits, and the
+README names the command that rebuilds each. Release 1.0 missed the insertion
+limit in shift mode at ss (3.527 ns tx, 3.525 ns rx); a top that was
+balanced to release 1.0 must take the figures of section 4.
 
-11 Changes in release 1.2
+11 Changes in release 2.0
 =========================
 
-Release 1.2 is a functional ECO on the routed database of release 1.1
-(specification, section 14). The changes that a chip team sees are listed
-below.
+Release 2.0 is an all-layer revision on the outline, pin map, macro places,
+power grid and clock structure of release 1.2, with the function of release
+1.2 (specification, section 14). The changes that a chip team sees are
+listed below.
 
 ===================================== ==================================================================
-Item                                  Change from release 1.1
+Item                                  Change from release 1.2
 ===================================== ==================================================================
-TX_CONTROL bit 1                      invert: when 1, tx_out_q of every valid sample is negated, one
-                                      setting per frame (interface description, section 1); reset 0
-ID[7:0]                               reads 0x02 (0x01 in release 1.1)
-LEF abstract, pins, outline           unchanged; the committed LEF is byte for byte that of release 1.1,
-                                      and sign-off's frozen check finds no change of ports, pin shapes,
-                                      pin order or outline
-placement and clock tree              unchanged but for the ECO's cells: 5 cells removed, none moved,
-                                      two new flip-flops on existing transmit leaf nets
-scan chains                           chains 3 and 10 hold one more flip-flop each (434 and 433)
-Liberty views                         arc values moved by up to 0.32 ns, listed below
+ID[7:0]                               reads 0x20 (0x02 in release 1.2); a metal-only revision changes
+                                      the low nibble (interface description, section 3.2)
+function at the pins                  unchanged
+LEF SIZE and pins                     unchanged: every pin has the name, direction, use, layer and
+                                      rectangles of release 1.2, which the views check compares
+antenna figures of the pins           moved on 109 of the 242 pins, listed below; the LEF gives the new
+                                      values
+spare cells                           185 groups, 2,220 cells, 16,436 um2, among the standard cells;
+                                      they serve later metal-only changes and draw leakage only
+scan chains                           40 chains as before; the 185 spare flip-flops join their domains'
+                                      chains, the longest now 467
+clock insertion and skew              the figures of section 4, the spare flip-flops counted as sinks
+Liberty views                         arc values moved, the largest listed below
 ===================================== ==================================================================
 
-The ECO routes its own nets again and the router moves some neighbours'
-wires, so the Liberty figures of some ports moved. The table below gives the
-largest change of any value of an arc group, in ns, between the release 1.1
-and 1.2 views of each corner. Every other arc moved by less than 0.01 ns,
-and the receive ports did not move.
+The antenna figures in the LEF's PIN statements follow the new routes. The
+views check listed 727 changed figures on the pins below (bit numbers of
+each bus); every other pin keeps release 1.2's figures.
 
-=============================== ========= ========= =========
-Arc group                       ss        tt        ff
-=============================== ========= ========= =========
-ring_clk minimum period         0.324     0.158     0.089
-ring_out_* clock to output      0.099     0.118     0.077
-tx_out_q clock to output        0.030     0.015     0.008
-epoch_in setup and hold         0.027     0.015     0.007
-ring_in_* setup and hold        0.024     0.013     0.007
-tx_rst_n setup                  0.011     0.006     0.003
-tx_clk tree and period          0.008     0.004     0.002
-=============================== ========= ========= =========
+============== ======= =============================================================
+Pins           Count   Bits
+============== ======= =============================================================
+scan_in        40      all (each has a new buffer beside its pin)
+ring_in_addr   11      1 to 3, 6, 8 to 12, 14, 15
+ring_in_data   13      0, 1, 6, 7, 10, 11, 13, 25 to 29, 31
+scan_out       10      1, 5, 16, 20, 27, 29, 30, 35, 36, 39
+rx_in_i        8       all
+rx_in_q        7       0 to 5, 7
+tx_out_q       6       1 to 3, 5, 9, 10
+tx_out_i       2       5, 6
+tx_out_tag     1       2
+single pins    11      epoch_in, ring_in_done, ring_in_error, ring_in_valid,
+                       ring_in_write, ring_rst_n, rx_in_valid, rx_rst_n, scan_en,
+                       test_mode, tx_rst_n
+============== ======= =============================================================
+
+The new layout routes every net again, so the Liberty figures of most ports
+moved. The table below gives the largest change of the arcs of each group
+at the least slew and load, in ns, new minus release 1.2, for the 14 groups
+that moved most at ss (``scripts/lib_changes.py`` on the views of commit
+b9429c4 and of release 2.0). A top that was timed with release 1.2's views
+must be timed again with these.
+
+================================================ ========= ========= =========
+Arc group                                        ss        tt        ff
+================================================ ========= ========= =========
+ring_out_data clock to output (ring_clk)         +1.975    +0.936    +0.567
+ring_out_addr clock to output (ring_clk)         -1.287    -0.644    +0.403
+tx_clk minimum period (tx_clk)                   -1.018    -0.524    -0.336
+epoch_in setup (tx_clk)                          -1.000    -0.552    -0.310
+rx_in_i setup (rx_clk)                           +0.934    +0.476    +0.317
+rx_in_i hold (rx_clk)                            -0.842    -0.434    -0.292
+epoch_in hold (tx_clk)                           +0.838    +0.424    +0.276
+ring_rst_n setup (ring_clk)                      -0.804    -0.420    -0.302
+rx_in_q setup (rx_clk)                           +0.783    +0.432    +0.283
+rx_in_valid setup (rx_clk)                       -0.749    -0.435    -0.294
+rx_in_q hold (rx_clk)                            -0.746    -0.402    -0.274
+ring_out_valid clock to output (ring_clk)        +0.732    +0.396    +0.240
+rx_in_valid hold (rx_clk)                        +0.727    +0.437    +0.311
+ring_in_data hold (ring_clk)                     -0.626    -0.286    -0.176
+================================================ ========= ========= =========

@@ -199,24 +199,28 @@ scan_clk).
    rise.
 
 The margins cover the different delays of the pins to the multiplexers at ss
-on the release 1.1 layout, which the table below lists (rise and fall, with a
-buf_4 driving each pin). scan_en reaches the rx controller's multiplexer
-through the buffers that hold its shift-mode paths to the registers, so a
-change must come well before the next scan_clk rise. Release 1.1 was handed
-off with 5 ns on both sides in rule 2. The pin-level bench (make
-clock-pins-sim) shows that 5 ns before a rise cuts the rx clock's high phase
-to 16.0 ns, and it passes at the margins above.
+on the routed layout, which the table below lists for release 2.0 and
+release 1.1 (rise and fall, with a buf_4 driving each pin). In release 1.1
+scan_en reached the rx controller's multiplexer through the buffers that
+hold its shift-mode paths to the registers, and a first 2.0 layout took
+14.65 ns that way. In release 2.0 the controllers' scan_en loads have a
+held net of their own along the scan_clk runs (flow/detail_place.tcl and
+flow/clock_tree.tcl). The pin-level bench (make clock-pins-sim) reads the
+delays from the layout, passes at the margins above, and shows a cut pulse
+when rule 1 or rule 2 is broken. Release 1.1 was handed off with 5 ns on
+both sides in rule 2, which cut the rx clock's high phase to 16.0 ns on that
+layout.
 
-==================================== ===================
-Path at ss                           Delay, ns
-==================================== ===================
-scan_en to the tx multiplexer select 3.72 / 3.56
-scan_en to the rx multiplexer select 9.45 / 9.71
-test_mode to the ring multiplexer    2.43 / 2.34
-scan_clk to the tx and rx data input 0.56 / 0.48
-scan_clk to the ring data input      0.89 / 0.81
-ring_clk to the ring data input      0.47 / 0.44
-==================================== ===================
+==================================== =============== ===============
+Path at ss                           2.0, ns         1.1, ns
+==================================== =============== ===============
+scan_en to the tx multiplexer select 1.51 / 1.28     3.72 / 3.56
+scan_en to the rx multiplexer select 1.85 / 1.50     9.45 / 9.71
+test_mode to the ring multiplexer    2.69 / 2.77     2.43 / 2.34
+scan_clk to the tx and rx data input 0.62 / 0.52     0.56 / 0.48
+scan_clk to the ring data input      0.90 / 0.83     0.89 / 0.81
+ring_clk to the ring data input      0.48 / 0.45     0.47 / 0.44
+==================================== =============== ===============
 
 3. The capture trigger (a rising edge of scan_clk with scan_en low) comes at
    least eight functional cycles after scan_en falls, and the next one at least
@@ -227,6 +231,8 @@ functional period, and each trigger gives exactly two pulses. The trees below
 the OCC pass a rising edge faster than a falling one, so at the registers the
 low phase is shorter than half a period: on the release 1.1 layout by up to
 0.46 ns at ss (5.65 ns at the read clock of u_code_ram0) and 0.15 ns at ff.
+These two figures were not measured again on release 2.0, whose trees have
+the same structure.
 The timing checks time every half-cycle path, the SRAM reads among them, with
 the edges as they arrive. The two pulses
 are adjacent functional cycles and start two to three cycles after the

@@ -212,4 +212,4 @@ metal-equiv: metal-gds
 
 # ----------------------------------------------------------------- Sign-off ---
 metal-trial-signoff:
-	signoff run signoff/prut_rcg_trial.toml -j 4 --out build/signoff/trial
+	signoff run signoff/prut_rcg_trial.toml -j $(SIGNOFF_THREADS) --out build/signoff/trial

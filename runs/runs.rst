@@ -55,6 +55,17 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 33  eco_release_1_2.rst ECO, GDS       +0.538 0.000 +0.119 0        0   777,230
 34  eco_release_1_2.rst GDS, sign-off  +0.538 0.000 +0.119 0        0   777,230
 35  eco_release_1_2.rst release run    +0.538 0.000 +0.119 0        0   777,230
+36  release_2_0.rst     GDS            +0.884 0.000 +0.116 n/a      n/a n/a
+37  release_2_0.rst     GDS            +1.401 0.000 +0.127 n/a      n/a n/a
+38  release_2_0.rst     GDS            +1.290 0.000 +0.102 n/a      n/a n/a
+39  release_2_0.rst     sign-off part  n/a    n/a   n/a    n/a      n/a n/a
+40  release_2_0.rst     GDS            +0.871 0.000 +0.126 n/a      n/a n/a
+41  release_2_0.rst     GDS            +1.086 0.000 +0.125 n/a      n/a n/a
+42  release_2_0.rst     GDS            +1.258 0.000 +0.112 0        0   n/a
+43  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
+44  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
+45  metal_trial.rst     metal ECO      @R45@
+46  release_2_0.rst     release run    @R46@
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -141,3 +152,15 @@ dce61ab, which rebuilt release 1.1, ran the ECO and signed off both
 configurations (SIGNOFF PASS on each, every own check passed); the row gives
 the ECO layout, whose release 1.1 base reproduced run 31 exactly. Run 35 is
 the release run of the command on both layouts.
+
+Runs 36 to 46 are release 2.0, a new layout from synthesis with the release
+1.2 function, revision cells and spare cells (release_2_0.rst). Slack and
+hold of runs 36 to 42 are the flow's routed timing on extracted wires (hold
+at ff), and their overflow and DRC counts were kept only for run 42, whose
+logs the later runs did not replace. Run 39 ran the sign-off command's
+logic, timing and layout groups on the layout of run 38, which failed on an
+unbuffered scan input. Runs 43 and 44 are clean-checkout runs of ``make
+signoff SIGNOFF_ARGS=--record``; run 43 failed an own check (the two-state
+bench read the revision cells as 0) and run 44 passed. Run 45 is the
+metal-only trial on the layout of run 44 (metal_trial.rst), and run 46 the
+release run of the command on that layout.
