@@ -3,9 +3,9 @@
 .. Record of the release 2.0 layout against release 1.2
 .. ----------------------------------------------------------------------------
 
-======================================================
-Release 2.0 layout (runs 36 to 44 and 46)
-======================================================
+==================================
+Release 2.0 layout (runs 36 to 44)
+==================================
 
 1 The change
 ============
@@ -27,10 +27,10 @@ or 8 threads, with the flow's routed timing on extracted wires; the layout
 does not depend on the thread count (the clean run's final DEF equals the
 development build's byte for byte).
 
-=== ============================================ =========== ================================
+=== ===================================== =========== ================================
 Run Layout                                       Worst setup What it decided
                                                  and hold
-=== ============================================ =========== ================================
+=== ===================================== =========== ================================
 36  release 1.2 function and revision cells,     +0.884      the new RTL closes as 1.2 did;
     no spares                                    +0.116      the LEF keeps 1.2's pins
 37  185 spare groups, gated spare flops in every +1.401      gated spares over the whole band
@@ -47,7 +47,7 @@ Run Layout                                       Worst setup What it decided
                                                  +0.125      the flop tree: 15.5 ns
 42  the selects held (dont_touch) along the      +1.258      rx select 1.85 ns after the
     scan_clk runs                                +0.112      pin; every own check passes
-=== ============================================ =========== ================================
+=== ===================================== =========== ================================
 
 Run 43 was the first ``make signoff SIGNOFF_ARGS=--record`` of a clean
 checkout (commit 6a238c1, layout of run 42). The command ended SIGNOFF PASS,
@@ -146,7 +146,7 @@ scan_en to the rx multiplexer select     14.65 / 14.41   1.85 / 1.50
 The bench then passes with every rule kept, and breaking rule 1 or rule 2
 still cuts a pulse (ring 14.709 ns, rx 19.647 ns, against 19.9 ns).
 
-6 Sign-off (runs 44 and 46)
+6 Sign-off (run 44)
 ===========================
 
 Run 44 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean checkout of
@@ -168,4 +168,5 @@ exited 0. The lines of the reports were::
     SCAN PASS 40 chains, 17794 flops, longest 467, 579 bits a chain in 1046 cycles
     prut_xcheck_tb on build/flow/11_final.v: pass
 
-@RELEASE@
+The release run of the command (``signoff run --release``) was not made on
+this layout.

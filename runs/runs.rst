@@ -64,8 +64,8 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 42  release_2_0.rst     GDS            +1.258 0.000 +0.112 0        0   n/a
 43  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
 44  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
-45  metal_trial.rst     metal ECO      @R45@
-46  release_2_0.rst     release run    @R46@
+45  metal_trial.rst     metal ECO      +1.448 0.000 +0.121 0        0   789,191
+46  metal_trial.rst     metal ECO      @R46@
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -161,6 +161,8 @@ logs the later runs did not replace. Run 39 ran the sign-off command's
 logic, timing and layout groups on the layout of run 38, which failed on an
 unbuffered scan input. Runs 43 and 44 are clean-checkout runs of ``make
 signoff SIGNOFF_ARGS=--record``; run 43 failed an own check (the two-state
-bench read the revision cells as 0) and run 44 passed. Run 45 is the
-metal-only trial on the layout of run 44 (metal_trial.rst), and run 46 the
-release run of the command on that layout.
+bench read the revision cells as 0) and run 44 passed. Runs 45 and 46 are the
+sign-off of the metal-only trial on the layout of run 44 (metal_trial.rst):
+run 45 passed every check but record, because the trial configuration had
+no row in runs/signoff.csv yet, and run 46 is the same run with --record.
+The release run of the command was not made on the 2.0 layout.
