@@ -75,10 +75,27 @@ row of the configuration in runs/signoff.csv::
             error run: runs/signoff.csv has no row for prut_rcg_trial: run once with --record, and commit it
     SIGNOFF FAIL prut_rcg_trial (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
 
-The goals held cells added, removed, moved and resized at 0 and nets
-rerouted at 2. Run 46 is the same run with --record.
+Run 46 is the same run with --record, in 37 minutes, which wrote the
+configuration's row into runs/signoff.csv. It ended SIGNOFF PASS. Its frozen
+check and goals gave::
 
-@TRIAL46@
+    base_layers 0 changes
+    ports 0 changes
+    pins 0 changes
+    pin_order 0 changes
+    outline 0 changes
+    clock_tree 0 changes
+    cells_added 0 (at most 0)
+    cells_removed 0 (at most 0)
+    cells_moved 0 (at most 0)
+    cells_resized 0 (at most 0)
+    nets_rerouted 1 (at most 2)
+    PASS  drc          3 of 3 items passed, 2194 s
+    SIGNOFF PASS prut_rcg_trial: 31 passed; not applicable: rebuilt, levels, record
+
+The command counts one rerouted net, _01079_; the bound of 2 allows for the
+one-pin net that changed pin without wiring. Slack on the trial layout is
+that of the base: setup +1.448 ns, hold +0.121 ns.
 
 4 What the trial leaves open
 ============================

@@ -65,7 +65,7 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 43  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
 44  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
 45  metal_trial.rst     metal ECO      +1.448 0.000 +0.121 0        0   789,191
-46  metal_trial.rst     metal ECO      @R46@
+46  metal_trial.rst     metal ECO      +1.448 0.000 +0.121 0        0   789,191
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
