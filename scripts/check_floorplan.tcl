@@ -348,6 +348,10 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------- Spare groups ---
 # Every register of tx, rx and ring lies within the reach of a complete group
 # of its own domain. Reach and mix are read from the script that places them.
+# After a metal-only revision, SPARE_TAKEN names the mapping of the spare cells
+# it took. Taken cells leave the tie and the rest of the group is held to the
+# mix as before. The reach rule then counts the groups on their full mix, and
+# the registers that lost their complete group within the reach are reported.
 set text [read [set file [open [file join $flow spares.tcl]]]]
 close $file
 regexp -line {^set spare_reach\s+(\S+)} $text -> spare_reach
@@ -381,21 +385,79 @@ proc behind_gate {iterm} {
     return 0
 }
 
+proc nearest_group {groups x y} {
+    set nearest ""
+    set name ""
+    foreach group $groups {
+        lassign $group group_name group_x group_y
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set name $group_name
+        }
+    }
+    list $nearest $name
+}
+
 set spare_cells [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_(tx|rx|ring)_([0-9]+)_(\w+)$} [$inst getName] -> domain group cell]} {
         dict set spare_cells ${domain}_$group $cell $inst
     }
 }
+
+# Taken cells
+set revision [info exists ::env(SPARE_TAKEN)]
+set taken [dict create]
+if {$revision} {
+    set mapping $::env(SPARE_TAKEN)
+    if {[catch {open $mapping} file]} {
+        fail "spare mapping '$mapping' cannot be read"
+    } else {
+        set number 0
+        while {[gets $file line] >= 0} {
+            incr number
+            if {[string match "#*" $line]} continue
+            set fields [split [string trimright $line \r] \t]
+            lassign $fields name group master function
+            if {[llength $fields] != 4 || [string trim $function] eq "" ||
+                ![regexp {^spare_((?:tx|rx|ring)_[0-9]+)_(\w+)$} $name -> key cell] || $group ne "spare_$key"} {
+                fail "spare mapping line $number does not parse: '$line'"
+                continue
+            }
+            if {![dict exists $spare_cells $key $cell] || ($cell ni [dict keys $spare_mix] && $cell ni {tie flop})} {
+                fail "spare mapping line $number takes $name, which is no spare cell of the layout"
+                continue
+            }
+            set held [[[dict get $spare_cells $key $cell] getMaster] getName]
+            if {$held ne $master} {
+                fail "spare mapping line $number takes $name as $master, but the layout holds $held"
+                continue
+            }
+            if {[dict exists $taken $key] && $cell in [dict get $taken $key]} {
+                fail "spare mapping line $number takes $name again"
+                continue
+            }
+            dict lappend taken $key $cell
+        }
+        close $file
+    }
+}
+
 foreach domain {tx rx ring} {
     set spare_count($domain) 0
     set spare_area($domain) 0.0
     set spare_groups($domain) {}
+    set spare_unused($domain) {}
+    set spare_taken($domain) 0
     set spare_flops($domain,0) 0
     set spare_flops($domain,1) 0
+    set spare_flops($domain,taken) 0
 }
 dict for {group cells} $spare_cells {
     set domain [lindex [split $group _] 0]
+    set used [expr {[dict exists $taken $group] ? [dict get $taken $group] : {}}]
+    incr spare_taken($domain) [llength $used]
     set complete 1
     set sum_x 0.0
     set sum_y 0.0
@@ -412,7 +474,8 @@ dict for {group cells} $spare_cells {
         fail "spare group $group has no tie cell"
         continue
     }
-    set low [[$tie findITerm LO] getNet]
+    set low  [[$tie findITerm LO] getNet]
+    set high [[$tie findITerm HI] getNet]
     foreach {name cell} $spare_mix {
         if {![dict exists $cells $name] ||
             [[[dict get $cells $name] getMaster] getName] ne "sky130_fd_sc_hd__$cell"} {
@@ -420,13 +483,21 @@ dict for {group cells} $spare_cells {
             set complete 0
             continue
         }
+        if {$name in $used} continue
         foreach iterm [[dict get $cells $name] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
-                fail "spare input spare_${group}_$name/[[$iterm getMTerm] getName] is not on the group's tie"
-                set complete 0
+            if {![$iterm isInputSignal] || [$iterm getNet] eq $low} continue
+            set pin spare_${group}_$name/[[$iterm getMTerm] getName]
+            if {$revision} {
+                fail "spare input $pin is off the tie of group $group, and the mapping does not take it"
+            } else {
+                fail "spare input $pin is not on the group's tie"
             }
+            set complete 0
         }
     }
+
+    # Taken flops keep their clock domain but no longer count as spares on
+    # either clock. An untaken one keeps D and RESET_B on the tie.
     if {![dict exists $cells flop] || ![is_scan_flop [[dict get $cells flop] getMaster]]} {
         fail "spare group $group has no scan flop"
         set complete 0
@@ -436,26 +507,37 @@ dict for {group cells} $spare_cells {
         if {[clock_domain $clock] ne $domain} {
             fail "spare flop [$flop getName] is clocked from '[clock_domain $clock]', not $domain"
         }
-        incr spare_flops($domain,[behind_gate $clock])
+        if {"flop" in $used} {
+            incr spare_flops($domain,taken)
+        } else {
+            incr spare_flops($domain,[behind_gate $clock])
+        }
+        if {$revision && "flop" ni $used} {
+            foreach {pin net} [list D $low RESET_B $high] {
+                if {[[$flop findITerm $pin] getNet] eq $net} continue
+                fail "spare flop [$flop getName] has $pin off the tie of group $group, and the mapping does not take it"
+                set complete 0
+            }
+        }
     }
+
     if {$complete} {
         set size [dict size $cells]
-        lappend spare_groups($domain) [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+        set location [list $group [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+        lappend spare_groups($domain) $location
+        if {![llength $used]} { lappend spare_unused($domain) $location }
     }
 }
 
+# Reach on the full mix, and what the taken cells cost
 set spare_distance 0.0
+foreach domain {tx rx ring} { set uncovered($domain) {} }
 foreach inst [$block getInsts] {
     if {![is_flop [$inst getMaster]]} continue
     set domain [clock_domain [clock_pin $inst]]
     if {$domain ni {tx rx ring}} continue
     lassign [centre $inst] x y
-    set nearest ""
-    foreach location $spare_groups($domain) {
-        lassign $location group_x group_y
-        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
+    lassign [nearest_group $spare_groups($domain) $x $y] nearest group
     if {$nearest eq ""} {
         fail "register [$inst getName] has no complete spare group of $domain"
         continue
@@ -464,6 +546,11 @@ foreach inst [$block getInsts] {
     if {$nearest > $spare_reach} {
         fail [format "register %s is %.1f um from the nearest %s spare group, over %.0f" \
             [$inst getName] $nearest $domain $spare_reach]
+        continue
+    }
+    lassign [nearest_group $spare_unused($domain) $x $y] after after_group
+    if {$after eq "" || $after > $spare_reach} {
+        lappend uncovered($domain) [list [$inst getName] $x $y $group $nearest $after_group $after]
     }
 }
 foreach domain {tx rx} {
@@ -474,12 +561,59 @@ foreach domain {tx rx} {
 set total_area 0.0
 foreach domain {tx rx ring} {
     set total_area [expr {$total_area + $spare_area($domain)}]
-    puts [format "Spares %-4s: %3d complete groups, %4d cells, %8.1f um2, flops %d ungated, %d gated" $domain \
-        [llength $spare_groups($domain)] $spare_count($domain) $spare_area($domain) \
+    set line [format "Spares %-4s: %3d complete groups, %4d cells, %8.1f um2, flops %d ungated, %d gated" $domain \
+        [llength $spare_unused($domain)] $spare_count($domain) $spare_area($domain) \
         $spare_flops($domain,0) $spare_flops($domain,1)]
+    if {$revision} {
+        append line [format ", taken %d cells, %d flops, %d groups on the full mix" \
+            $spare_taken($domain) $spare_flops($domain,taken) [llength $spare_groups($domain)]]
+    }
+    puts $line
 }
 puts [format "Spares: %.1f um2, largest register distance %.1f um, reach %.0f um" \
     $total_area $spare_distance $spare_reach]
+
+# Coverage after the revision, a figure and no failure. A register with no
+# complete group of its domain left at all counts as infinitely far.
+proc coverage_line {count label worst} {
+    set line [format "Spares after the ECO: %d registers %s without a complete group within %.0f um" \
+        $count $label $::spare_reach]
+    if {$count} {
+        append line ", worst distance " [expr {$worst eq "Inf" ? "none left" : [format "%.1f um" $worst]}]
+    }
+    puts $line
+}
+
+if {$revision} {
+    set total 0
+    set total_worst 0.0
+    foreach domain {tx rx ring} {
+        set worst 0.0
+        foreach register $uncovered($domain) {
+            set after [lindex $register end]
+            set worst [expr {max($worst, $after eq "" ? Inf : $after)}]
+        }
+        incr total [llength $uncovered($domain)]
+        set total_worst [expr {max($total_worst, $worst)}]
+        coverage_line [llength $uncovered($domain)] "of $domain" $worst
+    }
+    coverage_line $total "in all" $total_worst
+
+    if {[info exists ::env(SPARE_COVERAGE_REPORT)]} {
+        set file [open $::env(SPARE_COVERAGE_REPORT) w]
+        puts $file [join {"# register" domain x_um y_um full_mix_group full_mix_um complete_group complete_um} \t]
+        foreach domain {tx rx ring} {
+            foreach register $uncovered($domain) {
+                lassign $register name x y group nearest after_group after
+                puts $file [join [list $name $domain [format %.2f $x] [format %.2f $y] spare_$group \
+                    [format %.1f $nearest] [expr {$after_group eq "" ? "-" : "spare_$after_group"}] \
+                    [expr {$after eq "" ? "-" : [format %.1f $after]}]] \t]
+            }
+        }
+        close $file
+        puts "Spare coverage report: $::env(SPARE_COVERAGE_REPORT)"
+    }
+}
 
 # ------------------------------------------------------------------ Verdict ---
 puts [format "Starting utilization %.4f, die aspect %.3f, %d chains" $utilization $aspect $chains]
