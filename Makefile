@@ -42,7 +42,7 @@ FLOW_ENV = FLOW_DIR=$(BUILD) NETLIST=$(NETLIST) SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF
 
 .PHONY: all synth floorplan place reports route-estimate ci-flow equiv early check-floorplan check-floorplan-fault image \
         trunk-segment versions FORCE clock route gds clock-check clock-check-fault signoff check-floorplan-final \
-        routed-timing
+        check-floorplan-final-fault routed-timing
 all: place reports check-floorplan image
 
 # ------------------------------------------------------------------ Stamps ---
@@ -163,9 +163,29 @@ early: $(PLACED).odb
 check-floorplan: $(PLACED).odb
 	$(FLOW_ENV) DEF=$(PLACED).def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
-# The same check on the final layout, whose chains hold hold and antenna cells
+# The same check on the final layout, whose chains hold hold and antenna cells.
+# A metal-only revision leaves the mapping of the spare cells it took beside
+# the layout, and the check then holds only the untaken cells to the tie and
+# reports the registers that lost their complete group within the reach.
+SPARE_MAPPING  = $(BUILD)/reports/metal_mapping.tsv
+SPARE_COVERAGE = $(BUILD)/reports/spare_coverage.tsv
+SPARE_ENV      = $(if $(wildcard $(SPARE_MAPPING)),SPARE_TAKEN=$(SPARE_MAPPING) SPARE_COVERAGE_REPORT=$(SPARE_COVERAGE))
+
 check-floorplan-final: $(BUILD)/11_final.odb
-	$(FLOW_ENV) DEF=$(BUILD)/11_final.def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
+	$(FLOW_ENV) $(SPARE_ENV) DEF=$(BUILD)/11_final.def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
+
+# On a revised layout the check must fail on an untaken spare input of a
+# group with taken cells moved off its tie, and name it. Without the
+# mapping there is no revised layout to test, so the target fails.
+check-floorplan-final-fault: $(BUILD)/11_final.odb
+	@mkdir -p $(BUILD)/faults
+	test -f $(SPARE_MAPPING)
+	sed -f tests/cases/check_floorplan_unmapped_spare_eco.sed $(BUILD)/11_final.def > $(BUILD)/faults/unmapped_spare.def
+	! cmp -s $(BUILD)/11_final.def $(BUILD)/faults/unmapped_spare.def
+	! $(FLOW_ENV) SPARE_TAKEN=$(SPARE_MAPPING) DEF=$(BUILD)/faults/unmapped_spare.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/unmapped_spare.log 2>&1
+	grep 'spare input spare_tx_22_nor2/B is off the tie of group tx_22, and the mapping does not take it' \
+		$(BUILD)/faults/unmapped_spare.log
 
 # The check must fail on a placed DEF with one macro flipped, on one whose
 # first scan output buffer inverts, on one with scan_clk moved and on one
