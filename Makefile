@@ -317,6 +317,40 @@ clock-check-fault: $(FINAL).odb
 		> $(BUILD)/faults/removed_trunk.log 2>&1
 	grep 'clock pins trace to no clock root' $(BUILD)/faults/removed_trunk.log
 
+# --------------------------------------------------------------- Low phase ---
+# Shortening of the low and high phase at every register and SRAM clock pin,
+# per domain, tree and mode, on the extracted wires. Each corner runs in a
+# session of its own.
+LOW_PHASE := $(BUILD)/reports/low_phase
+
+low-phase: $(BUILD)/spef/ss.spef
+	@mkdir -p $(BUILD)/reports
+	for corner in ss ff; do \
+		$(FLOW_ENV) CORNER=$$corner ODB=$(FINAL).odb SPEF=$(BUILD)/spef/$$corner.spef \
+			REPORT=$(LOW_PHASE)_pins_$$corner.tsv SUMMARY=$(LOW_PHASE)_$$corner.tsv \
+			$(PNR) scripts/low_phase.tcl > $(LOW_PHASE)_$$corner.log 2>&1 \
+			|| { tail -20 $(LOW_PHASE)_$$corner.log; exit 1; }; \
+		sed -n '/^Low and high phase/,$$p' $(LOW_PHASE)_$$corner.log; \
+	done
+	{ cat $(LOW_PHASE)_ss.tsv; grep -v '^#' $(LOW_PHASE)_ff.tsv; } > $(LOW_PHASE).tsv
+
+# The measurement must stop on missing parasitics and on a parasitics file
+# whose nets the layout lacks
+low-phase-fault: $(BUILD)/spef/ss.spef
+	@mkdir -p $(BUILD)/faults
+	! $(FLOW_ENV) CORNER=ss ODB=$(FINAL).odb SPEF=$(BUILD)/faults/missing.spef \
+		REPORT=$(BUILD)/faults/low_phase_pins.tsv SUMMARY=$(BUILD)/faults/low_phase.tsv \
+		$(PNR) scripts/low_phase.tcl > $(BUILD)/faults/low_phase_missing.log 2>&1
+	grep 'LOW PHASE FAIL: cannot read the parasitics $(BUILD)/faults/missing.spef' $(BUILD)/faults/low_phase_missing.log
+	sed -f tests/cases/low_phase_foreign_nets.sed $(BUILD)/spef/ss.spef > $(BUILD)/faults/foreign_nets.spef
+	! $(FLOW_ENV) CORNER=ss ODB=$(FINAL).odb SPEF=$(BUILD)/faults/foreign_nets.spef \
+		REPORT=$(BUILD)/faults/low_phase_pins.tsv SUMMARY=$(BUILD)/faults/low_phase.tsv \
+		$(PNR) scripts/low_phase.tcl > $(BUILD)/faults/low_phase_foreign_nets.log 2>&1
+	grep -E '^LOW PHASE FAIL: [0-9]+ faults' $(BUILD)/faults/low_phase_foreign_nets.log
+	grep -m1 'has no parasitics in $(BUILD)/faults/foreign_nets.spef' $(BUILD)/faults/low_phase_foreign_nets.log
+
+.PHONY: low-phase low-phase-fault
+
 # ----------------------------------------------------------------- Sign-off ---
 # The whole sign-off of the final layout, then the project's own checks:
 # insertion and skew, starting utilization and the floorplan, the scan shift
