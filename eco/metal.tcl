@@ -81,12 +81,63 @@ proc connect_pin {inst pin name} {
     dict set ::changed_nets $name 1
 }
 
+# A spare gate's output, which the spare placement leaves without a net,
+# drives a net of its own
+proc new_net {inst pin name} {
+    set iterm [find_iterm $inst $pin]
+    if {![$iterm isOutputSignal]} { error "metal: $inst/$pin is not an output" }
+    if {[$iterm getNet] ne "NULL"} { error "metal: $inst/$pin already drives [net_name [$iterm getNet]]" }
+    if {[$::block findNet $name] ne "NULL"} { error "metal: a net $name exists" }
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+    lappend ::changes [list $inst $pin - $name]
+    dict set ::changed_nets $name 1
+    dict set ::new_nets $name 1
+}
+
+# The driver and loads of a net, as instance/pin, for the reports
+proc net_pins {net} {
+    lmap iterm [$net getITerms] { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }
+}
+
+# The net on a pin, for changes that name a net by its driver or load
+proc net_of {inst pin} {
+    set net [[find_iterm $inst $pin] getNet]
+    if {$net eq "NULL"} { error "metal: $inst/$pin has no net" }
+    return [$net getName]
+}
+
+# A spare cell taken into use, with its group and the logic that it stands
+# for, for the mapping report and the floorplan check
+proc take {inst function} {
+    if {[$::block findInst $inst] eq "NULL"} { error "metal: no instance $inst in the layout" }
+    if {![regexp {^(spare_[a-z]+_[0-9]+)_} $inst -> group]} { error "metal: $inst is not a spare cell" }
+    if {[dict exists $::taken $inst]} { error "metal: $inst is taken twice" }
+    dict set ::taken $inst [list $group [[[$::block findInst $inst] getMaster] getName] $function]
+}
+
+set new_nets [dict create]
+set taken [dict create]
 source $::env(METAL_CHANGES)
 if {[llength $changes] == 0} { error "metal: $::env(METAL_CHANGES) changes no connection" }
 
 set file [open $eco_dir/reports/metal_connections.tsv w]
 puts $file "# instance\tpin\tnet_before\tnet_after"
 foreach change $changes { puts $file [join $change "\t"] }
+close $file
+
+set file [open $eco_dir/reports/metal_mapping.tsv w]
+puts $file "# instance\tgroup\tcell\tfunction"
+dict for {inst entry} $taken { puts $file [join [concat [list $inst] $entry] "\t"] }
+close $file
+
+# Every pin of every changed net, for the timing of its sinks
+set file [open $eco_dir/reports/metal_net_pins.tsv w]
+puts $file "# net\tnew\tpins"
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    puts $file "$name\t[dict exists $new_nets $name]\t[join [net_pins $net] { }]"
+}
 close $file
 
 # The changed nets lose their old wires and are routed anew as a whole
@@ -201,8 +252,14 @@ proc net_entries {path names} {
     return $entries
 }
 
-set routed [net_entries $routed_def $changed_nets]
-if {[dict size $routed] != [dict size $changed_nets]} {
+# Names in the database keep the escapes of the netlist, and DEF names
+# are compared without them
+set wanted [dict create]
+foreach name [dict keys $changed_nets] { dict set wanted [string map {\\ ""} $name] 1 }
+set added [dict create]
+foreach name [dict keys $new_nets] { dict set added [string map {\\ ""} $name] 1 }
+set routed [net_entries $routed_def $wanted]
+if {[dict size $routed] != [dict size $wanted]} {
     error "metal: the routed DEF holds [dict size $routed] of the [dict size $changed_nets] changed nets"
 }
 set file [open $eco_dir/reports/metal_nets.tsv w]
@@ -214,6 +271,8 @@ dict for {name text} $routed {
 }
 close $file
 
+# Nets that the base lacks go at the end of the NETS section, whose count
+# grows by theirs.
 set in [open $base_def]
 set out [open $patched_def w]
 set inside 0
@@ -224,8 +283,17 @@ while {[gets $in line] >= 0} {
         if {[string match "*;" $line]} { set skipping 0 }
         continue
     }
-    if {[string match "NETS *" $line]} { set inside 1 }
-    if {$line eq "END NETS"} { set inside 0 }
+    if {[regexp {^NETS (\d+) ;$} $line -> count]} {
+        set inside 1
+        set line "NETS [expr {$count + [dict size $added]}] ;"
+    }
+    if {$line eq "END NETS"} {
+        set inside 0
+        foreach name [dict keys $added] {
+            puts -nonewline $out [dict get $routed $name]
+            incr spliced
+        }
+    }
     if {$inside && [regexp {^    - (\S+)} $line -> escaped] && [dict exists $routed [string map {\\ ""} $escaped]]} {
         puts -nonewline $out [dict get $routed [string map {\\ ""} $escaped]]
         incr spliced
@@ -237,6 +305,6 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 if {$spliced != [dict size $routed]} {
-    error "metal: $spliced of [dict size $routed] routed nets found in $base_def"
+    error "metal: $spliced of [dict size $routed] routed nets found in $base_def or added"
 }
 puts "Metal ECO: [llength $changes] pins reconnected, $spliced net entries replaced in $patched_def"

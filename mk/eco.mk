@@ -159,57 +159,113 @@ $(ECO_WORK)/images/eco_cells.png: $(ECO_FLOW)/11_final.odb eco/image.tcl eco/mar
 
 # ----------------------------------------------------------- Metal-only ECO ---
 # Reconnections on the routed layout of the main build: no cell is added,
-# removed or moved, and only the changed nets are routed again. The trial
-# moves revision bit 0 from LO to HI (ID 0x20 to 0x21).
-METAL_NAME    := trial
-METAL_PATCH   := eco/revision_0x21.patch
-METAL_CHANGES := eco/revision_0x21.tcl
-METAL_WORK    := $(ECO_DIR)/$(METAL_NAME)
-METAL_SRC     := $(METAL_WORK)/src
-METAL_FLOW    := $(METAL_SRC)/build/flow
-METAL_STAMPS  := $(METAL_WORK)/stamps
-METAL_RTL     := $(call eco_rtl,$(METAL_NAME))
+# removed or moved, and only the changed nets are routed again. Each change
+# has a copy of the checkout with its patch, a file of reconnections and
+# targets named after it: metal-NAME builds the layout and its netlist and
+# proves it against the patched RTL.
+METAL_ENV_COMMON = FLOW_DIR=$(ECO_BASE) SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF_DIR=$(LEF_DIR) THREADS=$(THREADS)
 
-$(eval $(call eco_copy,$(METAL_NAME),$(METAL_PATCH)))
+# $(call metal_eco,NAME,PATCH,CHANGES)
+define metal_eco
+$(eval $(call eco_copy,$1,$2))
 
-.PHONY: metal-trial metal-synth metal-gds metal-equiv metal-trial-signoff
+.PHONY: metal-$1 metal-$1-synth metal-$1-gds metal-$1-equiv metal-$1-views metal-$1-paths metal-$1-checks
 
-metal-trial: metal-equiv
+metal-$1: metal-$1-equiv
 
-# ---------------------------------------------------------------- Synthesis ---
-# The copy's netlist is the trial's synthesis for sign-off and the source
+# The copy's netlist is the change's synthesis for sign-off and the source
 # of the equivalence hints
-metal-synth: $(METAL_SRC)/design.json
-	$(MAKE) -C $(METAL_SRC) synth THREADS=$(THREADS)
+metal-$1-synth: $(ECO_DIR)/$1/src/design.json
+	$$(MAKE) -C $(ECO_DIR)/$1/src synth THREADS=$$(THREADS)
 
-# ------------------------------------------------------------------- Layout ---
-METAL_ENV = FLOW_DIR=$(ECO_BASE) ECO_DIR=$(METAL_FLOW) METAL_CHANGES=$(METAL_CHANGES) \
-            SRAM_LIB_DIR=$(LIB_DIR) SRAM_LEF_DIR=$(LEF_DIR) THREADS=$(THREADS)
-
-$(METAL_STAMPS)/layout: FORCE | $(METAL_SRC)/design.json $(ECO_BASE)/11_final.def $(RUN_LIBS) $(RUN_LEFS)
-	$(call stamp,$(ECO_BASE)/11_final.def $(METAL_CHANGES) eco/metal.tcl flow/setup.tcl $(RUN_LIBS) $(RUN_LEFS))
+$(ECO_DIR)/$1/stamps/layout: FORCE | $(ECO_DIR)/$1/src/design.json $(ECO_BASE)/11_final.def $$(RUN_LIBS) $$(RUN_LEFS)
+	$$(call stamp,$(ECO_BASE)/11_final.def $3 eco/metal.tcl flow/setup.tcl $$(RUN_LIBS) $$(RUN_LEFS))
 
 # The copy's netlists of the old layout are removed, since its make keeps
 # the layout files as they are and would not write them again.
-$(METAL_FLOW)/11_final.odb: $(METAL_STAMPS)/layout
-	mkdir -p $(METAL_FLOW)
-	rm -f $(METAL_FLOW)/11_final.v $(METAL_FLOW)/11_final_no_scan_out.v
-	$(METAL_ENV) METAL_STEP=route $(PNR) eco/metal.tcl > $(METAL_WORK)/metal_route.log 2>&1 \
-		|| (tail -40 $(METAL_WORK)/metal_route.log; false)
-	$(METAL_ENV) METAL_STEP=store $(PNR) eco/metal.tcl > $(METAL_WORK)/metal_store.log 2>&1 \
-		|| (tail -40 $(METAL_WORK)/metal_store.log; false)
-	grep '^Metal ECO' $(METAL_WORK)/metal_route.log
-	cp $(ECO_BASE)/2_scan.def $(METAL_FLOW)/2_scan.def
+$(ECO_DIR)/$1/src/build/flow/11_final.odb: $(ECO_DIR)/$1/stamps/layout
+	mkdir -p $(ECO_DIR)/$1/src/build/flow
+	rm -f $(ECO_DIR)/$1/src/build/flow/11_final.v $(ECO_DIR)/$1/src/build/flow/11_final_no_scan_out.v
+	$$(METAL_ENV_COMMON) ECO_DIR=$(ECO_DIR)/$1/src/build/flow METAL_CHANGES=$3 METAL_STEP=route $$(PNR) eco/metal.tcl \
+		> $(ECO_DIR)/$1/metal_route.log 2>&1 || (tail -40 $(ECO_DIR)/$1/metal_route.log; false)
+	$$(METAL_ENV_COMMON) ECO_DIR=$(ECO_DIR)/$1/src/build/flow METAL_CHANGES=$3 METAL_STEP=store $$(PNR) eco/metal.tcl \
+		> $(ECO_DIR)/$1/metal_store.log 2>&1 || (tail -40 $(ECO_DIR)/$1/metal_store.log; false)
+	grep '^Metal ECO' $(ECO_DIR)/$1/metal_route.log
+	cp $(ECO_BASE)/2_scan.def $(ECO_DIR)/$1/src/build/flow/2_scan.def
 
-# ------------------------------------------------------- Stream and netlist ---
-metal-gds: metal-synth $(METAL_FLOW)/11_final.odb
-	$(MAKE) -C $(METAL_SRC) $(ECO_KEEP) $(ECO_RUN_VIEWS) gds THREADS=$(THREADS)
+# Stream and netlist
+metal-$1-gds: metal-$1-synth $(ECO_DIR)/$1/src/build/flow/11_final.odb
+	$$(MAKE) -C $(ECO_DIR)/$1/src $$(ECO_KEEP) $$(ECO_RUN_VIEWS) gds THREADS=$$(THREADS)
 
-# -------------------------------------------------------------- Equivalence ---
-metal-equiv: metal-gds
-	$(EQUIV) $(METAL_WORK)/equivalence $(METAL_FLOW)/11_final_no_scan_out.v $(METAL_FLOW)/synth/stages $(METAL_FLOW)/lib \
-		$(THREADS) $(METAL_RTL)
+metal-$1-equiv: metal-$1-gds
+	$$(EQUIV) $(ECO_DIR)/$1/equivalence $(ECO_DIR)/$1/src/build/flow/11_final_no_scan_out.v \
+		$(ECO_DIR)/$1/src/build/flow/synth/stages $(ECO_DIR)/$1/src/build/flow/lib $$(THREADS) $$(call eco_rtl,$1)
 
-# ----------------------------------------------------------------- Sign-off ---
+metal-$1-views: metal-$1-gds
+	$$(MAKE) -C $(ECO_DIR)/$1/src $$(ECO_KEEP) views THREADS=$$(THREADS)
+
+# Length and sink slack of every changed net, at ss and at ff, on the
+# changed layout and, for the sinks that it had, on the base layout
+metal-$1-paths: metal-$1-gds $(ECO_BASE)/spef/ss.spef
+	$$(MAKE) -C $(ECO_DIR)/$1/src $$(ECO_KEEP) build/flow/spef/ss.spef THREADS=$$(THREADS)
+	@for corner in ss ff; do \
+		$$(METAL_ENV_COMMON) FLOW_DIR=$(ECO_DIR)/$1/src/build/flow CORNER=$$$$corner \
+			NETS=$(ECO_DIR)/$1/src/build/flow/reports/metal_net_pins.tsv REPORT=$(ECO_DIR)/$1/paths_$$$$corner.tsv \
+			$$(PNR) eco/metal_paths.tcl > $(ECO_DIR)/$1/paths_$$$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/$1/paths_$$$$corner.log; exit 1; }; \
+		$$(METAL_ENV_COMMON) CORNER=$$$$corner \
+			NETS=$(ECO_DIR)/$1/src/build/flow/reports/metal_net_pins.tsv REPORT=$(ECO_DIR)/$1/paths_base_$$$$corner.tsv \
+			$$(PNR) eco/metal_paths.tcl > $(ECO_DIR)/$1/paths_base_$$$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/$1/paths_base_$$$$corner.log; exit 1; }; \
+		tail -1 $(ECO_DIR)/$1/paths_$$$$corner.log; \
+	done
+
+# The base layout's own checks, run in the copy on the changed layout
+metal-$1-checks: metal-$1-views
+	@status=0; \
+	for check in $$(METAL_OWN_CHECKS); do $$(MAKE) -C $(ECO_DIR)/$1/src $$(ECO_KEEP) $$$$check THREADS=$$(THREADS) || status=1; done; \
+	$$(MAKE) -C $(ECO_DIR)/$1/src $$(ECO_KEEP) scan-sim xcheck CHECKS_NETLIST=build/flow/11_final.v || status=1; \
+	exit $$$$status
+endef
+
+METAL_OWN_CHECKS := clock-check check-floorplan-final occ-sim clock-pins-sim latency-check views-check sram-margin
+
+# ------------------------------------------------------------------ Trial ---
+# Revision bit 0 moves from LO to HI (ID 0x20 to 0x21) and nothing else
+$(eval $(call metal_eco,trial,eco/revision_0x21.patch,eco/revision_0x21.tcl))
+
 metal-trial-signoff:
 	signoff run signoff/prut_rcg_trial.toml -j $(SIGNOFF_THREADS) --out build/signoff/trial
+
+# ------------------------------------------------------------ Release 2.1 ---
+# TX_CONTROL.cw on spare cells, with ID 0x21
+$(eval $(call metal_eco,release_2_1,eco/release_2_1.patch,eco/release_2_1.tcl))
+
+RELEASE_2_1      := $(ECO_DIR)/release_2_1
+RELEASE_2_1_FLOW := $(RELEASE_2_1)/src/build/flow
+CHIP_REGISTER    := u_tx.u_channel.last_chip_q[14]$$_DFF_PN0_
+
+# Two controls must end NOT-EQUIVALENT against the patched RTL, so that the
+# proof is seen to look at cw: the trial's netlist, which has the revision
+# change alone, and the 2.1 netlist with the chip register's D pin back on
+# the ungated chip.
+release-2-1-controls: metal-release_2_1-gds metal-trial-gds
+	! $(EQUIV) $(RELEASE_2_1)/control_trial $(ECO_DIR)/trial/src/build/flow/11_final_no_scan_out.v \
+		$(RELEASE_2_1_FLOW)/synth/stages $(RELEASE_2_1_FLOW)/lib $(THREADS) $(call eco_rtl,release_2_1) \
+		> $(RELEASE_2_1)/control_trial.log 2>&1
+	grep -q 'Verdict: NOT-EQUIVALENT' $(RELEASE_2_1)/control_trial.log
+	python3 eco/control_points.py $(RELEASE_2_1)/control_trial/report.json $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v \
+		$(ECO_LIBERTY) '$(CHIP_REGISTER)'
+	sed -f tests/cases/release_2_1_ungated_chip.sed $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v > $(RELEASE_2_1)/ungated_chip.v
+	! cmp -s $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v $(RELEASE_2_1)/ungated_chip.v
+	! $(EQUIV) $(RELEASE_2_1)/control_ungated $(RELEASE_2_1)/ungated_chip.v \
+		$(RELEASE_2_1_FLOW)/synth/stages $(RELEASE_2_1_FLOW)/lib $(THREADS) $(call eco_rtl,release_2_1) \
+		> $(RELEASE_2_1)/control_ungated.log 2>&1
+	grep -q 'Verdict: NOT-EQUIVALENT' $(RELEASE_2_1)/control_ungated.log
+	python3 eco/control_points.py $(RELEASE_2_1)/control_ungated/report.json $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v \
+		$(ECO_LIBERTY) '$(CHIP_REGISTER)'
+
+release-2-1: metal-release_2_1-equiv release-2-1-controls
+
+release-2-1-signoff:
+	signoff run signoff/prut_rcg_2_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/release_2_1
+
+.PHONY: metal-trial-signoff release-2-1 release-2-1-controls release-2-1-signoff
