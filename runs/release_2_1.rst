@@ -1,0 +1,130 @@
+.. ----------------------------------------------------------------------------
+.. release_2_1.rst
+.. Record of release 2.1, the metal-only TX_CONTROL.cw change
+.. ----------------------------------------------------------------------------
+
+================================================
+Release 2.1: TX_CONTROL.cw as a metal-only change
+================================================
+
+1 The change
+============
+
+Release 2.1 adds TX_CONTROL.cw, a continuous-wave calibration tone. In
+every slot of a ring pass whose setting is 1 the channel stores the +1
+chip, so its history fills with zeros and each valid sample becomes the
+shaped +1 chip rotated by the carrier (specification, section 15). The
+RTL, model, testbench and document change is eco/release_2_1.patch, and
+``make metal-release_2_1`` applies it to a copy of the checkout
+(build/eco/release_2_1/src), synthesizes the copy, reconnects spare cells
+of the routed release 2.0 database with eco/release_2_1.tcl, and proves the
+result equal to the patched RTL. The RTL adds two registers and one gate
+to the design:
+
+======================== ================= ==========================================
+Register or gate         Clock             Function
+======================== ================= ==========================================
+u_tx.u_write.cw_q        tx, ungated       TX_CONTROL bit 2, loaded by every TX_CONTROL
+                                           write, cleared by tx reset
+u_tx.u_channel           tx, gated         the pass setting, loaded from cw_q while
+.cw_frame_q                                head is 0, so at edge S(f, 0) + 1
+spread chip gate         -                 last_chip' = (code_bit ^ command_bit) &
+                                           !cw_frame_q
+======================== ================= ==========================================
+
+The base is build/flow/11_final.def of the main build, the release 2.0
+layout of the sign-off run 44 (byte for byte, as the build is repeatable).
+
+2 Mapping
+=========
+
+The netlist has one reader of the spread chip: the xnor2_1 _35070_ drives
+net _16830_, whose only load is the D pin of
+u_tx.u_channel.last_chip_q[14]. The ECO script checks this before it
+reconnects. The lookup index and the history shift read the chip from
+later positions of the last_chip ring, so the gate in front of position 14
+covers every reader.
+
+The ECO script's metal-only mode gained three steps for this change: a
+spare gate's output gets a new net (new_net), a spare input leaves the
+group's tie for a functional net (connect_pin), and the mapping report
+(take). The cells taken are listed below, from the script's report
+build/eco/release_2_1/src/build/flow/reports/metal_mapping.tsv.
+
+==================== ========== ========== ==============================================
+Instance             Group      Cell       Implements
+==================== ========== ========== ==============================================
+spare_tx_24_flop     tx_24      sdfrtp_1   u_tx.u_write.cw_q (ungated clock)
+spare_tx_24_nand2    tx_24      nand2_1    !(write strobe & cw_q)
+spare_tx_24_o21ai    tx_24      o21ai_1    cw_q next state
+spare_tx_30_inv2a    tx_30      inv_2      !write_data_q[2]
+spare_tx_21_nor2     tx_21      nor2_1     head[1:0] == 0
+spare_tx_21_nand2    tx_21      nand2_1    head != 0, with the existing head[3:2] == 0
+spare_tx_21_buf4     tx_21      buf_4      head != 0, repeater
+spare_tx_30_buf4     tx_30      buf_4      head != 0, repeater
+spare_tx_40_buf4     tx_40      buf_4      head != 0, repeater
+spare_tx_30_buf2     tx_30      buf_2      cw_q, repeater
+spare_tx_40_inv2a    tx_40      inv_2      !cw_q, repeater
+spare_tx_49_flop     tx_49      sdfrtp_1   u_tx.u_channel.cw_frame_q (gated clock)
+spare_tx_49_nand2    tx_49      nand2_1    !(head != 0 & cw_frame_q)
+spare_tx_49_o21ai    tx_49      o21ai_1    cw_frame_q next state
+spare_tx_49_inv2a    tx_49      inv_2      !(code_bit ^ command_bit)
+spare_tx_49_nor2     tx_49      nor2_1     stored chip, chip & !cw_frame_q
+==================== ========== ========== ==============================================
+
+The two registers use the write strobe net _11956_, which the enable and
+invert registers already read as !(pending & write_control), so cw_q's
+next state is the same o21ai and nand2 form that synthesis gave them. The
+frame register's multiplexer takes head != 0 and !cw, which the repeaters
+deliver, so the group beside the chip register needs no inverter of its
+own for the multiplexer.
+
+Groups were chosen by how many registers have no other complete group
+within the 110 um reach. For each tx group, the count of registers that it
+alone covers was taken from the release 2.0 layout:
+
+======= =============== ============================ =============================
+Group   Centre (um)     Registers covered by it alone Role
+======= =============== ============================ =============================
+tx_21   1541, 818       6                            head decode
+tx_24   1811, 899       2                            cw register
+tx_30   2141, 858       17                           repeaters, !write_data_q[2]
+tx_40   2511, 818       68                           repeaters
+tx_49   2902, 818       4                            frame register, chip gate
+======= =============== ============================ =============================
+
+The first mapping tried took groups 20, 22, 29, 44 and 50, the nearest to
+each function, and cost 545 registers their full-mix coverage, worst at
+230.7 um. The groups above cost the number given in section 5. The buf_2
+of group 40 was the first choice for the second cw repeater, but the held
+wires leave its output no access point (router message DRT-0073), so the
+group's inverter repeats cw instead and hands the frame register !cw.
+
+Connections longer than one buffer stage's reach go through repeaters.
+By the table of ``make spare-reach``, a buf_4 between two wires of length L
+on met3 and met2 adds 1.0 ns at L of about 320 um, so a buf_4 stage serves
+about 640 um of wire within the 1.0 ns budget of the spare reach. The head
+decode runs about 1,360 um east to the chip register and the cw register's
+output about 1,100 um, so each takes repeaters in groups 30 and 40, about
+600, 400 and 400 um apart.
+
+The changed nets, counted from the mapping before the first sign-off run,
+are 33, and signoff/prut_rcg_2_1.toml bounds nets_rerouted at 33:
+
+================================= ===== ===================================================
+Nets                              Count Names
+================================= ===== ===================================================
+new nets of spare outputs         14    eco_cw_data_n, eco_cw_hold_n, eco_cw_next,
+                                        eco_head_low_zero, eco_head_nonzero and _1 to _3,
+                                        eco_cw_1, eco_cw_n, eco_cw_frame_hold_n,
+                                        eco_cw_frame_next, eco_chip_n, eco_chip_stored
+functional nets gaining a load    5     _11956_ (2 loads), write_data_q[2], _05109_
+                                        (head[1]), net8964 (head[0]), net4218
+                                        (head[3:2] == 0)
+spare flop outputs gaining loads  2     spare_tx_24_flop_scan, spare_tx_49_flop_scan
+tx reset leaves gaining a load    2     net7598, net7557
+chip net changing its load        1     _16830_
+tie nets losing pins              7     LO of groups 21, 24, 30, 40, 49; HI of 24, 49
+revision bit 0                    2     _01078_, _01079_
+total                             33
+================================= ===== ===================================================
