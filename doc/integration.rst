@@ -192,7 +192,8 @@ multiplexers at ss read from the routed layout. It passes with rules 2 and 3
 kept at their margins,
 and shows the short pulse that each rule avoids when it is broken. The trees
 below the controllers pass a rise faster than a fall, so at the registers the
-low phase is up to 0.46 ns shorter than half a period at ss.
+low phase is up to 0.87 ns shorter than half a period at ss and 0.29 ns at
+ff (``make low-phase`` on the release 2.0 layout).
 
 8 Views
 =======

@@ -226,13 +226,18 @@ ring_clk to the ring data input      0.48 / 0.45     0.47 / 0.44
    least eight functional cycles after scan_en falls, and the next one at least
    eight functional cycles after the second pulse.
 
-Under this protocol no clock pulse at the OCC output is shorter than half a
-functional period, and each trigger gives exactly two pulses. The trees below
-the OCC pass a rising edge faster than a falling one, so at the registers the
-low phase is shorter than half a period: on the release 1.1 layout by up to
-0.46 ns at ss (5.65 ns at the read clock of u_code_ram0) and 0.15 ns at ff.
-These two figures were not measured again on release 2.0, whose trees have
-the same structure.
+Under this protocol no mode switch cuts a clock pulse at the OCC output, and
+each trigger gives exactly two pulses. The OCC's multiplexer and the trees
+below it pass a rising edge faster than a falling one, so at the registers
+the low phase is shorter than half a period. On the release 2.0 layout
+(``make low-phase``, late arrivals with the 5% derate) the low phase is
+shorter by up to 0.87 ns at ss in func mode (5.64 ns at
+u_rx.u_store.records_q[2543] on the ungated rx tree, 0.28 ns of it from the
+multiplexer) and by up to 0.73 ns in shift mode, and by up to 0.29 ns at
+ff. The shortest low phase is 5.42 ns, on the gated tx tree, and at the SRAM
+clock pins it is 5.57 ns (tx) and 5.94 ns (rx). The high phase is never more
+than 0.04 ns shorter than half a period. Release 1.1 had been measured at
+0.46 ns by a different method, which is not kept.
 The timing checks time every half-cycle path, the SRAM reads among them, with
 the edges as they arrive. The two pulses
 are adjacent functional cycles and start two to three cycles after the
