@@ -13,8 +13,10 @@ move_net u_ring.u_revision.u_bit0 LO HI
 # ------------------------------------------------------------ cw register ---
 # spare_tx_24 stands between the TX_CONTROL write strobe and data, on the
 # ungated tree. The strobe (pending and write_control) is low active here,
-# as the enable and invert registers read it.
-set strobe_n [net_of _30414_ Y]
+# as the enable and invert registers read it. The invert register's
+# buffered copy of it is taken, because the nand2_1 that makes the strobe
+# cannot drive the branch within the slew limit.
+set strobe_n [net_of rebuffer4235 Y]
 set data     [net_of {u_tx.u_write.write_data_q\[2\]$_DFFE_PN0P_} Q]
 set cw       [net_of spare_tx_24_flop Q]
 
@@ -69,8 +71,12 @@ take spare_tx_40_buf4 "u_tx.u_channel: head != 0, repeater"
 connect_pin spare_tx_40_buf4 A eco_head_nonzero_2
 new_net     spare_tx_40_buf4 X eco_head_nonzero_3
 
+take spare_tx_24_buf4 "u_tx.u_write: cw_q repeater"
+connect_pin spare_tx_24_buf4 A $cw
+new_net     spare_tx_24_buf4 X eco_cw_0
+
 take spare_tx_30_buf2 "u_tx.u_write: cw_q repeater"
-connect_pin spare_tx_30_buf2 A $cw
+connect_pin spare_tx_30_buf2 A eco_cw_0
 new_net     spare_tx_30_buf2 X eco_cw_1
 
 # The buf_2 of group 40 has no free access to its output in the held

@@ -57,6 +57,7 @@ Instance             Group      Cell       Implements
 spare_tx_24_flop     tx_24      sdfrtp_1   u_tx.u_write.cw_q (ungated clock)
 spare_tx_24_nand2    tx_24      nand2_1    !(write strobe & cw_q)
 spare_tx_24_o21ai    tx_24      o21ai_1    cw_q next state
+spare_tx_24_buf4     tx_24      buf_4      cw_q, repeater
 spare_tx_30_inv2a    tx_30      inv_2      !write_data_q[2]
 spare_tx_21_nor2     tx_21      nor2_1     head[1:0] == 0
 spare_tx_21_nand2    tx_21      nand2_1    head != 0, with the existing head[3:2] == 0
@@ -72,9 +73,10 @@ spare_tx_49_inv2a    tx_49      inv_2      !(code_bit ^ command_bit)
 spare_tx_49_nor2     tx_49      nor2_1     stored chip, chip & !cw_frame_q
 ==================== ========== ========== ==============================================
 
-The two registers use the write strobe net _11956_, which the enable and
-invert registers already read as !(pending & write_control), so cw_q's
-next state is the same o21ai and nand2 form that synthesis gave them. The
+The cw register reads the write strobe as !(pending & write_control), as
+the enable and invert registers do, so cw_q's next state is the same o21ai
+and nand2 form that synthesis gave them. It takes net4235, the buffered
+copy of the strobe (_11956_) that runs to the invert register. The
 frame register's multiplexer takes head != 0 and !cw, which the repeaters
 deliver, so the group beside the chip register needs no inverter of its
 own for the multiplexer.
@@ -108,17 +110,23 @@ decode runs about 1,360 um east to the chip register and the cw register's
 output about 1,100 um, so each takes repeaters in groups 30 and 40, about
 600, 400 and 400 um apart.
 
-The changed nets, counted from the mapping before the first sign-off run,
-are 33, and signoff/prut_rcg_2_1.toml bounds nets_rerouted at 33:
+The changed nets, counted from the mapping before the first whole sign-off
+run, are 34, and signoff/prut_rcg_2_1.toml bounds nets_rerouted at 34. The
+first mapping committed (33 nets) read the strobe at _11956_ itself and
+drove the cw repeaters from the flop. A partial sign-off run of it
+(``--only frozen,slack,electrical,goals``, section 4) found both nets over
+the 1.0 ns slew limit at ss (1.18 and 1.28 ns), so the mapping took the
+buffered strobe and the buf_4 of group 24, and the count was derived
+again:
 
 ================================= ===== ===================================================
 Nets                              Count Names
 ================================= ===== ===================================================
-new nets of spare outputs         14    eco_cw_data_n, eco_cw_hold_n, eco_cw_next,
+new nets of spare outputs         15    eco_cw_data_n, eco_cw_hold_n, eco_cw_next,
                                         eco_head_low_zero, eco_head_nonzero and _1 to _3,
-                                        eco_cw_1, eco_cw_n, eco_cw_frame_hold_n,
+                                        eco_cw_0, eco_cw_1, eco_cw_n, eco_cw_frame_hold_n,
                                         eco_cw_frame_next, eco_chip_n, eco_chip_stored
-functional nets gaining a load    5     _11956_ (2 loads), write_data_q[2], _05109_
+functional nets gaining a load    5     net4235 (2 loads), write_data_q[2], _05109_
                                         (head[1]), net8964 (head[0]), net4218
                                         (head[3:2] == 0)
 spare flop outputs gaining loads  2     spare_tx_24_flop_scan, spare_tx_49_flop_scan
@@ -126,5 +134,5 @@ tx reset leaves gaining a load    2     net7598, net7557
 chip net changing its load        1     _16830_
 tie nets losing pins              7     LO of groups 21, 24, 30, 40, 49; HI of 24, 49
 revision bit 0                    2     _01078_, _01079_
-total                             33
+total                             34
 ================================= ===== ===================================================

@@ -44,7 +44,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 33      # the mapping's 14 new nets and 19 changed ones (runs/release_2_1.rst, section 2); every other net keeps the base DEF's wiring line for line
+max    = 34      # the mapping's 15 new nets and 19 changed ones (runs/release_2_1.rst, section 2); every other net keeps the base DEF's wiring line for line
 
 # ----------------------------------------------------------------- Modes ---
 [[mode]]
