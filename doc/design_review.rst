@@ -23,7 +23,11 @@ simulation of the transmit unit (E1 to E4). The plan of release 2.0 (the
 release 1.2 function in the main RTL, revision cells and spare cells, a new
 layout on the outline and pins of release 1.2) was reviewed once more against
 the requirements and the change plan alone, by working concrete cases
-through it (V1 to V5). Every finding that held is listed
+through it (V1 to V5). The plan of release 2.1 (TX_CONTROL.cw as a
+metal-only change on the 2.0 database) was reviewed once against the
+requirements, the change plan and the block as released, by working cases
+through the RTL, the spare placement and the metal-only ECO script (W1 to
+W5). Every finding that held is listed
 below with the fix that the specification now carries and the test or run
 that covers it. Test names are runs of prut_rcg_tb (test=NAME)
 unless stated otherwise.
@@ -100,6 +104,21 @@ V4   equal LEF PIN statements cannot hold, because their antenna      medium   t
 V5   the tie repair of detailed placement gives every tied spare      medium   each group shares one tie cell; spare gates, tie       make check-floorplan
      input its own tie cell, about three times a nand2_1's area                cells and tie nets are dont_touch; spare area counts   (tie and mix per group)
                                                                                the tie cells (14.2)
+W1   the metal mode could not give a spare output a net, and rerouting high     new-net and tie-to-function steps in the metal mode;   sign-off frozen and goals,
+     a reset leaf as a whole rips up its wiring to every sink, whose           the router cannot hold a net's old wiring, so every    make metal-release_2_1-paths
+     recovery checks hold the worst setup                                      sink of every changed net is timed before and after    (runs/release_2_1.rst)
+                                                                               (15.1)
+W2   a frame register loaded like invert's (at S(f, 0) + 2) gives     medium   the edge is derived from the chip register: frame f    test=cw (writes at S(f, 0) - 1,
+     channel 0 of a frame the old setting and the rest the new one             uses the value after S(f, 0) (5.7, interface 1)        S(f, 0) and S(f, 0) + 1)
+W3   "the chip of every valid slot is 0" is not what the gate gives:  medium   the function is stated as the gate gives it, in every  test=cw (drain frame, restart,
+     invalid and drain-frame slots store 0 too, and the history is             slot of a cw pass, with the count of advances (5.7)    stopped and waiting writes)
+     zero only at the fourth advance
+W4   the floorplan check cannot pass once the ECO takes cells from    medium   the mapping prefers groups few registers rely on; the  check-floorplan-final and
+     groups that alone cover some registers                                    check holds unused cells to the mix less the cells     check-floorplan-final-fault
+                                                                               taken and reports the registers that lost coverage     on the 2.1 layout
+W5   a control proof of the 2.0 netlist fails on ID bit 0 alone, so   low      controls: the trial netlist, and the 2.1 netlist with  make release-2-1-controls
+     it cannot show that the proof sees cw                                     the chip register's D back on the ungated chip, each
+                                                                               NOT-EQUIVALENT at the chip register
 ==== ================================================================ ======== ====================================================== ===============================
 
 2 State

@@ -226,7 +226,8 @@ metal-$1-checks: metal-$1-views
 	exit $$$$status
 endef
 
-METAL_OWN_CHECKS := clock-check check-floorplan-final occ-sim clock-pins-sim latency-check views-check sram-margin
+METAL_OWN_CHECKS := clock-check check-floorplan-final check-floorplan-final-fault occ-sim clock-pins-sim latency-check \
+                    views-check sram-margin
 
 # ------------------------------------------------------------------ Trial ---
 # Revision bit 0 moves from LO to HI (ID 0x20 to 0x21) and nothing else
