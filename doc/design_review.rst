@@ -104,9 +104,9 @@ V4   equal LEF PIN statements cannot hold, because their antenna      medium   t
 V5   the tie repair of detailed placement gives every tied spare      medium   each group shares one tie cell; spare gates, tie       make check-floorplan
      input its own tie cell, about three times a nand2_1's area                cells and tie nets are dont_touch; spare area counts   (tie and mix per group)
                                                                                the tie cells (14.2)
-W1   the metal mode could not give a spare output a net, and rerouting high     new-net and tie-to-function steps in the metal mode;   sign-off frozen and goals,
-     a reset leaf as a whole rips up its wiring to every sink, whose           the router cannot hold a net's old wiring, so every    make metal-release_2_1-paths
-     recovery checks hold the worst setup                                      sink of every changed net is timed before and after    (runs/release_2_1.rst)
+W1   the metal mode gave no spare output a net, and rerouting a reset high     new-net and tie-to-function steps in the metal mode;   sign-off frozen and goals,
+     leaf as a whole rips up its wiring to every sink, whose recovery          the router cannot hold a net's old wiring, so every    make metal-release_2_1-paths
+     checks hold the worst setup                                               sink of every changed net is timed before and after    (runs/release_2_1.rst)
                                                                                (15.1)
 W2   a frame register loaded like invert's (at S(f, 0) + 2) gives     medium   the edge is derived from the chip register: frame f    test=cw (writes at S(f, 0) - 1,
      channel 0 of a frame the old setting and the rest the new one             uses the value after S(f, 0) (5.7, interface 1)        S(f, 0) and S(f, 0) + 1)

@@ -7,8 +7,9 @@
 Prut-RCG integration notes
 ==============================
 
-These notes are of release 2.0, whose changes from release 1.2 section 11
-lists. Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
+These notes are of release 2.1, a metal-only revision of release 2.0 whose
+changes section 12 lists. Section 11 lists those of release 2.0 from release
+1.2. Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
 sits between the transmit beam combiner to the north and the receive front
 end to the south. Its views are built by ``make views`` from the routed
 layout (section 8). The figures below come from the layout that the sign-off
@@ -204,7 +205,9 @@ timing of the ports (within 20 ps) and to the clock check. It also holds
 the LEF's SIZE and every pin's name, direction, use, layer and rectangles to
 release 1.2 (tests/cases/release_1_2_pins.txt), and lists the pins' antenna
 figures that moved in build/views/antenna_changes.tsv. The LEF and the
-Liberty views are also committed in views/, and sign-off requires them to
+Liberty views are also committed, those of release 2.0 in views/ and those of
+release 2.1 in views/release_2_1/ (built by ``make metal-release_2_1-views``
+in build/eco/release_2_1/src/build/views), and sign-off requires each to
 equal the ones built.
 
 ====================================== ===================================================
@@ -242,8 +245,8 @@ These figures are estimates.
 10 Sign-off
 ===========
 
-Release 2.0 is signed off on signoff/prut_rcg.toml from a clean checkout
-(README). Releases 1.1 and 1.2 were signed off on their own commits, and the
+Release 2.1 is signed off on signoff/prut_rcg_2_1.toml and release 2.0 on
+signoff/prut_rcg.toml, both from one clean checkout (README). Releases 1.1 and 1.2 were signed off on their own commits, and the
 README names the command that rebuilds each. Release 1.0 missed the insertion
 limit in shift mode at ss (3.527 ns tx, 3.525 ns rx); a top that was
 balanced to release 1.0 must take the figures of section 4.
@@ -320,3 +323,60 @@ ring_out_valid clock to output (ring_clk)        +0.732    +0.396    +0.240
 rx_in_valid hold (rx_clk)                        +0.727    +0.437    +0.311
 ring_in_data hold (ring_clk)                     -0.626    -0.286    -0.176
 ================================================ ========= ========= =========
+
+12 Changes in release 2.1
+=========================
+
+Release 2.1 adds TX_CONTROL.cw, a continuous-wave calibration tone, by
+reconnecting spare cells of the release 2.0 layout (specification, sections
+5.7 and 15). Every base layer, met3 and met4 included, keeps release 2.0's
+drawing, and the changed nets lie on li1, met1 and met2. The changes that a
+chip team sees are listed below.
+
+===================================== ==================================================================
+Item                                  Change from release 2.0
+===================================== ==================================================================
+ID[7:0]                               reads 0x21 (0x20 in release 2.0)
+TX_CONTROL                            bit 2 is cw; every TX_CONTROL write sets it, and earlier releases
+                                      ignore it (interface description, sections 1, 3.3 and 4)
+other function at the pins            unchanged
+LEF                                   the same statements as release 2.0's, SIZE, pins and antenna
+                                      figures included; only the order of the two supply pins differs
+scan chains                           unchanged; the two spare flip-flops taken into use stay in
+                                      their chains
+clock insertion and skew              unchanged cells and tree; the figures of section 4
+Liberty views                         arc values moved by 0.027 ns at most, listed below
+===================================== ==================================================================
+
+The table below gives the arcs that moved by 5 ps or more at ss, new minus
+release 2.0, in ns, from ``scripts/lib_changes.py`` on the views of release
+2.0 and 2.1 (48 arc groups differ at each corner, the rest by less than
+5 ps).
+
+================================================ ========= ========= =========
+Arc group                                        ss        tt        ff
+================================================ ========= ========= =========
+rx_in_valid hold (rx_clk)                        +0.027    +0.024    +0.020
+rx_in_valid setup (rx_clk)                       -0.025    -0.022    -0.018
+ring_clk minimum period (ring_clk)               +0.008
+ring_out_data clock to output (ring_clk)         -0.008    -0.009    -0.006
+epoch_in hold and setup (tx_clk)                 +/-0.006  +/-0.006  +/-0.006
+clock tree paths of rx_clk and ring_clk          +0.006    +0.008    +0.006
+tx_out_i, tx_out_q, tx_out_valid clock to output +0.006    +0.005    +0.004
+================================================ ========= ========= =========
+
+No changed net was found on these ports' paths, and the cause of these
+small changes was not analysed.
+
+ring_out_data. Its clock-to-output at ss grew by 1.975 ns from release 1.2
+to 2.0 (section 11), in one bit, ring_out_data[12]. Its register,
+u_ring.flit_exit_q[14], sits 3,516 um from the east pin in release 2.0, 78 um
+nearer than in release 1.2, so the distance is not the cause. Repair built
+the path as twelve inv_2 and inv_4 stages about 300 um apart in release 2.0,
+against four inv_8 and inv_6 stages about 900 um apart in release 1.1's
+layout, which release 1.2 kept, and the repeaters account for 2.14 ns of the
+change. Bypassing one inverter pair by metal saves an estimated 0.28 ns
+within the slew limit, and more would need larger repeaters, so new cells.
+The path keeps 21.3 ns of slack against its 22 ns output budget, so release
+2.1 leaves it as it is, and a top that was timed with release 1.2's views
+must take release 2.0's.

@@ -212,3 +212,14 @@ reason = "status snapshot words, held until acknowledged and taken into the ring
 scheme = "qualified"
 from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.phase_q"]
 reason = "epoch reference frame and phases, held while the reference toggle crosses and taken by the range unit on its synchronized edge"
+
+# ----------------------------------------------------------------- Views ---
+# The committed LEF abstract and func-mode Liberty views of release 2.1 must
+# equal the ones built from its layout (make metal-release_2_1-views).
+[[rebuilt]]
+committed = "views/release_2_1/prut_rcg.lef"
+built     = "build/eco/release_2_1/src/build/views/prut_rcg.lef"
+
+[[rebuilt]]
+committed = "views/release_2_1/prut_rcg_func_*.lib"
+built     = "build/eco/release_2_1/src/build/views/prut_rcg_func_*.lib"
