@@ -85,15 +85,15 @@ Groups were chosen by how many registers have no other complete group
 within the 110 um reach. For each tx group, the count of registers that it
 alone covers was taken from the release 2.0 layout:
 
-======= =============== ============================ =============================
+======= =============== ============================= =============================
 Group   Centre (um)     Registers covered by it alone Role
-======= =============== ============================ =============================
-tx_21   1541, 818       6                            head decode
-tx_24   1811, 899       2                            cw register
-tx_30   2141, 858       17                           repeaters, !write_data_q[2]
-tx_40   2511, 818       68                           repeaters
-tx_49   2902, 818       4                            frame register, chip gate
-======= =============== ============================ =============================
+======= =============== ============================= =============================
+tx_21   1541, 818       6                             head decode
+tx_24   1811, 899       2                             cw register
+tx_30   2141, 858       17                            repeaters, !write_data_q[2]
+tx_40   2511, 818       68                            repeaters
+tx_49   2902, 818       4                             frame register, chip gate
+======= =============== ============================= =============================
 
 The first mapping tried took groups 20, 22, 29, 44 and 50, the nearest to
 each function, and cost 545 registers their full-mix coverage, worst at
