@@ -168,5 +168,23 @@ exited 0. The lines of the reports were::
     SCAN PASS 40 chains, 17794 flops, longest 467, 579 bits a chain in 1046 cycles
     prut_xcheck_tb on build/flow/11_final.v: pass
 
-The release run of the command (``signoff run --release``) was not made on
-this layout.
+7 Release run (run 47)
+======================
+
+``signoff run signoff/prut_rcg.toml --release`` ran on the same layout,
+rebuilt from a clean clone of commit 7a3270c (its final DEF equal to run
+44's byte for byte, since the build repeats), with that commit's records.
+It took 29 minutes and ended SIGNOFF PASS, record included::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 855 s
+    PASS  lvs          11 of 11 items passed, 970 s
+    PASS  drc          3 of 3 items passed, 1725 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 3 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS prut_rcg: 32 passed; not applicable: frozen, levels
+
+Its figures equal run 44's: setup +1.448 ns, hold +0.121 ns, power
+136.86 mW, 35,785 cells. The release run of release 2.1's sign-off, which
+builds this layout again, is in runs/release_2_1.rst.
