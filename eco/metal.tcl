@@ -131,6 +131,17 @@ puts $file "# instance\tgroup\tcell\tfunction"
 dict for {inst entry} $taken { puts $file [join [concat [list $inst] $entry] "\t"] }
 close $file
 
+# The taken cells' centres, for the layout picture
+set file [open $eco_dir/reports/taken_cells.tsv w]
+puts $file "# instance\tcell\tx_um\ty_um"
+set dbu [$block getDefUnits]
+dict for {inst entry} $taken {
+    set box [[$block findInst $inst] getBBox]
+    puts $file [format "%s\t%s\t%.2f\t%.2f" $inst [lindex $entry 1] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+close $file
+
 # Every pin of every changed net, for the timing of its sinks
 set file [open $eco_dir/reports/metal_net_pins.tsv w]
 puts $file "# net\tnew\tpins"

@@ -266,7 +266,19 @@ release-2-1-controls: metal-release_2_1-gds metal-trial-gds
 
 release-2-1: metal-release_2_1-equiv release-2-1-controls
 
+# The 2.1 layout with the taken spare cells marked in red
+release-2-1-image: $(RELEASE_2_1)/images/taken_cells.png
+
+$(RELEASE_2_1)/images/taken_cells.png: $(RELEASE_2_1_FLOW)/11_final.odb eco/image.tcl eco/mark_cells.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_2_1_FLOW)/11_final.def CELLS=$(RELEASE_2_1_FLOW)/reports/taken_cells.tsv \
+		IMAGE=$(@D)/taken_full.png openroad -exit -no_splash eco/image.tcl > $(@D)/image.log 2>&1 \
+		|| (tail -20 $(@D)/image.log; false)
+	python3 eco/mark_cells.py $(RELEASE_2_1_FLOW)/reports/taken_cells.tsv $(ECO_DIE_UM) \
+		$$(identify -format '%w %h' $(@D)/taken_full.png) > $(@D)/marks.txt
+	convert $(@D)/taken_full.png -draw "$$(cat $(@D)/marks.txt)" -resize 1200x -colors 64 $@
+
 release-2-1-signoff:
 	signoff run signoff/prut_rcg_2_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/release_2_1
 
-.PHONY: metal-trial-signoff release-2-1 release-2-1-controls release-2-1-signoff
+.PHONY: metal-trial-signoff release-2-1 release-2-1-controls release-2-1-signoff release-2-1-image

@@ -66,6 +66,9 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 44  release_2_0.rst     GDS, sign-off  +1.448 0.000 +0.121 0        0   789,191
 45  metal_trial.rst     metal ECO      +1.448 0.000 +0.121 0        0   789,191
 46  metal_trial.rst     metal ECO      +1.448 0.000 +0.121 0        0   789,191
+47  release_2_0.rst     release run    +1.448 0.000 +0.121 0        0   789,191
+48  release_2_1.rst     metal ECO      +1.447 0.000 +0.121 0        0   789,191
+49  release_2_1.rst     metal ECO      +1.447 0.000 +0.121 0        0   789,191
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -165,4 +168,10 @@ bench read the revision cells as 0) and run 44 passed. Runs 45 and 46 are the
 sign-off of the metal-only trial on the layout of run 44 (metal_trial.rst):
 run 45 passed every check but record, because the trial configuration had
 no row in runs/signoff.csv yet, and run 46 is the same run with --record.
-The release run of the command was not made on the 2.0 layout.
+Run 47 is the release run of the command on the 2.0 layout (SIGNOFF PASS).
+
+Runs 48 and 49 are release 2.1, the metal-only cw change on the layout of
+run 44 (release_2_1.rst). Their slack and hold are the command's
+(``--only frozen,slack,electrical``); overflow and DRC are the metal-only
+router's. Run 48, the first mapping, failed electrical on two nets over the
+slew limit, and run 49, the mapping as committed, passed.
