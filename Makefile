@@ -175,7 +175,8 @@ check-floorplan-final: $(BUILD)/11_final.odb
 	$(FLOW_ENV) $(SPARE_ENV) DEF=$(BUILD)/11_final.def FLOORPLAN_DEF=$(BUILD)/2_scan.def $(PNR) scripts/check_floorplan.tcl
 
 # On a revised layout the check must fail on an untaken spare input of a
-# group with taken cells moved off its tie, and name it. Without the
+# group with taken cells moved off its tie onto a net of the change, and
+# name it. Without the
 # mapping there is no revised layout to test, so the target fails.
 check-floorplan-final-fault: $(BUILD)/11_final.odb
 	@mkdir -p $(BUILD)/faults
@@ -184,7 +185,7 @@ check-floorplan-final-fault: $(BUILD)/11_final.odb
 	! cmp -s $(BUILD)/11_final.def $(BUILD)/faults/unmapped_spare.def
 	! $(FLOW_ENV) SPARE_TAKEN=$(SPARE_MAPPING) DEF=$(BUILD)/faults/unmapped_spare.def FLOORPLAN_DEF=$(BUILD)/2_scan.def \
 		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/faults/unmapped_spare.log 2>&1
-	grep 'spare input spare_tx_22_nor2/B is off the tie of group tx_22, and the mapping does not take it' \
+	grep 'spare input spare_tx_49_xnor2/A is off the tie of group tx_49, and the mapping does not take it' \
 		$(BUILD)/faults/unmapped_spare.log
 
 # The check must fail on a placed DEF with one macro flipped, on one whose

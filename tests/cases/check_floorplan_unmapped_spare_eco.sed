@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # check_floorplan_unmapped_spare_eco.sed
-# Revised layout: unmapped tx_22 nor2 input off its tie
+# Revised layout: an untaken tx_49 xnor2 input off its tie
 # ----------------------------------------------------------------------------
-/^ *- spare_tx_22_lo /s/ ( spare_tx_22_nor2 B )//
-/^ *- spare_tx_22_flop_scan /s/ + USE SIGNAL/ ( spare_tx_22_nor2 B ) + USE SIGNAL/
+/^ *- spare_tx_49_lo /s/ ( spare_tx_49_xnor2 A )//
+/^ *- eco_chip_n /s/ + USE SIGNAL/ ( spare_tx_49_xnor2 A ) + USE SIGNAL/
