@@ -159,3 +159,20 @@ The pin-level bench, now fed from the layout, showed that the first 2.0
 layout brought scan_en to the rx multiplexer 14.65 ns after the pin, which
 broke rule 2's 12 ns margin; the selects now have a held net of their own
 and follow the pin by 1.85 ns (specification, section 3.3).
+
+W1 to W5 of the release 2.1 plan are closed by the runs of the 2.1 layout
+(runs/release_2_1.rst). The metal mode now gives spare outputs nets of their
+own and takes spare inputs off their ties, and sign-off's frozen check and
+goals pass on the 2.1 layout. The router routes a net only as a whole, so
+W1's other fix applies: every sink of the 34 changed nets was timed on both
+layouts, and the two tx reset leaves' recovery checks lost 0.10 and 0.11 ns
+and keep 3.7 ns (W1). The testbench writes cw at S(f, 0) - 1, S(f, 0) and
+S(f, 0) + 1 and checks channels 0 and CHANNELS-1 of the frames around them,
+and checks the drain frame, the rotation of a stopped side and the restart
+against the model, which stores the chip in every slot (W2, W3). The
+floorplan check holds the unused spares to the mix less the cells taken,
+fails on an untaken input moved off its tie, and reports 97 registers
+without a complete group within the reach, worst 179.2 um (W4). Both
+control proofs end NOT-EQUIVALENT at the chip register (W5). The two
+registers' resets cannot be seen at the pins, so the tests do not cover
+them.

@@ -191,7 +191,7 @@ $(ECO_DIR)/$1/src/build/flow/11_final.odb: $(ECO_DIR)/$1/stamps/layout
 	$$(METAL_ENV_COMMON) ECO_DIR=$(ECO_DIR)/$1/src/build/flow METAL_CHANGES=$3 METAL_STEP=store $$(PNR) eco/metal.tcl \
 		> $(ECO_DIR)/$1/metal_store.log 2>&1 || (tail -40 $(ECO_DIR)/$1/metal_store.log; false)
 	grep '^Metal ECO' $(ECO_DIR)/$1/metal_route.log
-	cp $(ECO_BASE)/2_scan.def $(ECO_DIR)/$1/src/build/flow/2_scan.def
+	cp $(ECO_BASE)/2_scan.def $(ECO_BASE)/scan_chains.tsv $(ECO_BASE)/scan_chains.lst $(ECO_DIR)/$1/src/build/flow/
 
 # Stream and netlist
 metal-$1-gds: metal-$1-synth $(ECO_DIR)/$1/src/build/flow/11_final.odb
