@@ -344,7 +344,9 @@ LEF                                   the same statements as release 2.0's, SIZE
                                       figures included; only the order of the two supply pins differs
 scan chains                           unchanged; the two spare flip-flops taken into use stay in
                                       their chains
-clock insertion and skew              unchanged cells and tree; the figures of section 4
+clock insertion and skew              unchanged cells and tree; the clock check of the 2.1 layout gives
+                                      3.321 ns func and 3.399 ns shift (tx, ss) and 0.485 ns skew
+                                      (ring), 3 to 9 ps over section 4's figures
 Liberty views                         arc values moved by 0.027 ns at most, listed below
 ===================================== ==================================================================
 

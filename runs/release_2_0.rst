@@ -27,10 +27,10 @@ or 8 threads, with the flow's routed timing on extracted wires; the layout
 does not depend on the thread count (the clean run's final DEF equals the
 development build's byte for byte).
 
-=== ===================================== =========== ================================
+=== ============================================ =========== ================================
 Run Layout                                       Worst setup What it decided
                                                  and hold
-=== ===================================== =========== ================================
+=== ============================================ =========== ================================
 36  release 1.2 function and revision cells,     +0.884      the new RTL closes as 1.2 did;
     no spares                                    +0.116      the LEF keeps 1.2's pins
 37  185 spare groups, gated spare flops in every +1.401      gated spares over the whole band
@@ -47,7 +47,7 @@ Run Layout                                       Worst setup What it decided
                                                  +0.125      the flop tree: 15.5 ns
 42  the selects held (dont_touch) along the      +1.258      rx select 1.85 ns after the
     scan_clk runs                                +0.112      pin; every own check passes
-=== ===================================== =========== ================================
+=== ============================================ =========== ================================
 
 Run 43 was the first ``make signoff SIGNOFF_ARGS=--record`` of a clean
 checkout (commit 6a238c1, layout of run 42). The command ended SIGNOFF PASS,

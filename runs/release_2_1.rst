@@ -34,6 +34,11 @@ spread chip gate         -                 last_chip' = (code_bit ^ command_bit)
 
 The base is build/flow/11_final.def of the main build, the release 2.0
 layout of the sign-off run 44 (byte for byte, as the build is repeatable).
+The picture below is the 2.1 layout of run 50 with the 17 taken cells marked
+in red, north of the macro row between x 1,500 and 2,900 um.
+
+.. image:: release_2_1_taken.png
+   :width: 900
 
 2 Mapping
 =========
@@ -228,3 +233,154 @@ cell in every report, and failed although the proof was NOT-EQUIVALENT: its
 report names the differing register instead. The script now takes either.
 The script fails on the proof's own EQUIVALENT report and on a register
 outside the cone.
+
+5 Own checks on the 2.1 layout
+==============================
+
+``make metal-release_2_1-checks`` builds the copy's views and runs every own
+check of the base in the copy, on the 2.1 layout and its routed netlist. The
+lines of run 50 were::
+
+    CLOCK CHECK PASS: build/flow/11_final.def
+    FLOORPLAN CHECK PASS: build/flow/11_final.def
+    Spares after the ECO: 97 registers in all without a complete group within 110 um, worst distance 179.2 um
+      spare input spare_tx_49_xnor2/A is off the tie of group tx_49, and the mapping does not take it
+    clock-pins-sim: keep passes
+    LATENCY PASS: 9 cycles, spread 0; inverted 9 cycles, spread 0; cw 9 cycles, spread 0
+    VIEWS CHECK PASS
+    sram-margin: 0 of 636 scaled port checks negative, see build/flow/reports/sram_margin.tsv
+    FileNotFoundError: [Errno 2] No such file or directory: 'build/flow/scan_chains.tsv'
+
+The scan shift simulation could not run in that make: the copy's flow folder
+lacked the scan chain lists, which the metal-only layout step did not copy
+from the base (the functional ECO writes its own). The recipe now copies
+them, as commit 4adbc29 and later do, and the same two steps run on the
+same checkout and build after the lists were copied as the recipe does
+passed::
+
+    SCAN PASS 40 chains, 17794 flops, longest 467, 579 bits a chain in 1046 cycles
+    XCHECK PASS 2447 tx, 2296 rx and 598 ring cycles checked, 17 flits
+
+So every own check passed on the 2.1 layout, but not all within the one
+clean make; a clean ``make signoff`` of a commit with the fixed recipe was
+not run in this session.
+
+The clock check of the 2.1 layout gives 3.321 ns func and 3.399 ns shift
+insertion (tx, ss) and 0.485 ns skew (ring), 3 to 9 ps over the 2.0 layout's
+on an unchanged tree. The Liberty views moved by as little on ports away
+from the change (integration notes, section 12). The cause was not
+analysed.
+
+The floorplan check reads the ECO's mapping (reports/metal_mapping.tsv) and
+holds every unused spare cell to its group's mix less the cells taken. Its
+failing case (tests/cases/check_floorplan_unmapped_spare_eco.sed) moves an
+untaken input of group 49, spare_tx_49_xnor2/A, off the tie onto eco_chip_n,
+and the check fails and names it. A first version of the case moved a pin
+of group 22, which the committed mapping does not touch; there the sed found
+no line to change in the base DEF's wrapped net entry, and the check passed,
+so the case was moved to a group that the change rewrote. The check's
+figure for the registers that lost full-mix coverage is below; on the 2.0
+layout the 2.0 rule stands, and it passed there in the same run.
+
+========= ======================= ========================= =====================
+Domain    Spare cells left        Spare flops left          Registers without a
+                                  (ungated, gated)          complete group in reach
+========= ======================= ========================= =====================
+tx        775 of 792              42, 22 of 43, 23          97, worst 179.2 um
+rx        1,116 of 1,116          62, 31                    0
+ring      312 of 312              26, 0                     0
+========= ======================= ========================= =====================
+
+The testbench of the copy (the model and its cw tests) passed every run in
+both simulators, and the command's bench, coverage and mutant checks on the
+copy passed (lines 99.6%, branches 99.0%, mutants 27 of 30 and 20 of 20).
+No drawn mutant fell in the cw logic. Of six cw mutants made by hand in a
+scratch copy, the tests caught the frame register loading one edge late,
+loading in every cycle and storing 0 only in valid slots; the two without
+the reset of cw_q or cw_frame_q survive, because every start writes
+TX_CONTROL and a tx reset clears every channel, so no test at the pins can
+show them. The outcome of the sixth was not recorded.
+
+6 Sign-off
+==========
+
+Run 50 was one ``make signoff SIGNOFF_ARGS=--record`` of a clean checkout
+of commit 17eab98, which built release 2.0 from synthesis, signed it off,
+ran its own checks (all passed), made release 2.1 and signed it off. It took
+122 minutes and exited 2, because of the scan simulation of section 5. The
+command's lines for release 2.1 were::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  frozen       6 of 6 items passed, 284 s
+    PASS  slack        66 of 66 items passed, 425 s
+    PASS  lvs          11 of 11 items passed, 1172 s
+    PASS  drc          3 of 3 items passed, 2060 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 4 s
+    SIGNOFF PASS prut_rcg_2_1: 32 passed; not applicable: levels, record
+
+and for release 2.0 ``SIGNOFF PASS prut_rcg: 31 passed; not applicable:
+frozen, levels, record``. The frozen check found no change to base_layers,
+ports, pins, pin order, outline or clock tree, and the goals gave 0 cells
+added, removed, moved and resized, and 33 nets rerouted against the bound
+of 34. The net not counted is likely _01078_, a one-pin net without wiring
+before and after, which the trial's count also left out. The release 2.1 figures against release 2.0's are:
+
+========================= =========== ===========
+Figure                    2.0         2.1
+========================= =========== ===========
+setup slack, ns           +1.448      +1.447
+hold slack, ns            +0.121      +0.121
+power, mW                 136.86      137.25
+wire length, um           3,658,170   3,662,720
+timed endpoints           159,408     159,420
+cells of the synthesis    35,785      35,705
+========================= =========== ===========
+
+The power figure comes from the copy's workload run, whose stimulus the cw
+tests changed. The synthesis figure is that of the patched copy, which the
+command compares with the layout's netlist; the layout keeps release 2.0's
+cells.
+
+@RELEASE@
+
+7 Left from release 2.0
+=======================
+
+The release run of the command on the 2.0 layout passed (run 47,
+runs/release_2_0.rst, section 7).
+
+The low phase at the registers was measured on the 2.0 trees, which 2.1
+keeps, with ``make low-phase`` (scripts/low_phase.tcl, one corner a session,
+late arrivals with the 5% derate). It is shorter than half a period by up
+to 0.87 ns at ss (func, ungated rx tree, 0.28 ns of it from the OCC
+multiplexer), 0.73 ns in shift mode and 0.29 ns at ff; the shortest low
+phase is 5.42 ns. The specification (section 3.3) now gives these figures in
+place of release 1.1's 0.46 ns. The script fails on a missing SPEF and on a
+SPEF whose nets do not match the layout (``make low-phase-fault``).
+
+ring_out_data's clock-to-output grew by 1.975 ns at ss from release 1.2 to
+2.0, in bit 12. Its register u_ring.flit_exit_q[14] sits 3,516 um from the
+east pin, 78 um nearer than in release 1.2 (rebuilt from its commit for the
+comparison), and the repair inverters account for 2.14 ns of the change:
+twelve inv_2 and inv_4 about 300 um apart in 2.0 against four inv_8 and
+inv_6 about 900 um apart before. Bypassing one inverter pair by metal would
+save an estimated 0.28 ns within the slew limit, and more needs new or
+larger cells, so the ECO leaves the path, which has 21.3 ns of slack
+(integration notes, section 12).
+
+8 Not done
+==========
+
+* The router could not route a branch onto a net's held wiring, so every
+  net that gained a load was routed as a whole (section 3).
+* The resets of cw_q and cw_frame_q cannot be seen at the pins, and no test
+  covers them (section 5).
+* The few-ps moves of the clock check and the Liberty views on unchanged
+  nets were not analysed.
+* One clean ``make signoff`` with every own check passing in that one make
+  was not run on the final commit (section 5).
+* The layout picture of the taken cells is runs/release_2_1_taken.png, made
+  by ``make release-2-1-image`` steps on run 50's layout.

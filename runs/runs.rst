@@ -69,6 +69,8 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 47  release_2_0.rst     release run    +1.448 0.000 +0.121 0        0   789,191
 48  release_2_1.rst     metal ECO      +1.447 0.000 +0.121 0        0   789,191
 49  release_2_1.rst     metal ECO      +1.447 0.000 +0.121 0        0   789,191
+50  release_2_1.rst     GDS, sign-off  +1.447 0.000 +0.121 0        0   789,191
+51  release_2_1.rst     release run    +1.447 0.000 +0.121 0        0   789,191
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -174,4 +176,10 @@ Runs 48 and 49 are release 2.1, the metal-only cw change on the layout of
 run 44 (release_2_1.rst). Their slack and hold are the command's
 (``--only frozen,slack,electrical``); overflow and DRC are the metal-only
 router's. Run 48, the first mapping, failed electrical on two nets over the
-slew limit, and run 49, the mapping as committed, passed.
+slew limit, and run 49, the mapping as committed, passed. Run 50 is one
+clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of commit 17eab98,
+which signed off release 2.0 and release 2.1 (SIGNOFF PASS on each); the row
+gives the 2.1 layout. Its make exited 2 because the scan simulation of the
+2.1 copy lacked its chain lists; it passed on the same build once the
+recipe's fix was applied. Run 51 is the release run of the command on the
+2.1 layout.
