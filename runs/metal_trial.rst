@@ -55,7 +55,7 @@ on the trial layout is in section 3.
 3 Proof and sign-off
 ====================
 
-eqcheck proved the trial netlist equal to the copy's RTL (revision 0x21).
+The equivalence checker proved the trial netlist equal to the copy's RTL (revision 0x21).
 As a control, the unchanged release 2.0 netlist against the same RTL ended
 NOT-EQUIVALENT (exit 1) with the read multiplexer's gates as suspects, so
 the proof sees the change.
