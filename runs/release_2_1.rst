@@ -344,7 +344,21 @@ tests changed. The synthesis figure is that of the patched copy, which the
 command compares with the layout's netlist; the layout keeps release 2.0's
 cells.
 
-@RELEASE@
+Run 51 was ``signoff run signoff/prut_rcg_2_1.toml --release`` in the same
+checkout after run 50, with the records that run 50 wrote. It took 37
+minutes and ended SIGNOFF PASS::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 310 s
+    PASS  mutants      2 of 2 items passed, 935 s
+    PASS  lvs          11 of 11 items passed, 1142 s
+    PASS  drc          3 of 3 items passed, 2211 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 4 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS prut_rcg_2_1: 33 passed; not applicable: levels
+
+The release run of release 2.0 is run 47 (runs/release_2_0.rst, section 7).
 
 7 Left from release 2.0
 =======================
