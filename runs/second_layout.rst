@@ -3,9 +3,9 @@
 .. Open layout items of the first layout, and their fixes
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 Second layout: open items of the first
-=====================================
+======================================
 
 1 Run
 =====
@@ -140,16 +140,16 @@ wire takes two of the ten met3 tracks of a cell row. The layer shares kept
 back are now 0.20, 0.20, 0.00 and 0.10 on met1 to met4, set in the global
 route step only. The overflow of each run is listed below.
 
-================================================ ========
-Change                                           Overflow
-================================================ ========
-First layout                                     323
-Face blockages 30 um deep under the pins         218
-Full faces, 40 um, met3 share 0.12               13
-Blockages on north faces as well (taken out)     32
+================================================= ========
+Change                                            Overflow
+================================================= ========
+First layout                                      323
+Face blockages 30 um deep under the pins          218
+Full faces, 40 um, met3 share 0.12                13
+Blockages on north faces as well (taken out)      32
 Mouth rows cut, trunks apart, shares 0.25 to 0.15 12
-Shares 0.20, 0.20, 0.00, 0.10                    0
-================================================ ========
+Shares 0.20, 0.20, 0.00, 0.10                     0
+================================================= ========
 
 Shares of 0.25 to 0.40 on met1 still left 6 to 24 single tracks over, on
 edges that had free tracks (GRT-9010), at the side pins of the channels. The
