@@ -281,4 +281,33 @@ $(RELEASE_2_1)/images/taken_cells.png: $(RELEASE_2_1_FLOW)/11_final.odb eco/imag
 release-2-1-signoff:
 	signoff run signoff/prut_rcg_2_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/release_2_1
 
-.PHONY: metal-trial-signoff release-2-1 release-2-1-controls release-2-1-signoff release-2-1-image
+# ------------------------------------------------------- 2.0 read back ---
+# The 2.0 layout read back from its own DEF into a new database, as the
+# metal ECO stores its layout, then extracted, written as the ss Liberty
+# view and clock-checked. Its differences from the 2.0 views are those of
+# the read-back alone, and its differences from the 2.1 views those of the
+# ECO's wiring.
+READBACK     := build/readback
+READBACK_LIB := $(READBACK)/views/prut_rcg_func_ss_100C_1v60.lib
+
+release-2-1-readback: $(ECO_BASE)/11_final.def build/views/prut_rcg_func_ss_100C_1v60.lib metal-release_2_1-views
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)/views
+	cp $(ECO_BASE)/11_final.def $(READBACK)/11_final.def
+	$(METAL_ENV_COMMON) ECO_DIR=$(READBACK) METAL_STEP=store $(PNR) eco/metal.tcl \
+		> $(READBACK)/store.log 2>&1 || (tail -20 $(READBACK)/store.log; false)
+	$(METAL_ENV_COMMON) FLOW_DIR=$(READBACK) VIEWS_DIR=$(READBACK)/views VIEW=parasitics $(PNR) flow/write_views.tcl \
+		> $(READBACK)/parasitics.log 2>&1 || (tail -20 $(READBACK)/parasitics.log; false)
+	$(METAL_ENV_COMMON) FLOW_DIR=$(READBACK) VIEWS_DIR=$(READBACK)/views VIEW_SDC_DIR=$(VIEWS_SDC_DIR) \
+		CORNER=ss_100C_1v60 VIEW=liberty $(PNR) flow/write_views.tcl \
+		> $(READBACK)/liberty.log 2>&1 || (tail -20 $(READBACK)/liberty.log; false)
+	$(METAL_ENV_COMMON) SPEF_SS=$(READBACK)/views/prut_rcg_ss_100C_1v60.spef SPEF_FF=$(READBACK)/views/prut_rcg_ff_n40C_1v95.spef \
+		DEF=$(ECO_BASE)/11_final.def REPORT=$(READBACK)/clock_check.tsv $(PNR) scripts/clock_check.tcl \
+		> $(READBACK)/clock_check.log 2>&1 || (tail -20 $(READBACK)/clock_check.log; false)
+	sed -n '/^Clock insertion/,/^$$/p' $(READBACK)/clock_check.log
+	python3 scripts/lib_changes.py $(VIEWS_DIR)/prut_rcg_func_ss_100C_1v60.lib $(READBACK_LIB) > $(READBACK)/lib_readback.tsv
+	python3 scripts/lib_changes.py $(READBACK_LIB) $(RELEASE_2_1)/work/views/prut_rcg_func_ss_100C_1v60.lib > $(READBACK)/lib_eco.tsv
+	@echo "Liberty at ss, read back minus 2.0:"; sed -n 2,8p $(READBACK)/lib_readback.tsv
+	@echo "Liberty at ss, 2.1 minus read back:"; sed -n 2,4p $(READBACK)/lib_eco.tsv
+
+.PHONY: metal-trial-signoff release-2-1 release-2-1-controls release-2-1-signoff release-2-1-image release-2-1-readback
