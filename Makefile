@@ -318,6 +318,30 @@ clock-check-fault: $(FINAL).odb
 		> $(BUILD)/faults/removed_trunk.log 2>&1
 	grep 'clock pins trace to no clock root' $(BUILD)/faults/removed_trunk.log
 
+# The clock check on wires extracted with the kit's cut resistances, which
+# the sign-off command also uses, in place of the platform's estimate values
+# that the flow's databases carry
+KIT_CUTS := $(BUILD)/kit_cuts
+
+clock-check-kit-cuts: $(FINAL).odb
+	@mkdir -p $(KIT_CUTS)
+	$(FLOW_ENV) ODB=$(FINAL).odb OUT_DIR=$(KIT_CUTS) $(PNR) scripts/extract_kit_cuts.tcl > $(KIT_CUTS)/extract.log 2>&1 \
+		|| (tail -20 $(KIT_CUTS)/extract.log; false)
+	grep '^Cut ' $(KIT_CUTS)/extract.log
+	$(FLOW_ENV) SPEF_SS=$(KIT_CUTS)/ss.spef SPEF_FF=$(KIT_CUTS)/ff.spef DEF=$(FINAL).def REPORT=$(KIT_CUTS)/clock_check.tsv \
+		$(PNR) scripts/clock_check.tcl > $(KIT_CUTS)/clock_check.log 2>&1; status=$$?; \
+		sed -n '/^Clock insertion/,$$p' $(KIT_CUTS)/clock_check.log; exit $$status
+
+# The extraction must stop on a technology file that lacks a cut
+clock-check-kit-cuts-fault: $(FINAL).odb
+	@mkdir -p $(BUILD)/faults
+	sed '/^[[:space:]]*contact[[:space:]]*via3[[:space:]]/d' $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech > $(BUILD)/faults/no_via3.tech
+	! $(FLOW_ENV) ODB=$(FINAL).odb OUT_DIR=$(BUILD)/faults/kit_cuts CUT_TECH=$(BUILD)/faults/no_via3.tech \
+		$(PNR) scripts/extract_kit_cuts.tcl > $(BUILD)/faults/no_via3.log 2>&1
+	grep 'cut resistances found for mcon via via2 via4 only' $(BUILD)/faults/no_via3.log
+
+.PHONY: clock-check-kit-cuts clock-check-kit-cuts-fault
+
 # --------------------------------------------------------------- Low phase ---
 # Shortening of the low and high phase at every register and SRAM clock pin,
 # per domain, tree and mode, on the extracted wires. Each corner runs in a
