@@ -346,7 +346,8 @@ scan chains                           unchanged; the two spare flip-flops taken 
                                       their chains
 clock insertion and skew              unchanged cells and tree; the clock check of the 2.1 layout gives
                                       3.321 ns func and 3.399 ns shift (tx, ss) and 0.485 ns skew
-                                      (ring), 3 to 9 ps over section 4's figures
+                                      (ring), 3 to 9 ps over section 4's figures, from the
+                                      cut resistances of the database (below)
 Liberty views                         arc values moved by 0.027 ns at most, listed below
 ===================================== ==================================================================
 
@@ -367,8 +368,27 @@ clock tree paths of rx_clk and ring_clk          +0.006    +0.008    +0.006
 tx_out_i, tx_out_q, tx_out_valid clock to output +0.006    +0.005    +0.004
 ================================================ ========= ========= =========
 
-No changed net was found on these ports' paths, and the cause of these
-small changes was not analysed.
+These moves come from the cut resistances held in the database, not from
+the ECO's wiring. Every stage of the flow applies the layout platform's
+estimate values, which the database keeps (via3 at 0.377 ohm), and
+extraction takes them from there. The metal-only ECO stores its layout by
+reading the patched DEF into a new database, which holds no cut resistance,
+so extraction falls back on its own figures. The 2.0 layout read back from
+its DEF in the same way, with no change, gives release 2.1's clock figures
+exactly and, at ss, every arc group of the table above within 1 ps of
+release 2.1, except ring_out_data (``make release-2-1-readback``). One
+unchanged clock net, clock_rx_free_0we1x, extracts at 290.8 ohm with the
+platform's values, 410.3 ohm read back and 436.6 ohm with the kit's values
+(via3 at 3.41 ohm), in either database. ring_out_data's clock to output is
+8 ps later in release 2.1 than read back, while its worst path at ss is the
+same to 0.3 ps in both; the rest was not traced.
+
+The sign-off command sets the kit's cut resistances itself, so neither
+release's views hold exactly the parasitics that it timed. With the kit's
+values, the clock check of the 2.0 layout gives 3.328 ns func and 3.407 ns
+shift insertion (tx, ss) and 0.486 ns skew (ring), 6 to 13 ps over section
+4's figures and within the limits (``make clock-check-kit-cuts``). The views
+were not written again with those values.
 
 ring_out_data. Its clock-to-output at ss grew by 1.975 ns from release 1.2
 to 2.0 (section 11), in one bit, ring_out_data[12]. Its register,

@@ -267,9 +267,65 @@ not run in this session.
 
 The clock check of the 2.1 layout gives 3.321 ns func and 3.399 ns shift
 insertion (tx, ss) and 0.485 ns skew (ring), 3 to 9 ps over the 2.0 layout's
-on an unchanged tree. The Liberty views moved by as little on ports away
-from the change (integration notes, section 12). The cause was not
-analysed.
+on an unchanged tree, and the Liberty views moved by up to 0.027 ns on ports
+away from the change (integration notes, section 12). The DEFs of the two
+layouts differ in the 34 changed nets alone, yet the extracted capacitance
+of 1,917 other nets differs, and so does the resistance of unchanged clock
+nets: clock_rx_free_0we1x, with the same wiring, extracts at 290.8 ohm in
+2.0 and 410.3 ohm in 2.1. The 2.1 database is read from the patched DEF in
+a session of its own (section 3), while 2.0's comes from the flow. Run 52,
+``make release-2-1-readback``, reads the 2.0 DEF back in the same way with
+no change, extracts it and writes the ss Liberty view::
+
+    func     ss      tx     tx_clk      6561      3.321   0.366 pass
+    shift    ss      tx     scan_clk    6561      3.399   0.366 pass
+    func     ss      ring   ring_clk     979      2.531   0.485 pass
+    Liberty at ss, read back minus 2.0:
+    rx_in_valid     rx_clk  hold_rising     +0.027
+    rx_in_valid     rx_clk  setup_rising    -0.025
+    Liberty at ss, 2.1 minus read back:
+    ring_out_data   ring_clk        rising_edge     +0.008
+    tx_clk  tx_clk  minimum_period  +0.001
+
+The read-back alone gives every clock figure of 2.1 and, at ss, every
+Liberty move but ring_out_data's 8 ps, whose worst path is the same to
+0.3 ps on both. In rx_in_valid's hold check, the capture clock at
+u_rx.u_sequencer.input_valid_q arrives 26 ps later on the read-back, most
+of it in the wires of clock_rx_free_0w and clock_rx_free_0we1x.
+
+The wiring of these nets is the same in both databases, and so are their
+via masters. The difference is in the technology: each stage of the flow
+applies the layout platform's estimate RC values, and the database keeps
+their cut resistances (mcon 9.249, via 4.5, via2 3.369, via3 0.377 and via4
+0.006 ohm), which extraction then uses. The read-back database holds no cut
+resistance. Extracting clock_rx_free_0we1x from either database, in sessions
+run by hand with the flow's ss rules, gives:
+
+========================================== ==========
+Cut resistances at extraction              Resistance
+========================================== ==========
+the flow's database as stored (platform)   290.8 ohm
+the read-back database as stored (none)    410.3 ohm
+either database with the platform's values 290.8 ohm
+either database with the kit's values      436.6 ohm
+========================================== ==========
+
+The kit's nominal values (its Magic technology file: via2 and via3 3.41,
+via4 0.38 ohm) are the ones that the sign-off command sets, and its own
+extraction of this net gave 443.0 ohm on the 2.0 layout. The platform's via3
+value is a ninth of the kit's. ``make clock-check-kit-cuts`` (run 53)
+extracts the 2.0 layout with the kit's values and runs the clock check::
+
+    Cut via3    0.3766 ohm in the database,   3.4100 ohm from the kit
+    func     ss      tx     tx_clk      6561      3.328   0.366 pass
+    shift    ss      tx     scan_clk    6561      3.407   0.366 pass
+    func     ss      ring   ring_clk     979      2.536   0.486 pass
+
+so the insertion and skew limits hold with the kit's cut resistances, with
+93 ps to spare in shift mode. Its failing case drops via3 from a copy of the
+technology file, and the extraction stops and names the cuts it found. The
+flow's own extraction, the own checks and the views of both releases still
+use the database's values; they were not run again with the kit's.
 
 The floorplan check reads the ECO's mapping (reports/metal_mapping.tsv) and
 holds every unused spare cell to its group's mix less the cells taken. Its
@@ -392,8 +448,10 @@ larger cells, so the ECO leaves the path, which has 21.3 ns of slack
   net that gained a load was routed as a whole (section 3).
 * The resets of cw_q and cw_frame_q cannot be seen at the pins, and no test
   covers them (section 5).
-* The few-ps moves of the clock check and the Liberty views on unchanged
-  nets were not analysed.
+* The flow's extraction, own checks and views use the cut resistances
+  that the database holds (the platform's estimates, or none after the
+  ECO's read-back), not the kit's; only the clock check was run with the
+  kit's values (section 5).
 * One clean ``make signoff`` with every own check passing in that one make
   was not run on the final commit (section 5).
 * The layout picture of the taken cells is runs/release_2_1_taken.png, made
