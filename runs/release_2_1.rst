@@ -322,7 +322,8 @@ extracts the 2.0 layout with the kit's values and runs the clock check::
     func     ss      ring   ring_clk     979      2.536   0.486 pass
 
 so the insertion and skew limits hold with the kit's cut resistances, with
-93 ps to spare in shift mode. Its failing case drops via3 from a copy of the
+93 ps to spare in shift mode. The same script and clock check, run by hand on the 2.1
+layout, give the same figures, but for 1 ps less at ff (func, tx). Its failing case drops via3 from a copy of the
 technology file, and the extraction stops and names the cuts it found. The
 flow's own extraction, the own checks and the views of both releases still
 use the database's values; they were not run again with the kit's.
