@@ -188,3 +188,12 @@ It took 29 minutes and ended SIGNOFF PASS, record included::
 Its figures equal run 44's: setup +1.448 ns, hold +0.121 ns, power
 136.86 mW, 35,785 cells. The release run of release 2.1's sign-off, which
 builds this layout again, is in runs/release_2_1.rst.
+
+Run 56 repeated the release run in the checkout of run 54 (commit 70f7265,
+runs/release_2_1.rst, section 6), whose 2.0 figures equal run 44's. It
+took 30 minutes and ended the same way::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1809 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS prut_rcg: 32 passed; not applicable: frozen, levels

@@ -239,31 +239,24 @@ outside the cone.
 
 ``make metal-release_2_1-checks`` builds the copy's views and runs every own
 check of the base in the copy, on the 2.1 layout and its routed netlist. The
-lines of run 50 were::
+lines of run 54 (section 6) were::
 
     CLOCK CHECK PASS: build/flow/11_final.def
-    FLOORPLAN CHECK PASS: build/flow/11_final.def
     Spares after the ECO: 97 registers in all without a complete group within 110 um, worst distance 179.2 um
+    FLOORPLAN CHECK PASS: build/flow/11_final.def
       spare input spare_tx_49_xnor2/A is off the tie of group tx_49, and the mapping does not take it
     clock-pins-sim: keep passes
     LATENCY PASS: 9 cycles, spread 0; inverted 9 cycles, spread 0; cw 9 cycles, spread 0
     VIEWS CHECK PASS
     sram-margin: 0 of 636 scaled port checks negative, see build/flow/reports/sram_margin.tsv
-    FileNotFoundError: [Errno 2] No such file or directory: 'build/flow/scan_chains.tsv'
-
-The scan shift simulation could not run in that make: the copy's flow folder
-lacked the scan chain lists, which the metal-only layout step did not copy
-from the base (the functional ECO writes its own). The recipe now copies
-them, as commit 4adbc29 and later do, and the same two steps run on the
-same checkout and build after the lists were copied as the recipe does
-passed::
-
     SCAN PASS 40 chains, 17794 flops, longest 467, 579 bits a chain in 1046 cycles
     XCHECK PASS 2447 tx, 2296 rx and 598 ring cycles checked, 17 flits
 
-So every own check passed on the 2.1 layout, but not all within the one
-clean make; a clean ``make signoff`` of a commit with the fixed recipe was
-not run in this session.
+In run 50 the scan shift simulation could not run, because the copy's flow
+folder lacked the scan chain lists, which the metal-only layout step did not
+copy from the base (the functional ECO writes its own). The recipe copies
+them from commit 4adbc29 on, and in run 54 every own check passed within the
+one make.
 
 The clock check of the 2.1 layout gives 3.321 ns func and 3.399 ns shift
 insertion (tx, ss) and 0.485 ns skew (ring), 3 to 9 ps over the 2.0 layout's
@@ -273,9 +266,10 @@ layouts differ in the 34 changed nets alone, yet the extracted capacitance
 of 1,917 other nets differs, and so does the resistance of unchanged clock
 nets: clock_rx_free_0we1x, with the same wiring, extracts at 290.8 ohm in
 2.0 and 410.3 ohm in 2.1. The 2.1 database is read from the patched DEF in
-a session of its own (section 3), while 2.0's comes from the flow. Run 52,
-``make release-2-1-readback``, reads the 2.0 DEF back in the same way with
-no change, extracts it and writes the ss Liberty view::
+a session of its own (section 3), while 2.0's comes from the flow. Runs 52
+and 53 ran on a build whose 2.0 and 2.1 DEFs equal run 54's byte for byte.
+Run 52, ``make release-2-1-readback``, reads the 2.0 DEF back in the same
+way with no change, extracts it and writes the ss Liberty view::
 
     func     ss      tx     tx_clk      6561      3.321   0.366 pass
     shift    ss      tx     scan_clk    6561      3.399   0.366 pass
@@ -312,7 +306,7 @@ either database with the kit's values      436.6 ohm
 
 The kit's nominal values (its Magic technology file: via2 and via3 3.41,
 via4 0.38 ohm) are the ones that the sign-off command sets, and its own
-extraction of this net gave 443.0 ohm on the 2.0 layout. The platform's via3
+extraction of this net gave 443.0 ohm on both layouts in run 54. The platform's via3
 value is a ninth of the kit's. ``make clock-check-kit-cuts`` (run 53)
 extracts the 2.0 layout with the kit's values and runs the clock check::
 
@@ -361,29 +355,35 @@ show them. The outcome of the sixth was not recorded.
 6 Sign-off
 ==========
 
-Run 50 was one ``make signoff SIGNOFF_ARGS=--record`` of a clean checkout
-of commit 17eab98, which built release 2.0 from synthesis, signed it off,
-ran its own checks (all passed), made release 2.1 and signed it off. It took
-122 minutes and exited 2, because of the scan simulation of section 5. The
-command's lines for release 2.1 were::
+Run 54 was one ``make signoff SIGNOFF_ARGS=--record`` of a clean checkout
+of commit 70f7265, which built release 2.0 from synthesis, signed it off,
+ran its own checks, made release 2.1, proved it with its two controls, timed
+its changed paths, ran its own checks and signed it off. Every step passed,
+and the make exited 0 after 93 minutes. The command's lines for release 2.1
+were::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  rebuilt      4 of 4 items passed, 1 s
-    PASS  equiv        6 of 6 items passed, 158 s
-    PASS  frozen       6 of 6 items passed, 284 s
-    PASS  slack        66 of 66 items passed, 425 s
-    PASS  lvs          11 of 11 items passed, 1172 s
-    PASS  drc          3 of 3 items passed, 2060 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 142 s
+    PASS  frozen       6 of 6 items passed, 227 s
+    PASS  slack        66 of 66 items passed, 285 s
+    PASS  lvs          11 of 11 items passed, 884 s
+    PASS  drc          3 of 3 items passed, 1534 s
     PASS  goals        12 of 12 items passed, 0 s
     PASS  faults       1 of 1 items passed, 4 s
     SIGNOFF PASS prut_rcg_2_1: 32 passed; not applicable: levels, record
 
 and for release 2.0 ``SIGNOFF PASS prut_rcg: 31 passed; not applicable:
-frozen, levels, record``. The frozen check found no change to base_layers,
+frozen, levels, record``. Every figure that the command wrote to
+runs/signoff.csv equals run 50's, which came from commit 17eab98 and made the
+same layouts, but whose make exited 2 on the scan simulation of section 5.
+A first start of run 54, on commit d635dbb, was ended after release 2.0's
+sign-off when a scratch script filled the disk, and is not counted. The frozen check found no change to base_layers,
 ports, pins, pin order, outline or clock tree, and the goals gave 0 cells
 added, removed, moved and resized, and 33 nets rerouted against the bound
 of 34. The net not counted is likely _01078_, a one-pin net without wiring
-before and after, which the trial's count also left out. The release 2.1 figures against release 2.0's are:
+before and after, which the trial's count also left out. The release 2.1
+figures against release 2.0's are:
 
 ========================= =========== ===========
 Figure                    2.0         2.1
@@ -401,26 +401,28 @@ tests changed. The synthesis figure is that of the patched copy, which the
 command compares with the layout's netlist; the layout keeps release 2.0's
 cells.
 
-Run 51 was ``signoff run signoff/prut_rcg_2_1.toml --release`` in the same
-checkout after run 50, with the records that run 50 wrote. It took 37
+Run 55 was ``signoff run signoff/prut_rcg_2_1.toml --release`` in the
+checkout of run 54, after it, with the records that run 54 wrote. It took 32
 minutes and ended SIGNOFF PASS::
 
     PASS  rebuilt      4 of 4 items passed, 1 s
-    PASS  frozen       6 of 6 items passed, 310 s
-    PASS  mutants      2 of 2 items passed, 935 s
-    PASS  lvs          11 of 11 items passed, 1142 s
-    PASS  drc          3 of 3 items passed, 2211 s
+    PASS  frozen       6 of 6 items passed, 325 s
+    PASS  mutants      2 of 2 items passed, 836 s
+    PASS  lvs          11 of 11 items passed, 1106 s
+    PASS  drc          3 of 3 items passed, 1914 s
     PASS  goals        12 of 12 items passed, 0 s
     PASS  faults       1 of 1 items passed, 4 s
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS prut_rcg_2_1: 33 passed; not applicable: levels
 
-The release run of release 2.0 is run 47 (runs/release_2_0.rst, section 7).
+Run 51, the same release run in run 50's checkout, had ended the same way.
+The release runs of release 2.0 are run 47 and run 56 (runs/release_2_0.rst,
+section 7).
 
 7 Left from release 2.0
 =======================
 
-The release run of the command on the 2.0 layout passed (run 47,
+The release run of the command on the 2.0 layout passed (runs 47 and 56,
 runs/release_2_0.rst, section 7).
 
 The low phase at the registers was measured on the 2.0 trees, which 2.1
@@ -453,7 +455,6 @@ larger cells, so the ECO leaves the path, which has 21.3 ns of slack
   that the database holds (the platform's estimates, or none after the
   ECO's read-back), not the kit's; only the clock check was run with the
   kit's values (section 5).
-* One clean ``make signoff`` with every own check passing in that one make
-  was not run on the final commit (section 5).
 * The layout picture of the taken cells is runs/release_2_1_taken.png, made
-  by ``make release-2-1-image`` steps on run 50's layout.
+  by ``make release-2-1-image`` steps on run 50's layout, whose DEF run 54
+  reproduced byte for byte.

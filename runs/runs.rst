@@ -71,6 +71,11 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 49  release_2_1.rst     metal ECO      +1.447 0.000 +0.121 0        0   789,191
 50  release_2_1.rst     GDS, sign-off  +1.447 0.000 +0.121 0        0   789,191
 51  release_2_1.rst     release run    +1.447 0.000 +0.121 0        0   789,191
+52  release_2_1.rst     read-back      n/a    n/a   n/a    n/a      n/a 789,191
+53  release_2_1.rst     kit-cut clocks n/a    n/a   n/a    n/a      n/a 789,191
+54  release_2_1.rst     GDS, sign-off  +1.447 0.000 +0.121 0        0   789,191
+55  release_2_1.rst     release run    +1.447 0.000 +0.121 0        0   789,191
+56  release_2_0.rst     release run    +1.448 0.000 +0.121 0        0   789,191
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -183,3 +188,14 @@ gives the 2.1 layout. Its make exited 2 because the scan simulation of the
 2.1 copy lacked its chain lists; it passed on the same build once the
 recipe's fix was applied. Run 51 is the release run of the command on the
 2.1 layout.
+
+Runs 52 and 53 measured the 2.0 and 2.1 layouts without changing them: run
+52 read the 2.0 layout back from its DEF as the metal-only ECO stores its
+layout, and run 53 ran the clock check on wires extracted with the kit's cut
+resistances (release_2_1.rst, section 5). Run 54 is one clean-checkout
+``make signoff SIGNOFF_ARGS=--record`` of commit 70f7265, in which both
+configurations gave SIGNOFF PASS and every own check passed on both
+layouts; its make exited 0, and its layouts and figures equal run 50's. A
+first start of it on commit d635dbb was ended by a full disk and is not
+counted. Runs 55 and 56 are the release runs of the command on the 2.1 and
+2.0 layouts of run 54.
