@@ -456,5 +456,6 @@ larger cells, so the ECO leaves the path, which has 21.3 ns of slack
   ECO's read-back), not the kit's; only the clock check was run with the
   kit's values (section 5).
 * The layout picture of the taken cells is runs/release_2_1_taken.png, made
-  by ``make release-2-1-image`` steps on run 50's layout, whose DEF run 54
-  reproduced byte for byte.
+  by ``make release-2-1-image`` steps on run 50's layout; run 54 gave the
+  same figures, and its DEFs equal those of the build that runs 52 and 53
+  used, but the picture was not drawn again from run 54.
