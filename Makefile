@@ -377,14 +377,11 @@ low-phase-fault: $(BUILD)/spef/ss.spef
 .PHONY: low-phase low-phase-fault
 
 # ----------------------------------------------------------------- Sign-off ---
-# The whole sign-off of the release 2.0 layout, then the project's own
-# checks: insertion and skew, starting utilization and the floorplan, the
-# scan shift and unknown-value simulations on the routed netlist, the
-# clock-controller pulses, the measured transmit latency and the hand-off
-# views. Then release 2.1 on that layout: the metal-only ECO with its proof
-# and control proofs, the changed paths, the same own checks in the copy,
-# and the command on its configuration. Every check runs, and any miss fails
-# the target.
+# The whole sign-off of the layout, then the project's own checks:
+# insertion and skew, starting utilization and the floorplan, the scan shift
+# and unknown-value simulations on the routed netlist, the clock-controller
+# pulses, the measured transmit latency and the hand-off views. Every check
+# runs, and any miss fails the target.
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim clock-pins-sim latency-check views-check sram-margin
@@ -393,8 +390,6 @@ signoff: gds views
 	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 		for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 		$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL).v || status=1; \
-		$(MAKE) release-2-1 metal-release_2_1-paths metal-release_2_1-checks || status=1; \
-		$(MAKE) release-2-1-signoff || status=1; \
 		exit $$status
 
 # ------------------------------------------------------------ Spare reach ---
@@ -423,16 +418,12 @@ versions:
 # generator.
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-signoff-2-1 ci-flow equiv early check-floorplan-fault views-pins-check views-pins-check-fault tables-check
+ci: ci-signoff ci-flow equiv early check-floorplan-fault views-pins-check views-pins-check-fault tables-check
 
 ci-signoff:
 	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
-# The same groups on release 2.1's patched copy of the RTL and testbench
-ci-signoff-2-1: build/eco/release_2_1/src/design.json
-	signoff run signoff/prut_rcg_2_1.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci_2_1
-
 tables-check:
 	python3 scripts/gen_tables.py --check
 
-.PHONY: ci ci-signoff ci-signoff-2-1 tables-check
+.PHONY: ci ci-signoff tables-check

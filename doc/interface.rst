@@ -7,10 +7,11 @@
 Prut-RCG interface description
 ==============================
 
-This description is of release 2.0. Its ports, registers and timing at the
-pins are those of release 1.2, and only the revision in ID differs
-(section 3.2). Release 1.2 differed from release 1.1 in the TX_CONTROL invert
-field and the revision (sections 1, 3.2, 3.3 and 4).
+This description is of release 2.1. It differs from release 2.0 in the
+TX_CONTROL cw field and the revision in ID (sections 1, 3.2, 3.3 and 4).
+Release 2.0 had the ports, registers and timing at the pins of release 1.2,
+and release 1.2 differed from release 1.1 in the TX_CONTROL invert field and
+the revision.
 
 1 Transmit samples
 ==================
@@ -58,6 +59,39 @@ frame, enable 1                              sets enable; a later write before t
 side stopped or in the drain frame, enable 0 none: the side stays stopped, and the write that
                                              next sets enable decides the value
 tx reset                                     invert is 0 from the reset on
+============================================ =============================================
+
+When TX_CONTROL.cw is 1 (release 2.1), every channel stores the +1 chip in
+each slot instead of its spread chip, so once its chip history holds only
+zeros each valid sample is the shaped +1 chip rotated by the carrier: a
+continuous-wave tone (specification, section 5.7). The carrier and code
+NCOs, the command bit count and the consumption of command words go on, so
+software stops pushing commands to a channel that it calibrates. A
+channel's history holds only zeros after three chip advances that follow
+its first cw slot, or four counting that slot's own advance. With invert
+also set the tone is conjugated. tx_out_valid and tx_out_tag do not change.
+All samples of one frame at the pins use one cw setting. Frame f uses the
+value that the transmit side holds after edge S(f, 0), because the chip of
+channel c is stored at edge S(f, c) + 2 and channel CHANNELS-1's at
+S(f + 1, 0) + 1, so a TX_CONTROL write that the transmit side performs at
+edge W applies to the chips stored from the first frame f with
+S(f, 0) >= W. The outcomes of a write in each state of the side are listed
+below.
+
+============================================ =============================================
+TX_CONTROL write performed at edge W         First chips stored with its cw value
+============================================ =============================================
+side running, enable kept at 1               frame f, the first with S(f, 0) >= W
+side running, enable 0                       the drain frame, if it starts at or after W;
+                                             its slots are invalid, but the chips it stores
+                                             enter the history at the next start
+side stopped, waiting or in the drain        the next ring pass: the rotation of a channel
+frame, enable 1                              write, or frame 0 of the start that follows; a
+                                             later write before it replaces the value
+side stopped or in the drain frame, enable 0 none: the side stays stopped, and the write that
+                                             next sets enable decides the value
+tx reset                                     cw is 0 from the reset on, and the ring's chips
+                                             are 0
 ============================================ =============================================
 
 epoch_in is sampled at every rising edge of tx_clk. It should be high for one
@@ -113,7 +147,7 @@ are snapshots, refreshed about every 300 ns, or synchronized counts.
 ======= =========== ====== ==================================================================
 Address Name        Access Fields
 ======= =========== ====== ==================================================================
-0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] revision (0x20)
+0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] revision (0x30)
 0x0001  STATUS      R/W1C  [0] TX_WRITE_LOST, [1] RX_WRITE_LOST (sticky, written 1 clears);
                            [2] tx in reset, [3] rx in reset (synchronized flags);
                            [4] tx running, [5] rx running (snapshots);
@@ -139,6 +173,8 @@ Release  ID[7:0]  Change
 1.1      0x01     clock structure and SRAM port placement; function unchanged
 1.2      0x02     TX_CONTROL.invert, made as a functional ECO on 1.1
 2.0      0x20     all-layer revision: revision cells and spare cells
+2.1      0x21     TX_CONTROL.cw, made as a metal-only revision on 2.0
+3.0      0x30     all-layer revision with the 2.1 function: register-bank clock gates
 ======== ======== ==========================================================
 
 The three counters saturate at 255 and are cleared only by their domain's
@@ -155,7 +191,8 @@ number of CHANNELS or more, or k of 6 or 7, is refused.
 ========== ================= =============================================================
 Address    Name              Fields
 ========== ================= =============================================================
-0x0100     TX_CONTROL        [0] enable, [1] invert (section 1); other bits are ignored
+0x0100     TX_CONTROL        [0] enable, [1] invert, [2] cw (section 1); other bits are
+                             ignored
 +0         TX_CHANNEL_CTRL   [0] enable, [25:16] bit_period (chips per command bit - 1)
 +1         TX_CARRIER_PHASE  carrier_phase
 +2         TX_CARRIER_RATE   carrier_rate
@@ -173,9 +210,12 @@ write's flit at ring_in. The request crosses a three-stage toggle
 synchronizer (specification, section 9), so on silicon W can be one tx_clk
 edge later. A TX_CONTROL write whose request the transmit side has taken
 before the ring's in-reset flag reaches it is still performed, although the
-ring is reset, so software writes TX_CONTROL again after a ring reset. Both fields take their new values at
-edge W, and the enable acts as section 5.5 of the specification states. The
-invert field exists from release 1.2 on (ID[7:0] 0x02 or later).
+ring is reset, so software writes TX_CONTROL again after a ring reset. All
+three fields take their new values at edge W, and the enable acts as section
+5.5 of the specification states. The invert field exists from release 1.2 on
+(ID[7:0] 0x02 or later) and the cw field from release 2.1 on (0x21 or later).
+Earlier releases ignore bit 2, so software may write it to any release and
+reads ID[7:0] to know whether it acts.
 
 3.4 Receive registers
 ---------------------
@@ -255,4 +295,11 @@ ring reset with a write in flight                 the receiver performs nothing,
 two writes to one register                        the later one wins
 TX_CONTROL.invert write and a running frame       the frame keeps its setting; the new value applies from the first
                                                   frame f with S(f, 0) + 7 >= W (section 1)
+TX_CONTROL.cw write and a running frame           the frame keeps its setting; the new value applies to the chips
+                                                  stored from the first frame f with S(f, 0) >= W (section 1)
+cw and invert written together                    each follows its own rule: for S(f, 0) < W <= S(f, 0) + 7 frame f
+                                                  is already inverted but still spread, and the tone starts with
+                                                  frame f + 1
+cw and a chip advance in the same slot            the advance shifts in the chip stored in the previous pass, and the
+                                                  slot stores 0 (specification, section 5.7)
 ================================================= ===================================================================

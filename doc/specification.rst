@@ -7,10 +7,12 @@
 Prut-RCG block specification
 ===================================
 
-This specification is of release 2.0, an all-layer revision with the
-function of release 1.2 (spectral inversion of the transmitted samples,
-TX_CONTROL.invert, section 5.3), revision cells that give ID[7:0] = 0x20, and
-spare cells for later metal-only changes (section 14).
+This specification is of release 3.0, an all-layer revision with the
+function of release 2.1 (spectral inversion of the transmitted samples,
+TX_CONTROL.invert, section 5.3, and the continuous-wave tone, TX_CONTROL.cw,
+section 5.7), revision cells that give ID[7:0] = 0x30, spare cells for later
+metal-only changes (section 14), and clock gates on the register banks that
+are written far less often than every cycle (section 11.2).
 
 1 Design
 ========
@@ -384,7 +386,8 @@ bit_period       10    chips per command bit minus 1
 bit_chips        10    chips sent of the current command bit
 bit_index        5     bit of the current command word, LSB first
 history          3     spread chips before the current one, newest in bit 0
-last_chip        1     spread chip of the channel's previous valid slot
+last_chip        1     spread chip stored by the channel's slot of the previous
+                       ring pass (5.7)
 enable           1     channel enabled
 ================ ===== =====================================================
 
@@ -402,11 +405,12 @@ In a valid slot (5.4) the update is:
 * The code chip is bit (code_chip' mod 32) of the code word that holds
   code_chip' (word code_chip' / 32). The command bit is bit bit_index' of the
   current command word, or 0 when there is none.
-* The spread chip is d = code chip XOR command bit, and last_chip' = d. On a
-  chip advance the history shifts, history' = {history[1:0], last_chip},
-  otherwise history' = history. The lookup index is
-  {history'[2:0], d, code_frac'[31:29]} (7 bits): the three previous chips, the
-  current chip and the sub-chip phase.
+* The spread chip is d = code chip XOR command bit. The slot stores
+  last_chip' = d, or 0 in a continuous-wave pass (5.7). On a chip advance the
+  history shifts, history' = {history[1:0], last_chip}, otherwise history' =
+  history. The lookup index is {history'[2:0], last_chip', code_frac'[31:29]}
+  (7 bits): the three previous chips, the current chip and the sub-chip
+  phase.
 * s = RRC[index] (11 bits signed), c = COS[P], n = SIN[P] (11 bits signed).
 * tx_out_i = sat12((s * c + 128) >> 8), tx_out_q = sat12((s * n + 128) >> 8),
   where >> is an arithmetic shift and sat12 limits to -2047 to 2047.
@@ -417,7 +421,8 @@ In a valid slot (5.4) the update is:
 
 In an invalid slot nothing advances, and tx_out_valid, tx_out_i, tx_out_q and
 tx_out_tag are all 0 for that slot. The same holds in every cycle in which the
-side is not running.
+side is not running. The last_chip register is written in every slot of
+every ring pass, valid or not (5.7).
 
 The tables come from the committed generator scripts/gen_tables.py, which
 writes rtl/prut_tables_pkg.sv (RRC_TABLE, COS_TABLE, SIN_TABLE). COS[k] = round(1023 cos(2
@@ -484,6 +489,66 @@ clock edge after the memory write has completed. The transmit side reads at its
 read pointer and advances it after the read. Both pointers are 6 bits (5 bits
 of address and a wrap bit) and cross in Gray code. A push into a full buffer
 (32 words waiting) leaves with error.
+
+5.7 Continuous wave
+-------------------
+
+TX_CONTROL.cw (release 2.1) makes every channel send its carrier alone,
+without code or command spreading, so that the beam combiner can measure
+each element path on a clean tone. The channel ring turns in passes of
+CHANNELS edges that start with channel 0 at the head: each frame while the
+side runs, the drain frame, and the rotation that a channel write to a
+stopped side causes (4.3). Each pass takes one cw setting. The last_chip
+register of a channel is written in every slot of every pass:
+
+================================ ===============================================
+Pass and slot                    Stored chip last_chip'
+================================ ===============================================
+cw 1, any slot                   0, the +1 chip, whatever the code chip and the
+                                 command bit
+cw 0, valid slot                 d, the code chip XOR the command bit
+cw 0, invalid slot               the chip recomputed from the held state:
+                                 code_current[code_chip mod 32] XOR the command
+                                 bit of bit_index, which equals the stored chip
+                                 unless a cw pass or a code phase write came
+                                 between
+================================ ===============================================
+
+Everything else of the slot update goes on in a cw pass: the carrier and
+code NCOs, bit_chips, bit_index, the code and command word fetches, and the
+consumption of command words. Software must therefore stop pushing commands
+to a channel that it calibrates. After a code phase write the first valid
+slot cannot advance a chip, because code_frac starts at 0, so the
+recomputed chip after such a write is overwritten before a history shift
+reads it.
+
+A chip advance shifts in the chip that the channel stored in the previous
+pass. The first cw slot's own advance therefore still shifts in the chip
+stored before cw (in a valid slot, after a stop or a rotation, the chip of
+the drain frame or of the rotation). Counted from a channel's first cw slot,
+its history holds only zeros after the third chip advance that follows that
+slot, or after the fourth counting that slot's own advance when it has one.
+From then on the lookup index of every valid slot is {000, 0, m} with
+m = code_frac'[31:29], and the sample is the shaped +1 chip rotated by the
+prerotation phase P:
+
+   tx_out_i = sat12((RRC[{000, 0, m}] * COS[P] + 128) >> 8)
+
+   tx_out_q = sat12((RRC[{000, 0, m}] * SIN[P] + 128) >> 8)
+
+With invert set as well, tx_out_q is negated, so the tone is conjugated.
+The magnitude follows RRC[{000, 0, m}] and stays constant when code_rate is
+0.
+
+Frame edge. The chip of channel c in a pass that starts at edge S is formed
+from the T1 register, which loads the slot's updated state at S + c + 1, and
+stored at S + c + 2. Channel CHANNELS-1's chip of frame f is thus stored at
+S(f + 1, 0) + 1, in the first cycles of the next frame. The register that
+holds the pass's setting (cw_frame_q) is loaded at S(f, 0) + 1, on the
+decode of channel 0 at the ring head, and holds through S(f + 1, 0) + 1.
+Frame f therefore uses the cw value that the transmit side holds after edge
+S(f, 0), and a rotation that starts at edge R the value held after R. The
+interface description (section 1) gives the rule for writes.
 
 6 Receive
 =========
@@ -921,6 +986,8 @@ FIGURE tx_latency_cycles                  slot start to output register, largest
 FIGURE tx_latency_spread_cycles           largest minus smallest latency over channels                    0
 FIGURE tx_latency_inverted_cycles         the same latency with TX_CONTROL.invert 1                       <= 11
 FIGURE tx_latency_inverted_spread_cycles  the same spread with TX_CONTROL.invert 1                        0
+FIGURE tx_latency_cw_cycles               the same latency with TX_CONTROL.cw 1                           <= 11
+FIGURE tx_latency_cw_spread_cycles        the same spread with TX_CONTROL.cw 1                            0
 ========================================= =============================================================== ========
 
 14 Release 2.0
@@ -942,6 +1009,9 @@ Release  ID[7:0]  Layout
 1.2      0x02     functional ECO on the 1.1 database (TX_CONTROL.invert)
 2.0      0x20     new layout on the 1.2 outline and pins, with the 1.2 function,
                   revision cells and spare cells
+2.1      0x21     metal-only revision of 2.0 on its spare cells (TX_CONTROL.cw)
+3.0      0x30     new layout on the 2.1 outline and pins, with the 2.1 function and
+                  register-bank clock gates (section 11.2)
 ======== ======== ==============================================================
 
 14.1 Revision cells
@@ -1070,8 +1140,9 @@ nets, and writes the base DEF again with the wiring of those nets replaced.
 It adds, removes and moves no cell and removes no filler. It stops if the
 router leaves a violation or an antenna violation.
 
-A trial of the method changes ID[7:0] from 0x20 to 0x21 (``make
-metal-trial``). A copy of the checkout takes eco/revision_0x21.patch (the
+A trial of the method changes ID[7:0] from 0x30 to 0x31 (``make
+metal-trial``; on release 2.0 it changed 0x20 to 0x21). A copy of the
+checkout takes eco/revision_0x31.patch (the
 revision wrapper and the testbench's expected value), the net of bit 0 moves
 from the LO to the HI pin of u_ring.u_revision.u_bit0, and the trial netlist
 is proved equal to the copy's RTL. Its sign-off configuration
@@ -1113,3 +1184,37 @@ The ECO netlist is proved equal to the changed RTL. Release 1.2 made this
 way added 438 cells, removed 5 and moved none; 440 of its copied gates
 served the two revision bits that synthesis had folded into the read
 multiplexer, which the revision cells of release 2.0 avoid.
+
+15 Release 2.1
+==============
+
+Release 2.1 adds TX_CONTROL.cw (section 5.7) to release 2.0 in metal alone
+(its ECO script and patch stand in the checkout of its commit, and release
+3.0 carries the function in its RTL):
+every base layer stays as release 2.0 drew it, and only spare cells, one
+revision cell and the nets between them change. ID[7:0] reads 0x21. The RTL
+adds the cw register on the ungated transmit clock, the pass register
+cw_frame_q on the gated one, and the gate on the stored chip.
+
+15.1 Mapping
+------------
+
+The ECO script (eco/release_2_1.tcl on eco/metal.tcl) maps the change onto
+16 spare cells of five transmit groups. The two registers are spare flops,
+the cw register on the ungated tree and the pass register on the gated tree,
+with their D and RESET_B taken off the group's tie and their clock, SCE and
+scan links kept, so they stay in their chains. Their resets join a transmit
+reset leaf beside them. The spread chip has one reader in the netlist, the D
+pin of last_chip_q[14], so one gate in front of it covers the lookup and the
+history shift. The head decode reuses the existing decode of head[3:2] == 0.
+The decode and the cw register's output run about 1,100 to 1,400 um east to
+the chip register through spare buffers as repeaters, one stage for about
+640 um of wire, which the table of section 14.2 puts at about 1.0 ns per
+stage at ss.
+
+The groups were chosen by the registers that they alone cover within the
+reach (section 14.2), so that most registers keep another complete group
+within 110 um. The floorplan check holds every unused spare cell of the 2.1
+layout to its group's mix less the cells taken, and reports the registers
+that lost full-mix coverage. The mapping, the changed nets and the slack of
+every changed path are in the record of the release (runs/release_2_1.rst).

@@ -80,4 +80,5 @@ latency-check-fault:
 	! python3 scripts/check_latency.py tests/cases/latency_unequal.txt
 	python3 scripts/check_latency.py tests/cases/latency_unequal.txt | grep -qx 'LATENCY FAIL: latency spread 1 cycles, not 0'
 	python3 scripts/check_latency.py tests/cases/latency_unequal.txt | grep -qx 'LATENCY FAIL: inverted latency spread 1 cycles, not 0'
+	python3 scripts/check_latency.py tests/cases/latency_unequal.txt | grep -qx 'LATENCY FAIL: cw latency spread 1 cycles, not 0'
 	@echo "latency-check-fault: the unequal case fails, as expected"

@@ -230,84 +230,10 @@ METAL_OWN_CHECKS := clock-check check-floorplan-final check-floorplan-final-faul
                     views-check sram-margin
 
 # ------------------------------------------------------------------ Trial ---
-# Revision bit 0 moves from LO to HI (ID 0x20 to 0x21) and nothing else
-$(eval $(call metal_eco,trial,eco/revision_0x21.patch,eco/revision_0x21.tcl))
+# Revision bit 0 moves from LO to HI (ID 0x30 to 0x31) and nothing else
+$(eval $(call metal_eco,trial,eco/revision_0x31.patch,eco/revision_0x31.tcl))
 
 metal-trial-signoff:
 	signoff run signoff/prut_rcg_trial.toml -j $(SIGNOFF_THREADS) --out build/signoff/trial
 
-# ------------------------------------------------------------ Release 2.1 ---
-# TX_CONTROL.cw on spare cells, with ID 0x21
-$(eval $(call metal_eco,release_2_1,eco/release_2_1.patch,eco/release_2_1.tcl))
-
-RELEASE_2_1      := $(ECO_DIR)/release_2_1
-RELEASE_2_1_FLOW := $(RELEASE_2_1)/src/build/flow
-CHIP_REGISTER    := u_tx.u_channel.last_chip_q[14]$$_DFF_PN0_
-
-# Two controls must end NOT-EQUIVALENT against the patched RTL, so that the
-# proof is seen to look at cw: the trial's netlist, which has the revision
-# change alone, and the 2.1 netlist with the chip register's D pin back on
-# the ungated chip.
-release-2-1-controls: metal-release_2_1-gds metal-trial-gds
-	! $(EQUIV) $(RELEASE_2_1)/control_trial $(ECO_DIR)/trial/src/build/flow/11_final_no_scan_out.v \
-		$(RELEASE_2_1_FLOW)/synth/stages $(RELEASE_2_1_FLOW)/lib $(THREADS) $(call eco_rtl,release_2_1) \
-		> $(RELEASE_2_1)/control_trial.log 2>&1
-	grep -q 'Verdict: NOT-EQUIVALENT' $(RELEASE_2_1)/control_trial.log
-	python3 eco/control_points.py $(RELEASE_2_1)/control_trial/report.json $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v \
-		$(ECO_LIBERTY) '$(CHIP_REGISTER)'
-	sed -f tests/cases/release_2_1_ungated_chip.sed $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v > $(RELEASE_2_1)/ungated_chip.v
-	! cmp -s $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v $(RELEASE_2_1)/ungated_chip.v
-	! $(EQUIV) $(RELEASE_2_1)/control_ungated $(RELEASE_2_1)/ungated_chip.v \
-		$(RELEASE_2_1_FLOW)/synth/stages $(RELEASE_2_1_FLOW)/lib $(THREADS) $(call eco_rtl,release_2_1) \
-		> $(RELEASE_2_1)/control_ungated.log 2>&1
-	grep -q 'Verdict: NOT-EQUIVALENT' $(RELEASE_2_1)/control_ungated.log
-	python3 eco/control_points.py $(RELEASE_2_1)/control_ungated/report.json $(RELEASE_2_1_FLOW)/11_final_no_scan_out.v \
-		$(ECO_LIBERTY) '$(CHIP_REGISTER)'
-
-release-2-1: metal-release_2_1-equiv release-2-1-controls
-
-# The 2.1 layout with the taken spare cells marked in red
-release-2-1-image: $(RELEASE_2_1)/images/taken_cells.png
-
-$(RELEASE_2_1)/images/taken_cells.png: $(RELEASE_2_1_FLOW)/11_final.odb eco/image.tcl eco/mark_cells.py
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_2_1_FLOW)/11_final.def CELLS=$(RELEASE_2_1_FLOW)/reports/taken_cells.tsv \
-		IMAGE=$(@D)/taken_full.png openroad -exit -no_splash eco/image.tcl > $(@D)/image.log 2>&1 \
-		|| (tail -20 $(@D)/image.log; false)
-	python3 eco/mark_cells.py $(RELEASE_2_1_FLOW)/reports/taken_cells.tsv $(ECO_DIE_UM) \
-		$$(identify -format '%w %h' $(@D)/taken_full.png) > $(@D)/marks.txt
-	convert $(@D)/taken_full.png -draw "$$(cat $(@D)/marks.txt)" -resize 1200x -colors 64 $@
-
-release-2-1-signoff:
-	signoff run signoff/prut_rcg_2_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/release_2_1
-
-# ------------------------------------------------------- 2.0 read back ---
-# The 2.0 layout read back from its own DEF into a new database, as the
-# metal ECO stores its layout, then extracted, written as the ss Liberty
-# view and clock-checked. Its differences from the 2.0 views are those of
-# the read-back alone, and its differences from the 2.1 views those of the
-# ECO's wiring.
-READBACK     := build/readback
-READBACK_LIB := $(READBACK)/views/prut_rcg_func_ss_100C_1v60.lib
-
-release-2-1-readback: $(ECO_BASE)/11_final.def build/views/prut_rcg_func_ss_100C_1v60.lib metal-release_2_1-views
-	rm -rf $(READBACK)
-	mkdir -p $(READBACK)/views
-	cp $(ECO_BASE)/11_final.def $(READBACK)/11_final.def
-	$(METAL_ENV_COMMON) ECO_DIR=$(READBACK) METAL_STEP=store $(PNR) eco/metal.tcl \
-		> $(READBACK)/store.log 2>&1 || (tail -20 $(READBACK)/store.log; false)
-	$(METAL_ENV_COMMON) FLOW_DIR=$(READBACK) VIEWS_DIR=$(READBACK)/views VIEW=parasitics $(PNR) flow/write_views.tcl \
-		> $(READBACK)/parasitics.log 2>&1 || (tail -20 $(READBACK)/parasitics.log; false)
-	$(METAL_ENV_COMMON) FLOW_DIR=$(READBACK) VIEWS_DIR=$(READBACK)/views VIEW_SDC_DIR=$(VIEWS_SDC_DIR) \
-		CORNER=ss_100C_1v60 VIEW=liberty $(PNR) flow/write_views.tcl \
-		> $(READBACK)/liberty.log 2>&1 || (tail -20 $(READBACK)/liberty.log; false)
-	$(METAL_ENV_COMMON) SPEF_SS=$(READBACK)/views/prut_rcg_ss_100C_1v60.spef SPEF_FF=$(READBACK)/views/prut_rcg_ff_n40C_1v95.spef \
-		DEF=$(ECO_BASE)/11_final.def REPORT=$(READBACK)/clock_check.tsv $(PNR) scripts/clock_check.tcl \
-		> $(READBACK)/clock_check.log 2>&1 || (tail -20 $(READBACK)/clock_check.log; false)
-	sed -n '/^Clock insertion/,/^$$/p' $(READBACK)/clock_check.log
-	python3 scripts/lib_changes.py $(VIEWS_DIR)/prut_rcg_func_ss_100C_1v60.lib $(READBACK_LIB) > $(READBACK)/lib_readback.tsv
-	python3 scripts/lib_changes.py $(READBACK_LIB) $(RELEASE_2_1)/work/views/prut_rcg_func_ss_100C_1v60.lib > $(READBACK)/lib_eco.tsv
-	@echo "Liberty at ss, read back minus 2.0:"; sed -n 2,8p $(READBACK)/lib_readback.tsv
-	@echo "Liberty at ss, 2.1 minus read back:"; sed -n 2,4p $(READBACK)/lib_eco.tsv
-
-.PHONY: metal-trial-signoff release-2-1 release-2-1-controls release-2-1-signoff release-2-1-image release-2-1-readback
+.PHONY: metal-trial-signoff

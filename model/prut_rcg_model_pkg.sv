@@ -157,13 +157,14 @@ package prut_rcg_model_pkg;
     longint    latest;
   } tx_write_t;
 
-  // A TX_CONTROL write as the invert field sees it: the edge W that
-  // performs it and the value of bit 1
+  // A TX_CONTROL write as the invert and cw fields see it: the edge W
+  // that performs it and the values of bits 1 and 2
   typedef struct packed {
     longint    performed;
-    bit        value;
+    bit        invert;
+    bit        cw;
     longint    earliest;
-  } invert_change_t;
+  } control_change_t;
 
   typedef struct packed {
     int                      generation;
@@ -173,28 +174,31 @@ package prut_rcg_model_pkg;
 
   class prut_tx_model;
 
-    prut_code_book  code;
-    tx_channel_t    channel [CHANNELS];
-    return_buffer_t code_buffer [GROUPS];
-    return_buffer_t command_buffer;
-    command_entry_t commands [$];
-    tx_write_t      pending [$];
-    tx_reference_t  references [$];
-    tx_reference_t  reference_work;
-    bit             reference_open;
-    int             state;
-    longint         epoch_edge;
-    longint         frame_origin;
-    longint         drain_start;
-    bit             epoch_previous;
-    int             misaligned;
-    int             ambiguities;
-    string          ambiguity_note;
-    longint         applied [int];
-    bit             invert_held;
-    invert_change_t invert_changes [$];
-    tx_sample_t     plain;
-    bit             plain_inverted;
+    prut_code_book   code;
+    tx_channel_t     channel [CHANNELS];
+    return_buffer_t  code_buffer [GROUPS];
+    return_buffer_t  command_buffer;
+    command_entry_t  commands [$];
+    tx_write_t       pending [$];
+    tx_reference_t   references [$];
+    tx_reference_t   reference_work;
+    bit              reference_open;
+    int              state;
+    longint          epoch_edge;
+    longint          frame_origin;
+    longint          drain_start;
+    bit              epoch_previous;
+    int              misaligned;
+    int              ambiguities;
+    string           ambiguity_note;
+    longint          applied [int];
+    bit              invert_held;
+    bit              cw_held;
+    control_change_t control_changes [$];
+    tx_sample_t      plain;
+    bit              plain_inverted;
+    bit              plain_chip;
+    tx_sample_t      with_chip [2];
 
     function new(prut_code_book book);
       code = book;
@@ -220,33 +224,37 @@ package prut_rcg_model_pkg;
       ambiguities    = 0;
       ambiguity_note = "";
       invert_held    = 1'b0;
-      invert_changes.delete();
+      cw_held        = 1'b0;
+      control_changes.delete();
       plain          = '0;
       plain_inverted = 1'b0;
+      plain_chip     = 1'b0;
+      with_chip      = '{default: '0};
     endfunction
 
     function prut_tx_model copy();
       prut_tx_model other;
-      other                = new(code);
-      other.channel        = channel;
-      other.code_buffer    = code_buffer;
-      other.command_buffer = command_buffer;
-      other.commands       = commands;
-      other.pending        = pending;
-      other.references     = references;
-      other.reference_work = reference_work;
-      other.reference_open = reference_open;
-      other.state          = state;
-      other.epoch_edge     = epoch_edge;
-      other.frame_origin   = frame_origin;
-      other.drain_start    = drain_start;
-      other.epoch_previous = epoch_previous;
-      other.misaligned     = misaligned;
-      other.ambiguities    = ambiguities;
-      other.ambiguity_note = ambiguity_note;
-      other.applied        = applied;
-      other.invert_held    = invert_held;
-      other.invert_changes = invert_changes;
+      other                 = new(code);
+      other.channel         = channel;
+      other.code_buffer     = code_buffer;
+      other.command_buffer  = command_buffer;
+      other.commands        = commands;
+      other.pending         = pending;
+      other.references      = references;
+      other.reference_work  = reference_work;
+      other.reference_open  = reference_open;
+      other.state           = state;
+      other.epoch_edge      = epoch_edge;
+      other.frame_origin    = frame_origin;
+      other.drain_start     = drain_start;
+      other.epoch_previous  = epoch_previous;
+      other.misaligned      = misaligned;
+      other.ambiguities     = ambiguities;
+      other.ambiguity_note  = ambiguity_note;
+      other.applied         = applied;
+      other.invert_held     = invert_held;
+      other.cw_held         = cw_held;
+      other.control_changes = control_changes;
       return other;
     endfunction
 
@@ -254,16 +262,17 @@ package prut_rcg_model_pkg;
       if (state != other.state || epoch_edge != other.epoch_edge || frame_origin != other.frame_origin ||
           drain_start != other.drain_start || misaligned != other.misaligned ||
           reference_open != other.reference_open || reference_work != other.reference_work ||
-          command_buffer != other.command_buffer || invert_held != other.invert_held) return 0;
+          command_buffer != other.command_buffer || invert_held != other.invert_held ||
+          cw_held != other.cw_held) return 0;
       foreach (channel[c]) if (channel[c] != other.channel[c]) return 0;
       foreach (code_buffer[g]) if (code_buffer[g] != other.code_buffer[g]) return 0;
       if (commands.size() != other.commands.size() || pending.size() != other.pending.size() ||
           references.size() != other.references.size() ||
-          invert_changes.size() != other.invert_changes.size()) return 0;
+          control_changes.size() != other.control_changes.size()) return 0;
       foreach (commands[n]) if (commands[n] != other.commands[n]) return 0;
       foreach (pending[n]) if (pending[n] != other.pending[n]) return 0;
       foreach (references[n]) if (references[n] != other.references[n]) return 0;
-      foreach (invert_changes[n]) if (invert_changes[n] != other.invert_changes[n]) return 0;
+      foreach (control_changes[n]) if (control_changes[n] != other.control_changes[n]) return 0;
       return 1;
     endfunction
 
@@ -307,24 +316,25 @@ package prut_rcg_model_pkg;
       return -1;
     endfunction
 
-    // A write to a stopped side opens the gate for one rotation, in which
-    // every channel passes the head once without computing a slot. Whether
-    // TX_CONTROL also gets a rotation is left open, so both are kept.
-    function void apply(int n, longint slot, bit rotate);
+    // A channel write to a stopped side opens the gate for one rotation, in
+    // which every channel passes the head once without computing a slot but
+    // stores its chip. TX_CONTROL gets no rotation, because a rotation would
+    // be a ring pass that stores chips.
+    function void apply(int n, longint slot);
       tx_write_t w;
+      bit        rotation_cw;
       w = pending[n];
       pending.delete(n);
       applied[w.id] = slot;
 
       if (!w.control && !running_at(slot)) begin
+        settle_control(slot);
+        rotation_cw = cw_after(slot);
         for (int c = 0; c < CHANNELS; c++) begin
           if (c == w.channel) write_channel(w);
-          head_work(c, slot);
+          head_work(c, slot, rotation_cw);
         end
         return;
-      end
-      if (w.control && rotate) begin
-        for (int c = 0; c < CHANNELS; c++) head_work(c, slot);
       end
 
       if (w.control) begin
@@ -375,23 +385,31 @@ package prut_rcg_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Invert field
+    // Invert and cw fields
     // ------------------------------------------------------------------------
 
-    // The value held after edge 'at_edge'
+    // The values held after edge 'at_edge'
     function bit invert_after(longint at_edge);
       bit value;
       value = invert_held;
-      foreach (invert_changes[n]) if (invert_changes[n].performed <= at_edge) value = invert_changes[n].value;
+      foreach (control_changes[n]) if (control_changes[n].performed <= at_edge) value = control_changes[n].invert;
       return value;
     endfunction
 
-    // Every later lookup lies at slot - 8 or after, so a change 16 edges
-    // old folds into the held value
-    function void settle_invert(longint slot);
-      while (invert_changes.size() > 0 && invert_changes[0].performed <= slot - CHANNELS) begin
-        invert_held = invert_changes[0].value;
-        void'(invert_changes.pop_front());
+    function bit cw_after(longint at_edge);
+      bit value;
+      value = cw_held;
+      foreach (control_changes[n]) if (control_changes[n].performed <= at_edge) value = control_changes[n].cw;
+      return value;
+    endfunction
+
+    // Every later lookup lies at slot - 15 or after, so a change 16 edges
+    // old folds into the held values
+    function void settle_control(longint slot);
+      while (control_changes.size() > 0 && control_changes[0].performed <= slot - CHANNELS) begin
+        invert_held = control_changes[0].invert;
+        cw_held     = control_changes[0].cw;
+        void'(control_changes.pop_front());
       end
     endfunction
 
@@ -413,11 +431,14 @@ package prut_rcg_model_pkg;
         drain_start = -1;
       end
 
-      settle_invert(slot);
+      settle_control(slot);
       plain          = '0;
       plain_inverted = 1'b0;
+      plain_chip     = 1'b0;
+      with_chip      = '{default: '0};
       if (running_at(slot)) begin
-        out            = visit(head(slot), slot, drain_start >= 0 && slot >= drain_start);
+        out            = visit(head(slot), slot, drain_start >= 0 && slot >= drain_start,
+                               cw_after(slot - head(slot)));
         plain          = out;
         plain_inverted = invert_after(slot - head(slot) + 7);
         if (out.valid && plain_inverted) out.q = -out.q;
@@ -443,10 +464,11 @@ package prut_rcg_model_pkg;
       foreach (channel[c]) reference_work.phase[c] = {channel[c].code_chip, channel[c].code_frac[31:28]};
     endfunction
 
-    function tx_sample_t visit(int c, longint slot, bit drain);
+    function tx_sample_t visit(int c, longint slot, bit drain, bit cw);
       tx_sample_t out = '0;
       take_in(c);
-      if (!drain && channel[c].enable && word_present(c)) out = compute(c, slot);
+      if (!drain && channel[c].enable && word_present(c)) out = compute(c, slot, cw);
+      else store_chip(c, cw);
       issue(c, slot);
 
       if (reference_open && slot >= reference_work.frame_start) begin
@@ -471,9 +493,18 @@ package prut_rcg_model_pkg;
     endfunction
 
     // A visit without a slot: rotations for writes to a stopped side
-    function void head_work(int c, longint slot);
+    function void head_work(int c, longint slot, bit cw);
       take_in(c);
+      store_chip(c, cw);
       issue(c, slot);
+    endfunction
+
+    // Stored chip of a slot that computes nothing: 0 in a cw pass, else the
+    // chip of the held code and command state
+    function void store_chip(int c, bit cw);
+      bit command_bit;
+      command_bit = channel[c].command_valid & channel[c].command_word[channel[c].bit_index];
+      channel[c].last_chip = !cw & (channel[c].current_word[channel[c].code_chip[4:0]] ^ command_bit);
     endfunction
 
     // Fetched words in, before the slot
@@ -537,7 +568,7 @@ package prut_rcg_model_pkg;
       end
     endfunction
 
-    function tx_sample_t compute(int c, longint slot);
+    function tx_sample_t compute(int c, longint slot, bit cw);
       tx_channel_t ch;
       tx_sample_t  out;
       bit [31:0]   phase_new;
@@ -551,8 +582,6 @@ package prut_rcg_model_pkg;
       bit          code_bit;
       bit          command_bit;
       bit          spread;
-      bit [6:0]    index;
-      int          shape;
       int          cosine;
       int          sine;
 
@@ -607,23 +636,27 @@ package prut_rcg_model_pkg;
         ch.following_valid = 1'b0;
       end
 
-      // Spreading and history
+      // Spreading and history. A cw pass stores the +1 chip, and the
+      // sample with the other chip is kept for the bench.
       spread = code_bit ^ command_bit;
       if (advance) ch.history = {ch.history[1:0], ch.last_chip};
-      ch.last_chip = spread;
+      ch.last_chip = spread & !cw;
       ch.code_chip = chip_new;
       ch.code_frac = frac_sum[31:0];
 
       // Shaping and rotation
-      index  = {ch.history, spread, frac_sum[31:29]};
-      shape  = RRC_TABLE[index];
       cosine = COS_TABLE[phase_new[31:24]];
       sine   = SIN_TABLE[phase_new[31:24]];
-
-      out.valid = 1'b1;
-      out.tag   = 4'(c);
-      out.i     = saturate12((shape * cosine + 128) >>> 8);
-      out.q     = saturate12((shape * sine + 128) >>> 8);
+      for (int chip = 0; chip < 2; chip++) begin
+        int shape;
+        shape                 = RRC_TABLE[{ch.history, 1'(chip), frac_sum[31:29]}];
+        with_chip[chip].valid = 1'b1;
+        with_chip[chip].tag   = 4'(c);
+        with_chip[chip].i     = saturate12((shape * cosine + 128) >>> 8);
+        with_chip[chip].q     = saturate12((shape * sine + 128) >>> 8);
+      end
+      plain_chip = spread;
+      out        = with_chip[ch.last_chip];
 
       channel[c] = ch;
       return out;
@@ -658,6 +691,8 @@ package prut_rcg_model_pkg;
     string         ambiguity_note;
     tx_sample_t    plain;
     bit            plain_inverted;
+    bit            plain_chip;
+    tx_sample_t    with_chip [2];
 
     function new(prut_code_book book);
       code         = book;
@@ -680,8 +715,10 @@ package prut_rcg_model_pkg;
         foreach (branch[0].commands[n]) begin
           if (branch[0].commands[n].earliest > at_slot) fresh.commands.push_back(branch[0].commands[n]);
         end
-        foreach (branch[0].invert_changes[n]) begin
-          if (branch[0].invert_changes[n].earliest > at_slot) fresh.invert_changes.push_back(branch[0].invert_changes[n]);
+        foreach (branch[0].control_changes[n]) begin
+          if (branch[0].control_changes[n].earliest > at_slot) begin
+            fresh.control_changes.push_back(branch[0].control_changes[n]);
+          end
         end
       end
       branch.delete();
@@ -694,8 +731,8 @@ package prut_rcg_model_pkg;
     // 'performed' is the edge W of a TX_CONTROL write, unused for others
     function void write(bit control, int channel, int index, bit [31:0] data, longint earliest,
                         longint latest, longint performed);
-      tx_write_t      w;
-      invert_change_t change;
+      tx_write_t       w;
+      control_change_t change;
       w.id       = next_id++;
       w.control  = control;
       w.channel  = 5'(channel);
@@ -706,9 +743,10 @@ package prut_rcg_model_pkg;
       foreach (branch[b]) branch[b].pending.push_back(w);
       if (control) begin
         change.performed = performed;
-        change.value     = data[1];
+        change.invert    = data[1];
+        change.cw        = data[2];
         change.earliest  = earliest;
-        foreach (branch[b]) branch[b].invert_changes.push_back(change);
+        foreach (branch[b]) branch[b].control_changes.push_back(change);
       end
     endfunction
 
@@ -737,13 +775,7 @@ package prut_rcg_model_pkg;
           other.pending[n].earliest = slot + 1;
           expand(other, slot);
         end
-        if (model.pending[n].control && !model.running_at(slot)) begin
-          prut_tx_model other;
-          other = model.copy();
-          other.apply(n, slot, 1'b1);
-          expand(other, slot);
-        end
-        model.apply(n, slot, 1'b0);
+        model.apply(n, slot);
         n = model.decision(slot, forced);
       end
       expanded.push_back(model);
@@ -773,6 +805,8 @@ package prut_rcg_model_pkg;
       if (!match) keep.push_back(expanded[0]);
       plain          = keep[0].plain;
       plain_inverted = keep[0].plain_inverted;
+      plain_chip     = keep[0].plain_chip;
+      with_chip      = keep[0].with_chip;
 
       branch.delete();
       foreach (keep[k]) begin

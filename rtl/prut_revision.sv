@@ -10,12 +10,12 @@ module prut_revision (
   output logic [7:0] revision
 );
 
-  // Revision 0x20
+  // Revision 0x30
   sky130_fd_sc_hd__conb_1 u_bit0 (.HI(), .LO(revision[0]));
   sky130_fd_sc_hd__conb_1 u_bit1 (.HI(), .LO(revision[1]));
   sky130_fd_sc_hd__conb_1 u_bit2 (.HI(), .LO(revision[2]));
   sky130_fd_sc_hd__conb_1 u_bit3 (.HI(), .LO(revision[3]));
-  sky130_fd_sc_hd__conb_1 u_bit4 (.HI(), .LO(revision[4]));
+  sky130_fd_sc_hd__conb_1 u_bit4 (.HI(revision[4]), .LO());
   sky130_fd_sc_hd__conb_1 u_bit5 (.HI(revision[5]), .LO());
   sky130_fd_sc_hd__conb_1 u_bit6 (.HI(), .LO(revision[6]));
   sky130_fd_sc_hd__conb_1 u_bit7 (.HI(), .LO(revision[7]));

@@ -41,6 +41,7 @@ module prut_tx
   logic                 ring_hold;
   logic                 side_enable;
   logic                 invert;
+  logic                 cw;
   logic                 rotation_request;
   logic [FIELDS-1:0]    inject;
   logic [31:0]          write_data;
@@ -88,6 +89,7 @@ module prut_tx
     .ring_hold        (ring_hold),
     .side_enable      (side_enable),
     .invert           (invert),
+    .cw               (cw),
     .rotation_request (rotation_request),
     .advance_next     (advance_next),
     .head_next        (head_next),
@@ -172,6 +174,7 @@ module prut_tx
     .clk                     (gated_clk),
     .rst_n                   (rst_n),
     .running                 (running),
+    .cw                      (cw),
     .head                    (head),
     .inject                  (inject),
     .write_data              (write_data),

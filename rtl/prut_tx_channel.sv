@@ -10,6 +10,7 @@ module prut_tx_channel
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 running,
+  input  logic                 cw,
   input  logic [HEAD_BITS-1:0] head,
   input  logic [FIELDS-1:0]    inject,
   input  logic [31:0]          write_data,
@@ -40,6 +41,8 @@ module prut_tx_channel
   channel_state_t [CHANNELS-1:0] ring_q;
   channel_state_t [CHANNELS-1:0] ring_next;
   logic [CHANNELS-2:0]           last_chip_q;
+  logic                          cw_frame_q;
+  logic                          spread_chip;
   logic [CHANNELS-1:0]           enable_q;
   logic                          slot_valid_q;
   logic [HEAD_BITS-1:0]          slot_channel_q;
@@ -181,19 +184,35 @@ module prut_tx_channel
   // -------------------------------------------------------- T2: spreading ---
   // The spread chip of a slot enters a last_chip ring that starts at ring
   // position CHANNELS-2, in every slot, and a code phase write does not
-  // clear it. An invalid slot either recomputes the stored chip or follows a
-  // code phase write, and the first valid slot after such a write cannot
-  // advance a chip (code_frac starts at 0), so it overwrites last_chip before
-  // a history shift reads it.
+  // clear it. Outside a continuous-wave pass an invalid slot either
+  // recomputes the stored chip or follows a code phase write, and the first
+  // valid slot after such a write cannot advance a chip (code_frac starts at
+  // 0), so it overwrites last_chip before a history shift reads it.
   assign code_bit    = ring_q[TAIL].code_current[ring_q[TAIL].code_chip[4:0]];
   assign command_bit = ring_q[TAIL].command_current_valid &
                        ring_q[TAIL].command_current[ring_q[TAIL].bit_index];
+
+  // ------------------------------------------------------ Continuous wave ---
+  // The setting of a ring pass is taken on the edge that moves channel 0
+  // into T1, one edge before channel 0's chip is stored. Channel
+  // CHANNELS-1's chip of the pass is stored on the edge that takes the next
+  // pass's setting, so it still sees the old one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cw_frame_q <= 1'b0;
+    end else if (head == '0) begin
+      cw_frame_q <= cw;
+    end
+  end
+
+  // Every slot of a continuous-wave pass stores the +1 chip, valid or not
+  assign spread_chip = (code_bit ^ command_bit) & !cw_frame_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_chip_q <= '0;
     end else begin
-      last_chip_q <= {code_bit ^ command_bit, last_chip_q[CHANNELS-2:1]};
+      last_chip_q <= {spread_chip, last_chip_q[CHANNELS-2:1]};
     end
   end
 

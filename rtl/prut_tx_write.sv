@@ -21,6 +21,7 @@ module prut_tx_write
   output logic                 ring_hold,
   output logic                 side_enable,
   output logic                 invert,
+  output logic                 cw,
   output logic                 rotation_request,
   input  logic                 advance_next,
   input  logic [HEAD_BITS-1:0] head_next,
@@ -41,6 +42,7 @@ module prut_tx_write
   logic [31:0]          write_data_q;
   logic                 side_enable_q;
   logic                 invert_q;
+  logic                 cw_q;
   logic                 inject_any_q;
   logic [FIELDS-1:0]    inject_q;
   logic                 new_request;
@@ -130,9 +132,11 @@ module prut_tx_write
     if (!rst_n) begin
       side_enable_q <= 1'b0;
       invert_q      <= 1'b0;
+      cw_q          <= 1'b0;
     end else if (pending_q & write_control_q) begin
       side_enable_q <= write_data_q[0];
       invert_q      <= write_data_q[1];
+      cw_q          <= write_data_q[2];
     end
   end
 
@@ -157,6 +161,7 @@ module prut_tx_write
   assign ack_toggle       = ack_q;
   assign side_enable      = side_enable_q;
   assign invert           = invert_q;
+  assign cw               = cw_q;
   assign rotation_request = pending_q & !write_control_q;
   assign inject           = inject_q;
   assign write_data       = write_data_q;

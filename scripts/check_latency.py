@@ -9,10 +9,10 @@ to the specification's limits:
     python3 scripts/check_latency.py LOG
 
 The run must end with BENCH PASS and print each figure exactly once, for
-invert 0 (tx_latency_*) and for invert 1 (tx_latency_inverted_*). In each set
-the largest latency over channels must be 11 cycles or less and the spread
-over channels 0, and the two sets must give the same latency. Exit 0 only
-then.
+invert 0 (tx_latency_*), for invert 1 (tx_latency_inverted_*) and for cw 1
+(tx_latency_cw_*). In each set the largest latency over channels must be 11
+cycles or less and the spread over channels 0, and the sets must give the
+same latency. Exit 0 only then.
 """
 
 import re
@@ -22,9 +22,10 @@ LATENCY_LIMIT = 11.0
 SPREAD_LIMIT  = 0.0
 
 # Figure prefix and the words that name its set in a message
-SETS = (("tx_latency", "latency"), ("tx_latency_inverted", "inverted latency"))
+SETS = (("tx_latency", "latency"), ("tx_latency_inverted", "inverted latency"),
+        ("tx_latency_cw", "cw latency"))
 
-FIGURE = re.compile(r"^FIGURE (tx_latency(?:_inverted)?_(?:spread_)?cycles) (\S+)$")
+FIGURE = re.compile(r"^FIGURE (tx_latency(?:_inverted|_cw)?_(?:spread_)?cycles) (\S+)$")
 
 
 def main():
@@ -70,17 +71,19 @@ def main():
             failures.append(f"{words} spread {spread:g} cycles, not {SPREAD_LIMIT:g}")
         results[prefix] = (latency, spread)
 
-    plain, inverted = results["tx_latency"][0], results["tx_latency_inverted"][0]
-    if plain is not None and inverted is not None and plain != inverted:
-        failures.append(f"inverted latency {inverted:g} cycles, plain {plain:g}")
+    plain = results["tx_latency"][0]
+    for prefix, words in SETS[1:]:
+        other = results[prefix][0]
+        if plain is not None and other is not None and plain != other:
+            failures.append(f"{words} {other:g} cycles, plain {plain:g}")
 
     for failure in failures:
         print(f"LATENCY FAIL: {failure}")
     if failures:
         return 1
 
-    print("LATENCY PASS: {:g} cycles, spread {:g}; inverted {:g} cycles, spread {:g}".format(
-        *results["tx_latency"], *results["tx_latency_inverted"]))
+    print("LATENCY PASS: {:g} cycles, spread {:g}; inverted {:g} cycles, spread {:g}; cw {:g} cycles, spread {:g}".format(
+        *results["tx_latency"], *results["tx_latency_inverted"], *results["tx_latency_cw"]))
     return 0
 
 

@@ -6,7 +6,7 @@
 include = "signoff/prut_rcg.limits.toml"
 
 # The copy of the checkout with the revision patch (make metal-trial) holds
-# the RTL and testbench of revision 0x21. Its design description names them
+# the RTL and testbench of revision 0x31. Its design description names them
 # by their paths from here.
 design  = "build/eco/trial/design.json"
 

@@ -388,6 +388,8 @@ module prut_rcg_tb;
     end
 
     watch_invert(slot, observed);
+    watch_cw(slot, observed);
+    watch_tone(slot, observed);
 
     // Latency and throughput from the pins
     if (latency_from >= 0 && slot + 9 > latency_from && observed.valid) begin
@@ -1051,11 +1053,11 @@ module prut_rcg_tb;
     if (ok) model_tx_write(1'b0, c, index, data, k);
   endtask
 
-  task automatic tx_control(input bit enable, input bit invert = 1'b0);
+  task automatic tx_control(input bit enable, input bit invert = 1'b0, input bit cw = 1'b0);
     longint k;
     bit     ok;
-    post(0, TX_CONTROL_ADDR, {30'd0, invert, enable}, k, ok);
-    if (ok) model_tx_write(1'b1, 0, 0, {30'd0, invert, enable}, k);
+    post(0, TX_CONTROL_ADDR, {29'd0, cw, invert, enable}, k, ok);
+    if (ok) model_tx_write(1'b1, 0, 0, {29'd0, cw, invert, enable}, k);
   endtask
 
   task automatic rx_write(input int c, input int index, input bit [31:0] data, input bit same = 1'b0);
@@ -1186,8 +1188,8 @@ module prut_rcg_tb;
   endtask
 
   // Enables the transmit side and gives it an epoch; returns the epoch edge
-  task automatic start_tx(output longint k0, input bit invert = 1'b0);
-    tx_control(1'b1, invert);
+  task automatic start_tx(output longint k0, input bit invert = 1'b0, input bit cw = 1'b0);
+    tx_control(1'b1, invert, cw);
     #(1000.0);
     k0 = tx_edge + 20;
     schedule_epoch(k0);
@@ -1749,6 +1751,261 @@ module prut_rcg_tb;
   endtask
 
   // ==========================================================================
+  // Continuous wave
+  // ==========================================================================
+
+  // Samples of each frame and channel, keyed by frame start * 32 + channel,
+  // that show the stored chip as 0 (cw) or as the spread chip. Only a slot
+  // whose spread chip is 1 tells the two apart.
+  bit     cw_watch_on;
+  longint cw_origin;
+  int     frame_tone [longint];
+  int     frame_spread [longint];
+  int     channel_tone [CHANNELS];
+
+  initial begin
+    cw_watch_on = 1'b0;
+    cw_origin   = 0;
+    foreach (channel_tone[c]) channel_tone[c] = 0;
+  end
+
+  function automatic void watch_cw(longint slot, tx_sample_t observed);
+    tx_sample_t seen;
+    longint     key;
+    if (!cw_watch_on || slot < cw_origin || !observed.valid || !tx_model.plain.valid || !tx_model.plain_chip) return;
+    if (tx_model.with_chip[0] == tx_model.with_chip[1]) return;
+    seen = observed;
+    if (tx_model.plain_inverted) seen.q = -seen.q;
+    key = (slot - (slot - cw_origin) % CHANNELS) * 32 + longint'(observed.tag);
+    if (seen == tx_model.with_chip[0]) begin
+      frame_tone[key] = frame_tone.exists(key) ? frame_tone[key] + 1 : 1;
+      channel_tone[observed.tag]++;
+    end else if (seen == tx_model.with_chip[1]) begin
+      frame_spread[key] = frame_spread.exists(key) ? frame_spread[key] + 1 : 1;
+    end
+  endfunction
+
+  function automatic void start_cw_watch(longint origin);
+    frame_tone.delete();
+    frame_spread.delete();
+    foreach (channel_tone[c]) channel_tone[c] = 0;
+    cw_origin   = origin;
+    cw_watch_on = 1'b1;
+  endfunction
+
+  // First frame start S(f, 0) counted from 'origin' with S(f, 0) >= W
+  function automatic longint first_cw_frame(longint origin, longint w);
+    if (w <= origin) return origin;
+    return origin + ((w - origin + CHANNELS - 1) / CHANNELS) * CHANNELS;
+  endfunction
+
+  // Judges the frames that start from 'first' to 'last', the old setting
+  // ahead of the frame at 'switch_start' and the new one from it on. With
+  // 'every' set each channel of 'channels' must show its setting in every
+  // frame, otherwise some channel of each frame must.
+  task automatic check_cw_frames(input longint first, input longint last, input longint switch_start,
+                                 input bit old_setting, input bit new_setting, input bit [CHANNELS-1:0] channels,
+                                 input bit every, input string what);
+    int bad;
+    bad = 0;
+    wait_tx_edge(last + CHANNELS + MODEL_LAG + 2);
+    for (longint start = first; start <= last; start += CHANNELS) begin
+      int shown;
+      bit expected;
+      shown    = 0;
+      expected = (start >= switch_start) ? new_setting : old_setting;
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint key;
+        int     tone_count;
+        int     spread_count;
+        if (!channels[c]) continue;
+        key          = start * 32 + c;
+        tone_count   = frame_tone.exists(key) ? frame_tone[key] : 0;
+        spread_count = frame_spread.exists(key) ? frame_spread[key] : 0;
+        if (tone_count + spread_count == 0) begin
+          if (every) begin
+            miss($sformatf("%s: channel %0d in the frame at edge %0d shows no stored chip", what, c, start));
+            bad++;
+          end
+        end else if ((tone_count > 0) != expected) begin
+          miss($sformatf("%s: channel %0d in the frame at edge %0d shows cw %0d, expected %0d (new from edge %0d)",
+                         what, c, start, tone_count > 0, expected, switch_start));
+          bad++;
+        end else begin
+          shown++;
+        end
+      end
+      if (!every && shown == 0) begin
+        miss($sformatf("%s: frame at edge %0d has no sample that shows its setting", what, start));
+        bad++;
+      end
+    end
+    if (bad == 0) note($sformatf("%s: frames %0d to %0d as expected, new setting from the frame at edge %0d", what,
+                                 first, last, switch_start));
+  endtask
+
+  // TX_CONTROL written with W that many edges after a frame start, and the
+  // frames around the first that stores with its cw value
+  task automatic cw_at_offset(input bit [31:0] data, input longint origin, input int offset, input bit old_setting,
+                              input bit [CHANNELS-1:0] channels, input string what);
+    longint w;
+    longint start;
+    control_at_offset(data, origin, offset, what, w);
+    start = first_cw_frame(origin, w);
+    check_cw_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, start, old_setting, data[2], channels, 1'b1, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tone
+  // --------------------------------------------------------------------------
+
+  // The carrier and code NCOs of a channel, followed from its set-up values
+  // over its valid samples at the pins. From the first cw slot on, the chip
+  // advances are counted until the history holds only zeros, and each later
+  // sample must be RRC[{0000, m}] rotated by the carrier.
+  bit        tone_on [CHANNELS];
+  longint    tone_setup_edge [CHANNELS];
+  bit [31:0] tone_frac [CHANNELS];
+  bit [31:0] tone_code_rate [CHANNELS];
+  bit [31:0] tone_phase [CHANNELS];
+  bit [31:0] tone_rate [CHANNELS];
+  bit [31:0] tone_accel [CHANNELS];
+  int        tone_advances [CHANNELS];
+  int        tone_needed [CHANNELS];
+  int        tone_checked [CHANNELS];
+  longint    tone_from;
+  longint    tone_until;
+  bit        tone_inverted;
+
+  initial begin
+    foreach (tone_on[c]) tone_on[c] = 1'b0;
+    tone_from  = 64'sh7FFF_FFFF_FFFF_FFFF;
+    tone_until = 64'sh7FFF_FFFF_FFFF_FFFF;
+  end
+
+  // Called once the set-up of channel c is written to a stopped or
+  // waiting side, with the code phase among the writes
+  function automatic void track_tone(int c, bit [31:0] code_rate, bit [31:0] phase, bit [31:0] rate,
+                                     bit [23:0] accel);
+    tone_on[c]         = 1'b1;
+    tone_setup_edge[c] = tx_edge;
+    tone_frac[c]       = '0;
+    tone_code_rate[c]  = code_rate;
+    tone_phase[c]      = phase;
+    tone_rate[c]       = rate;
+    tone_accel[c]      = {{8{accel[23]}}, accel};
+    tone_advances[c]   = -1;
+    tone_needed[c]     = 0;
+    tone_checked[c]    = 0;
+  endfunction
+
+  function automatic void start_tone(longint from, bit inverted);
+    tone_from     = from;
+    tone_until    = 64'sh7FFF_FFFF_FFFF_FFFF;
+    tone_inverted = inverted;
+  endfunction
+
+  function automatic void watch_tone(longint slot, tx_sample_t observed);
+    int        c;
+    bit [32:0] frac_sum;
+    bit [31:0] phase_new;
+    bit [2:0]  m;
+    int        shape;
+    int        expected_i;
+    int        expected_q;
+    int        seen_i;
+    int        seen_q;
+    real       angle;
+    real       radius;
+    if (!observed.valid || observed.tag >= CHANNELS) return;
+    c = int'(observed.tag);
+    if (!tone_on[c] || slot <= tone_setup_edge[c]) return;
+
+    // The slot's update
+    phase_new     = tone_phase[c] + tone_rate[c];
+    tone_rate[c]  = tone_rate[c] + tone_accel[c];
+    tone_phase[c] = phase_new;
+    frac_sum      = {1'b0, tone_frac[c]} + {1'b0, tone_code_rate[c]};
+    tone_frac[c]  = frac_sum[31:0];
+    if (slot < tone_from || slot >= tone_until) return;
+
+    // Advances from the first cw slot: three after it, or four with its own
+    if (tone_advances[c] < 0) begin
+      tone_advances[c] = 0;
+      tone_needed[c]   = frac_sum[32] ? 4 : 3;
+    end
+    if (frac_sum[32]) tone_advances[c]++;
+    if (tone_advances[c] < tone_needed[c]) return;
+
+    // Tables, then the magnitude and angle in real arithmetic
+    m          = frac_sum[31:29];
+    shape      = RRC_TABLE[{4'b0000, m}];
+    expected_i = clip12((shape * COS_TABLE[phase_new[31:24]] + 128) >>> 8);
+    expected_q = clip12((shape * SIN_TABLE[phase_new[31:24]] + 128) >>> 8);
+    if (tone_inverted) expected_q = -expected_q;
+    seen_i = int'($signed(observed.i));
+    seen_q = int'($signed(observed.q));
+    angle  = 2.0 * 3.14159265358979 * real'(phase_new[31:24]) / 256.0;
+    radius = real'(shape) * 1023.0 / 256.0;
+    if (seen_i != expected_i || seen_q != expected_q) begin
+      miss($sformatf("tone of channel %0d at slot %0d: i %0d q %0d, expected %0d %0d (m %0d, P %0d)", c, slot,
+                     seen_i, seen_q, expected_i, expected_q, m, phase_new[31:24]));
+    end else if (!near_clipped(seen_i, radius * $cos(angle)) ||
+                 !near_clipped(seen_q, (tone_inverted ? -radius : radius) * $sin(angle))) begin
+      miss($sformatf("tone of channel %0d at slot %0d: i %0d q %0d lie off the circle of radius %0.1f at angle %0d",
+                     c, slot, seen_i, seen_q, radius, phase_new[31:24]));
+    end
+    tone_checked[c]++;
+  endfunction
+
+  function automatic int clip12(int value);
+    if (value > 2047) return 2047;
+    if (value < -2047) return -2047;
+    return value;
+  endfunction
+
+  // Within 3 of a value limited to the output range
+  function automatic bit near_clipped(int seen, real value);
+    if (value > 2047.0) value = 2047.0;
+    if (value < -2047.0) value = -2047.0;
+    return (real'(seen) - value <= 3.0) && (value - real'(seen) <= 3.0);
+  endfunction
+
+  task automatic report_tone(input int least, input string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!tone_on[c]) continue;
+      if (tone_checked[c] < least) begin
+        miss($sformatf("%s: channel %0d shows %0d tone samples, at least %0d expected", what, c, tone_checked[c],
+                       least));
+      end
+    end
+    note($sformatf("%s: tone samples checked, channel 0 %0d, channel %0d %0d", what, tone_checked[0], CHANNELS - 1,
+                   tone_checked[CHANNELS - 1]));
+    foreach (tone_on[c]) tone_on[c] = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Code words of ones
+  // --------------------------------------------------------------------------
+
+  // Channels 0 and CHANNELS-1 get code words of ones here, so that every
+  // valid slot tells cw from spreading. No receive channel uses them. Their
+  // carrier stands at P = 12: near 45 degrees both chips would saturate to
+  // one sample, and at 0 degrees q would be 0 for both.
+  localparam int                CW_CHIP       = 3840;
+  localparam int                CW_CHIPS      = 240;
+  localparam bit [31:0]         CW_PHASE      = 32'h0C00_0000;
+  localparam bit [CHANNELS-1:0] ONES_CHANNELS = {1'b1, {(CHANNELS - 2){1'b0}}, 1'b1};
+
+  function automatic void queue_ones(int c);
+    for (int w = CW_CHIP / 32; w <= (CW_CHIP + CW_CHIPS) / 32; w++) begin
+      book.words[c][w] = 32'hFFFF_FFFF;
+      if (!book.loaded[c][w]) code_queue.push_back(c * CODE_WORDS + w);
+      book.loaded[c][w] = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
   // Common scenes
   // ==========================================================================
 
@@ -2008,6 +2265,7 @@ module prut_rcg_tb;
     stop_measure(2000, CHANNELS);
     report_latency();
     invert_workload();
+    cw_workload();
     end_traffic();
     for (int c = 0; c < CHANNELS; c++) check_words_waiting(c);
     wait_ns(DUMP_WRITTEN_NS);
@@ -2036,6 +2294,22 @@ module prut_rcg_tb;
     report_latency("tx_latency_inverted");
   endtask
 
+  // Every channel with cw 1 from frame 0, and the latency again
+  task automatic cw_workload();
+    longint k0;
+    tx_control(1'b0);
+    wait_ns(2000.0);
+    start_tx(k0, 1'b0, 1'b1);
+    start_cw_watch(k0 + 2);
+    wait_ns(4000.0);
+    check_cw_frames(k0 + 2, k0 + 2 + 12 * CHANNELS, k0 + 2, 1'b1, 1'b1, '1, 1'b0, "workload with cw 1");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_tone[c] == 0) miss($sformatf("workload with cw 1: channel %0d shows no sample with the +1 chip", c));
+    end
+    cw_watch_on = 1'b0;
+    report_latency("tx_latency_cw");
+  endtask
+
   // --------------------------------------------------------------------------
   // Reset of the transmit domain alone
   // --------------------------------------------------------------------------
@@ -2054,6 +2328,8 @@ module prut_rcg_tb;
     for (int c = 0; c < 2; c++) queue_code_span(c, tx_chip_of(c) + 150, 100);
     for (int c = 0; c < 4; c++) queue_code_span(c, 2046 - 12 - 8 * c, 260);
     for (int c = 0; c < 4; c++) add_own_signal(c, 2046 - 12 - 8 * c, RX_CODE_RATE_NOMINAL, 32'd0, 20);
+    queue_ones(0);
+    queue_ones(CHANNELS - 1);
     load_codes();
     fork
       begin
@@ -2165,6 +2441,7 @@ module prut_rcg_tb;
     end
     wait_ns(40000.0);
     invert_tx_reset();
+    cw_tx_reset();
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
@@ -2210,6 +2487,56 @@ module prut_rcg_tb;
     wait_ns(3000.0);
     check_invert_frames(k0 + 2, k0 + 2 + 8 * CHANNELS, k0 + 2, 1'b0, 1'b0, "restart after the tx reset");
     invert_watch_on = 1'b0;
+  endtask
+
+  // Channels 0 and CHANNELS-1 on their words of ones, with 8 to 11
+  task automatic setup_tx_cw_channels();
+    setup_tx_invert_channels();
+    for (int c = 0; c < CHANNELS; c += CHANNELS - 1) begin
+      setup_tx(c, CW_CHIP, TX_CODE_RATE_NOMINAL, CW_PHASE, 32'h0, 24'h0, 0, 1'b1);
+    end
+  endtask
+
+  // Carriers as set above, on a side whose reset cleared the accelerations
+  function automatic void track_cw_channels();
+    for (int c = 8; c < 12; c++) track_tone(c, TX_CODE_RATE_NOMINAL, 32'h1000_0000 * c, 32'sd2097152 * (c - 9), 24'h0);
+    for (int c = 0; c < CHANNELS; c += CHANNELS - 1) track_tone(c, TX_CODE_RATE_NOMINAL, CW_PHASE, 32'h0, 24'h0);
+  endfunction
+
+  // The same with cw: a tx reset while cw runs, TX_CONTROL with cw 1 in the
+  // first cycle after it, and the tone from frame 0. A second reset, and
+  // the restart with cw 0 stores spread chips again.
+  task automatic cw_tx_reset();
+    longint k0;
+    tx_control(1'b1, 1'b0, 1'b1);
+    wait_ns(3000.0);
+    assert_tx_reset();
+    wait_ns(600.0);
+    first_write_after_reset(0, TX_CONTROL_ADDR, 32'h0000_0005, 1'b1);
+    wait_ns(1000.0);
+    setup_tx_cw_channels();
+    track_cw_channels();
+    k0 = tx_edge + 20;
+    schedule_epoch(k0);
+    start_cw_watch(k0 + 2);
+    start_tone(k0 + 2, 1'b0);
+    wait_ns(8000.0);
+    check_cw_frames(k0 + 2, k0 + 2 + 8 * CHANNELS, k0 + 2, 1'b1, 1'b1, ONES_CHANNELS, 1'b1,
+                    "start after TX_CONTROL with cw 1 in the first cycle after the tx reset");
+    report_tone(8, "tone after the tx reset");
+
+    assert_tx_reset();
+    wait_ns(600.0);
+    release_tx_reset();
+    wait_ns(1000.0);
+    expect_read(STATUS_ADDR, 32'h0, 32'h0000_0005, "STATUS after the tx reset with cw 1");
+    setup_tx_cw_channels();
+    start_tx(k0);
+    start_cw_watch(k0 + 2);
+    wait_ns(3000.0);
+    check_cw_frames(k0 + 2, k0 + 2 + 8 * CHANNELS, k0 + 2, 1'b0, 1'b0, ONES_CHANNELS, 1'b1,
+                    "restart with cw 0 after the tx reset");
+    cw_watch_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2438,6 +2765,8 @@ module prut_rcg_tb;
     queue_code_span(4, 2500, 200);
     for (int c = 0; c < 8; c++) queue_code_span(c, 3069 - 10 - 5 * c, 200);
     for (int c = 0; c < 4; c++) add_own_signal(c, 3069 - 10 - 5 * c, RX_CODE_RATE_NOMINAL, 32'd0, 20);
+    queue_ones(0);
+    queue_ones(CHANNELS - 1);
     load_codes();
     fork
       begin
@@ -2453,6 +2782,7 @@ module prut_rcg_tb;
     wait_ns(SNAPSHOT_NS);
     expect_read(STATUS_ADDR, 32'h30, 32'h30, "STATUS with both sides running");
     invert_running(k0);
+    cw_running();
 
     // Transmit side stopped in mid-traffic, configured, started again
     tx_control(1'b0);
@@ -2491,6 +2821,7 @@ module prut_rcg_tb;
     schedule_epoch(tx_edge + 37);
     wait_ns(10000.0);
     invert_stopped();
+    cw_stopped();
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
@@ -2498,8 +2829,8 @@ module prut_rcg_tb;
   endtask
 
   // Invert set and cleared while every channel runs, each write placed on
-  // one side of the rule S(f, 0) + 7 >= W. The second write sets bits that
-  // TX_CONTROL ignores.
+  // one side of the rule S(f, 0) + 7 >= W. The second write also sets cw
+  // and bits that TX_CONTROL ignores.
   task automatic invert_running(input longint k0);
     longint w;
     longint start;
@@ -2591,6 +2922,162 @@ module prut_rcg_tb;
     start_invert_watch(w - 7);
     check_invert_frames(w - 7, w - 7 + 2 * CHANNELS, w - 7, 1'b0, 1'b1, "invert set while waiting, W = S(0, 0) + 7");
     invert_watch_on = 1'b0;
+  endtask
+
+  // cw set and cleared while every channel runs, with W one edge before, at
+  // and one edge after a frame start, then cw and invert in one write.
+  // Channels 0 and CHANNELS-1 move onto their words of ones first.
+  task automatic cw_running();
+    longint k0;
+    longint w;
+    longint start;
+    tx_control(1'b0);
+    wait_ns(3000.0);
+    for (int c = 0; c < CHANNELS; c += CHANNELS - 1) begin
+      stopped_write(0, c, TX_CODE_PHASE, CW_CHIP);
+      stopped_write(0, c, TX_CARRIER_PHASE, CW_PHASE);
+      stopped_write(0, c, TX_CARRIER_RATE, 32'h0);
+    end
+    start_tx(k0);
+    wait_ns(2000.0);
+    start_cw_watch(k0 + 2);
+
+    cw_at_offset(32'h0000_0005, k0 + 2, CHANNELS - 1, 1'b0, ONES_CHANNELS, "cw set at S(f, 0) - 1");
+    cw_at_offset(32'h0000_0001, k0 + 2, 0, 1'b1, ONES_CHANNELS, "cw cleared at S(f, 0)");
+    cw_at_offset(32'h0000_0005, k0 + 2, 1, 1'b0, ONES_CHANNELS, "cw set at S(f, 0) + 1");
+    cw_at_offset(32'h0000_0001, k0 + 2, CHANNELS - 1, 1'b1, ONES_CHANNELS, "cw cleared at S(f, 0) - 1");
+    cw_at_offset(32'h0000_0005, k0 + 2, 0, 1'b0, ONES_CHANNELS, "cw set at S(f, 0)");
+    cw_at_offset(32'h0000_0001, k0 + 2, 1, 1'b1, ONES_CHANNELS, "cw cleared at S(f, 0) + 1");
+
+    // Invert from frame f, cw from frame f + 1
+    start_invert_watch(k0 + 2);
+    control_at_offset(32'h0000_0007, k0 + 2, 3, "cw and invert set at S(f, 0) + 3", w);
+    start = first_cw_frame(k0 + 2, w);
+    check_invert_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, first_frame_after(k0 + 2, w), 1'b0, 1'b1,
+                        "cw and invert set at S(f, 0) + 3");
+    check_cw_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, start, 1'b0, 1'b1, ONES_CHANNELS, 1'b1,
+                    "cw and invert set at S(f, 0) + 3");
+    control_at_offset(32'h0000_0001, k0 + 2, 7, "cw and invert cleared at S(f, 0) + 7", w);
+    start = first_cw_frame(k0 + 2, w);
+    check_invert_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, first_frame_after(k0 + 2, w), 1'b1, 1'b0,
+                        "cw and invert cleared at S(f, 0) + 7");
+    check_cw_frames(start - 2 * CHANNELS, start + 2 * CHANNELS, start, 1'b1, 1'b0, ONES_CHANNELS, 1'b1,
+                    "cw and invert cleared at S(f, 0) + 7");
+    invert_watch_on = 1'b0;
+    cw_watch_on     = 1'b0;
+  endtask
+
+  // The chip that the model holds for channels 0 and CHANNELS-1 once the
+  // side has stopped, which the next start shifts into the history
+  task automatic expect_stored_chips(input bit value, input string what);
+    prut_tx_model m;
+    wait_ns(real'(MODEL_LAG + 2 * CHANNELS) * tx_period);
+    m = tx_model.main();
+    if (m.state != TX_DISABLED) miss($sformatf("bench: %s: the side has not stopped", what));
+    for (int c = 0; c < CHANNELS; c += CHANNELS - 1) begin
+      if (m.channel[c].last_chip != value) begin
+        miss($sformatf("bench: %s: channel %0d holds chip %0d, expected %0d", what, c, m.channel[c].last_chip,
+                       value));
+      end
+    end
+  endtask
+
+  // TX_CONTROL with enable 1 written while the side waits, W that many
+  // edges after the start of frame 0
+  task automatic cw_while_waiting(input int offset, input string what);
+    longint planned;
+    longint w;
+    int     id;
+    tx_control(1'b0);
+    wait_ns(2000.0);
+    tx_control(1'b1);
+    wait_ns(1000.0);
+    wait_control_slot(0, -1, planned);
+    w = control_edge(planned);
+    schedule_epoch(w - 2 - offset);
+    ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0005, id);
+    collect_control(id, 32'h0000_0005, planned, what, w);
+    start_cw_watch(w - offset);
+    check_cw_frames(w - offset, w - offset + 3 * CHANNELS, first_cw_frame(w - offset, w), 1'b0, 1'b1,
+                    ONES_CHANNELS, 1'b1, what);
+  endtask
+
+  // cw written with the disable, in the drain frame, to the stopped side and
+  // to the side waiting for its epoch. The restarts with cw 0 shift the
+  // zeros of the drain frame or of a rotation into the history.
+  task automatic cw_stopped();
+    prut_tx_model m;
+    longint       origin;
+    longint       planned;
+    longint       w;
+    longint       k;
+    longint       k0;
+    longint       drained;
+    longint       drain_start;
+    longint       start;
+    int           id;
+    int           ids [$];
+    flit_t        out;
+    m      = tx_model.main();
+    origin = m.frame_origin;
+
+    // Disable and cw 1 at S(f, 0) + 1: frame f stores spread chips, the
+    // drain frame zeros
+    start_cw_watch(origin);
+    control_at_offset(32'h0000_0004, origin, 1, "disable with cw 1 at S(f, 0) + 1", w);
+    start = first_cw_frame(origin, w);
+    check_cw_frames(start - 3 * CHANNELS, start - CHANNELS, start, 1'b0, 1'b1, ONES_CHANNELS, 1'b1,
+                    "frames before a disable with cw 1");
+    expect_stored_chips(1'b0, "drain frame with cw 1");
+    start_tx(k0);
+    start_cw_watch(k0 + 2);
+    check_cw_frames(k0 + 2, k0 + 2 + 4 * CHANNELS, k0 + 2, 1'b0, 1'b0, ONES_CHANNELS, 1'b1,
+                    "restart with cw 0 after a drain frame with cw 1");
+
+    // Disable early in a frame, then cw 1 with enable 0 in every cycle until
+    // the buffer takes it in the drain frame, which keeps cw 0
+    m       = tx_model.main();
+    origin  = m.frame_origin;
+    drained = -1;
+    wait_control_slot(origin, 1, planned);
+    ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0000, id);
+    for (int n = 0; n < 10; n++) begin
+      int next_id;
+      ring_issue(1'b1, TX_CONTROL_ADDR, 32'h0000_0004, next_id);
+      ids.push_back(next_id);
+    end
+    collect_control(id, 32'h0000_0000, planned, "disable before the drain frame", w);
+    foreach (ids[n]) begin
+      ring_collect(ids[n], out, k);
+      if (!out.valid || !out.done) begin
+        miss($sformatf("TX_CONTROL write at ring edge %0d lost: %h", k, out));
+      end else if (!out.error) begin
+        model_tx_write(1'b1, 0, 0, 32'h0000_0004, k);
+        post_last[0] = k;
+        if (drained < 0) drained = control_edge(k);
+      end
+    end
+    drain_start = first_cw_frame(origin, w);
+    if (drained < drain_start + 1 || drained >= drain_start + CHANNELS) begin
+      miss($sformatf("bench: cw performed at edge %0d, not inside the drain frame at edge %0d", drained,
+                     drain_start));
+    end else begin
+      note($sformatf("cw performed at edge %0d, %0d edges into the drain frame", drained, drained - drain_start));
+    end
+    expect_stored_chips(1'b1, "drain frame with cw written inside it");
+
+    // A channel write to the stopped side turns the ring once with cw 1
+    stopped_write(0, 5, TX_CARRIER_PHASE, 32'h4000_0000);
+    expect_stored_chips(1'b0, "rotation with cw 1");
+    start_tx(k0);
+    start_cw_watch(k0 + 2);
+    check_cw_frames(k0 + 2, k0 + 2 + 4 * CHANNELS, k0 + 2, 1'b0, 1'b0, ONES_CHANNELS, 1'b1,
+                    "restart with cw 0 after a rotation with cw 1");
+
+    // cw 1 while the side waits, W one edge after and at S(0, 0)
+    cw_while_waiting(1, "cw set while waiting, W = S(0, 0) + 1");
+    cw_while_waiting(0, "cw set while waiting, W = S(0, 0)");
+    cw_watch_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2825,8 +3312,11 @@ module prut_rcg_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       setup_tx(c, tx_chip_of(c), TX_CODE_RATE_NOMINAL, 32'h1000_0000 * c, 32'sd4194304 * (c - 7),
                (c % 4 == 3) ? 24'h00_0400 : 24'h0, 0, 1'b1);
+      track_tone(c, TX_CODE_RATE_NOMINAL, 32'h1000_0000 * c, 32'sd4194304 * (c - 7),
+                 (c % 4 == 3) ? 24'h00_0400 : 24'h0);
     end
     start_tx(k0);
+    cw_tone(k0);
     wait_tx_edge(k0 + 40 * CHANNELS);
     schedule_epoch(k0 + 50 * CHANNELS + 7);
     schedule_epoch(k0 + 60 * CHANNELS);
@@ -2838,7 +3328,22 @@ module prut_rcg_tb;
     check_snapshots(1'b1);
     wait_ns(5000.0);
     report_latency();
+    report_tone(50, "tone with invert in the epoch run");
     capture_section();
+  endtask
+
+  // cw and invert in one write at W = S(f, 0), so both start with frame f.
+  // The tone of every channel is checked from then to the end of the run.
+  task automatic cw_tone(input longint k0);
+    longint w;
+    start_invert_watch(k0 + 2);
+    start_cw_watch(k0 + 2);
+    control_at_offset(32'h0000_0007, k0 + 2, 0, "cw and invert set at S(f, 0)", w);
+    start_tone(w, 1'b1);
+    check_invert_frames(w - 2 * CHANNELS, w + 2 * CHANNELS, w, 1'b0, 1'b1, "cw and invert set at S(f, 0)");
+    check_cw_frames(w - 2 * CHANNELS, w + 2 * CHANNELS, w, 1'b0, 1'b1, '1, 1'b0, "cw and invert set at S(f, 0)");
+    invert_watch_on = 1'b0;
+    cw_watch_on     = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -3045,6 +3550,46 @@ module prut_rcg_tb;
     check_snapshots(1'b1);
   endtask
 
+  // cw over 70 us, in which every channel passes a code word boundary and
+  // the end of a command word. The words waiting must fall, and the samples
+  // after cw is cleared must carry the command bits in step with the model.
+  int     cw_words [CHANNELS];
+  int     cw_code_word [CHANNELS];
+
+  task automatic cw_commands_begin();
+    bit [31:0]    data;
+    prut_tx_model m;
+    tx_control(1'b1, 1'b0, 1'b1);
+    m = tx_model.main();
+    start_cw_watch(m.frame_origin);
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(COMMAND_BASE + 16'(c), data);
+      cw_words[c]     = int'(data[5:0]);
+      cw_code_word[c] = int'(m.channel[c].code_chip[11:5]);
+    end
+  endtask
+
+  task automatic cw_commands_end();
+    bit [31:0]    data;
+    prut_tx_model m;
+    m = tx_model.main();
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(COMMAND_BASE + 16'(c), data);
+      if (int'(data[5:0]) >= cw_words[c]) begin
+        miss($sformatf("channel %0d: %0d command words waiting after cw, %0d before: none consumed", c, data[5:0],
+                       cw_words[c]));
+      end
+      if (int'(m.channel[c].code_chip[11:5]) == cw_code_word[c]) begin
+        miss($sformatf("bench: channel %0d passed no code word boundary while cw was set", c));
+      end
+      if (channel_tone[c] < 16) miss($sformatf("channel %0d shows %0d samples with the +1 chip while cw was set", c,
+                                               channel_tone[c]));
+      check_words_waiting(c);
+    end
+    cw_watch_on = 1'b0;
+    tx_control(1'b1);
+  endtask
+
   function automatic int fetch_chip(int c);
     if (c >= 4 && c < 8) return 1023 - 4;
     if (c >= 8 && c < 12) return 2046 - 9;
@@ -3072,9 +3617,12 @@ module prut_rcg_tb;
     end
     start_tx(k0);
 
-    // Keep three words ahead of every channel
+    // Keep three words ahead of every channel, except while cw is set
     for (int round_index = 0; round_index < 24; round_index++) begin
       wait_ns(10000.0);
+      if (round_index == 6) cw_commands_begin();
+      if (round_index == 13) cw_commands_end();
+      if (round_index >= 6 && round_index < 13) continue;
       for (int c = 0; c < CHANNELS; c++) begin
         prut_tx_model m;
         m = tx_model.main();

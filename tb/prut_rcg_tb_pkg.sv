@@ -36,7 +36,7 @@ package prut_rcg_tb_pkg;
   localparam bit [15:0] RLOG_BASE       = 16'h2100;
   localparam bit [15:0] WINDOW_END      = 16'h4000;
 
-  localparam bit [7:0]  ID_REVISION = 8'h20;
+  localparam bit [7:0]  ID_REVISION = 8'h30;
   localparam bit [31:0] ID_VALUE    = {16'h5052, 8'(CHANNELS), ID_REVISION};
 
   // STATUS bits

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# revision_0x21.tcl
-# Layout reconnections of revision 0x21
+# revision_0x31.tcl
+# Layout reconnections of revision 0x31
 # ----------------------------------------------------------------------------
 
 # ID[0] from the HI output of its tie cell

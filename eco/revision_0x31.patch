@@ -5,9 +5,9 @@ diff --git a/rtl/prut_revision.sv b/rtl/prut_revision.sv
    output logic [7:0] revision
  );
  
--  // Revision 0x20
+-  // Revision 0x30
 -  sky130_fd_sc_hd__conb_1 u_bit0 (.HI(), .LO(revision[0]));
-+  // Revision 0x21
++  // Revision 0x31
 +  sky130_fd_sc_hd__conb_1 u_bit0 (.HI(revision[0]), .LO());
    sky130_fd_sc_hd__conb_1 u_bit1 (.HI(), .LO(revision[1]));
    sky130_fd_sc_hd__conb_1 u_bit2 (.HI(), .LO(revision[2]));
@@ -19,8 +19,8 @@ diff --git a/tb/prut_rcg_tb_pkg.sv b/tb/prut_rcg_tb_pkg.sv
    localparam bit [15:0] RLOG_BASE       = 16'h2100;
    localparam bit [15:0] WINDOW_END      = 16'h4000;
  
--  localparam bit [7:0]  ID_REVISION = 8'h20;
-+  localparam bit [7:0]  ID_REVISION = 8'h21;
+-  localparam bit [7:0]  ID_REVISION = 8'h30;
++  localparam bit [7:0]  ID_REVISION = 8'h31;
    localparam bit [31:0] ID_VALUE    = {16'h5052, 8'(CHANNELS), ID_REVISION};
  
    // STATUS bits
