@@ -5,6 +5,7 @@
     "rtl/prut_tables_pkg.sv",
     "rtl/prut_tx_pkg.sv",
     "rtl/prut_rx_pkg.sv",
+    "rtl/prut_bank_gate.sv",
     "rtl/prut_clock_gate.sv",
     "rtl/prut_clock_mux.sv",
     "rtl/prut_occ.sv",

@@ -334,7 +334,11 @@ module prut_rcg
   // Code memories: port 0 rx, port 1 tx
   // --------------------------------------------------------------------------
 
-  prut_sram_512x32 u_code_ram0 (
+  prut_sram_512x32 #(
+    .GATE_READ0 (1'b1),
+    .GATE_READ1 (1'b1)
+  ) u_code_ram0 (
+    .test_mode (test_mode),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[0]),
     .we0    (code_we0[0]),
@@ -348,7 +352,11 @@ module prut_rcg
     .rdata1 (code_rdata1[0*32 +: 32])
   );
 
-  prut_sram_512x32 u_code_ram1 (
+  prut_sram_512x32 #(
+    .GATE_READ0 (1'b1),
+    .GATE_READ1 (1'b1)
+  ) u_code_ram1 (
+    .test_mode (test_mode),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[1]),
     .we0    (code_we0[1]),
@@ -362,7 +370,11 @@ module prut_rcg
     .rdata1 (code_rdata1[1*32 +: 32])
   );
 
-  prut_sram_512x32 u_code_ram2 (
+  prut_sram_512x32 #(
+    .GATE_READ0 (1'b1),
+    .GATE_READ1 (1'b1)
+  ) u_code_ram2 (
+    .test_mode (test_mode),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[2]),
     .we0    (code_we0[2]),
@@ -376,7 +388,11 @@ module prut_rcg
     .rdata1 (code_rdata1[2*32 +: 32])
   );
 
-  prut_sram_512x32 u_code_ram3 (
+  prut_sram_512x32 #(
+    .GATE_READ0 (1'b1),
+    .GATE_READ1 (1'b1)
+  ) u_code_ram3 (
+    .test_mode (test_mode),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[3]),
     .we0    (code_we0[3]),
@@ -394,7 +410,10 @@ module prut_rcg
   // Command memory: port 0 ring, port 1 tx
   // --------------------------------------------------------------------------
 
-  prut_sram_512x32 u_cmd_ram (
+  prut_sram_512x32 #(
+    .GATE_READ1 (1'b1)
+  ) u_cmd_ram (
+    .test_mode (test_mode),
     .clk0   (ring_domain_clk),
     .en0    (cmd_en0),
     .we0    (cmd_we0),

@@ -206,6 +206,7 @@ module prut_rx
   prut_rx_dump_store u_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .dump            (dump),
     .dump_channel    (dump_channel),
     .dump_sums       (dump_sums),

@@ -9,6 +9,7 @@ module prut_rx_dump_store
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          dump,
   input  logic [SLOT_BITS-1:0]          dump_channel,
   input  logic [SUMS-1:0][SUM_BITS-1:0] dump_sums,
@@ -25,30 +26,75 @@ module prut_rx_dump_store
 );
 
   // The sums, code phase and shifts are written in the dump cycle, and the
-  // range two cycles later, when the range pipeline has formed it.
+  // range two cycles later, when the range pipeline has formed it. Each
+  // write condition of each channel has a clock gate of its own, so every
+  // record register is clocked only in the cycle that writes it.
 
-  dump_record_t [CHANNELS-1:0] records_q;
+  dump_record_t [CHANNELS-1:0] records;
+  logic [CHANNELS-1:0]         dump_clk;
+  logic [CHANNELS-1:0]         range_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      records_q <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (dump & (dump_channel == SLOT_BITS'(c))) begin
-          records_q[c].sums            <= dump_sums;
-          records_q[c].code_phase      <= dump_code_phase;
-          records_q[c].sequence_number <= dump_count;
-          records_q[c].dll_shift       <= dump_dll_shift;
-          records_q[c].pll_shift       <= dump_pll_shift;
-        end
-        if (range_done & (range_channel == SLOT_BITS'(c))) begin
-          records_q[c].range       <= range;
-          records_q[c].range_valid <= range_valid;
-        end
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
+    logic [SUMS-1:0][SUM_BITS-1:0] sums_q;
+    logic [15:0]                   code_phase_q;
+    logic [7:0]                    sequence_number_q;
+    logic [3:0]                    dll_shift_q;
+    logic [3:0]                    pll_shift_q;
+    logic [31:0]                   range_q;
+    logic                          range_valid_q;
+
+    // -------------------------------------------------------- Bank gates ---
+    prut_bank_gate u_dump_gate (
+      .clk         (clk),
+      .enable      (dump & (dump_channel == SLOT_BITS'(c))),
+      .test_enable (test_mode),
+      .gclk        (dump_clk[c])
+    );
+
+    prut_bank_gate u_range_gate (
+      .clk         (clk),
+      .enable      (range_done & (range_channel == SLOT_BITS'(c))),
+      .test_enable (test_mode),
+      .gclk        (range_clk[c])
+    );
+
+    // -------------------------------------------------------- Dump fields ---
+    always_ff @(posedge dump_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        sums_q            <= '0;
+        code_phase_q      <= '0;
+        sequence_number_q <= '0;
+        dll_shift_q       <= '0;
+        pll_shift_q       <= '0;
+      end else begin
+        sums_q            <= dump_sums;
+        code_phase_q      <= dump_code_phase;
+        sequence_number_q <= dump_count;
+        dll_shift_q       <= dump_dll_shift;
+        pll_shift_q       <= dump_pll_shift;
       end
     end
+
+    // ------------------------------------------------------- Range fields ---
+    always_ff @(posedge range_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        range_q       <= '0;
+        range_valid_q <= 1'b0;
+      end else begin
+        range_q       <= range;
+        range_valid_q <= range_valid;
+      end
+    end
+
+    assign records[c].sums            = sums_q;
+    assign records[c].code_phase      = code_phase_q;
+    assign records[c].sequence_number = sequence_number_q;
+    assign records[c].dll_shift       = dll_shift_q;
+    assign records[c].pll_shift       = pll_shift_q;
+    assign records[c].range           = range_q;
+    assign records[c].range_valid     = range_valid_q;
   end
 
-  assign record = records_q[select];
+  assign record = records[select];
 
 endmodule

@@ -3,7 +3,11 @@
 // 512-word 1RW+1R SRAM wrapper with registered read data
 // ----------------------------------------------------------------------------
 
-module prut_sram_512x32 (
+module prut_sram_512x32 #(
+  parameter bit GATE_READ0 = 1'b0,
+  parameter bit GATE_READ1 = 1'b0
+) (
+  input  logic        test_mode,
   input  logic        clk0,
   input  logic        en0,
   input  logic        we0,
@@ -41,11 +45,32 @@ module prut_sram_512x32 (
   // The macro drives read data after the falling edge, so it is taken at the
   // rising edge that follows the request.
 
+  // A port whose reads are rare takes its read data through a clock gate
+  // in place of the hold multiplexer.
+
   // Port 0 read data
   always_ff @(posedge clk0) begin
     read0_pending_q <= en0 & !we0;
-    if (read0_pending_q) begin
+  end
+
+  if (GATE_READ0) begin : gen_read0_gated
+    logic read0_clk;
+
+    prut_bank_gate u_read0_gate (
+      .clk         (clk0),
+      .enable      (read0_pending_q),
+      .test_enable (test_mode),
+      .gclk        (read0_clk)
+    );
+
+    always_ff @(posedge read0_clk) begin
       rdata0_q <= macro_dout0;
+    end
+  end else begin : gen_read0_held
+    always_ff @(posedge clk0) begin
+      if (read0_pending_q) begin
+        rdata0_q <= macro_dout0;
+      end
     end
   end
 
@@ -54,8 +79,26 @@ module prut_sram_512x32 (
   // Port 1 read data
   always_ff @(posedge clk1) begin
     read1_pending_q <= en1;
-    if (read1_pending_q) begin
+  end
+
+  if (GATE_READ1) begin : gen_read1_gated
+    logic read1_clk;
+
+    prut_bank_gate u_read1_gate (
+      .clk         (clk1),
+      .enable      (read1_pending_q),
+      .test_enable (test_mode),
+      .gclk        (read1_clk)
+    );
+
+    always_ff @(posedge read1_clk) begin
       rdata1_q <= macro_dout1;
+    end
+  end else begin : gen_read1_held
+    always_ff @(posedge clk1) begin
+      if (read1_pending_q) begin
+        rdata1_q <= macro_dout1;
+      end
     end
   end
 

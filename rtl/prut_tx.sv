@@ -146,6 +146,7 @@ module prut_tx
   prut_tx_reference u_reference (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .epoch_accept (epoch_accept),
     .epoch_frame  (epoch_frame),
     .frame_next   (frame_next),

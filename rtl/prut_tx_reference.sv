@@ -9,6 +9,7 @@ module prut_tx_reference
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    epoch_accept,
   input  logic                    epoch_frame,
   input  logic [23:0]             frame_next,
@@ -23,14 +24,18 @@ module prut_tx_reference
   // Each channel's code phase is taken from the tail (T1) during the epoch
   // frame. The toggle flips one cycle after the last phase is written, and at
   // least a frame passes before the next epoch frame rewrites the data, far
-  // longer than the receive side takes to sample them.
+  // longer than the receive side takes to sample them. The frame count and
+  // each channel's phase load through clock gates of their own, because
+  // capture writes one channel a cycle.
 
   logic                          capture_q;
   logic                          send_q;
   logic                          toggle_q;
   logic                          valid_q;
   logic [23:0]                   frame_q;
-  logic [CHANNELS-1:0][15:0]     phase_q;
+  logic [CHANNELS-1:0][15:0]     phases;
+  logic                          frame_clk;
+  logic [CHANNELS-1:0]           phase_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,25 +53,47 @@ module prut_tx_reference
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ------------------------------------------------------------ Frame count ---
+  prut_bank_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (epoch_accept),
+    .test_enable (test_mode),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q <= '0;
-    end else if (epoch_accept) begin
+    end else begin
       frame_q <= frame_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_q <= '0;
-    end else if (capture_q) begin
-      phase_q[slot_channel] <= tail_phase;
+  // ----------------------------------------------------------------- Phases ---
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
+    logic [15:0] phase_q;
+
+    prut_bank_gate u_phase_gate (
+      .clk         (clk),
+      .enable      (capture_q & (slot_channel == HEAD_BITS'(c))),
+      .test_enable (test_mode),
+      .gclk        (phase_clk[c])
+    );
+
+    always_ff @(posedge phase_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_q <= '0;
+      end else begin
+        phase_q <= tail_phase;
+      end
     end
+
+    assign phases[c] = phase_q;
   end
 
   assign ref_toggle = toggle_q;
   assign ref_frame  = frame_q;
-  assign ref_phase  = phase_q;
+  assign ref_phase  = phases;
   assign ref_valid  = valid_q;
 
 endmodule

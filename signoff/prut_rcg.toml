@@ -76,6 +76,16 @@ sources.VGND = [
     ["met5", 0.80, 1139.68], ["met5", 4746.86, 1139.68],
 ]
 
+# ----------------------------------------------------------------- Goals ---
+# Release 3.0 cuts the power that the design itself draws at the workload by
+# 20% from release 2.1 (85.1 mW), with every other target kept. The macro
+# figure is left out, because the SRAM Liberty charges every clock edge the
+# same whatever the chip select is, so no change to the logic moves it.
+[[goal]]
+figure = "design_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 68.0
+
 # ----------------------------------------------------------- Environment ---
 # The neighbouring blocks drive and load every port like a buf_4 and 10 fF.
 [[timing.port]]
@@ -176,12 +186,12 @@ reason = "status snapshot words, held until acknowledged and taken into the ring
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.phase_q"]
+from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.gen_channel[*].phase_q"]
 reason = "epoch reference frame and phases, held while the reference toggle crosses and taken by the range unit on its synchronized edge"
 
 # ----------------------------------------------------------------- Views ---
 # The committed LEF abstract and func-mode Liberty views are those of the
-# release 2.0 layout, and must equal the ones built from it.
+# layout, and must equal the ones built from it.
 [[rebuilt]]
 committed = "views/prut_rcg.lef"
 built     = "build/views/prut_rcg.lef"
