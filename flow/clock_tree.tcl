@@ -105,8 +105,9 @@ proc buffer_net {name net x y {master sky130_fd_sc_hd__clkbuf_16} {output_pin X}
 # Every driver has a wire to one side of its own. A trunk of forks, each
 # stage driving both sides, spent 0.43 ns in the root and up to 0.68 ns in
 # the stage that drove four taps.
-proc build_trunk {name source sinks x y} {
+proc build_trunk {name source sinks x y {banks {}}} {
     set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
+    foreach bank $banks { lappend xs [dict get $bank x] }
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
     set span [expr {max($east - $west, 1.0)}]
@@ -142,6 +143,11 @@ proc build_trunk {name source sinks x y} {
         }
     }
     set ordered [lsort -real -index 1 $nodes]
+    set ::branch_of {}
+    foreach node $ordered {
+        set branch [[[[$::block findInst [lindex $node 0]_cell] findITerm A] getNet] getName]
+        lappend ::branch_of $branch
+    }
 
     # Sinks across the macro row from the trunk get a tap of their own on the
     # same driver. It stands beside the trunk tap and drives the run across
@@ -201,6 +207,16 @@ proc build_trunk {name source sinks x y} {
         }
     }
 
+    # Bank gates, each on the half inverter that feeds its share, at the
+    # bank's centre along the trunk
+    foreach bank $banks {
+        set index [expr {min($count - 1, max(0, int(([dict get $bank x] - $west) / $share)))}]
+        set branch [$::block findInst [lindex $::branch_of $index]_cell]
+        set root [[$branch findITerm A] getNet]
+        set side [expr {abs([dict get $bank y] - $y) > $::band_reach ? "across" : "along"}]
+        add_bank_tap $name $bank $root [dict get $bank x] $y $side
+    }
+
     # Drivers left without taps go too
     foreach label [list ${name}_0ww ${name}_0we ${name}_0ew ${name}_0ee ${name}_0w ${name}_0e] {
         set net [$::block findNet $label]
@@ -210,6 +226,62 @@ proc build_trunk {name source sinks x y} {
         odb::dbInst_destroy [$::block findInst ${label}_cell]
         odb::dbNet_destroy $net
     }
+}
+
+# ------------------------------------------------------------ Bank gates ---
+# Each register bank's clock gate (prut_bank_gate) hangs from the half
+# inverter that feeds the tap share holding its registers, where the trunk
+# has inverted the clock twice, and stands on the trunk at the bank's centre.
+# The tree builder makes the bank's leaf tree below it. A bank path then has the
+# gate in the place of the branch and tap inverters.
+# In the place of an ungated tap's pads, behind the third inversion with the
+# output inverter as the bank's tap, the dump banks came to 3.70 ns on the
+# first placement. Each of them spans 1.3 mm of the receive band, because
+# its registers lie along the bits of the accumulators, and needed two leaf
+# levels (0.73 ns) below the gate (0.56 ns) and the tap (0.35 ns).
+set bank_cells {}
+set bank_nets {}
+set bank_report {}
+
+proc bank_of {iterm} {
+    set cell [$iterm getInst]
+    if {![string match *.u_bank_cell [$cell getName]] || [[$iterm getMTerm] getName] ne "CLK"} { return {} }
+    set sinks [loads_of [[$cell findITerm GCLK] getNet]]
+    if {![llength $sinks]} { error "bank gate [$cell getName] drives nothing" }
+    set xs [lmap sink $sinks { lindex [pin_centre $sink] 0 }]
+    set ys [lmap sink $sinks { lindex [pin_centre $sink] 1 }]
+    dict create name [$cell getName] cell $cell sinks [llength $sinks] \
+        x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+        span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+}
+
+proc add_bank_tap {trunk bank root x y side} {
+    set block [ord::get_db_block]
+    set cell [dict get $bank cell]
+    [$cell findITerm CLK] disconnect
+    [$cell findITerm CLK] connect $root
+
+    # The bank clock moves to a net of the trunk's naming
+    set index [llength $::bank_nets]
+    set tap [odb::dbNet_create $block clock_bank_$index]
+    $tap setSigType CLOCK
+    set gated [[$cell findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    odb::dbNet_destroy $gated
+
+    $cell setLocation [dbu $x] [dbu $y]
+    $cell setPlacementStatus PLACED
+    lappend ::bank_cells $cell
+    lappend ::bank_nets $tap
+    lappend ::taps $tap $trunk
+    lappend ::bank_report [list [dict get $bank name] $trunk $side [dict get $bank sinks] \
+        [format %.0f [dict get $bank span]] [$tap getName]]
+    puts [format "Bank %s: %d registers at %.0f %.0f over %.0f um, gate on %s at %.0f, %s, tap %s" \
+        [dict get $bank name] [dict get $bank sinks] [dict get $bank x] [dict get $bank y] \
+        [dict get $bank span] [$root getName] $x $side [$tap getName]]
 }
 
 # ----------------------------------------------------------------- Domains ---
@@ -273,9 +345,22 @@ foreach {domain prefix root_name gate_name clock_pin} $domains {
     set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
     set gated {}
     set ungated {}
+    set banks {}
     foreach iterm [loads_of $root_net] {
         if {$gate ne "" && [$iterm getInst] eq $gate} continue
-        lappend ungated $iterm
+        set bank [bank_of $iterm]
+        if {[llength $bank]} {
+            lappend banks $bank
+        } else {
+            lappend ungated $iterm
+        }
+    }
+    if {$gate ne ""} {
+        foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+            if {[llength [bank_of $iterm]]} { error "bank gate [[$iterm getInst] getName] hangs below the datapath gate" }
+        }
+    } elseif {[llength $banks]} {
+        error "the $domain domain has no datapath gate to match its bank gates"
     }
     if {$gate ne ""} { set gated [loads_of [[$gate findITerm GCLK] getNet]] }
 
@@ -310,7 +395,7 @@ foreach {domain prefix root_name gate_name clock_pin} $domains {
     if {$gate ne ""} {
         move_cells [list $gate] $x $y
         build_trunk clock_${domain}_gated [[$gate findITerm GCLK] getNet] $gated $x [expr {$y - $gap}]
-        build_trunk clock_${domain}_free $root_net $ungated [expr {$x + 10}] [expr {$y + 3 * $gap}]
+        build_trunk clock_${domain}_free $root_net $ungated [expr {$x + 10}] [expr {$y + 3 * $gap}] $banks
     } else {
         build_trunk clock_${domain} $root_net $ungated $x [expr {$y - 4 * $gap}]
     }
@@ -526,6 +611,13 @@ proc sinks_below {net} {
     return $found
 }
 
+proc output_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "[$net getName] has no driver"
+}
+
 proc late_arrival {iterm} {
     get_property [get_pins [pin_name $iterm]] arrival_max_rise
 }
@@ -565,8 +657,9 @@ for {set round 0} {$round < 12} {incr round} {
         set early [expr {[dict get $latest $domain] - $latency($net)}]
         puts [format "Round %d tap %-28s latency %.3f ns, %.3f ns early" $round [$net getName] $latency($net) $early]
         if {$early < $step($net) + $pad_reserve} continue
-        set first [$block findInst [$net getName]_cell]
+        set first [[output_of_net $net] getInst]
         set driver [$first findITerm A]
+        if {$driver eq "NULL"} { set driver [$first findITerm CLK] }
         lassign [centre $first] x y
         insert_buffer -buffer_cell $pad_cell -load_pins [list [pin_name $driver]] \
             -location [list [expr {$x - 4}] $y] -buffer_name [$net getName]_pad -net_name [$net getName]_pad
@@ -586,6 +679,12 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net $trunk_nets { set_dont_touch [list [$net getName]] }
+foreach inst $bank_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [list [$inst getName]]
+}
+puts "Bank gates: [llength $bank_nets]"
+foreach row $bank_report { puts [format "  %-52s %-16s %-6s %5d %6s um %s" {*}$row] }
 
 set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement

@@ -1,14 +1,10 @@
 // ----------------------------------------------------------------------------
 // prut_bank_gate.sv
-// Register-bank clock gate on the inverted clock
+// Latch-based clock gate of one register bank
 // ----------------------------------------------------------------------------
 
-// The gate works on the inverted clock, so the bank clock rests high while
-// the enable is low. The layout puts the gate on the third inverter of the
-// ungated trunk in place of the input inverter, and the output inverter
-// becomes the bank's tap, so a bank path has the stages and the polarity of
-// a path behind the datapath gate. The enable is latched at the falling
-// edge of clk and the bank loads at the next rising edge.
+// The same cell as the datapath gate, kept apart under its own name so that
+// the clock tree script can hang each bank gate from the ungated trunk.
 module prut_bank_gate (
   input  logic clk,
   input  logic enable,
@@ -16,24 +12,11 @@ module prut_bank_gate (
   output logic gclk
 );
 
-  logic clk_n;
-  logic gclk_n;
-
-  sky130_fd_sc_hd__clkinv_1 u_bank_input (
-    .A (clk),
-    .Y (clk_n)
-  );
-
   sky130_fd_sc_hd__sdlclkp_4 u_bank_cell (
-    .CLK  (clk_n),
+    .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),
-    .GCLK (gclk_n)
-  );
-
-  sky130_fd_sc_hd__clkinv_4 u_bank_output (
-    .A (gclk_n),
-    .Y (gclk)
+    .GCLK (gclk)
   );
 
 endmodule

@@ -65,6 +65,39 @@ if {[llength $rootless]} {
     fail "[llength $rootless] clock pins trace to no clock root or pin, first [lindex $rootless 0]"
 }
 
+# Bank gate that a sink's clock passes, empty for none
+proc bank_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match *.u_bank_cell [$inst getName]]} { return [$inst getName] }
+        set net "NULL"
+        foreach pin {A CLK} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    return ""
+}
+
+foreach domain $domains {
+    foreach pin $sinks($domain) {
+        set gate [bank_gate_of $sink_iterm($pin)]
+        if {$gate ne ""} {
+            lappend bank_sinks($domain) $pin
+            dict set bank_gates($domain) $gate 1
+        }
+    }
+}
+
 # ------------------------------------------------------------------ Clocks ---
 # The clock that reaches each domain in each mode
 set clock_of {
@@ -160,6 +193,22 @@ foreach mode $modes {
             if {$corner eq "ss" && $latest_pin ne ""} {
                 lappend latest_sinks [list $mode $scene $clock $domain $latest_pin]
             }
+            if {[info exists bank_sinks($domain)]} {
+                set bank_latest ""
+                set bank_pin ""
+                foreach pin $bank_sinks($domain) {
+                    set time [late_arrival $scene $clock $pin]
+                    if {$time ne "" && ($bank_latest eq "" || $time > $bank_latest)} {
+                        set bank_latest $time
+                        set bank_pin $pin
+                    }
+                }
+                lappend bank_rows [list $mode $corner $domain $clock [dict size $bank_gates($domain)] \
+                    [llength $bank_sinks($domain)] [expr {$bank_latest eq "" ? "-" : [format %.3f $bank_latest]}]]
+                if {$corner eq "ss" && $bank_pin ne ""} {
+                    lappend latest_bank_sinks [list $mode $scene $clock $domain $bank_pin]
+                }
+            }
             if {![llength $times]} {
                 fail "$mode $corner $domain: no sink is reached by $clock"
                 lappend rows [list $mode $corner $domain $clock 0 - - FAIL]
@@ -190,10 +239,19 @@ puts "Clock insertion and skew of $::env(DEF), wires $wires, limits $insertion_l
 puts [format "%-8s %-7s %-6s %-9s %6s %10s %7s %s" mode corner domain clock sinks insertion skew verdict]
 foreach row $rows { puts [format "%-8s %-7s %-6s %-9s %6s %10s %7s %s" {*}$row] }
 
+puts "\nBank-gated sinks, counted in the table above: gates, sinks and the latest arrival (ns)"
+puts [format "%-8s %-7s %-6s %-9s %6s %6s %10s" mode corner domain clock gates sinks latest]
+if {[info exists bank_rows]} {
+    foreach row $bank_rows { puts [format "%-8s %-7s %-6s %-9s %6s %6s %10s" {*}$row] }
+}
+
 puts "\nLatest clock path of each domain at ss: stage, cell, output arrival (ns), wire driven (um)"
+if {[info exists latest_bank_sinks]} {
+    foreach item $latest_bank_sinks { lappend latest_sinks [linsert $item end bank] }
+}
 foreach item $latest_sinks {
-    lassign $item mode scene clock domain pin
-    puts "$mode $domain, $clock to $pin"
+    lassign $item mode scene clock domain pin kind
+    puts "$mode $domain[expr {$kind eq "bank" ? " bank" : ""}], $clock to $pin"
     foreach stage [clock_stages $scene $clock $sink_iterm($pin)] {
         lassign $stage name cell arrival length
         puts [format "  %-46s %-12s %7s %7.0f" $name $cell $arrival $length]
