@@ -298,7 +298,7 @@ clock-check: $(BUILD)/spef/ss.spef
 		$(PNR) scripts/clock_check.tcl > $(BUILD)/reports/clock_check.log 2>&1; status=$$?; \
 		sed -n '/^Clock insertion/,$$p' $(BUILD)/reports/clock_check.log; exit $$status
 
-$(BUILD)/spef/ss.spef: $(FINAL).odb flow/extract.tcl
+$(BUILD)/spef/ss.spef: $(FINAL).odb flow/extract.tcl flow/kit_cuts.tcl
 	@mkdir -p $(@D) $(BUILD)/reports
 	$(FLOW_ENV) STAGE=11_final $(PNR) flow/extract.tcl > $(BUILD)/spef/extract.log 2>&1 \
 		|| (tail -40 $(BUILD)/spef/extract.log; false)

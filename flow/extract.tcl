@@ -5,7 +5,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(STAGE)
+source [file join [file dirname [info script]] kit_cuts.tcl]
 read_db $flow_dir/$stage.odb
+set_kit_cuts
 
 # Maximum RC for ss, minimum RC for ff. The database is not written again.
 file mkdir $flow_dir/spef

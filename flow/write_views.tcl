@@ -65,6 +65,8 @@ if {$view eq "layout"} {
 
 # -------------------------------------------------------------- Parasitics ---
 if {$view eq "parasitics"} {
+    source [file join [file dirname [info script]] kit_cuts.tcl]
+    set_kit_cuts
     foreach {corner spec} $view_corners {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $spec rules].calibre
         write_spef $views/prut_rcg_$corner.spef

@@ -32,7 +32,7 @@ VIEWS_ANTENNA_CHANGES := $(VIEWS_DIR)/antenna_changes.tsv
 # Inputs of every session, taken when the recipe runs
 VIEWS_RULES  = $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 VIEWS_CELLS  = $(foreach corner,$(VIEWS_CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)
-VIEWS_INPUTS = $(VIEWS_FINAL).odb flow/setup.tcl flow/write_views.tcl $(RUN_LEFS) $(RUN_LIBS)
+VIEWS_INPUTS = $(VIEWS_FINAL).odb flow/setup.tcl flow/write_views.tcl flow/kit_cuts.tcl $(RUN_LEFS) $(RUN_LIBS)
 VIEWS_RUN    = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_DIR=$(VIEWS_SDC_DIR) $(PNR) flow/write_views.tcl
 
 # $(call unstamp,FILES): the writer's own stamp comes off the first line of
