@@ -12,7 +12,7 @@ function of release 2.1 (spectral inversion of the transmitted samples,
 TX_CONTROL.invert, section 5.3, and the continuous-wave tone, TX_CONTROL.cw,
 section 5.7), revision cells that give ID[7:0] = 0x30, spare cells for later
 metal-only changes (section 14), and clock gates on the register banks that
-are written far less often than every cycle (section 11.2).
+are written far less often than every cycle (section 3.5).
 
 1 Design
 ========
@@ -257,6 +257,51 @@ and slot pipeline while the side is stopped. The write receiver, the epoch and
 frame-count logic and the output valid register sit on the ungated clock. The
 gate's test enable is driven by test_mode, so every register is clocked in
 shift and capture.
+
+3.5 Register-bank clock gates
+-----------------------------
+
+Register banks that are written far less often than every cycle are clocked
+through clock gates of their own (prut_bank_gate, the same latch-based cell as
+the datapath gates) in place of hold multiplexers. A gate's enable is the
+bank's write condition, so a gated register loads at the rising edge that
+follows a cycle in which its enable is high, exactly as the multiplexer form
+loaded, and holds otherwise. Each write condition has a gate of its own. A
+bank whose fields are written under different conditions gets one gate for
+each condition, and a bank whose conditions cannot be split keeps its
+multiplexers. Every bank gate sits on its domain's ungated clock, and its test
+enable is driven by test_mode, as the datapath gates' are, so every bank
+register is clocked in shift and capture.
+
+The gates are listed below. The enable rates are those that the function
+follow from the function in the testbench's workload (16 channels, every channel dumping once a
+millisecond, a 1 ms station epoch), as a share of the domain's cycles.
+
+=============================== ===== ========= ==== ===================================== ===========
+Gate                            Count Registers Clk  Enable                                Rate
+=============================== ===== ========= ==== ===================================== ===========
+u_rx.u_store dump gate          16    152 each  rx   dump of channel c (sums, code phase,  1.3e-5
+                                                     sequence number, shifts)
+u_rx.u_store range gate         16    33 each   rx   range of channel c completed (range,  1.3e-5
+                                                     range valid), two cycles after its
+                                                     dump
+u_tx.u_reference phase gate     16    16 each   tx   capture of channel c's slot in the    1.2e-5
+                                                     epoch frame
+u_tx.u_reference frame gate     1     24        tx   epoch accepted                        1.2e-5
+code memory port 1 read gate    4     32 each   tx   read issued in the cycle before       1.6e-3
+code memory port 0 read gate    4     32 each   rx   read issued in the cycle before       1.7e-3
+command memory port 1 read gate 1     32        tx   read issued in the cycle before       below 1e-3
+=============================== ===== ========= ==== ===================================== ===========
+
+The 58 gates clock 3,528 registers. The dump and range gates of a channel are
+separate because the range is formed two cycles after the dump, when the
+dumping slot has moved on. The reference phases are written one channel a
+cycle during capture, so each channel has its own gate. The receive range
+unit's copy of the reference phases (u_rx.u_range.phase_q) keeps its
+multiplexers, because it hangs from an unpadded tap across the macro row
+that holds the latest receive sink in func mode (section 11.1). The enable of
+every gate comes from registers of its own domain and is timed as any other
+path, with no exception.
 
 4 Register ring
 ===============
@@ -1011,7 +1056,7 @@ Release  ID[7:0]  Layout
                   revision cells and spare cells
 2.1      0x21     metal-only revision of 2.0 on its spare cells (TX_CONTROL.cw)
 3.0      0x30     new layout on the 2.1 outline and pins, with the 2.1 function and
-                  register-bank clock gates (section 11.2)
+                  register-bank clock gates (section 3.5)
 ======== ======== ==============================================================
 
 14.1 Revision cells
