@@ -27,7 +27,11 @@ through it (V1 to V5). The plan of release 2.1 (TX_CONTROL.cw as a
 metal-only change on the 2.0 database) was reviewed once against the
 requirements, the change plan and the block as released, by working cases
 through the RTL, the spare placement and the metal-only ECO script (W1 to
-W5). Every finding that held is listed
+W5). The plan of release 3.0 (register-bank clock gates in the release 2.1
+function, a new layout on the 2.1 outline and pins) was reviewed once
+against the requirements, the change plan and the block as released 2.1, by
+working cases through the RTL, the clock tree script, the insertion budget
+and the run records (X1, X2). Every finding that held is listed
 below with the fix that the specification now carries and the test or run
 that covers it. Test names are runs of prut_rcg_tb (test=NAME)
 unless stated otherwise.
@@ -119,6 +123,14 @@ W4   the floorplan check cannot pass once the ECO takes cells from    medium   t
 W5   a control proof of the 2.0 netlist fails on ID bit 0 alone, so   low      controls: the trial netlist, and the 2.1 netlist with  make release-2-1-controls
      it cannot show that the proof sees cw                                     the chip register's D back on the ungated chip, each
                                                                                NOT-EQUIVALENT at the chip register
+X1   a bank gate in place of the first leaf inverter clocks the bank  high     bank gates on the ungated trunk only (the clock script make clock-check (bank-gated
+     on the falling edge, and with the polarity kept takes insertion           stops on one below a datapath gate), each on the half  sinks of every mode and domain,
+     to 3.55 to 3.80 ns and receive skew to 0.58 to 0.88 ns                    inverter of its tap share at its bank's centre, with   latest bank path), insertion
+                                                                               a leaf tree of its own; a bank on an unpadded across   budget (11.1)
+                                                                               tap keeps its multiplexers (3.5, 11)
+X2   one gate per bank loads the dump records and the reference       high     a gate for each write condition: a dump gate and a     test=dump_burst, loop, epoch,
+     phases in the wrong cycles (range fields two cycles early or              range gate per channel, a phase gate per channel;      workload; equivalence of the
+     late, channel 15's phase in every reference register)                     gate table in the specification (3.5)                  layout's netlist with the RTL
 ==== ================================================================ ======== ====================================================== ===============================
 
 2 State
