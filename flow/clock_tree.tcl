@@ -143,11 +143,6 @@ proc build_trunk {name source sinks x y {banks {}}} {
         }
     }
     set ordered [lsort -real -index 1 $nodes]
-    set ::branch_of {}
-    foreach node $ordered {
-        set branch [[[[$::block findInst [lindex $node 0]_cell] findITerm A] getNet] getName]
-        lappend ::branch_of $branch
-    }
 
     # Sinks across the macro row from the trunk get a tap of their own on the
     # same driver. It stands beside the trunk tap and drives the run across
@@ -207,14 +202,23 @@ proc build_trunk {name source sinks x y {banks {}}} {
         }
     }
 
-    # Bank gates, each on the half inverter that feeds its share, at the
-    # bank's centre along the trunk
+    # Bank gates hang from a bank inverter of their own beside the half
+    # inverter of their side, which it matches, and stand on the trunk at
+    # their bank's centre. On the half inverter itself, the 36 receive gates
+    # and their wire took that stage from 0.39 to 0.56 ns, and the latest
+    # receive sink to 3.585 ns on the routed layout.
     foreach bank $banks {
         set index [expr {min($count - 1, max(0, int(([dict get $bank x] - $west) / $share)))}]
-        set branch [$::block findInst [lindex $::branch_of $index]_cell]
-        set root [[$branch findITerm A] getNet]
-        set side [expr {abs([dict get $bank y] - $y) > $::band_reach ? "across" : "along"}]
-        add_bank_tap $name $bank $root [dict get $bank x] $y $side
+        set side [expr {$index < $count / 2 ? "w" : "e"}]
+        set half [$::block findInst ${name}_0${side}_cell]
+        if {[$::block findNet ${name}_0${side}b] eq "NULL"} {
+            lassign [centre $half] half_x half_y
+            set feed [[$half findITerm A] getNet]
+            lappend ::trunk_nets [add_inverter ${name}_0${side}b [expr {$half_x + 5.52}] $y $feed]
+        }
+        set root [$::block findNet ${name}_0${side}b]
+        set across [expr {abs([dict get $bank y] - $y) > $::band_reach ? "across" : "along"}]
+        add_bank_tap $name $bank $root [dict get $bank x] $y $across
     }
 
     # Drivers left without taps go too
@@ -229,10 +233,10 @@ proc build_trunk {name source sinks x y {banks {}}} {
 }
 
 # ------------------------------------------------------------ Bank gates ---
-# Each register bank's clock gate (prut_bank_gate) hangs from the half
-# inverter that feeds the tap share holding its registers, where the trunk
-# has inverted the clock twice, and stands on the trunk at the bank's centre.
-# The tree builder makes the bank's leaf tree below it. A bank path then has the
+# Each register bank's clock gate (prut_bank_gate) hangs from a bank
+# inverter beside the half inverter of its side, where the trunk has inverted
+# the clock twice, and stands on the trunk at the bank's centre. The tree
+# builder makes the bank's leaf tree below it. A bank path then has the
 # gate in the place of the branch and tap inverters.
 # In the place of an ungated tap's pads, behind the third inversion with the
 # output inverter as the bank's tap, the dump banks came to 3.70 ns on the

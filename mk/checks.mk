@@ -112,3 +112,19 @@ xcheck-fault:
 	grep -Eq '^XCHECK FAIL [0-9.]+ ns: tx_out_valid is unknown' $(XCHECK_FAULT_DIR)/lost_reset.log
 	test "$$(grep -Ec '^XCHECK FAIL [0-9.]+ ns:' $(XCHECK_FAULT_DIR)/lost_reset.log)" -eq 1
 	@echo "xcheck-fault: tx_out_valid is unknown, as expected"
+
+# ------------------------------------------------------------ Power parts ---
+# The workload power of the sign-off run summed by part of the design
+POWER_TSV ?= build/signoff/full/power/instances.tsv
+
+power-parts:
+	python3 scripts/power_parts.py $(POWER_TSV)
+
+# A table without its header must be refused
+power-parts-fault:
+	@mkdir -p $(BUILD)/faults
+	printf 'instance\tcell\ttotal_w\n' > $(BUILD)/faults/power_no_header.tsv
+	! python3 scripts/power_parts.py $(BUILD)/faults/power_no_header.tsv > $(BUILD)/faults/power_no_header.log
+	grep 'does not start with the header' $(BUILD)/faults/power_no_header.log
+
+.PHONY: power-parts power-parts-fault
