@@ -97,6 +97,7 @@ module prut_rx
   prut_rx_write u_write (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .ring_in_reset    (ring_in_reset),
     .req_toggle       (req_toggle),
     .req_addr         (req_addr),
@@ -265,6 +266,7 @@ module prut_rx
   prut_rx_loop_filter u_loop (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .dump                (dump),
     .dump_channel        (dump_channel),
     .dump_loop           (dump_loop),

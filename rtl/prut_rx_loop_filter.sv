@@ -9,6 +9,7 @@ module prut_rx_loop_filter
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 dump,
   input  logic [SLOT_BITS-1:0] dump_channel,
   input  logic                 dump_loop,
@@ -209,7 +210,19 @@ module prut_rx_loop_filter
     return {1'b0, value[SUM_BITS-1] ? negated : value};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The operands and the update words load once a dump, through clock gates
+  // of their own.
+  logic operand_clk;
+  logic update_clk;
+
+  prut_bank_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       early_i_q   <= '0;
       early_q_q   <= '0;
@@ -219,7 +232,7 @@ module prut_rx_loop_filter
       prompt_q_q  <= '0;
       dll_shift_q <= '0;
       pll_shift_q <= '0;
-    end else if (load) begin
+    end else begin
       early_i_q   <= early_i;
       early_q_q   <= early_q;
       late_i_q    <= late_i;
@@ -275,17 +288,28 @@ module prut_rx_loop_filter
     if (!rst_n) begin
       update_valid_q   <= 1'b0;
       update_channel_q <= '0;
-      update_code_q    <= '0;
-      update_carrier_q <= '0;
       update_hit_q     <= 1'b0;
     end else begin
       update_valid_q   <= update_valid_next;
       update_channel_q <= update_channel_next;
-      if (release_result) begin
-        update_code_q    <= code_increment;
-        update_carrier_q <= carrier_increment;
-      end
-      update_hit_q <= update_valid_next & advance_next & (update_channel_next == slot_next);
+      update_hit_q     <= update_valid_next & advance_next & (update_channel_next == slot_next);
+    end
+  end
+
+  prut_bank_gate u_update_gate (
+    .clk         (clk),
+    .enable      (release_result),
+    .test_enable (test_mode),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_code_q    <= '0;
+      update_carrier_q <= '0;
+    end else begin
+      update_code_q    <= code_increment;
+      update_carrier_q <= carrier_increment;
     end
   end
 

@@ -81,6 +81,7 @@ module prut_tx
   prut_tx_write u_write (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .ring_in_reset    (ring_in_reset),
     .req_toggle       (req_toggle),
     .req_addr         (req_addr),

@@ -9,6 +9,7 @@ module prut_tx_write
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 ring_in_reset,
   input  logic                 req_toggle,
   // The ring posts only TX_CONTROL and valid channel registers, so bit 9
@@ -112,14 +113,24 @@ module prut_tx_write
     end
   end
 
-  // Address and data are stable while the request is outstanding
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Address and data are stable while the request is outstanding, and load
+  // through a clock gate of their own.
+  logic request_clk;
+
+  prut_bank_gate u_request_gate (
+    .clk         (clk),
+    .enable      (new_request),
+    .test_enable (test_mode),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_control_q <= 1'b0;
       write_channel_q <= '0;
       write_field_q   <= '0;
       write_data_q    <= '0;
-    end else if (new_request) begin
+    end else begin
       write_control_q <= !req_addr[9];
       write_channel_q <= req_addr[HEAD_BITS+2:3];
       write_field_q   <= req_addr[2:0];
