@@ -291,15 +291,22 @@ u_tx.u_reference frame gate     1     24        tx   epoch accepted             
 code memory port 1 read gate    4     32 each   tx   read issued in the cycle before       1.6e-3
 code memory port 0 read gate    4     32 each   rx   read issued in the cycle before       1.7e-3
 command memory port 1 read gate 1     32        tx   read issued in the cycle before       below 1e-3
+u_rx.u_loop operand gate        1     112       rx   operands loaded from the taken        2.1e-4
+                                                     channel's record
+u_rx.u_loop update gate         1     64        rx   result released at the round's end    2.1e-4
+u_tx.u_write request gate       1     39        tx   new posted write from the ring        below 1e-3
 =============================== ===== ========= ==== ===================================== ===========
 
-The 58 gates clock 3,528 registers. The dump and range gates of a channel are
+The 61 gates clock 3,743 registers. The dump and range gates of a channel are
 separate because the range is formed two cycles after the dump, when the
 dumping slot has moved on. The reference phases are written one channel a
 cycle during capture, so each channel has its own gate. The receive range
 unit's copy of the reference phases (u_rx.u_range.phase_q) keeps its
 multiplexers, because it hangs from an unpadded tap across the macro row
-that holds the latest receive sink in func mode (section 11.1). The enable of
+that holds the latest receive sink in func mode (section 11.1). The receive
+write receiver's address and data (45 registers) keep theirs too: they lie
+over 1.3 mm of the receive band and into the macro row, and with a gate their
+leaf tree overflowed global routing at a channel mouth north of the row. The enable of
 every gate comes from registers of its own domain and is timed as any other
 path, with no exception.
 

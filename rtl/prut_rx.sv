@@ -97,7 +97,6 @@ module prut_rx
   prut_rx_write u_write (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
     .ring_in_reset    (ring_in_reset),
     .req_toggle       (req_toggle),
     .req_addr         (req_addr),

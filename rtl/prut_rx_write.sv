@@ -9,7 +9,6 @@ module prut_rx_write
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
   input  logic                 ring_in_reset,
   input  logic                 req_toggle,
   // The ring posts only RX_CONTROL, valid channel registers and code words,
@@ -120,24 +119,14 @@ module prut_rx_write
     end
   end
 
-  // Address and data are stable while the request is outstanding, and load
-  // through a clock gate of their own.
-  logic request_clk;
-
-  prut_bank_gate u_request_gate (
-    .clk         (clk),
-    .enable      (new_request),
-    .test_enable (test_mode),
-    .gclk        (request_clk)
-  );
-
-  always_ff @(posedge request_clk or negedge rst_n) begin
+  // Address and data are stable while the request is outstanding
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_q    <= 1'b0;
       channel_q <= 1'b0;
       address_q <= '0;
       data_q    <= '0;
-    end else begin
+    end else if (new_request) begin
       code_q    <= req_addr[12];
       channel_q <= !req_addr[12] & req_addr[9];
       address_q <= req_addr[10:0];
