@@ -128,3 +128,19 @@ power-parts-fault:
 	grep 'does not start with the header' $(BUILD)/faults/power_no_header.log
 
 .PHONY: power-parts power-parts-fault
+
+# The check must fail on an RTL copy whose loop filter busy register has lost
+# its reset, on the enables of the loop filter's bank gates
+XCHECK_GATE_CASE := tests/cases/xcheck_lost_busy_reset.sed
+XCHECK_GATE_DIR  := $(XCHECK_DIR)/gate_fault
+
+xcheck-gate-fault:
+	@mkdir -p $(XCHECK_GATE_DIR)/rtl
+	for file in $(RTL_FILES); do sed -f $(XCHECK_GATE_CASE) $$file > $(XCHECK_GATE_DIR)/rtl/$$(basename $$file); done
+	test "$$(cat $(RTL_FILES) | wc -l)" -eq "$$(($$(cat $(addprefix $(XCHECK_GATE_DIR)/rtl/,$(notdir $(RTL_FILES))) | wc -l) + 1))"
+	! $(SIM) --top prut_xcheck_tb $(CHECKS_SIM_ARGS) $(addprefix $(XCHECK_GATE_DIR)/rtl/,$(notdir $(RTL_FILES))) \
+		$(XCHECK_TB) > $(XCHECK_GATE_DIR)/lost_busy.log 2> $(XCHECK_GATE_DIR)/lost_busy.log.err
+	grep -E '^XCHECK FAIL [0-9.]+ ns: clock gate enable of prut_xcheck_tb.dut.u_rx.u_loop.u_operand_gate.u_bank_cell' $(XCHECK_GATE_DIR)/lost_busy.log
+	@echo "xcheck-gate-fault: the operand gate's enable is unknown, as expected"
+
+.PHONY: xcheck-gate-fault

@@ -339,6 +339,8 @@ module prut_rcg
     .GATE_READ1 (1'b1)
   ) u_code_ram0 (
     .test_mode (test_mode),
+    .rst0_n    (rx_domain_rst_n),
+    .rst1_n    (tx_domain_rst_n),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[0]),
     .we0    (code_we0[0]),
@@ -357,6 +359,8 @@ module prut_rcg
     .GATE_READ1 (1'b1)
   ) u_code_ram1 (
     .test_mode (test_mode),
+    .rst0_n    (rx_domain_rst_n),
+    .rst1_n    (tx_domain_rst_n),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[1]),
     .we0    (code_we0[1]),
@@ -375,6 +379,8 @@ module prut_rcg
     .GATE_READ1 (1'b1)
   ) u_code_ram2 (
     .test_mode (test_mode),
+    .rst0_n    (rx_domain_rst_n),
+    .rst1_n    (tx_domain_rst_n),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[2]),
     .we0    (code_we0[2]),
@@ -393,6 +399,8 @@ module prut_rcg
     .GATE_READ1 (1'b1)
   ) u_code_ram3 (
     .test_mode (test_mode),
+    .rst0_n    (rx_domain_rst_n),
+    .rst1_n    (tx_domain_rst_n),
     .clk0   (rx_domain_clk),
     .en0    (code_en0[3]),
     .we0    (code_we0[3]),
@@ -414,6 +422,8 @@ module prut_rcg
     .GATE_READ1 (1'b1)
   ) u_cmd_ram (
     .test_mode (test_mode),
+    .rst0_n    (ring_domain_rst_n),
+    .rst1_n    (tx_domain_rst_n),
     .clk0   (ring_domain_clk),
     .en0    (cmd_en0),
     .we0    (cmd_we0),

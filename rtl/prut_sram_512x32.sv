@@ -8,6 +8,8 @@ module prut_sram_512x32 #(
   parameter bit GATE_READ1 = 1'b0
 ) (
   input  logic        test_mode,
+  input  logic        rst0_n,
+  input  logic        rst1_n,
   input  logic        clk0,
   input  logic        en0,
   input  logic        we0,
@@ -48,9 +50,16 @@ module prut_sram_512x32 #(
   // A port whose reads are rare takes its read data through a clock gate
   // in place of the hold multiplexer.
 
+  // The read flags are reset with their port's domain, so that a gated port
+  // never latches an unknown enable.
+
   // Port 0 read data
-  always_ff @(posedge clk0) begin
-    read0_pending_q <= en0 & !we0;
+  always_ff @(posedge clk0 or negedge rst0_n) begin
+    if (!rst0_n) begin
+      read0_pending_q <= 1'b0;
+    end else begin
+      read0_pending_q <= en0 & !we0;
+    end
   end
 
   if (GATE_READ0) begin : gen_read0_gated
@@ -77,8 +86,12 @@ module prut_sram_512x32 #(
   assign rdata0 = rdata0_q;
 
   // Port 1 read data
-  always_ff @(posedge clk1) begin
-    read1_pending_q <= en1;
+  always_ff @(posedge clk1 or negedge rst1_n) begin
+    if (!rst1_n) begin
+      read1_pending_q <= 1'b0;
+    end else begin
+      read1_pending_q <= en1;
+    end
   end
 
   if (GATE_READ1) begin : gen_read1_gated

@@ -385,3 +385,27 @@ module prut_xcheck_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Clock gate enables
+// ============================================================================
+
+// Every clock gate cell, in the RTL and in the netlists, must see a known
+// enable at each rising edge of its clock once the resets have acted.
+module prut_xcheck_gate (
+  input logic CLK,
+  input logic GATE
+);
+
+  always @(posedge CLK) begin
+    if (prut_xcheck_tb.checking && $isunknown(GATE)) begin
+      prut_xcheck_tb.fail($sformatf("%m"), $sformatf("clock gate enable of %m is unknown"));
+    end
+  end
+
+endmodule
+
+bind sky130_fd_sc_hd__sdlclkp_4 prut_xcheck_gate u_xcheck_gate (
+  .CLK  (CLK),
+  .GATE (GATE)
+);
