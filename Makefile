@@ -99,7 +99,7 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST) flow/registers.tcl flow/pin_map.tcl))
 $(eval $(call stage,2_scan,scan_swap,$(BUILD)/1_floorplan.odb flow/registers.tcl))
 $(eval $(call stage,3_grid,power_grid,$(BUILD)/2_scan.odb))
-$(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb flow/sram_groups.tcl flow/registers.tcl flow/spares.tcl))
+$(eval $(call stage,4_place,global_place,$(BUILD)/3_grid.odb flow/sram_groups.tcl flow/exit_group.tcl flow/registers.tcl flow/spares.tcl))
 $(eval $(call stage,5_stitch,scan_stitch,$(BUILD)/4_place.odb flow/registers.tcl))
 $(eval $(call stage,6_detail,detail_place,$(BUILD)/5_stitch.odb))
 
