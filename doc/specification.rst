@@ -927,6 +927,22 @@ apart. A tap drives a leaf tree of its own, which the tree builder makes, and
 taps are padded to the latest tap of their domain. Registers across the macro
 row from their trunk hang from taps of their own on the same branch. The ring
 domain has one trunk, whose multiplexer stands at the centre of its span.
+
+Register banks with a clock gate of their own (section 3.5) hang from the
+ungated trunk of their domain. Each side of the trunk that serves banks has a
+bank inverter beside its half inverter, fed by the same feed inverter, and
+each bank gate hangs from the bank inverter of the side whose taps hold its
+registers. The gate stands on the trunk at the centre of its bank, and the
+tree builder makes a leaf tree below it. A bank path therefore passes the
+feed inverter, the bank inverter, the gate and its leaf tree, where another
+ungated path passes the feed, half, branch and tap inverters and its leaf
+tree, and the gate takes the place of the branch and tap inverters. Both
+forms invert the clock an even number of times. The bank gates are padded to
+the latest tap like any tap. No bank gate hangs below a datapath gate, and
+the clock tree script stops on one. The ring exit register
+(u_ring.flit_exit_q), which drives ring_out_*, stands in a region by the east
+pins, and hangs from the ring trunk's east half inverter through two
+inverters that share the run of about 3.6 mm, with a leaf tree of its own.
 scan_clk has an inverter at its pin, which drives one run to each
 multiplexer. The runs to the two OCCs are one inverter each. The run to the
 ring multiplexer, 2.1 mm, has three.

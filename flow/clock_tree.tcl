@@ -288,6 +288,39 @@ proc add_bank_tap {trunk bank root x y side} {
         [dict get $bank span] [$root getName] $x $side [$tap getName]]
 }
 
+# ------------------------------------------------------------ Exit run ---
+# The exit register hangs from the ring trunk's easternmost branch inverter,
+# where the clock has been inverted three times, through three inverters
+# that share the run to the east pins, about 3 mm: one beside the branch
+# inverter, one halfway and the run's tap beside the registers. The tree
+# builder makes the leaf tree below the tap, and the padding brings it to
+# the ring's latest tap like any other.
+proc build_exit_run {name sinks y} {
+    set branch ""
+    foreach label {0ee 0ew 0we 0ww} {
+        set branch [$::block findInst ${name}_${label}_cell]
+        if {$branch ne "NULL"} break
+    }
+    if {$branch eq "NULL"} { error "$name has no branch inverter for the exit run" }
+    lassign [centre $branch] branch_x
+    set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $sinks { lindex [pin_centre $iterm] 1 }]
+    set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set middle_x [expr {($branch_x + $sink_x) / 2}]
+    set first [add_inverter ${name}_exit_first [expr {$branch_x + 13.8}] $y [[$branch findITerm Y] getNet]]
+    set middle [add_inverter ${name}_exit_middle $middle_x $y $first]
+    set tap [add_inverter ${name}_exit [expr {$sink_x - 20}] $sink_y $middle]
+    lappend ::trunk_nets $first $middle
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    lappend ::taps $tap $name
+    puts [format "Exit run %s: %d registers at %.0f %.0f from %s, inverters at %.0f, %.0f and %.0f" \
+        $name [llength $sinks] $sink_x $sink_y [$branch getName] [expr {$branch_x + 13.8}] $middle_x [expr {$sink_x - 20}]]
+}
+
 # ----------------------------------------------------------------- Domains ---
 # Each fast domain has two trunks from its clock controller: one behind the
 # datapath clock gate, which stands next to the controller, and one for the
@@ -373,19 +406,29 @@ foreach {domain prefix root_name gate_name clock_pin} $domains {
     # inverter stage of the scan_clk pin, and feeds its trunks from there
     # (specification section 11). Every controller stands at the median
     # height of its domain's sinks.
-    # The ring exit register stands by the east pins, 2.5 mm beyond the
-    # ring's other registers, and gets a run of its own (below).
+    # The ring exit register stands by the east pins, 2.4 mm beyond the
+    # ring's other registers, and gets a run of its own (below), with the
+    # spare flops that the spare placement put beside it.
     set exit_sinks {}
     if {$domain eq "ring"} {
-        set near {}
+        set exit_xs {}
         foreach iterm $ungated {
             if {[string match u_ring.flit_exit_q* [[$iterm getInst] getName]]} {
-                lappend exit_sinks $iterm
-            } else {
-                lappend near $iterm
+                lappend exit_xs [lindex [pin_centre $iterm] 0]
             }
         }
-        set ungated $near
+        set near {}
+        if {[llength $exit_xs]} {
+            set exit_west [expr {[tcl::mathfunc::min {*}$exit_xs] - $band_reach}]
+            foreach iterm $ungated {
+                if {[lindex [pin_centre $iterm] 0] > $exit_west} {
+                    lappend exit_sinks $iterm
+                } else {
+                    lappend near $iterm
+                }
+            }
+            set ungated $near
+        }
     }
 
     set xs {}
@@ -419,32 +462,6 @@ foreach {domain prefix root_name gate_name clock_pin} $domains {
         build_trunk clock_${domain} $root_net $ungated $x [expr {$y - 4 * $gap}]
     }
     if {[llength $exit_sinks]} { build_exit_run clock_${domain} $exit_sinks [expr {$y - 4 * $gap}] }
-}
-
-# ------------------------------------------------------------ Exit run ---
-# The exit register hangs from the ring trunk's east half inverter, where
-# the clock has been inverted twice, through two inverters that share the
-# run to the east pins, about 3.6 mm, and a leaf tree of its own. The
-# padding then brings it to the ring's latest tap like any other.
-proc build_exit_run {name sinks y} {
-    set half [$::block findInst ${name}_0e_cell]
-    if {$half eq "NULL"} { error "$name has no east half inverter for the exit run" }
-    lassign [centre $half] half_x
-    set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
-    set ys [lmap iterm $sinks { lindex [pin_centre $iterm] 1 }]
-    set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set first [add_inverter ${name}_exit_first [expr {$half_x + 13.8}] $y [[$half findITerm Y] getNet]]
-    set middle_x [expr {($half_x + $sink_x) / 2}]
-    set tap [add_inverter ${name}_exit [expr {$sink_x - 20}] $sink_y [add_inverter ${name}_exit_middle $middle_x $y $first]]
-    lappend ::trunk_nets $first [$::block findNet ${name}_exit_middle]
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $tap
-    }
-    lappend ::taps $tap $name
-    puts [format "Exit run %s: %d registers at %.0f %.0f, inverters at %.0f and %.0f, tap at %.0f" \
-        $name [llength $sinks] $sink_x $sink_y [expr {$half_x + 13.8}] $middle_x [expr {$sink_x - 20}]]
 }
 
 # ----------------------------------------------------------- Pin buffers ---
