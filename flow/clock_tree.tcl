@@ -235,8 +235,11 @@ proc build_trunk {name source sinks x y {banks {}}} {
 # ------------------------------------------------------------ Bank gates ---
 # Each register bank's clock gate (prut_bank_gate) hangs from a bank
 # inverter beside the half inverter of its side, where the trunk has inverted
-# the clock twice, and stands on the trunk at the bank's centre. The tree
-# builder makes the bank's leaf tree below it. A bank path then has the
+# the clock twice, and stands on the trunk at the bank's centre. Below the
+# gate a spine inverter and one leaf inverter for every 300 um of the bank's
+# width drive the registers, in place of a tree of the tree builder's, which
+# took the dump banks (152 registers over 1.3 mm) through five levels in
+# 1.1 ns and made them the latest receive sinks at 3.51 ns, routed. A bank path then has the
 # gate in the place of the branch and tap inverters.
 # In the place of an ungated tap's pads, behind the third inversion with the
 # output inverter as the bank's tap, the dump banks came to 3.70 ns on the
@@ -245,7 +248,10 @@ proc build_trunk {name source sinks x y {banks {}}} {
 # levels (0.73 ns) below the gate (0.56 ns) and the tap (0.35 ns).
 set bank_cells {}
 set bank_nets {}
+set bank_leaves {}
 set bank_report {}
+set bank_segment 300.0
+set bank_leaf sky130_fd_sc_hd__clkinv_8
 
 proc bank_of {iterm} {
     set cell [$iterm getInst]
@@ -265,16 +271,35 @@ proc add_bank_tap {trunk bank root x y side} {
     [$cell findITerm CLK] disconnect
     [$cell findITerm CLK] connect $root
 
-    # The bank clock moves to a net of the trunk's naming
+    # The gate drives a spine inverter beside it, and the spine a leaf
+    # inverter in each bank_segment of the bank's width, which drives the
+    # registers of that segment.
     set index [llength $::bank_nets]
+    set gated [[$cell findITerm GCLK] getNet]
+    set sinks [loads_of $gated]
+    foreach iterm $sinks { $iterm disconnect }
+    odb::dbNet_destroy $gated
     set tap [odb::dbNet_create $block clock_bank_$index]
     $tap setSigType CLOCK
-    set gated [[$cell findITerm GCLK] getNet]
-    foreach iterm [$gated getITerms] {
-        $iterm disconnect
-        $iterm connect $tap
+    [$cell findITerm GCLK] connect $tap
+    set spine [add_inverter clock_bank_${index}_spine [expr {$x + 6.44}] $y $tap]
+    lappend ::trunk_nets $spine
+
+    set ordered [lsort -real -index 0 [lmap iterm $sinks { list [lindex [pin_centre $iterm] 0] $iterm }]]
+    set west [lindex $ordered 0 0]
+    set east [lindex $ordered end 0]
+    set segments [expr {max(1, int(ceil(($east - $west) / $::bank_segment)))}]
+    set size [expr {([llength $ordered] + $segments - 1) / $segments}]
+    for {set part 0} {$part < $segments} {incr part} {
+        set group [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {![llength $group]} continue
+        set xs [lmap item $group { lindex $item 0 }]
+        set ys [lmap item $group { lindex [pin_centre [lindex $item 1]] 1 }]
+        set leaf [add_cell $::bank_leaf clock_bank_${index}_$part \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $spine Y]
+        foreach item $group { [lindex $item 1] connect $leaf }
+        lappend ::bank_leaves $leaf
     }
-    odb::dbNet_destroy $gated
 
     $cell setLocation [dbu $x] [dbu $y]
     $cell setPlacementStatus PLACED
@@ -282,10 +307,10 @@ proc add_bank_tap {trunk bank root x y side} {
     lappend ::bank_nets $tap
     lappend ::taps $tap $trunk
     lappend ::bank_report [list [dict get $bank name] $trunk $side [dict get $bank sinks] \
-        [format %.0f [dict get $bank span]] [$tap getName]]
-    puts [format "Bank %s: %d registers at %.0f %.0f over %.0f um, gate on %s at %.0f, %s, tap %s" \
+        [format %.0f [dict get $bank span]] $segments [$tap getName]]
+    puts [format "Bank %s: %d registers at %.0f %.0f over %.0f um, gate on %s at %.0f, %s, %d leaves, tap %s" \
         [dict get $bank name] [dict get $bank sinks] [dict get $bank x] [dict get $bank y] \
-        [dict get $bank span] [$root getName] $x $side [$tap getName]]
+        [dict get $bank span] [$root getName] $x $side $segments [$tap getName]]
 }
 
 # ------------------------------------------------------------ Exit run ---
@@ -646,7 +671,9 @@ set_net_routing -layers met3-met4 [get_nets [lmap net $trunk_nets { $net getName
 
 # ------------------------------------------------------------------ Leaves ---
 set tap_names {}
-foreach {net trunk} $taps { lappend tap_names [$net getName] }
+foreach {net trunk} $taps {
+    if {$net ni $bank_nets} { lappend tap_names [$net getName] }
+}
 clock_tree_synthesis -clk_nets $tap_names -max_skew 0.25 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -741,13 +768,13 @@ foreach inst [$block getInsts] {
         set_dont_touch [list [$inst getName]]
     }
 }
-foreach net $trunk_nets { set_dont_touch [list [$net getName]] }
+foreach net [concat $trunk_nets $bank_nets $bank_leaves] { set_dont_touch [list [$net getName]] }
 foreach inst $bank_cells {
     $inst setPlacementStatus FIRM
     set_dont_touch [list [$inst getName]]
 }
 puts "Bank gates: [llength $bank_nets]"
-foreach row $bank_report { puts [format "  %-52s %-16s %-6s %5d %6s um %s" {*}$row] }
+foreach row $bank_report { puts [format "  %-52s %-16s %-6s %5d %6s um %2d leaves %s" {*}$row] }
 
 set_placement_padding -masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1} -left 1 -right 1
 detailed_placement
