@@ -414,11 +414,13 @@ versions:
 # The landing test: sign-off of the lock, the design description and the
 # bench with coverage and mutants, the flow through legal placement with its stage
 # checks, equivalence of its netlist, early sign-off of the placed layout,
-# the floorplan check and its failing case, and the tables against their
-# generator.
+# the floorplan check and its failing case, the tables against their
+# generator, and the failing cases of the clock gate enable check and of the
+# power table.
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-flow equiv early check-floorplan-fault views-pins-check views-pins-check-fault tables-check
+ci: ci-signoff ci-flow equiv early check-floorplan-fault views-pins-check views-pins-check-fault tables-check \
+    xcheck-gate-fault power-parts-fault
 
 ci-signoff:
 	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci
