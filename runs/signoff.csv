@@ -19,28 +19,6 @@ prut_rcg,setup_slack_ns,1.44778
 prut_rcg,synth_cells,35785
 prut_rcg,timed_endpoints,159408
 prut_rcg,wire_length_um,3.65817e+06
-prut_rcg_2_1,bench_rx_msps,4.8003
-prut_rcg_2_1,bench_tx_latency_cw_cycles,9
-prut_rcg_2_1,bench_tx_latency_cw_spread_cycles,0
-prut_rcg_2_1,bench_tx_latency_cycles,9
-prut_rcg_2_1,bench_tx_latency_inverted_cycles,9
-prut_rcg_2_1,bench_tx_latency_inverted_spread_cycles,0
-prut_rcg_2_1,bench_tx_latency_spread_cycles,0
-prut_rcg_2_1,bench_tx_msps_per_channel,5.1154
-prut_rcg_2_1,cell_area_um2,789191
-prut_rcg_2_1,core_area_um2,5.51633e+06
-prut_rcg_2_1,die_area_um2,5.64326e+06
-prut_rcg_2_1,die_aspect,3.9942
-prut_rcg_2_1,excepted_endpoints,72092
-prut_rcg_2_1,exceptions,49
-prut_rcg_2_1,hold_slack_ns,0.120829
-prut_rcg_2_1,max_delays_ns,115.238
-prut_rcg_2_1,period_ns,12.218
-prut_rcg_2_1,power_mw,137.255
-prut_rcg_2_1,setup_slack_ns,1.44671
-prut_rcg_2_1,synth_cells,35705
-prut_rcg_2_1,timed_endpoints,159420
-prut_rcg_2_1,wire_length_um,3.66272e+06
 prut_rcg_trial,bench_rx_msps,4.8003
 prut_rcg_trial,bench_tx_latency_cycles,9
 prut_rcg_trial,bench_tx_latency_inverted_cycles,9
