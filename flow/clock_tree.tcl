@@ -236,22 +236,23 @@ proc build_trunk {name source sinks x y {banks {}}} {
 # Each register bank's clock gate (prut_bank_gate) hangs from a bank
 # inverter beside the half inverter of its side, where the trunk has inverted
 # the clock twice, and stands on the trunk at the bank's centre. Below the
-# gate a spine inverter and one leaf inverter for every 300 um of the bank's
-# width drive the registers, in place of a tree of the tree builder's, which
-# took the dump banks (152 registers over 1.3 mm) through five levels in
-# 1.1 ns and made them the latest receive sinks at 3.51 ns, routed. A bank path then has the
-# gate in the place of the branch and tap inverters.
-# In the place of an ungated tap's pads, behind the third inversion with the
-# output inverter as the bank's tap, the dump banks came to 3.70 ns on the
-# first placement. Each of them spans 1.3 mm of the receive band, because
-# its registers lie along the bits of the accumulators, and needed two leaf
-# levels (0.73 ns) below the gate (0.56 ns) and the tap (0.35 ns).
+# gate a spine inverter and clkinv_4 leaf inverters of at most 10 registers
+# in 150 um squares drive the registers, in place of a tree of the tree builder's,
+# which took the dump banks (152 registers over 1.3 mm) through five levels
+# in 1.1 ns and made them the latest receive sinks at 3.51 ns, routed. One
+# leaf inverter per 300 um of width met the insertion limit but drove 30 to
+# 40 registers at 280 ps of clock slew at tt, against sign-off's 150 ps.
+# Three spines a bank, beside the gate, slowed the gate to 1.0 ns among the
+# 48 spines of the dump banks, and clkinv_8 leaves of 12 registers loaded the
+# spine so that the dump banks came to 3.43 ns at placement; clkinv_4 leaves
+# take half the input capacitance.
 set bank_cells {}
 set bank_nets {}
 set bank_leaves {}
 set bank_report {}
-set bank_segment 300.0
-set bank_leaf sky130_fd_sc_hd__clkinv_8
+set bank_square 150.0
+set bank_fanout 10
+set bank_leaf sky130_fd_sc_hd__clkinv_4
 
 proc bank_of {iterm} {
     set cell [$iterm getInst]
@@ -272,8 +273,8 @@ proc add_bank_tap {trunk bank root x y side} {
     [$cell findITerm CLK] connect $root
 
     # The gate drives a spine inverter beside it, and the spine a leaf
-    # inverter in each bank_segment of the bank's width, which drives the
-    # registers of that segment.
+    # inverter for every square of bank_square um that holds registers of the
+    # bank, with at most bank_fanout registers each.
     set index [llength $::bank_nets]
     set gated [[$cell findITerm GCLK] getNet]
     set sinks [loads_of $gated]
@@ -282,24 +283,31 @@ proc add_bank_tap {trunk bank root x y side} {
     set tap [odb::dbNet_create $block clock_bank_$index]
     $tap setSigType CLOCK
     [$cell findITerm GCLK] connect $tap
-    set spine [add_inverter clock_bank_${index}_spine [expr {$x + 6.44}] $y $tap]
-    lappend ::trunk_nets $spine
 
-    set ordered [lsort -real -index 0 [lmap iterm $sinks { list [lindex [pin_centre $iterm] 0] $iterm }]]
-    set west [lindex $ordered 0 0]
-    set east [lindex $ordered end 0]
-    set segments [expr {max(1, int(ceil(($east - $west) / $::bank_segment)))}]
-    set size [expr {([llength $ordered] + $segments - 1) / $segments}]
-    for {set part 0} {$part < $segments} {incr part} {
-        set group [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        if {![llength $group]} continue
-        set xs [lmap item $group { lindex $item 0 }]
-        set ys [lmap item $group { lindex [pin_centre [lindex $item 1]] 1 }]
-        set leaf [add_cell $::bank_leaf clock_bank_${index}_$part \
-            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $spine Y]
-        foreach item $group { [lindex $item 1] connect $leaf }
-        lappend ::bank_leaves $leaf
+    set spine [add_inverter clock_bank_${index}_spine [expr {$x + 6.44}] $y $tap]
+    lappend ::bank_leaves $spine
+    array unset square
+    foreach iterm $sinks {
+        lassign [pin_centre $iterm] sink_x sink_y
+        lappend square([expr {int($sink_x / $::bank_square)}],[expr {int($sink_y / $::bank_square)}]) [list $sink_x $sink_y $iterm]
     }
+    set leaves 0
+    foreach key [lsort [array names square]] {
+        set ordered [lsort -real -index 0 $square($key)]
+        set parts [expr {([llength $ordered] + $::bank_fanout - 1) / $::bank_fanout}]
+        set size [expr {([llength $ordered] + $parts - 1) / $parts}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set group [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            set xs [lmap item $group { lindex $item 0 }]
+            set ys [lmap item $group { lindex $item 1 }]
+            set leaf [add_cell $::bank_leaf clock_bank_${index}_$leaves \
+                [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $spine Y]
+            foreach item $group { [lindex $item 2] connect $leaf }
+            lappend ::bank_leaves $leaf
+            incr leaves
+        }
+    }
+    set segments $leaves
 
     $cell setLocation [dbu $x] [dbu $y]
     $cell setPlacementStatus PLACED

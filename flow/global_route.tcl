@@ -42,9 +42,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # test_mode and scan_en are constants in every mode, which hides their nets
 # from slew repair, while sign-off judges their slew too. Their nets are
-# repaired with the constants lifted.
+# repaired with the constants lifted. The slew keeps 10% in hand here: with
+# 5%, a scan_en branch that crosses the macro row to u_code_ram3's read
+# registers came to 1.08 ns at ss on the extracted wires, against 1 ns.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach mode $modes {
     set_mode $mode
