@@ -7,9 +7,9 @@
 Prut-RCG integration notes
 ==============================
 
-These notes are of release 2.1, a metal-only revision of release 2.0 whose
-changes section 12 lists. Section 11 lists those of release 2.0 from release
-1.2. Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
+These notes are of release 3.0, an all-layer revision with the function of
+release 2.1 and register-bank clock gates, whose changes section 13 lists.
+Sections 11 and 12 list those of releases 2.0 and 2.1. Prut-RCG (``prut_rcg``) is one flat sky130hd block with seven SRAM macros. It
 sits between the transmit beam combiner to the north and the receive front
 end to the south. Its views are built by ``make views`` from the routed
 layout (section 8). The figures below come from the layout that the sign-off
@@ -99,16 +99,17 @@ mode all three domains.
 ======= ====== ========= ======= ======= ======= =======
 Mode    Domain Clock pin ss      ss skew ff      ff skew
 ======= ====== ========= ======= ======= ======= =======
-func    tx     tx_clk    3.318   0.366   1.222   0.144
-func    rx     rx_clk    3.311   0.413   1.215   0.154
-func    ring   ring_clk  2.526   0.480   0.953   0.169
-shift   tx     scan_clk  3.394   0.366   1.284   0.144
-shift   rx     scan_clk  3.286   0.413   1.242   0.154
-shift   ring   scan_clk  2.840   0.480   1.083   0.169
+func    tx     tx_clk    3.201   0.431   1.208   0.213
+func    rx     rx_clk    3.499   0.545   1.308   0.223
+func    ring   ring_clk  2.821   0.416   1.061   0.155
+shift   tx     scan_clk  3.220   0.431   1.253   0.213
+shift   rx     scan_clk  3.452   0.545   1.329   0.222
+shift   ring   scan_clk  3.068   0.416   1.175   0.155
 ======= ====== ========= ======= ======= ======= =======
 
-The Liberty views give the same delays as clock-tree arcs of the clock pins,
-within 0.1 ns (the check of section 8).
+The figures are those of release 3.0 (run 67). The Liberty views give the
+same delays as clock-tree arcs of the clock pins, within 0.1 ns (the check of
+section 8).
 
 5 Port constraints
 ==================
@@ -402,3 +403,57 @@ within the slew limit, and more would need larger repeaters, so new cells.
 The path keeps 21.3 ns of slack against its 22 ns output budget, so release
 2.1 leaves it as it is, and a top that was timed with release 1.2's views
 must take release 2.0's.
+
+13 Changes in release 3.0
+=========================
+
+Release 3.0 is a new layout of the release 2.1 function on release 2.1's
+outline, pin map, macro places, power grid and trunk structure. Register
+banks written far less often than every cycle take their clock through gates
+of their own (specification, section 3.5), and the ring exit register stands
+by the east pins. The changes that a chip team sees are listed below.
+
+===================================== ==================================================================
+Item                                  Change from release 2.1
+===================================== ==================================================================
+ID[7:0]                               reads 0x30 (0x21 in release 2.1)
+function at the pins                  unchanged
+power at the workload                 116.28 mW in all (2.1: 137.25 mW), of which the design's own
+                                      64.16 mW (2.1: 85.1 mW) and the macros 52.1 mW as before
+LEF                                   SIZE, pins and pin order as release 2.1's; antenna figures of
+                                      the pins follow the new routes
+Liberty                               the arcs of a new layout; ring_out_* clock-to-output 2.4 to 3.7 ns
+                                      shorter at ss (below)
+scan chains                           40 chains, longest 467 flip-flops; the bank registers stay
+                                      in their domain's chains and shift with their gates opened by
+                                      test_mode
+clock insertion and skew              section 4
+===================================== ==================================================================
+
+The Liberty arcs that moved most at ss from the release 2.0 views are listed
+below in ns (release 2.1's differ from 2.0's by 0.03 ns at most, section 12). The ring outputs are shorter because their register
+(u_ring.flit_exit_q) now sits beside the east pins, where release 2.0 had it
+3,516 um away behind a chain of repair inverters. The input arcs follow the
+new placement of the registers behind each input, and every port still meets
+its budget in sign-off.
+
+================================================ ========
+Arc                                              Change
+================================================ ========
+ring_out_data rising edge (ring_clk)             -3.738
+ring_out_addr rising edge (ring_clk)             -3.437
+ring_out_error rising edge (ring_clk)            -3.056
+ring_out_write rising edge (ring_clk)            -2.789
+ring_out_done rising edge (ring_clk)             -2.507
+ring_out_valid rising edge (ring_clk)            -2.433
+ring_rst_n setup rising (ring_clk)               +1.656
+ring_in_addr setup rising (ring_clk)             +1.144
+epoch_in setup rising (tx_clk)                   +1.020
+ring_in_data setup rising (ring_clk)             +1.009
+ring_in_addr hold rising (ring_clk)              -0.970
+epoch_in hold rising (tx_clk)                    -0.956
+================================================ ========
+
+The views and the flow's own extraction use the kit's cut resistances
+(via3 at 3.41 ohm), which the sign-off command also uses, so the views hold
+the parasitics that sign-off timed.

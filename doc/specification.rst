@@ -932,12 +932,16 @@ Register banks with a clock gate of their own (section 3.5) hang from the
 ungated trunk of their domain. Each side of the trunk that serves banks has a
 bank inverter beside its half inverter, fed by the same feed inverter, and
 each bank gate hangs from the bank inverter of the side whose taps hold its
-registers. The gate stands on the trunk at the centre of its bank, and the
-tree builder makes a leaf tree below it. A bank path therefore passes the
-feed inverter, the bank inverter, the gate and its leaf tree, where another
-ungated path passes the feed, half, branch and tap inverters and its leaf
-tree, and the gate takes the place of the branch and tap inverters. Both
-forms invert the clock an even number of times. The bank gates are padded to
+registers. The gate stands on the trunk at the centre of its bank and drives
+a spine inverter beside it, and the spine drives a clkinv_4 leaf inverter for
+at most 10 of the bank's registers in each 150 um square that holds them. A
+bank path therefore passes the feed inverter, the bank inverter, the gate,
+the spine and a leaf, where another ungated path passes the feed, half,
+branch and tap inverters and the tree builder's leaf tree. Both forms invert
+the clock an even number of times. The dump banks hold 152 registers each
+over 1.3 mm of the receive band, because the records lie along the bits of
+the accumulators, and their spines are the weak point of the structure
+(runs/release_3_0.rst, section 3). The bank gates are padded to
 the latest tap like any tap. No bank gate hangs below a datapath gate, and
 the clock tree script stops on one. The ring exit register
 (u_ring.flit_exit_q), which drives ring_out_*, stands in a region by the east
@@ -1013,6 +1017,31 @@ across the macro row) run over by 0.05, 0.03 and 0.07 ns. The ring domain's
 latest path, in shift mode, passes the pin inverter, a three-inverter run of
 2.1 mm, the multiplexer, a clkinv_8, a half, a branch and an across tap
 inverter, and a leaf tree of three levels, 2.92 ns in all.
+
+The bank gates add the row "bank gate in place of pads" to the budget: on
+an ungated tap the pads make up the datapath gate's 0.41 to 0.47 ns, and a
+bank path carries its gate there instead. It is allotted the datapath gate's
+0.46 ns, and the stages of the latest bank sink of each domain, measured on
+the release 3.0 layout (run 67) at ss, are listed below in ns. Capture mode
+equals func mode.
+
+============= =========== ============== ========= ===== ====== ======
+Domain, mode  Bank        Bank inverter  Gate      Spine Leaf   Sink
+============= =========== ============== ========= ===== ====== ======
+tx, func      command     1.843          0.906     0.165 0.169  3.082
+              read port 1
+tx, shift     same        1.861          0.906     0.165 0.169  3.101
+rx, func      dump,       1.820          0.643     0.449 0.522  3.433
+              channel 8
+rx, shift     same        1.773          0.643     0.449 0.522  3.386
+============= =========== ============== ========= ===== ====== ======
+
+The gate runs over its allotment on both sides, by 0.18 ns on the receive
+dump banks and 0.45 ns on the transmit command port, at the end of 1.8 mm of
+the bank inverter's wire, but each bank sink stays below
+its domain's latest sink. The spine of a dump bank drives 3 mm of wire and
+about 20 leaves, and its edge at the leaves is too slow for sign-off's slew
+limits (signoff/pending).
 
 The OCC's own registers (the capture synchronizer, the pulse counter and the
 pulse gate's enable) are clocked from the functional clock pin ahead of the

@@ -76,6 +76,19 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 54  release_2_1.rst     GDS, sign-off  +1.447 0.000 +0.121 0        0   789,191
 55  release_2_1.rst     release run    +1.447 0.000 +0.121 0        0   789,191
 56  release_2_0.rst     release run    +1.448 0.000 +0.121 0        0   789,191
+57  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
+58  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
+59  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
+60  release_3_0.rst     GDS, power     +1.053 0.000 +0.149 0        0   829,555
+61  release_3_0.rst     global route   n/a    n/a   n/a    36       n/a n/a
+62  release_3_0.rst     placement      n/a    n/a   n/a    n/a      n/a n/a
+63  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
+64  release_3_0.rst     GDS            n/a    n/a   n/a    0        0   n/a
+65  release_3_0.rst     GDS            +0.884 0.000 +0.111 0        0   816,032
+66  release_3_0.rst     GDS, sign-off  +1.043 0.000 +0.102 0        0   754,320
+67  release_3_0.rst     GDS, sign-off  +0.996 0.000 +0.097 0        0   757,270
+68  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
+69  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -199,3 +212,15 @@ layouts; its make exited 0, and its layouts and figures equal run 50's. A
 first start of it on commit d635dbb was ended by a full disk and is not
 counted. Runs 55 and 56 are the release runs of the command on the 2.1 and
 2.0 layouts of run 54.
+
+Runs 57 to 69 are release 3.0, the register-bank clock gates
+(release_3_0.rst). Runs 57 to 59, 63, 68 and 69 stopped at the clock tree,
+whose estimates decided them. Run 60 was routed and its power measured by
+the command (``--only power``, 65.10 mW of design power); its slack and hold
+are the repair step's estimates, and its area the step's design area less
+the macros. Run 61 stopped at global route with 36 overflows in one gcell,
+and run 62 at the spare placement. Runs 64 and 65 were routed in the
+development build, with the repair and global route steps' figures. Runs 66
+and 67 are clean-checkout ``make signoff SIGNOFF_ARGS=--record`` runs, with
+the command's figures: run 66 (commit 67f2435) failed clocks, electrical and
+rebuilt, and run 67 (commit fb59c1a) failed the same three.
