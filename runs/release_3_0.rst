@@ -176,15 +176,14 @@ skew (largest, rx)                  0.545 ns          0.485 ns (ring)
 bank-gated sinks, latest, func rx   3.440 ns          none
 =================================== ================= =================
 
-Of the own checks in run 67, the clock check, both floorplan checks
+Every own check of run 67 passed: the clock check, both floorplan checks
 (starting utilization 44.39%, 40 chains, longest 467), the clock-controller
-simulation and the pin-level clock simulation passed; the latency check,
-views check, SRAM margin and the scan shift and four-state simulations of
-the routed netlist were still running when this record was written. In the
-rehearsal run 66, on the same RTL, every own check passed, the scan shift
-simulation through all 40 chains with the bank gates opened by test_mode,
-and the four-state simulation of the RTL, the synthesized netlist and the
-routed netlist with every clock gate's enable known after reset.
+and pin-level clock simulations, the latency check (9 cycles, spread 0, with
+invert and cw), the views check, the SRAM margin (0 of 636 scaled checks
+negative), the scan shift simulation through all 40 chains with the bank
+gates opened by test_mode, and the four-state simulations of the RTL, the
+synthesized netlist and the routed netlist, with every clock gate's enable
+known after reset. The make exited 2 on the command's verdict alone.
 
 5 Checks seen to fail
 =====================
