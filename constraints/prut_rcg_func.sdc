@@ -35,7 +35,8 @@ source [file join [file dirname [info script]] prut_rcg_common.sdc]
 set_max_delay 12.218 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks rx_clk]
 
-# Posted writes, enables and command write pointer, ring to transmit
+# Posted writes, snapshot acknowledge, ring in-reset flag and command write
+# pointer, ring to transmit
 set_max_delay 12.218 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tx_clk]
 
@@ -43,7 +44,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tx_clk]
 set_max_delay 12.218 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks ring_clk]
 
-# Posted writes, enables and dump read index, ring to receive
+# Posted writes, snapshot acknowledge and ring in-reset flag, ring to receive
 set_max_delay 13.020 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk]
 

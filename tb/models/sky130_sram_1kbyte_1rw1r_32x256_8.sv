@@ -29,7 +29,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   logic        csb1_q;
   logic [7:0]  addr1_q;
 
-  // An access is taken to hold its port from its rising edge to the next one.
+  // A write is taken to hold its port from its rising edge to the next one.
   // A gated clock gives no next rising edge, so the end is then estimated as
   // twice the high phase.
   logic        write_open;
@@ -37,15 +37,11 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   realtime     write_start;
   realtime     write_end;
   logic [7:0]  write_addr;
-  logic        read_open;
-  logic        read_end_known;
   realtime     read_start;
-  realtime     read_end;
-  logic [7:0]  read_addr;
+  logic        read_met;
 
   initial begin
     write_open = 1'b0;
-    read_open  = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -62,11 +58,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       din0_q   <= din0;
       dout0    <= 'x;
 
-      // Silicon returns undefined data to a read that meets a write in flight
       write_open <= (csb0 === 1'b0) && (web0 === 1'b0);
       if ((csb0 === 1'b0) && (web0 === 1'b0)) begin
-        assert (!(read_open && (!read_end_known || $realtime < read_end) && read_addr == addr0))
-          else $error("%m: port 0 write of address %0d meets a port 1 read", addr0);
         write_end_known <= 1'b0;
         write_start     <= $realtime;
         write_addr      <= addr0;
@@ -104,23 +97,20 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       addr1_q <= addr1;
       dout1   <= 'x;
 
-      read_open <= (csb1 === 1'b0);
       if (csb1 === 1'b0) begin
-        assert (!(write_open && (!write_end_known || $realtime < write_end) && write_addr == addr1))
-          else $error("%m: port 1 read of address %0d meets a port 0 write", addr1);
-        read_end_known <= 1'b0;
-        read_start     <= $realtime;
-        read_addr      <= addr1;
+        read_start <= $realtime;
+        read_met   <= write_open && (!write_end_known || $realtime < write_end) && write_addr == addr1;
       end
     end else if (clk1 === 1'b0) begin
-      // Read
+      // Read. Silicon returns undefined data to a read that meets a write of
+      // its word, in flight or starting before the data is out, and the write
+      // completes.
       if (!csb1_q) begin
-        dout1 <= mem[addr1_q];
-      end
-
-      if (read_open && !read_end_known) begin
-        read_end_known <= 1'b1;
-        read_end       <= 2.0 * $realtime - read_start;
+        if (read_met || (write_open && write_start >= read_start && write_addr == addr1_q)) begin
+          dout1 <= 'x;
+        end else begin
+          dout1 <= mem[addr1_q];
+        end
       end
     end
   end
