@@ -7,11 +7,12 @@
 Prut-RCG interface description
 ==============================
 
-This description is of release 2.1. It differs from release 2.0 in the
-TX_CONTROL cw field and the revision in ID (sections 1, 3.2, 3.3 and 4).
-Release 2.0 had the ports, registers and timing at the pins of release 1.2,
-and release 1.2 differed from release 1.1 in the TX_CONTROL invert field and
-the revision.
+This description is of release 3.0 (ID revision 0x30), which has the
+function of release 2.1 with the repairs that sections 3 and 4 state. Release
+2.1 differed from release 2.0 in the TX_CONTROL cw field and the revision in
+ID (sections 1, 3.2, 3.3 and 4). Release 2.0 had the ports, registers and
+timing at the pins of release 1.2, and release 1.2 differed from release 1.1
+in the TX_CONTROL invert field and the revision.
 
 1 Transmit samples
 ==================
@@ -135,8 +136,8 @@ accepted read                                        done, data = register or me
 accepted write                                       done, data unchanged
 ==================================================== ==========================================
 
-A flit whose valid is 0 passes unchanged. While the ring domain is in reset
-every ring output is 0.
+A refused flit leaves with its data field unchanged. A flit whose valid is 0
+passes unchanged. While the ring domain is in reset every ring output is 0.
 
 3.2 Ring-domain registers
 -------------------------
@@ -150,7 +151,10 @@ Address Name        Access Fields
 0x0000  ID          R      [31:16] 0x5052, [15:8] CHANNELS, [7:0] revision (0x30)
 0x0001  STATUS      R/W1C  [0] TX_WRITE_LOST, [1] RX_WRITE_LOST (sticky, written 1 clears);
                            [2] tx in reset, [3] rx in reset (synchronized flags);
-                           [4] tx running, [5] rx running (snapshots);
+                           [4] tx running: from frame 0 of a start to the start of
+                           the drain frame, 0 while the side waits for an epoch;
+                           [5] rx running: RX_CONTROL.enable as the receive side
+                           holds it (both snapshots);
                            [6] tx buffer busy, [7] rx buffer busy
 0x0002  TX_STATUS   R      [15:0] channel enables, [23:16] TX_EPOCH_MISALIGNED,
                            [24] reference valid (snapshot)
@@ -177,6 +181,7 @@ Release  ID[7:0]  Change
 3.0      0x30     all-layer revision with the 2.1 function: register-bank clock gates
 ======== ======== ==========================================================
 
+Bits that the tables do not list read 0 (STATUS [31:8], TX_STATUS [31:25]).
 The three counters saturate at 255 and are cleared only by their domain's
 reset. A write to STATUS clears the sticky bits whose data bits are 1 and
 leaves with done. Its other bits are read-only and ignore the write.
@@ -202,7 +207,7 @@ Address    Name              Fields
 +5         TX_CODE_RATE      code_rate
 ========== ================= =============================================================
 
-A TX_CODE_PHASE value of 4092 or more is refused.
+A TX_CODE_PHASE write whose 32-bit data is 4092 or more is refused.
 
 The transmit side performs a TX_CONTROL write at edge W, the fifth rising edge
 of tx_clk after the ring_clk edge k + 1, where k is the edge that samples the
@@ -212,7 +217,8 @@ edge later. A TX_CONTROL write whose request the transmit side has taken
 before the ring's in-reset flag reaches it is still performed, although the
 ring is reset, so software writes TX_CONTROL again after a ring reset. All
 three fields take their new values at edge W, and the enable acts as section
-5.5 of the specification states. The invert field exists from release 1.2 on
+5.5 of the specification states. A channel register write is performed at
+the same edge W and applies from the channel's first slot with S(f, c) >= W. The invert field exists from release 1.2 on
 (ID[7:0] 0x02 or later) and the cw field from release 2.1 on (0x21 or later).
 Earlier releases ignore bit 2, so software may write it to any release and
 reads ID[7:0] to know whether it acts.
@@ -236,7 +242,12 @@ Address    Name              Fields
 +4         RX_CODE_RATE      code_rate
 ========== ================= =============================================================
 
-An RX_CODE_PHASE value of 4092 or more is refused.
+An RX_CODE_PHASE write whose 32-bit data is 4092 or more is refused.
+
+The receive side performs RX_CONTROL writes and code loads at edge W, the
+fifth rising edge of rx_clk after the ring_clk edge k + 1, where k is the edge
+that samples the write's flit at ring_in. A channel register write applies
+from the channel's first slot after that edge.
 
 3.5 Command buffer
 ------------------

@@ -139,7 +139,9 @@ rx alone   samples ignored; every rx register cleared;  ring: posted writes to r
 ring alone ring_out_valid and every ring output 0;      tx and rx keep running with their configuration;
            flits entering are lost; ring registers      they take no request from the ring while its flag is
            cleared; command write pointers 0            set, and a command buffer's read pointer is held at 0
-                                                        from the flag until two cycles after it falls
+                                                        from the flag until two cycles after it falls.
+                                                        Command words that tx has already read are sent, and
+                                                        words still in the buffers are dropped
 ========== ============================================ ======================================================
 
 No port accepts a transfer while the logic behind it is in reset, and the first
@@ -273,9 +275,9 @@ multiplexers. Every bank gate sits on its domain's ungated clock, and its test
 enable is driven by test_mode, as the datapath gates' are, so every bank
 register is clocked in shift and capture.
 
-The gates are listed below. The enable rates are those that the function
-follow from the function in the testbench's workload (16 channels, every channel dumping once a
-millisecond, a 1 ms station epoch), as a share of the domain's cycles.
+The gates are listed below. Each enable rate is the share of the domain's
+cycles in which the enable is high under the testbench's workload (16
+channels, every channel dumping once a millisecond, a 1 ms station epoch).
 
 =============================== ===== ========= ==== ===================================== ===========
 Gate                            Count Registers Clk  Enable                                Rate
@@ -515,19 +517,22 @@ for writes. After an epoch, channel c's first valid slot is therefore the
 first visit in which its current word has been taken in, which depends only on
 the channels ahead of it on the same memory.
 
-The command buffer (5.6) works the same way through one return buffer for the
-command memory. Each channel holds a current and a next command word with
-valid flags. At the head, a channel whose next command word is missing and
-whose buffer has words waiting fetches one. When a command word ends, the next
-word becomes current (or there is none), and bit_index is then 0.
+The command buffer (5.6) is read through one return buffer for the command
+memory. Each channel holds a current and a next command word with valid flags.
+A channel whose next command word is missing and whose buffer has words
+waiting fetches one, whether or not it is enabled. A fetched word always enters
+the next word, which becomes current, at bit 0, when the current word ends
+(with no current word, when bit_index wraps).
 
 5.5 Enable and disable
 ----------------------
 
-TX_CONTROL.enable starts and stops the side. When it is set, the side waits
-for an epoch (5.1) and then runs. When it is cleared, the current frame
-completes, one more frame rotates with every slot invalid so that the pipeline
-drains, and the datapath clock gate then closes with channel 0 at the head.
+TX_CONTROL.enable starts and stops the side. When it is set by a write that
+the side performs at edge W, the side waits for an epoch (5.1) and then runs.
+It takes epochs sampled from W + 1 on. When it is cleared at W, the frame in
+which W falls, including one that starts at W, completes, and the next frame
+drains: it rotates with every slot invalid, and the datapath clock gate then
+closes with channel 0 at the head.
 tx_out_valid is 0 from the first slot of the drain frame on, and no stale
 sample is held. A later enable waits for a new epoch.
 
@@ -618,6 +623,10 @@ earlier is dropped and counted in RX_OVERRUNS. An accepted sample waits for
 the next cycle in which the slot counter is 0, and is then held for one round
 of 16 cycles, in which channel c processes it in slot c.
 
+After RX_CONTROL.enable falls, no sample is accepted. The held sample and the
+waiting one complete their rounds, and the side stops with channel 0 at the
+head at the end of the first round that has neither.
+
 6.2 Channel arithmetic
 ----------------------
 
@@ -658,8 +667,8 @@ phase at the dump Phi_rx = {code_chip', code_frac'[31:28]} (16 bits), the range
 word and its valid flag (7), and the sequence number, which counts the
 channel's dumps from 0. A dump writer drains the holding registers into the
 dump memory, one word per rx_clk cycle, lowest channel first among those
-waiting, and writes one range-log entry per dump. Even when every channel dumps
-on one sample, the 16 x 8 words are written within 8 sample periods.
+waiting. It writes only the dump memory. Even when every channel dumps on one
+sample, the 16 x 8 words are written within 8 sample periods.
 
 The dump memory holds two banks. Dump n of channel c goes to bank n mod 2,
 words bank * 128 + c * 8 + w, as listed below.
@@ -672,14 +681,17 @@ w   Contents
 7   [31:24] sequence number, [23] range valid, [19:16] channel, [15:0] Phi_rx
 === =====================================================================
 
+Bits that the tables of this section do not list read 0 (word 7 [22:20]).
+
 After the eighth word of a dump is written, the channel's bank bit in
 DUMP_BANK is set to that bank on the following clock edge, so a read never
 meets a word being written. A host reads word 7 first and last, and discards a
 dump whose two sequence numbers differ.
 
-The range log is a circular log of 256 entries written in dump order:
-[31:28] channel, [27] range valid, [26:0] R[26:0]. RLOG_COUNT counts the
-entries written, and advances on the clock edge after each write.
+The range unit writes one range-log entry per dump, two cycles after the
+dump, in dump order, into a circular log of 256 entries: [31:28] channel,
+[27] range valid, [26:0] R[26:0]. RLOG_COUNT counts the entries written, and
+advances on the clock edge after each write.
 
 6.4 Loop filter
 ---------------
@@ -691,11 +703,12 @@ whose RX_CHANNEL_CTRL.loop is 1 it computes
 * E = abs(EI) + abs(EQ), L = abs(LI) + abs(LQ), delay error e = E - L;
 * Costas error p = PI[19:8] * PQ[19:8] (signed);
 * code_rate increment (e <<< dll_shift) and carrier_rate increment
-  (p <<< pll_shift), sign-extended to 32 bits,
+  (p <<< pll_shift): the error is sign-extended to 32 bits and shifted left,
+  modulo 2^32,
 
-and adds both increments to the channel's rates at the injection stage. The
-filter keeps a queue of dumps in the order in which they occurred (channel
-order within one round, where a round is the 16 cycles that start when the
+and adds both increments to the channel's rates at the injection stage. Only
+dumps of channels whose loop is 1 enter the queue. The filter keeps a queue
+of dumps in the order in which they occurred (channel order within one round, where a round is the 16 cycles that start when the
 slot counter is 0, with or without a sample). A dump is recognized five
 slots after its own slot, so in slot 5 of each round every dump of the
 previous round is queued and none of the current one. In that slot the
@@ -711,6 +724,10 @@ from a dump before the write, whether it is waiting or being computed. A
 cancelled update is counted in RX_LOOP_DROPS. A dump of a channel that arrives
 while its previous update is still waiting replaces it, and the older update
 is counted as dropped too.
+
+After RX_CONTROL.enable falls, the loop filter keeps its queue and any update
+that it is computing for the next rounds that the ring turns, and a write
+rotation is such a round.
 
 7 Range
 =======
