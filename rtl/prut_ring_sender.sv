@@ -73,10 +73,17 @@ module prut_ring_sender #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_toggle_q <= 1'b0;
-      req_data_q   <= '0;
     end else if (accepted) begin
       req_toggle_q <= !req_toggle_q;
-      req_data_q   <= data;
+    end
+  end
+
+  // Address and data have no reset. A ring reset clears the toggle while the
+  // receiver may still take the request it qualifies, so they must keep the
+  // write that was posted.
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      req_data_q <= data;
     end
   end
 
@@ -85,10 +92,8 @@ module prut_ring_sender #(
     if (ADDR_BITS[b]) begin : g_held
       logic held_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          held_q <= 1'b0;
-        end else if (accepted) begin
+      always_ff @(posedge clk) begin
+        if (accepted) begin
           held_q <= addr[b];
         end
       end

@@ -20,8 +20,13 @@ module prut_rx_status
   logic        ack_sync;
   logic        toggle_q;
   logic [32:0] data_q;
+  logic        take;
 
-  prut_sync2 u_ack_sync (
+  // The acknowledge reads 1 in reset, so no snapshot is taken until the
+  // ring's acknowledge has been seen after the release
+  prut_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (snap_ack),
@@ -29,13 +34,21 @@ module prut_rx_status
   );
 
   // A new snapshot is taken once the ring has acknowledged the last one
+  assign take = (ack_sync == toggle_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_q <= 1'b0;
-      data_q   <= '0;
-    end else if (ack_sync == toggle_q) begin
+    end else if (take) begin
       toggle_q <= !toggle_q;
-      data_q   <= {running, drops, overruns, 16'(channel_enables)};
+    end
+  end
+
+  // The word has no reset. An rx reset clears the toggle while the ring may
+  // still take it, so the word must keep the last snapshot.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      data_q <= {running, drops, overruns, 16'(channel_enables)};
     end
   end
 

@@ -23,8 +23,13 @@ module prut_tx_status
   logic [7:0]          misaligned_q;
   logic                ref_valid_q;
   logic                running_q;
+  logic                take;
 
-  prut_sync2 u_ack_sync (
+  // The acknowledge reads 1 in reset, so no snapshot is taken until the
+  // ring's acknowledge has been seen after the release
+  prut_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (snap_ack),
@@ -32,15 +37,20 @@ module prut_tx_status
   );
 
   // A new snapshot is taken once the ring has copied the last one
+  assign take = (ack_sync == toggle_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_q     <= 1'b0;
-      enables_q    <= '0;
-      misaligned_q <= '0;
-      ref_valid_q  <= 1'b0;
-      running_q    <= 1'b0;
-    end else if (ack_sync == toggle_q) begin
-      toggle_q     <= !toggle_q;
+      toggle_q <= 1'b0;
+    end else if (take) begin
+      toggle_q <= !toggle_q;
+    end
+  end
+
+  // The word has no reset. A tx reset clears the toggle while the ring may
+  // still take it, so the word must keep the last snapshot.
+  always_ff @(posedge clk) begin
+    if (take) begin
       enables_q    <= enables;
       misaligned_q <= misaligned;
       ref_valid_q  <= ref_valid;
