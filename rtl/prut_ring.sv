@@ -89,11 +89,18 @@ module prut_ring
 
   // Stage 0 samples the pins, stages 1 to 5 follow, and the exit register
   // drives the east pins, so a flit sampled at edge k leaves at edge k + 6.
-  flit_t flit_entry_q;
-  flit_t flit_q [1:LAST_STAGE];
-  flit_t flit_exit_q;
-  flit_t flit_served;
-  logic  memory_read_q [1:2];
+  logic        entry_live_q;
+  logic        entry_valid_q;
+  logic        entry_write_q;
+  logic        entry_done_q;
+  logic        entry_error_q;
+  logic [15:0] entry_addr_q;
+  logic [31:0] entry_data_q;
+  flit_t       flit_entry;
+  flit_t       flit_q [1:LAST_STAGE];
+  flit_t       flit_exit_q;
+  flit_t       flit_served;
+  logic        memory_read_q [1:2];
 
   // --------------------------------------------------------------------------
   // Domain state
@@ -115,7 +122,12 @@ module prut_ring
   logic [TX_SHADOW_WIDTH-1:0] tx_shadow;
   logic [RX_SHADOW_WIDTH-1:0] rx_shadow;
   logic [CHANNELS-1:0]        dump_bank_sync;
+  logic [CHANNELS-1:0]        tx_enable_posted;
+  logic [CHANNELS-1:0]        rx_enable_posted;
+  logic [CHANNELS-1:0]        tx_posted;
+  logic [CHANNELS-1:0]        rx_posted;
   logic [7:0]                 rlog_gray_sync;
+  logic [7:0]                 rlog_gray_q;
   logic [7:0]                 rlog_count;
 
   // --------------------------------------------------------------------------
@@ -124,16 +136,35 @@ module prut_ring
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flit_entry_q <= '0;
+      entry_live_q  <= 1'b0;
+      entry_valid_q <= 1'b0;
+      entry_write_q <= 1'b0;
+      entry_done_q  <= 1'b0;
+      entry_error_q <= 1'b0;
     end else begin
-      flit_entry_q.valid <= ring_in_valid;
-      flit_entry_q.write <= ring_in_write;
-      flit_entry_q.addr  <= ring_in_addr;
-      flit_entry_q.data  <= ring_in_data;
-      flit_entry_q.done  <= ring_in_done;
-      flit_entry_q.error <= ring_in_error;
+      entry_live_q  <= 1'b1;
+      entry_valid_q <= ring_in_valid;
+      entry_write_q <= ring_in_write;
+      entry_done_q  <= ring_in_done;
+      entry_error_q <= ring_in_error;
     end
   end
+
+  // Address and data have no reset, because they drive the command memory's
+  // write port, whose inputs must change only at clock edges. The flit reads
+  // them as 0 until the first edge after a reset, so a flit sampled in reset
+  // leaves as 0.
+  always_ff @(posedge clk) begin
+    entry_addr_q <= ring_in_addr;
+    entry_data_q <= ring_in_data;
+  end
+
+  assign flit_entry = '{valid: entry_valid_q,
+                        write: entry_write_q,
+                        addr:  entry_live_q ? entry_addr_q : 16'h0000,
+                        data:  entry_live_q ? entry_data_q : 32'h0000_0000,
+                        done:  entry_done_q,
+                        error: entry_error_q};
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -161,11 +192,11 @@ module prut_ring
   logic [15:0] enabled_any;
   logic        code_channel_enabled;
 
-  assign addr   = flit_entry_q.addr;
-  assign data   = flit_entry_q.data;
-  assign served = flit_entry_q.valid & !flit_entry_q.done & (addr[15:14] == 2'b00);
-  assign read   = served & !flit_entry_q.write;
-  assign write  = served & flit_entry_q.write;
+  assign addr   = flit_entry.addr;
+  assign data   = flit_entry.data;
+  assign served = flit_entry.valid & !flit_entry.done & (addr[15:14] == 2'b00);
+  assign read   = served & !flit_entry.write;
+  assign write  = served & flit_entry.write;
   assign index  = addr[2:0];
 
   // Windows
@@ -187,8 +218,9 @@ module prut_ring
   // A code phase of 4092 or more is refused as a whole 32-bit value
   assign phase_too_large = data >= 32'(CODE_CHIPS);
 
-  // Code loads need the channel disabled on both sides
-  assign enabled_any          = 16'(tx_shadow[CHANNELS-1:0] | rx_shadow[CHANNELS-1:0]);
+  // Code loads need the channel disabled on both sides, counting enables
+  // that the ring has posted and the snapshots may not show yet
+  assign enabled_any          = 16'(tx_shadow[CHANNELS-1:0] | rx_shadow[CHANNELS-1:0] | tx_posted | rx_posted);
   assign code_channel_enabled = enabled_any[addr[10:7]];
 
   // --------------------------------------------------------------------------
@@ -217,6 +249,14 @@ module prut_ring
   assign status_write = write & local_space & (index == 3'd1);
 
   assign write_ok      = status_write | tx_accepted | rx_accepted | push_accepted;
+
+  // Channel enables that a write sets
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      tx_enable_posted[c] = tx_accepted & tx_channel_space & (index == 3'd0) & data[0] & (addr[7:3] == 5'(c));
+      rx_enable_posted[c] = rx_accepted & rx_channel_space & (index == 3'd0) & data[0] & (addr[7:3] == 5'(c));
+    end
+  end
   assign register_read = read & ((local_space & (index <= 3'd5)) | (command_space & command_ok));
   assign memory_read   = read & (dump_space | rlog_space);
   assign read_ok       = register_read | memory_read;
@@ -255,7 +295,7 @@ module prut_ring
   // --------------------------------------------------------------------------
 
   always_comb begin
-    flit_served = flit_entry_q;
+    flit_served = flit_entry;
     if (served) begin
       flit_served.done  = 1'b1;
       flit_served.error = !(read_ok | write_ok);
@@ -307,9 +347,9 @@ module prut_ring
   // --------------------------------------------------------------------------
 
   assign dump_en1   = memory_read & dump_space;
-  assign dump_addr1 = addr[7:0];
+  assign dump_addr1 = entry_addr_q[7:0];
   assign rlog_en1   = memory_read & rlog_space;
-  assign rlog_addr1 = addr[7:0];
+  assign rlog_addr1 = entry_addr_q[7:0];
 
   // --------------------------------------------------------------------------
   // Posted-write senders
@@ -365,9 +405,8 @@ module prut_ring
     .rst_n           (rst_n),
     .tx_in_reset     (tx_in_reset_sync),
     .request         (push_request),
-    .channel         (addr[3:0]),
-    .last_channel    (flit_q[1].addr[3:0]),
-    .data            (data),
+    .channel         (entry_addr_q[3:0]),
+    .data            (entry_data_q),
     .accepted        (push_accepted),
     .waiting         (push_waiting),
     .cmd_en0         (cmd_en0),
@@ -392,7 +431,10 @@ module prut_ring
     .snap_toggle     (tx_snap_toggle),
     .snap_data       ({tx_snap_data[32], tx_snap_data[24:16], tx_snap_data[CHANNELS-1:0]}),
     .snap_ack        (tx_snap_ack),
-    .shadow          (tx_shadow)
+    .shadow          (tx_shadow),
+    .enable_posted   (tx_enable_posted),
+    .write_busy      (tx_busy),
+    .posted          (tx_posted)
   );
 
   // rx: running, loop drops, overruns, channel enables
@@ -405,7 +447,10 @@ module prut_ring
     .snap_toggle     (rx_snap_toggle),
     .snap_data       ({rx_snap_data[32:16], rx_snap_data[CHANNELS-1:0]}),
     .snap_ack        (rx_snap_ack),
-    .shadow          (rx_shadow)
+    .shadow          (rx_shadow),
+    .enable_posted   (rx_enable_posted),
+    .write_busy      (rx_busy),
+    .posted          (rx_posted)
   );
 
   // --------------------------------------------------------------------------
@@ -421,6 +466,9 @@ module prut_ring
     .q     (dump_bank_sync)
   );
 
+  // An rx reset clears every bit of the count at once. The count passes one
+  // stage more than the rx in-reset flag and reads 0 while the flag is set,
+  // so a word sampled during the reset is never returned.
   prut_sync2 #(
     .WIDTH (8)
   ) u_rlog_count_sync (
@@ -430,9 +478,17 @@ module prut_ring
     .q     (rlog_gray_sync)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rlog_gray_q <= '0;
+    end else begin
+      rlog_gray_q <= rlog_gray_sync;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      rlog_count[b] = ^(rlog_gray_sync >> b);
+      rlog_count[b] = !rx_in_reset_sync & (^(rlog_gray_q >> b));
     end
   end
 
