@@ -157,7 +157,8 @@ Address Name        Access Fields
 0x0003  RX_STATUS   R      [15:0] channel enables, [23:16] RX_OVERRUNS, [31:24] RX_LOOP_DROPS
                            (snapshot)
 0x0004  DUMP_BANK   R      [15:0] bank of the newest complete dump of each channel
-0x0005  RLOG_COUNT  R      [7:0] range-log entries written, modulo 256
+0x0005  RLOG_COUNT  R      [7:0] range-log entries written, modulo 256, and 0 while rx is in
+                           reset
 ======= =========== ====== ==================================================================
 
 The revision byte of each release is listed below. The high nibble counts
@@ -264,7 +265,10 @@ Address           Name         Access Contents
 ================= ============ ====== ==================================================
 
 A code write is refused when channel c is enabled on either side in the latest
-snapshots, when the receive buffer is busy, or when rx is in reset.
+snapshots, when the ring has posted an enable of channel c (TX_CHANNEL_CTRL or
+RX_CHANNEL_CTRL with bit 0 set) that the snapshots may not show yet
+(specification, section 8), when the receive buffer is busy, or when rx is in
+reset.
 
 4 Requests that meet
 ====================
@@ -279,8 +283,10 @@ ring write and loop update of one channel         the ring write is taken; every
                                                   that channel is dropped and counted in RX_LOOP_DROPS
 two dumps of one channel before its loop update   the newer update replaces the older, which is counted as dropped
 code load and replica fetch on one port 0         the load is taken; the fetch is issued again at the next visit
-code load and transmit read of one word           cannot occur: loads need the channel disabled on both sides
+code load and transmit read of one word           cannot occur: loads need the channel disabled on both sides,
+                                                  counting enables that the ring has posted
 command push and command read of one word         cannot occur: the write pointer advances after the write completes
+command push in flight at a ring reset            the word is written whole or not at all, and the buffer is emptied
 dump write and ring read of one word              undefined read data, exposed by the sequence numbers in word 7;
                                                   a bank read within 1 ms of its DUMP_BANK change never meets a write
 range-log write and ring read of one entry        undefined read data; entries below RLOG_COUNT are complete and are
@@ -289,9 +295,10 @@ second write while the buffer is busy             refused with error
 write to a domain in reset                        refused with error
 posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set
 write to a stopped side                           performed within one rotation; outputs stay invalid
-ring reset with a write in flight                 the receiver performs nothing, but a TX_CONTROL write that it has
-                                                  already taken is performed (section 3.3); see section 4.3 of the
-                                                  specification
+ring reset with a write in flight                 a write that the receiver has taken before the ring's in-reset flag
+                                                  reaches it is performed as posted, a channel register only if its
+                                                  channel passes first; any other is not performed (section 3.3,
+                                                  specification section 4.3)
 two writes to one register                        the later one wins
 TX_CONTROL.invert write and a running frame       the frame keeps its setting; the new value applies from the first
                                                   frame f with S(f, 0) + 7 >= W (section 1)

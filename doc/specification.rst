@@ -138,8 +138,8 @@ rx alone   samples ignored; every rx register cleared;  ring: posted writes to r
                                                         and range-log count read 0 until new dumps arrive
 ring alone ring_out_valid and every ring output 0;      tx and rx keep running with their configuration;
            flits entering are lost; ring registers      they take no request from the ring while its flag is
-           cleared; command write pointers 0            set, and a command buffer's read pointer is held at 0
-                                                        from the flag until two cycles after it falls
+           cleared, except the posted-write address     set, and a command buffer's read pointer is held at 0
+           and data; command write pointers 0           from the flag until two cycles after it falls
 ========== ============================================ ======================================================
 
 No port accepts a transfer while the logic behind it is in reset, and the first
@@ -356,6 +356,10 @@ The handshake survives a reset of either end.
   flag does, so the flag always arrives first.
 * A sender leaving reset issues no request until the synchronized acknowledge
   equals its request.
+* A sender's reset clears its request toggle but not the address and data,
+  which change only when the sender accepts its next write. A receiver that
+  takes the request before the flag arrives therefore performs the write as
+  it was posted.
 * A write in flight when its destination enters reset is lost, and the sticky
   status bit TX_WRITE_LOST or RX_WRITE_LOST records it. The acknowledge also
   passes one more register stage in the ring than the destination's in-reset
@@ -771,9 +775,20 @@ u_rlog_ram  sky130_sram_1kbyte_1rw1r_32x256_8 rx_clk: log writes      ring_clk: 
 =========== ================================= ======================= ===================== =========================
 
 A code memory is written only for a channel that is disabled on both sides, as
-the ring sees it in the latest status snapshots, so its ports never meet on a
-live word. On port 0 a code load takes precedence over a replica fetch in the
-same cycle, and the fetch is issued again at the channel's next visit.
+the ring sees it, so its ports never meet on a live word. The ring takes a
+channel as enabled when the latest status snapshot of either side shows it,
+and also from its own TX_CHANNEL_CTRL or RX_CHANNEL_CTRL write with enable 1
+until the second snapshot of that side taken after the write's acknowledge,
+because the first can have been sampled before the write was performed. After
+a ring reset every channel counts as enabled until the second snapshot of each
+side, and a side in reset has none enabled. On port 0 a code load takes
+precedence over a replica fetch in the same cycle, and the fetch is issued
+again at the channel's next visit.
+
+The command memory's write port is driven by registers without asynchronous
+reset, which change only at ring_clk edges. A ring reset clears its chip
+select there once two stages have seen the reset, so a push in flight at a
+ring reset is written whole or not at all.
 
 9 Clock-domain crossings
 ========================
@@ -791,15 +806,25 @@ tx, rx       ring       status snapshots with their toggle              two-stag
 all          all        in-reset flags                                 two-stage synchronizer
 tx           rx         Gray frame count                               two-stage synchronizer on each bit
 tx           rx         epoch reference and valid, by toggle           two-stage synchronizer, data qualified
-ring, tx     tx, ring   command pointers                               Gray code, two-stage synchronizer
-rx           ring       dump bank bits, range-log count (Gray)         two-stage synchronizer
+ring, tx     tx, ring   command pointers                               Gray code, three-stage synchronizer
+rx           ring       dump bank bits                                 two-stage synchronizer
+rx           ring       range-log count                                Gray code, three-stage synchronizer
 pins         domains    resets                                         reset synchronizer
 scan_clk     tx, rx     capture trigger in the OCC                     two-stage synchronizer
 ============ ========== ============================================== ==============================================
 
 While one side of a command buffer is in reset, the other side holds that
 buffer's pointers at zero and ignores the crossing pointer, from its
-synchronized in-reset flag until two cycles after the flag falls.
+synchronized in-reset flag until two cycles after the flag falls. The pointer
+passes one stage more than the flag, so a pointer that a reset clears never
+arrives first. The ring reads the range-log count as 0 while its rx in-reset
+flag is set, and the count passes one stage more than that flag for the same
+reason.
+
+A qualified word (posted-write address and data, status snapshot) has no
+reset. A reset of its sender alone clears the toggle but never a word that
+the toggle still qualifies. A snapshot sender takes no new word in reset, and
+after the release only once it has seen the ring's acknowledge.
 
 10 Floorplan
 ============
