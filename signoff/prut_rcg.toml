@@ -161,10 +161,13 @@ reason = "in-reset flags, level signals that stay set for at least 400 ns"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_command.wr_gray_q", "u_tx.u_fetch.read_gray_q",
-          "u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]",
-          "u_rx.u_range.count_gray_q"]
-reason = "Gray-coded command pointers, frame count and range-log count, one bit changing per step; the top bit of the frame count is the same in Gray and binary, and synthesis keeps one register for both"
+from   = ["u_ring.u_command.wr_gray_q", "u_tx.u_fetch.read_gray_q", "u_rx.u_range.count_gray_q"]
+reason = "Gray-coded command pointers and range-log count, one bit changing per step; a reset of the source clears every bit at once, so the receiver takes them through three stages, one more than the source's in-reset flag, and holds them at zero while that flag is set (specification section 9)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]"]
+reason = "Gray-coded frame count, one bit changing per step; the top bit is the same in Gray and binary, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -175,14 +178,14 @@ reason = "one bank bit per channel, each changing once per dump and read on its 
 scheme = "qualified"
 from   = ["u_ring.u_tx_sender.req_data_q", "u_ring.u_tx_sender.g_addr[*].g_held.held_q",
           "u_ring.u_rx_sender.req_data_q", "u_ring.u_rx_sender.g_addr[*].g_held.held_q"]
-reason = "posted write address and data, held by the ring until the acknowledge returns and taken by the receiver on the synchronized request toggle"
+reason = "posted write address and data, registers without reset that load only when the ring accepts a write, which it does only after the previous acknowledge has returned, so they hold through a ring reset; taken by the receiver on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tx.u_status.enables_q", "u_tx.u_status.misaligned_q",
           "u_tx.u_status.ref_valid_q", "u_tx.u_status.running_q",
           "u_rx.u_status.data_q"]
-reason = "status snapshot words, held until acknowledged and taken into the ring's shadow on the synchronized snapshot toggle"
+reason = "status snapshot words, registers without reset that load only once the ring has acknowledged the last word and never while their side is in reset, so they hold through a tx or rx reset; taken into the ring's shadow on the synchronized snapshot toggle"
 
 [[crossing]]
 scheme = "qualified"
