@@ -40,6 +40,8 @@ module prut_rx_dump_writer
   logic                          port_en_q;
   logic [7:0]                    port_addr_q;
   logic [31:0]                   port_data_q;
+  logic [1:0]                    reset_n_q;
+  logic                          reset_seen;
   logic                          bank_write_q;
   logic [SLOT_BITS-1:0]          bank_channel_q;
   logic                          bank_value_q;
@@ -84,16 +86,19 @@ module prut_rx_dump_writer
   // cannot mix into the words being written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q        <= 1'b0;
-      channel_q     <= '0;
-      word_q        <= '0;
-      sums_q        <= '0;
-      code_phase_q  <= '0;
-      sequence_q    <= '0;
-      range_q       <= '0;
-      range_valid_q <= 1'b0;
+      busy_q <= 1'b0;
     end else if (take) begin
-      busy_q        <= 1'b1;
+      busy_q <= 1'b1;
+    end else if (busy_q) begin
+      busy_q <= !last_word;
+    end
+  end
+
+  // The copy feeds the port registers' address and data, so it carries no
+  // reset. A reset then changes only busy_q between edges, and the port
+  // either writes the word in flight whole or drops it.
+  always_ff @(posedge clk) begin
+    if (take) begin
       channel_q     <= lowest;
       word_q        <= '0;
       sums_q        <= record.sums;
@@ -102,7 +107,6 @@ module prut_rx_dump_writer
       range_q       <= record.range;
       range_valid_q <= record.range_valid;
     end else if (busy_q) begin
-      busy_q        <= !last_word;
       word_q        <= word_q + 1'b1;
     end
   end
@@ -121,16 +125,19 @@ module prut_rx_dump_writer
   end
 
   // ------------------------------------------------------------ Write port ---
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_en_q   <= 1'b0;
-      port_addr_q <= '0;
-      port_data_q <= '0;
-    end else begin
-      port_en_q   <= busy_q;
-      port_addr_q <= {sequence_q[0], 4'(channel_q), word_q};
-      port_data_q <= word_data;
-    end
+  // The port registers carry no asynchronous reset, so the memory inputs
+  // change only at clock edges. The enable is cleared while the reset is
+  // seen through two stages.
+  always_ff @(posedge clk) begin
+    reset_n_q <= {reset_n_q[0], rst_n};
+  end
+
+  assign reset_seen = !reset_n_q[1];
+
+  always_ff @(posedge clk) begin
+    port_en_q   <= busy_q & !reset_seen;
+    port_addr_q <= {sequence_q[0], 4'(channel_q), word_q};
+    port_data_q <= word_data;
   end
 
   // ------------------------------------------------------------ Bank bits ---

@@ -206,19 +206,29 @@ module prut_rx_range
   end
 
   // ------------------------------------------------------------- Range log ---
-  // The count advances on the edge after the memory write.
+  // The write port registers and the entry pointer behind the address carry
+  // no asynchronous reset, so the memory inputs change only at clock edges.
+  // The enable and the pointer are cleared while the reset is seen through
+  // two stages. The count advances on the edge after the memory write.
+  logic [1:0] log_reset_n_q;
+
+  always_ff @(posedge clk) begin
+    log_reset_n_q <= {log_reset_n_q[0], rst_n};
+    log_addr_q    <= log_next_q;
+    log_data_q    <= {4'(result_channel_q), result_range_valid_q, result_range_q[26:0]};
+    if (!log_reset_n_q[1]) begin
+      log_en_q   <= 1'b0;
+      log_next_q <= '0;
+    end else begin
+      log_en_q   <= result_valid_q;
+      log_next_q <= log_next_q + 8'(result_valid_q);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_en_q      <= 1'b0;
-      log_addr_q    <= '0;
-      log_data_q    <= '0;
-      log_next_q    <= '0;
       log_written_q <= 1'b0;
     end else begin
-      log_en_q      <= result_valid_q;
-      log_addr_q    <= log_next_q;
-      log_data_q    <= {4'(result_channel_q), result_range_valid_q, result_range_q[26:0]};
-      log_next_q    <= log_next_q + 8'(result_valid_q);
       log_written_q <= log_en_q;
     end
   end
