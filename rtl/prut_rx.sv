@@ -53,6 +53,7 @@ module prut_rx
   logic                          load;
   logic [1:0]                    load_memory;
   logic [8:0]                    load_address;
+  logic                          load_taken;
   logic [CHANNELS-1:0]           channel_enables;
   logic                          advance;
   logic                          advance_next;
@@ -113,6 +114,7 @@ module prut_rx
     .load             (load),
     .load_memory      (load_memory),
     .load_address     (load_address),
+    .load_taken       (load_taken),
     .channel_enables  (channel_enables)
   );
 
@@ -172,9 +174,11 @@ module prut_rx
   );
 
   prut_rx_code_fetch u_fetch (
-    .clk           (gated_clk),
+    .clk           (clk),
+    .gated_clk     (gated_clk),
     .rst_n         (rst_n),
     .advance       (advance),
+    .advance_next  (advance_next),
     .slot          (slot),
     .code_chip     (fetch_code_chip),
     .half          (fetch_half),
@@ -184,6 +188,7 @@ module prut_rx
     .load_memory   (load_memory),
     .load_address  (load_address),
     .load_data     (write_data),
+    .load_taken    (load_taken),
     .merge_take    (merge_take),
     .merge_next    (merge_next),
     .merge_word    (merge_word),

@@ -29,6 +29,7 @@ module prut_rx_write
   output logic                 load,
   output logic [1:0]           load_memory,
   output logic [8:0]           load_address,
+  input  logic                 load_taken,
   output logic [CHANNELS-1:0]  channel_enables
 );
 
@@ -97,9 +98,9 @@ module prut_rx_write
   assign new_request = !ring_hold & (request_q != last_seen_q);
 
   // ------------------------------------------------------------- Handshake ---
-  // RX_CONTROL and code loads take one cycle. A channel register waits for
-  // its channel at the head of the ring.
-  assign done = pending_q & (code_q | !channel_q | inject_any_q);
+  // RX_CONTROL takes one cycle. A code load waits until port 0 takes it, and
+  // a channel register waits for its channel at the head of the ring.
+  assign done = pending_q & (load_taken | (!code_q & (!channel_q | inject_any_q)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,11 +125,17 @@ module prut_rx_write
     if (!rst_n) begin
       code_q    <= 1'b0;
       channel_q <= 1'b0;
-      address_q <= '0;
-      data_q    <= '0;
     end else if (new_request) begin
       code_q    <= req_addr[12];
       channel_q <= !req_addr[12] & req_addr[9];
+    end
+  end
+
+  // Address and data drive the code memories' write address and data, so
+  // they carry no reset. A reset then cannot change a load's address or word
+  // between clock edges, and pending_q masks them until the first request.
+  always_ff @(posedge clk) begin
+    if (new_request) begin
       address_q <= req_addr[10:0];
       data_q    <= req_data;
     end
