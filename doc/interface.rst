@@ -278,7 +278,8 @@ Case                                              Outcome
 ring write and loop update of one channel         the ring write is taken; every loop update from an earlier dump of
                                                   that channel is dropped and counted in RX_LOOP_DROPS
 two dumps of one channel before its loop update   the newer update replaces the older, which is counted as dropped
-code load and replica fetch on one port 0         the load is taken; the fetch is issued again at the next visit
+code load and replica fetch on one port 0         the fetch is taken; the load waits in the write receiver until no
+                                                  fetch of its memory is issued (at most four cycles)
 code load and transmit read of one word           cannot occur: loads need the channel disabled on both sides
 command push and command read of one word         cannot occur: the write pointer advances after the write completes
 dump write and ring read of one word              undefined read data, exposed by the sequence numbers in word 7;
@@ -287,7 +288,8 @@ range-log write and ring read of one entry        undefined read data; entries b
                                                   rewritten only 256 dumps later
 second write while the buffer is busy             refused with error
 write to a domain in reset                        refused with error
-posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set
+posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set. A code load in flight
+                                                  is written whole or not at all, and is reported as lost either way
 write to a stopped side                           performed within one rotation; outputs stay invalid
 ring reset with a write in flight                 the receiver performs nothing, but a TX_CONTROL write that it has
                                                   already taken is performed (section 3.3); see section 4.3 of the

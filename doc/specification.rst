@@ -133,9 +133,10 @@ tx alone   tx_out_valid 0 and all tx outputs 0; every   ring: posted writes to t
            side is disabled after the reset             flag until two ring cycles after it falls.
                                                         rx: ranges marked invalid until a new epoch reference
                                                         arrives after the reset
-rx alone   samples ignored; every rx register cleared;  ring: posted writes to rx end with error; a write in
-           the side is disabled after the reset         flight is lost and sets RX_WRITE_LOST; dump bank bits
-                                                        and range-log count read 0 until new dumps arrive
+rx alone   samples ignored; every rx register cleared   ring: posted writes to rx end with error; a write in
+           but the memory port registers and the words  flight is lost and sets RX_WRITE_LOST; dump bank bits
+           they take (section 8); the side is disabled  and range-log count read 0 until new dumps arrive
+           after the reset
 ring alone ring_out_valid and every ring output 0;      tx and rx keep running with their configuration;
            flits entering are lost; ring registers      they take no request from the ring while its flag is
            cleared; command write pointers 0            set, and a command buffer's read pointer is held at 0
@@ -772,8 +773,17 @@ u_rlog_ram  sky130_sram_1kbyte_1rw1r_32x256_8 rx_clk: log writes      ring_clk: 
 
 A code memory is written only for a channel that is disabled on both sides, as
 the ring sees it in the latest status snapshots, so its ports never meet on a
-live word. On port 0 a code load takes precedence over a replica fetch in the
-same cycle, and the fetch is issued again at the channel's next visit.
+live word. On port 0 a replica fetch takes precedence over a code load. The
+load waits in the write receiver while a fetch of its memory is issued, which
+is at most four cycles because the four channels of a memory are visited in
+turn.
+
+The registers that drive a macro's chip select, write enable, address, data
+and mask carry no asynchronous reset, so these inputs change only at the
+port's clock edges. The chip select and write enable registers are cleared at
+clock edges while the domain's reset, seen through a two-stage synchronizer,
+is asserted. A code load in flight at an rx reset is therefore written whole
+or not at all, and RX_WRITE_LOST records it as lost either way.
 
 9 Clock-domain crossings
 ========================
