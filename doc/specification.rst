@@ -133,9 +133,10 @@ tx alone   tx_out_valid 0 and all tx outputs 0; every   ring: posted writes to t
            side is disabled after the reset             flag until two ring cycles after it falls.
                                                         rx: ranges marked invalid until a new epoch reference
                                                         arrives after the reset
-rx alone   samples ignored; every rx register cleared;  ring: posted writes to rx end with error; a write in
-           the side is disabled after the reset         flight is lost and sets RX_WRITE_LOST; dump bank bits
-                                                        and range-log count read 0 until new dumps arrive
+rx alone   samples ignored; every rx register cleared   ring: posted writes to rx end with error; a write in
+           but the memory port registers and the words  flight is lost and sets RX_WRITE_LOST; dump bank bits
+           they take (section 8); the side is disabled  and range-log count read 0 until new dumps arrive
+           after the reset
 ring alone ring_out_valid and every ring output 0;      tx and rx keep running with their configuration;
            flits entering are lost; ring registers      they take no request from the ring while its flag is
            cleared, except the posted-write address     set, and a command buffer's read pointer is held at 0
@@ -798,14 +799,19 @@ and also from its own TX_CHANNEL_CTRL or RX_CHANNEL_CTRL write with enable 1
 until the second snapshot of that side taken after the write's acknowledge,
 because the first can have been sampled before the write was performed. After
 a ring reset every channel counts as enabled until the second snapshot of each
-side, and a side in reset has none enabled. On port 0 a code load takes
-precedence over a replica fetch in the same cycle, and the fetch is issued
-again at the channel's next visit.
+side, and a side in reset has none enabled. On port 0 a replica fetch takes
+precedence over a code load. The load waits in the write receiver while a
+fetch of its memory is issued, which is at most four cycles because the four
+channels of a memory are visited in turn.
 
-The command memory's write port is driven by registers without asynchronous
-reset, which change only at ring_clk edges. A ring reset clears its chip
-select there once two stages have seen the reset, so a push in flight at a
-ring reset is written whole or not at all.
+The registers that drive the chip select, write enable, address, data and
+mask of every write port (port 0 of each macro) carry no asynchronous reset,
+so these inputs change only at the port's clock edges. The chip select and
+write enable registers are cleared at clock edges while the domain's reset,
+seen through a two-stage synchronizer, is asserted. A code load in flight at
+an rx reset is therefore written whole or not at all, and RX_WRITE_LOST
+records it as lost either way. A push in flight at a ring reset is likewise
+written whole or not at all.
 
 9 Clock-domain crossings
 ========================
