@@ -166,11 +166,23 @@ package prut_rcg_model_pkg;
     longint    earliest;
   } control_change_t;
 
+  // A reference, with the channels whose code phase stayed on its line
+  // from their capture to the edge that sent it
   typedef struct packed {
     int                      generation;
     longint                  frame_start;
+    longint                  sent;
     bit [CHANNELS-1:0][15:0] phase;
+    bit [CHANNELS-1:0]       channel_valid;
   } tx_reference_t;
+
+  // Edges from which a channel's stale mark is set and at which it falls
+  // again (-1 while it is still set)
+  typedef struct packed {
+    bit [4:0] channel;
+    longint   set_edge;
+    longint   clear_edge;
+  } stale_span_t;
 
   class prut_tx_model;
 
@@ -183,6 +195,14 @@ package prut_rcg_model_pkg;
     tx_reference_t   references [$];
     tx_reference_t   reference_work;
     bit              reference_open;
+    tx_reference_t   reference_sending;
+    bit              reference_due;
+    stale_span_t     stale_spans [$];
+    longint          stale_from [CHANNELS];
+    bit [CHANNELS-1:0] clean;
+    bit [CHANNELS-1:0] moved_at [longint];
+    bit [CHANNELS-1:0] captured_at [longint];
+    longint          marked_edge;
     int              state;
     longint          epoch_edge;
     longint          frame_origin;
@@ -213,8 +233,16 @@ package prut_rcg_model_pkg;
       commands.delete();
       pending.delete();
       references.delete();
-      reference_work = '0;
-      reference_open = 0;
+      reference_work    = '0;
+      reference_open    = 0;
+      reference_sending = '0;
+      reference_due     = 0;
+      stale_spans.delete();
+      foreach (stale_from[c]) stale_from[c] = 0;
+      clean       = '0;
+      moved_at.delete();
+      captured_at.delete();
+      marked_edge = -1;
       state          = TX_DISABLED;
       epoch_edge     = 0;
       frame_origin   = 0;
@@ -243,6 +271,14 @@ package prut_rcg_model_pkg;
       other.references      = references;
       other.reference_work  = reference_work;
       other.reference_open  = reference_open;
+      other.reference_sending = reference_sending;
+      other.reference_due   = reference_due;
+      other.stale_spans     = stale_spans;
+      other.stale_from      = stale_from;
+      other.clean           = clean;
+      other.moved_at        = moved_at;
+      other.captured_at     = captured_at;
+      other.marked_edge     = marked_edge;
       other.state           = state;
       other.epoch_edge      = epoch_edge;
       other.frame_origin    = frame_origin;
@@ -262,6 +298,9 @@ package prut_rcg_model_pkg;
       if (state != other.state || epoch_edge != other.epoch_edge || frame_origin != other.frame_origin ||
           drain_start != other.drain_start || misaligned != other.misaligned ||
           reference_open != other.reference_open || reference_work != other.reference_work ||
+          reference_due != other.reference_due || reference_sending != other.reference_sending ||
+          clean != other.clean || stale_from != other.stale_from ||
+          stale_spans.size() != other.stale_spans.size() ||
           command_buffer != other.command_buffer || invert_held != other.invert_held ||
           cw_held != other.cw_held) return 0;
       foreach (channel[c]) if (channel[c] != other.channel[c]) return 0;
@@ -364,6 +403,7 @@ package prut_rcg_model_pkg;
         TX_CARRIER_RATE:  ch.carrier_rate  = w.data;
         TX_CARRIER_ACCEL: ch.carrier_accel = w.data[23:0];
         TX_CODE_PHASE: begin
+          move(w.channel, applied[w.id] + 1);
           ch.code_chip       = w.data[11:0];
           ch.code_frac       = '0;
           ch.bit_chips       = '0;
@@ -432,6 +472,9 @@ package prut_rcg_model_pkg;
       end
 
       settle_control(slot);
+      if (!running_at(slot) || (drain_start >= 0 && slot >= drain_start)) begin
+        for (int c = 0; c < CHANNELS; c++) move(c, slot + 2);
+      end
       plain          = '0;
       plain_inverted = 1'b0;
       plain_chip     = 1'b0;
@@ -455,7 +498,73 @@ package prut_rcg_model_pkg;
           else if (misaligned < 255) misaligned++;
         end
       end
+      settle_marks(slot + 1);
       return out;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stale marks
+    // ------------------------------------------------------------------------
+
+    // A channel's code phase leaves its reference line at a code phase write
+    // (edge W), at an invalid slot of a running frame and in every cycle in
+    // which the side does not run; the mark is set at 'edge'
+    function void move(int c, longint at_edge);
+      bit [CHANNELS-1:0] marks;
+      marks    = moved_at.exists(at_edge) ? moved_at[at_edge] : '0;
+      marks[c] = 1'b1;
+      moved_at[at_edge] = marks;
+    endfunction
+
+    function void capture(int c, longint at_edge);
+      bit [CHANNELS-1:0] marks;
+      marks    = captured_at.exists(at_edge) ? captured_at[at_edge] : '0;
+      marks[c] = 1'b1;
+      captured_at[at_edge] = marks;
+    endfunction
+
+    // Edges up to 'last' get no more marks or captures, so the mark and the
+    // clean flag of each channel are brought up to it, as the transmit side
+    // registers them. A capture wins over a mark at its own edge, and a mark
+    // stays set until a reference captured after it is sent.
+    function void settle_marks(longint last);
+      for (longint e = marked_edge + 1; e <= last; e++) begin
+        bit [CHANNELS-1:0] moved;
+        bit [CHANNELS-1:0] captured;
+        bit                send;
+        moved    = moved_at.exists(e) ? moved_at[e] : '0;
+        captured = captured_at.exists(e) ? captured_at[e] : '0;
+        send     = reference_due && reference_sending.sent == e;
+        for (int c = 0; c < CHANNELS; c++) begin
+          bit was_stale;
+          was_stale = (stale_from[c] >= 0);
+          if (moved[c] && !was_stale) stale_from[c] = e;
+          if (!moved[c] && was_stale && send && clean[c]) begin
+            stale_spans.push_back('{channel: 5'(c), set_edge: stale_from[c], clear_edge: e});
+            stale_from[c] = -1;
+          end
+        end
+        if (send) begin
+          reference_sending.channel_valid = clean & ~moved;
+          references.push_back(reference_sending);
+          reference_due = 0;
+        end
+        clean = captured | (clean & ~moved);
+        moved_at.delete(e);
+        captured_at.delete(e);
+      end
+      if (last > marked_edge) marked_edge = last;
+    endfunction
+
+    // Whether channel c's stale mark is set after edge 'at_edge', for
+    // edges that are settled
+    function bit stale_after(int c, longint at_edge);
+      if (stale_from[c] >= 0 && stale_from[c] <= at_edge) return 1;
+      foreach (stale_spans[n]) begin
+        if (stale_spans[n].channel == c && stale_spans[n].set_edge <= at_edge &&
+            stale_spans[n].clear_edge > at_edge) return 1;
+      end
+      return 0;
     endfunction
 
     function void open_reference(longint start);
@@ -464,18 +573,26 @@ package prut_rcg_model_pkg;
       foreach (channel[c]) reference_work.phase[c] = {channel[c].code_chip, channel[c].code_frac[31:28]};
     endfunction
 
+    // The phase gate of a channel loads two edges after its slot starts,
+    // and the reference is sent two edges after the frame's last capture.
     function tx_sample_t visit(int c, longint slot, bit drain, bit cw);
       tx_sample_t out = '0;
       take_in(c);
       if (!drain && channel[c].enable && word_present(c)) out = compute(c, slot, cw);
-      else store_chip(c, cw);
+      else begin
+        store_chip(c, cw);
+        move(c, slot + 2);
+      end
       issue(c, slot);
 
       if (reference_open && slot >= reference_work.frame_start) begin
         reference_work.phase[c] = {channel[c].code_chip, channel[c].code_frac[31:28]};
+        capture(c, slot + 2);
         if (slot >= reference_work.frame_start + CHANNELS - 1) begin
-          references.push_back(reference_work);
-          reference_open = 0;
+          reference_sending      = reference_work;
+          reference_sending.sent = reference_work.frame_start + CHANNELS + 2;
+          reference_due          = 1;
+          reference_open         = 0;
         end
       end
       return out;
@@ -681,7 +798,9 @@ package prut_rcg_model_pkg;
     prut_tx_model  branch [$];
     prut_tx_model  expanded [$];
     tx_reference_t references [$];
+    stale_span_t   stale_spans [$];
     int            taken;
+    int            spans_taken;
     int            generation;
     int            next_id;
     int            branch_limit;
@@ -721,10 +840,16 @@ package prut_rcg_model_pkg;
           end
         end
       end
+      // Every channel is stale from the reset on
+      if (at_slot >= 0) begin
+        foreach (fresh.stale_from[c]) fresh.stale_from[c] = at_slot;
+        fresh.marked_edge = at_slot;
+      end
       branch.delete();
       branch.push_back(fresh);
-      taken      = 0;
-      clear_edge = -1;
+      taken       = 0;
+      spans_taken = 0;
+      clear_edge  = -1;
       generation++;
     endfunction
 
@@ -831,6 +956,10 @@ package prut_rcg_model_pkg;
         r.generation = generation;
         references.push_back(r);
         taken++;
+      end
+      while (branch[0].stale_spans.size() > spans_taken) begin
+        stale_spans.push_back(branch[0].stale_spans[spans_taken]);
+        spans_taken++;
       end
       return expected;
     endfunction
@@ -1331,20 +1460,22 @@ package prut_rcg_model_pkg;
   // Range
   // ==========================================================================
 
-  // R + 5 (Phi_rx - Phi_tx) must be CHANNELS * dF for a frame count
-  // difference dF that the dump can have seen
-  function automatic bit range_fits(bit [31:0] range, bit [15:0] phi_rx, bit [15:0] phi_tx,
-                                    longint frames_low, longint frames_high);
-    bit [31:0] whole;
-    whole = range + 32'(PHASE_CYCLES * (int'(phi_rx) - int'(phi_tx)));
-    for (longint f = frames_low; f <= frames_high; f++) begin
-      if (whole == 32'(CHANNELS * (f & 64'hFF_FFFF))) return 1;
-    end
-    return 0;
+  // R = CHANNELS * dF - c - 5 (Phi_rx - Phi_tx), where dF = F_arr - F_ref
+  // counts the frames from the reference's epoch frame to the frame count
+  // that the receive side took with the dump's sample
+  function automatic bit [31:0] range_value(bit [15:0] phi_rx, bit [15:0] phi_tx, longint frames,
+                                            int channel = 0);
+    return 32'(CHANNELS * (frames & 64'hFF_FFFF)) - 32'(channel) -
+           32'(PHASE_CYCLES * (int'(phi_rx) - int'(phi_tx)));
   endfunction
 
-  function automatic bit [31:0] range_value(bit [15:0] phi_rx, bit [15:0] phi_tx, longint frames);
-    return 32'(CHANNELS * (frames & 64'hFF_FFFF)) - 32'(PHASE_CYCLES * (int'(phi_rx) - int'(phi_tx)));
+  // Whether R fits a frame count difference in frames_low to frames_high
+  function automatic bit range_fits(bit [31:0] range, bit [15:0] phi_rx, bit [15:0] phi_tx,
+                                    longint frames_low, longint frames_high, int channel = 0);
+    for (longint f = frames_low; f <= frames_high; f++) begin
+      if (range == range_value(phi_rx, phi_tx, f, channel)) return 1;
+    end
+    return 0;
   endfunction
 
 endpackage

@@ -154,6 +154,8 @@ module prut_rcg
   logic                   ref_toggle;
   logic [23:0]            ref_frame;
   logic [CHANNELS*16-1:0] ref_phase;
+  logic [CHANNELS-1:0]    ref_channel_ok;
+  logic [CHANNELS-1:0]    stale;
 
   // Receive status
   logic [15:0]            dump_bank;
@@ -235,7 +237,9 @@ module prut_rcg
     .frame_gray      (frame_gray),
     .ref_toggle      (ref_toggle),
     .ref_frame       (ref_frame),
-    .ref_phase       (ref_phase)
+    .ref_phase       (ref_phase),
+    .ref_channel_ok  (ref_channel_ok),
+    .stale           (stale)
   );
 
   // --------------------------------------------------------------------------
@@ -276,7 +280,9 @@ module prut_rcg
     .frame_gray      (frame_gray),
     .ref_toggle      (ref_toggle),
     .ref_frame       (ref_frame),
-    .ref_phase       (ref_phase)
+    .ref_phase       (ref_phase),
+    .ref_channel_ok  (ref_channel_ok),
+    .stale           (stale)
   );
 
   // --------------------------------------------------------------------------

@@ -40,7 +40,9 @@ module prut_rx
   input  logic [23:0]                 frame_gray,
   input  logic                        ref_toggle,
   input  logic [23:0]                 ref_frame,
-  input  logic [CHANNELS*16-1:0]      ref_phase
+  input  logic [CHANNELS*16-1:0]      ref_phase,
+  input  logic [CHANNELS-1:0]         ref_channel_ok,
+  input  logic [CHANNELS-1:0]         stale
 );
 
   logic                          gated_clk;
@@ -62,6 +64,8 @@ module prut_rx
   logic                          sample_valid;
   logic [7:0]                    sample_i;
   logic [7:0]                    sample_q;
+  logic [23:0]                   sample_frame;
+  logic [23:0]                   last_sample_frame;
   logic [7:0]                    overruns;
   logic [11:0]                   fetch_code_chip;
   logic                          fetch_half;
@@ -117,22 +121,25 @@ module prut_rx
   );
 
   prut_rx_sequencer u_sequencer (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .side_enable      (side_enable),
-    .rotation_request (rotation_request),
-    .rx_in_i          (rx_in_i),
-    .rx_in_q          (rx_in_q),
-    .rx_in_valid      (rx_in_valid),
-    .advance          (advance),
-    .advance_next     (advance_next),
-    .slot             (slot),
-    .slot_next        (slot_next),
-    .running          (running),
-    .sample_valid     (sample_valid),
-    .sample_i         (sample_i),
-    .sample_q         (sample_q),
-    .overruns         (overruns)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .side_enable       (side_enable),
+    .rotation_request  (rotation_request),
+    .rx_in_i           (rx_in_i),
+    .rx_in_q           (rx_in_q),
+    .rx_in_valid       (rx_in_valid),
+    .frame_gray        (frame_gray),
+    .advance           (advance),
+    .advance_next      (advance_next),
+    .slot              (slot),
+    .slot_next         (slot_next),
+    .running           (running),
+    .sample_valid      (sample_valid),
+    .sample_i          (sample_i),
+    .sample_q          (sample_q),
+    .sample_frame      (sample_frame),
+    .last_sample_frame (last_sample_frame),
+    .overruns          (overruns)
   );
 
   // ---------------------------------------------------- Datapath clock gate ---
@@ -240,26 +247,30 @@ module prut_rx
   );
 
   prut_rx_range u_range (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .tx_in_reset     (tx_in_reset),
-    .frame_gray      (frame_gray),
-    .ref_toggle      (ref_toggle),
-    .ref_frame       (ref_frame),
-    .ref_phase       (ref_phase),
-    .slot_next       (slot_next),
-    .dump            (dump),
-    .dump_channel    (dump_channel),
-    .dump_code_phase (dump_code_phase),
-    .range_done      (range_done),
-    .range_channel   (range_channel),
-    .range           (range),
-    .range_valid     (range_valid),
-    .rlog_en0        (rlog_en0),
-    .rlog_we0        (rlog_we0),
-    .rlog_addr0      (rlog_addr0),
-    .rlog_wdata0     (rlog_wdata0),
-    .rlog_count_gray (rlog_count_gray)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .tx_in_reset       (tx_in_reset),
+    .ref_toggle        (ref_toggle),
+    .ref_frame         (ref_frame),
+    .ref_phase         (ref_phase),
+    .ref_channel_ok    (ref_channel_ok),
+    .stale             (stale),
+    .slot              (slot),
+    .slot_next         (slot_next),
+    .sample_frame      (sample_frame),
+    .last_sample_frame (last_sample_frame),
+    .dump              (dump),
+    .dump_channel      (dump_channel),
+    .dump_code_phase   (dump_code_phase),
+    .range_done        (range_done),
+    .range_channel     (range_channel),
+    .range             (range),
+    .range_valid       (range_valid),
+    .rlog_en0          (rlog_en0),
+    .rlog_we0          (rlog_we0),
+    .rlog_addr0        (rlog_addr0),
+    .rlog_wdata0       (rlog_wdata0),
+    .rlog_count_gray   (rlog_count_gray)
   );
 
   prut_rx_loop_filter u_loop (

@@ -10,11 +10,15 @@ module prut_rx_range
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   tx_in_reset,
-  input  logic [23:0]            frame_gray,
   input  logic                   ref_toggle,
   input  logic [23:0]            ref_frame,
   input  logic [CHANNELS*16-1:0] ref_phase,
+  input  logic [CHANNELS-1:0]    ref_channel_ok,
+  input  logic [CHANNELS-1:0]    stale,
+  input  logic [SLOT_BITS-1:0]   slot,
   input  logic [SLOT_BITS-1:0]   slot_next,
+  input  logic [23:0]            sample_frame,
+  input  logic [23:0]            last_sample_frame,
   input  logic                   dump,
   input  logic [SLOT_BITS-1:0]   dump_channel,
   input  logic [15:0]            dump_code_phase,
@@ -39,9 +43,10 @@ module prut_rx_range
   logic [CHANNELS-1:0][15:0] phase_q;
   logic [23:0]               reference_q;
   logic                      reference_valid_q;
-  logic [23:0]               frame_sync;
-  logic [23:0]               frame_binary;
-  logic [23:0]               frame_q;
+  logic [CHANNELS-1:0]       channel_ok_q;
+  logic [CHANNELS-1:0]       stale_sync;
+  logic [CHANNELS-1:0]       stale_seen_q;
+  logic [23:0]               dump_frame;
   logic [15:0]               phase_tx_q;
   logic                      delta_valid_q;
   logic [SLOT_BITS-1:0]      delta_channel_q;
@@ -63,6 +68,7 @@ module prut_rx_range
   logic                      new_reference;
   logic [31:0]               product_frames;
   logic [31:0]               product_phase;
+  logic                      dump_range_valid;
 
   // --------------------------------------------------------- Tx reset flag ---
   // The flag resets to 1 and is stretched by two cycles, so the reference
@@ -142,42 +148,54 @@ module prut_rx_range
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reference_q <= '0;
+      reference_q  <= '0;
+      channel_ok_q <= '0;
     end else if (frame_take_q) begin
-      reference_q <= ref_frame;
+      reference_q  <= ref_frame;
+      channel_ok_q <= ref_channel_ok;
     end
   end
 
-  // ----------------------------------------------------------- Frame count ---
+  // ----------------------------------------------------------- Stale marks ---
+  // A channel whose code phase has left its reference line has no valid
+  // range until a reference sent after the mark fell is taken. The mark
+  // passes one stage fewer than the reference toggle, so at that take it
+  // already reads 0 unless the channel moved again.
   prut_sync2 #(
-    .WIDTH (24)
-  ) u_frame_sync (
+    .WIDTH       (CHANNELS),
+    .RESET_VALUE ({CHANNELS{1'b1}})
+  ) u_stale_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (frame_gray),
-    .q     (frame_sync)
+    .d     (stale),
+    .q     (stale_sync)
   );
 
-  always_comb begin
-    for (int i = 0; i < 24; i++) begin
-      frame_binary[i] = ^(frame_sync >> i);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_seen_q <= '1;
+    end else begin
+      stale_seen_q <= stale_sync | (stale_seen_q & ~{CHANNELS{frame_take_q}});
     end
   end
 
   // Phase of the channel that reaches the accumulate stage in the next slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_q    <= '0;
       phase_tx_q <= '0;
     end else begin
-      frame_q    <= frame_binary;
       phase_tx_q <= phase_q[ring_channel(slot_next, STAGE_ACCUMULATE)];
     end
   end
 
+  // A channel that the ring carries past the round's end dumps the sample
+  // of the previous round.
+  assign dump_frame       = (dump_channel > slot) ? last_sample_frame : sample_frame;
+  assign dump_range_valid = reference_valid_q & channel_ok_q[dump_channel] & !stale_seen_q[dump_channel];
+
   // ----------------------------------------------------------------- Range ---
-  // R = CHANNELS x (F_sync - F_ref) - 5 x (Phi_rx - Phi_tx), and 0 when no
-  // reference is valid
+  // R = CHANNELS x (F_arr - F_ref) - c - 5 x (Phi_rx - Phi_tx), and 0 when
+  // the range is not valid
   assign product_frames = 32'(CHANNELS) * 32'(delta_frames_q);
   assign product_phase  = 32'd5 * 32'(signed'(delta_phase_q));
 
@@ -195,12 +213,13 @@ module prut_rx_range
     end else begin
       delta_valid_q        <= dump;
       delta_channel_q      <= dump_channel;
-      delta_frames_q       <= frame_q - reference_q;
+      delta_frames_q       <= dump_frame - reference_q;
       delta_phase_q        <= {1'b0, dump_code_phase} - {1'b0, phase_tx_q};
-      delta_range_valid_q  <= reference_valid_q;
+      delta_range_valid_q  <= dump_range_valid;
       result_valid_q       <= delta_valid_q;
       result_channel_q     <= delta_channel_q;
-      result_range_q       <= delta_range_valid_q ? product_frames - product_phase : '0;
+      result_range_q       <= delta_range_valid_q ?
+                              product_frames - product_phase - 32'(delta_channel_q) : '0;
       result_range_valid_q <= delta_range_valid_q;
     end
   end

@@ -14,6 +14,7 @@ module prut_rx_sequencer
   input  logic [7:0]           rx_in_i,
   input  logic [7:0]           rx_in_q,
   input  logic                 rx_in_valid,
+  input  logic [23:0]          frame_gray,
   output logic                 advance,
   output logic                 advance_next,
   output logic [SLOT_BITS-1:0] slot,
@@ -22,6 +23,8 @@ module prut_rx_sequencer
   output logic                 sample_valid,
   output logic [7:0]           sample_i,
   output logic [7:0]           sample_q,
+  output logic [23:0]          sample_frame,
+  output logic [23:0]          last_sample_frame,
   output logic [7:0]           overruns
 );
 
@@ -37,9 +40,14 @@ module prut_rx_sequencer
   logic                 pending_valid_q;
   logic [7:0]           pending_i_q;
   logic [7:0]           pending_q_q;
+  logic [23:0]          pending_frame_q;
   logic                 held_valid_q;
   logic [7:0]           held_i_q;
   logic [7:0]           held_q_q;
+  logic [23:0]          held_frame_q;
+  logic [23:0]          last_frame_q;
+  logic [23:0]          frame_sync;
+  logic [23:0]          frame_binary;
   logic [7:0]           overruns_q;
   logic                 active_next;
   logic                 round_start;
@@ -121,34 +129,63 @@ module prut_rx_sequencer
     end
   end
 
+  // ----------------------------------------------------------- Frame count ---
+  // The transmit frame count is taken with each accepted sample, so its lag
+  // behind the sample's arrival is the synchronizer's alone and the wait for
+  // the round does not enter the range.
+  prut_sync2 #(
+    .WIDTH (24)
+  ) u_frame_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_gray),
+    .q     (frame_sync)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 24; i++) begin
+      frame_binary[i] = ^(frame_sync >> i);
+    end
+  end
+
   // ------------------------------------------------------- Held sample ---
   // An accepted sample waits for the next round and is held through it.
-  // Accepted samples are at least a round apart, so at most one waits.
+  // Accepted samples are at least a round apart, so at most one waits. The
+  // frame count of the last round's sample is kept for the channels that
+  // dump it after the next round has begun.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
       pending_i_q     <= '0;
       pending_q_q     <= '0;
+      pending_frame_q <= '0;
       held_valid_q    <= 1'b0;
       held_i_q        <= '0;
       held_q_q        <= '0;
+      held_frame_q    <= '0;
+      last_frame_q    <= '0;
     end else if (round_start) begin
       pending_valid_q <= 1'b0;
       held_valid_q    <= accept | pending_valid_q;
       held_i_q        <= accept ? input_i_q : pending_i_q;
       held_q_q        <= accept ? input_q_q : pending_q_q;
+      held_frame_q    <= accept ? frame_binary : pending_frame_q;
+      last_frame_q    <= held_frame_q;
     end else if (accept) begin
       pending_valid_q <= 1'b1;
       pending_i_q     <= input_i_q;
       pending_q_q     <= input_q_q;
+      pending_frame_q <= frame_binary;
     end
   end
 
   // --------------------------------------------------------------- Outputs ---
-  assign slot         = slot_q;
-  assign sample_valid = held_valid_q;
-  assign sample_i     = held_i_q;
-  assign sample_q     = held_q_q;
-  assign overruns     = overruns_q;
+  assign slot              = slot_q;
+  assign sample_valid      = held_valid_q;
+  assign sample_i          = held_i_q;
+  assign sample_q          = held_q_q;
+  assign sample_frame      = held_frame_q;
+  assign last_sample_frame = last_frame_q;
+  assign overruns          = overruns_q;
 
 endmodule

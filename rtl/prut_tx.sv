@@ -34,7 +34,9 @@ module prut_tx
   output logic [23:0]                 frame_gray,
   output logic                        ref_toggle,
   output logic [23:0]                 ref_frame,
-  output logic [CHANNELS*16-1:0]      ref_phase
+  output logic [CHANNELS*16-1:0]      ref_phase,
+  output logic [CHANNELS-1:0]         ref_channel_ok,
+  output logic [CHANNELS-1:0]         stale
 );
 
   logic                 gated_clk;
@@ -145,18 +147,24 @@ module prut_tx
   );
 
   prut_tx_reference u_reference (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .epoch_accept (epoch_accept),
-    .epoch_frame  (epoch_frame),
-    .frame_next   (frame_next),
-    .slot_channel (slot_channel),
-    .tail_phase   (tail_code_phase),
-    .ref_toggle   (ref_toggle),
-    .ref_frame    (ref_frame),
-    .ref_phase    (ref_phase),
-    .ref_valid    (ref_valid)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .running          (running),
+    .epoch_accept     (epoch_accept),
+    .epoch_frame      (epoch_frame),
+    .frame_next       (frame_next),
+    .head             (head),
+    .code_phase_write (inject[FIELD_CODE_PHASE]),
+    .slot_valid       (slot_valid),
+    .slot_channel     (slot_channel),
+    .tail_phase       (tail_code_phase),
+    .ref_toggle       (ref_toggle),
+    .ref_frame        (ref_frame),
+    .ref_phase        (ref_phase),
+    .ref_channel_ok   (ref_channel_ok),
+    .ref_valid        (ref_valid),
+    .stale            (stale)
   );
 
   prut_tx_status u_status (
