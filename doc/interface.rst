@@ -153,7 +153,8 @@ Address Name        Access Fields
                            [4] tx running, [5] rx running (snapshots);
                            [6] tx buffer busy, [7] rx buffer busy
 0x0002  TX_STATUS   R      [15:0] channel enables, [23:16] TX_EPOCH_MISALIGNED,
-                           [24] reference valid (snapshot)
+                           [24] reference valid, a reference sent since the tx reset
+                           (snapshot)
 0x0003  RX_STATUS   R      [15:0] channel enables, [23:16] RX_OVERRUNS, [31:24] RX_LOOP_DROPS
                            (snapshot)
 0x0004  DUMP_BANK   R      [15:0] bank of the newest complete dump of each channel
@@ -203,6 +204,14 @@ Address    Name              Fields
 ========== ================= =============================================================
 
 A TX_CODE_PHASE value of 4092 or more is refused.
+
+A TX_CODE_PHASE write marks the channel stale, and the channel's range valid
+reads 0 until a reference captured after the write reaches the receive side
+(specification, section 7.3). The host discards channel c's ranges for one
+round trip after it writes that channel's code phase, because a dump whose
+sample left before the write and arrives after the new reference carries a
+wrong range with range valid 1. A channel disable and a stop of the side mark
+the channel in the same way.
 
 The transmit side performs a TX_CONTROL write at edge W, the fifth rising edge
 of tx_clk after the ring_clk edge k + 1, where k is the edge that samples the

@@ -132,7 +132,7 @@ tx alone   tx_out_valid 0 and all tx outputs 0; every   ring: posted writes to t
            command pointers, frame count, invert); the  write pointers held at 0 (buffers emptied) from the
            side is disabled after the reset             flag until two ring cycles after it falls.
                                                         rx: ranges marked invalid until a new epoch reference
-                                                        arrives after the reset
+                                                        arrives after the reset (section 7.3)
 rx alone   samples ignored; every rx register cleared;  ring: posted writes to rx end with error; a write in
            the side is disabled after the reset         flight is lost and sets RX_WRITE_LOST; dump bank bits
                                                         and range-log count read 0 until new dumps arrive
@@ -529,7 +529,9 @@ for an epoch (5.1) and then runs. When it is cleared, the current frame
 completes, one more frame rotates with every slot invalid so that the pipeline
 drains, and the datapath clock gate then closes with channel 0 at the head.
 tx_out_valid is 0 from the first slot of the drain frame on, and no stale
-sample is held. A later enable waits for a new epoch.
+sample is held. A later enable waits for a new epoch. Every channel is marked
+stale for the range from the drain frame until the reference of the next
+start is sent (section 7.3).
 
 5.6 Command buffer
 ------------------
@@ -715,27 +717,86 @@ is counted as dropped too.
 7 Range
 =======
 
-At each aligned epoch the transmit side latches the frame count F_ref, and,
-during the frame that starts there, each channel's code phase after its slot's
-update, Phi_tx(c) = {code_chip', code_frac'[31:28]}. When that frame ends, the
-reference (F_ref and the 16 phases) crosses to rx_clk as data qualified by a
-toggle synchronizer, with a valid bit. The frame count crosses continuously on
-a two-stage synchronizer per Gray bit. It advances at most once per CHANNELS
-tx_clk cycles, so every sample of it is a valid count.
+7.1 Reference and frame count
+-----------------------------
+
+At each aligned epoch the transmit side latches the count F_ref of the epoch
+frame (frame 0 of a start), and, during that frame, each channel's code phase
+after its slot's update, Phi_tx(c) = {code_chip', code_frac'[31:28]}. When the
+frame ends, the reference crosses to rx_clk as data qualified by a toggle
+synchronizer. It holds F_ref, the 16 phases, a valid bit and one valid bit per
+channel (7.3).
+
+The frame count crosses continuously on a two-stage synchronizer per Gray
+bit. Its steps lie at least one tx_clk cycle apart (a frame apart, except
+where the first epoch of a start shortens a frame), and the constraints keep
+the skew between its bits below one tx_clk period, so every sample of it is a
+count that it held. The receive side takes the synchronized count with each
+accepted sample, at the rx_clk edge that accepts it, and keeps it with the
+sample while it waits for its round and is held. This count is F_arr.
+
+7.2 Range word
+--------------
 
 At each dump of channel c the receive side forms
 
-   R = (CHANNELS * dF - 5 * (Phi_rx - Phi_tx(c))) mod 2^32
+   R = (CHANNELS * dF - c - 5 * (Phi_rx - Phi_tx(c))) mod 2^32
 
-where dF = (F_sync - F_ref) mod 2^24 and F_sync is the synchronized frame count
-in the dump cycle. R is the round trip in tx_clk cycles, modulo the code period
-of 4092 x 80 = 327,360 cycles, plus whole code periods that the host resolves.
-F_sync lags the true count by up to 4 rx_clk cycles, so R is exact to one frame
-(CHANNELS cycles). R assumes the nominal code rate since the epoch. The range
-valid flag is 1 when a reference has arrived since the last tx reset, as rx
-sees it. A tx reset clears the count, the reference and its valid bit, and rx
-marks ranges invalid from its synchronized view of the tx in-reset flag until a
-new reference arrives.
+where dF = (F_arr - F_ref) mod 2^24 and F_arr is the count taken with the
+dump's sample. R is the round trip in tx_clk cycles, modulo the code period of
+4092 x 80 = 327,360 cycles, plus whole code periods that the host resolves.
+The round trip of a dump runs from the time at which transmit channel c's code
+phase, interpolated at the nominal rate between its slots, equalled Phi_rx, to
+the rx_clk edge that accepted the dump's sample. The term c refers the
+channel's phase to the start of its frame, because Phi_tx(c) follows slot
+S(F_ref, c), which lies c cycles after that frame's start.
+
+F_arr lags the arrival by the synchronizer's two rx_clk cycles, and neither
+the wait for the round nor the channel's slot enters it. R therefore differs
+from the round trip by a constant, which the transmit output latency joins and
+calibration removes, and by at most one frame plus the resolution of the two
+1/16-chip phases. From its smallest to its largest value the difference spans
+at most CHANNELS + 10 tx_clk cycles, for every channel and every start of
+either side. R assumes the nominal code rate since the epoch.
+
+7.3 Range valid
+---------------
+
+The range valid flag is 1 only when R is the round trip. It requires a
+reference that has arrived since the last tx reset, as rx sees it, whose valid
+bit for the channel is set, and no stale mark for the channel since that
+reference was sent.
+
+The transmit side marks a channel stale whenever its code phase leaves the
+line that its latched reference describes. The events are listed below.
+
+====================================== ========================================
+Event                                  Channels marked
+====================================== ========================================
+TX_CODE_PHASE write of channel c       c, at the write's edge W
+invalid slot of a running frame        that channel (channel disabled, code
+                                       word missing)
+side not running (drain frame,         every channel, in every such cycle
+stopped, waiting for an epoch)
+tx reset                               every channel
+====================================== ========================================
+
+A mark stays set until a reference whose capture of the channel followed it
+is sent. The reference's valid bit for a channel is 0 when a mark came after
+that channel's capture, for example a write inside the epoch frame. The marks
+cross to rx_clk as levels on a two-stage synchronizer per channel, one stage
+fewer than the reference toggle, so the receive side sees a mark well before
+any sample sent after it can be dumped. The receive side clears the channel's
+range valid from the mark until it takes a reference sent after the mark fell.
+A tx reset also clears the count, the reference and its valid bit, and rx
+marks ranges invalid from its synchronized view of the tx in-reset flag until
+a new reference arrives.
+
+A dump whose sample left the transmit side before a TX_CODE_PHASE write and
+arrives after the new reference carries a wrong range with range valid 1. The
+host must therefore discard channel c's ranges for one round trip after it
+writes that channel's code phase. The same holds after a channel disable and
+after a stop of the side.
 
 8 Memories
 ==========
@@ -790,7 +851,8 @@ tx, rx       ring       write acknowledge toggle                       three-sta
 tx, rx       ring       status snapshots with their toggle              two-stage synchronizer, data qualified
 all          all        in-reset flags                                 two-stage synchronizer
 tx           rx         Gray frame count                               two-stage synchronizer on each bit
-tx           rx         epoch reference and valid, by toggle           two-stage synchronizer, data qualified
+tx           rx         epoch reference and valid bits, by toggle      two-stage synchronizer, data qualified
+tx           rx         per-channel stale marks                        two-stage synchronizer on each bit
 ring, tx     tx, ring   command pointers                               Gray code, two-stage synchronizer
 rx           ring       dump bank bits, range-log count (Gray)         two-stage synchronizer
 pins         domains    resets                                         reset synchronizer
