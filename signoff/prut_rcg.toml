@@ -162,9 +162,20 @@ reason = "in-reset flags, level signals that stay set for at least 400 ns"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.u_command.wr_gray_q", "u_tx.u_fetch.read_gray_q",
-          "u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]",
           "u_rx.u_range.count_gray_q"]
-reason = "Gray-coded command pointers, frame count and range-log count, one bit changing per step; the top bit of the frame count is the same in Gray and binary, and synthesis keeps one register for both"
+reason = "Gray-coded command pointers and range-log count, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]"]
+to     = ["u_rx.u_sequencer.u_frame_sync.stage1_q"]
+reason = "Gray-coded frame count, one bit changing per step and steps at least one tx_clk cycle apart (a frame apart except where the first epoch of a start shortens a frame), with the skew between bits bounded below a tx_clk period, so each sample is a count it held; the receive side takes it with each accepted sample; the top bit is the same in Gray and binary, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_reference.stale_q"]
+to     = ["u_rx.u_range.u_stale_sync.stage1_q"]
+reason = "per-channel stale marks, levels that are read bit by bit and stay set from the event until a reference captured after it is sent, at least a frame later; each passes one stage fewer than the reference toggle, so the receive side sees a mark fall before it takes the reference that cleared it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -186,8 +197,9 @@ reason = "status snapshot words, held until acknowledged and taken into the ring
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.gen_channel[*].phase_q"]
-reason = "epoch reference frame and phases, held while the reference toggle crosses and taken by the range unit on its synchronized edge"
+from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.gen_channel[*].phase_q",
+          "u_tx.u_reference.channel_ok_q"]
+reason = "epoch reference frame, phases and per-channel valid bits, loaded during the epoch frame or, for the valid bits, on the edge that flips the toggle, held until the next epoch frame at least 8 frames later, and taken by the range unit on its synchronized edge"
 
 # ----------------------------------------------------------------- Views ---
 # The committed LEF abstract and func-mode Liberty views are those of the
