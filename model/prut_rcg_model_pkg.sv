@@ -146,7 +146,8 @@ package prut_rcg_model_pkg;
     longint    latest;
   } command_entry_t;
 
-  // A ring write on its way to the transmit side
+  // A ring write on its way to the transmit side, with the edge W that
+  // performs it where the bench knows it, else -1
   typedef struct packed {
     int        id;
     bit        control;
@@ -155,6 +156,7 @@ package prut_rcg_model_pkg;
     bit [31:0] data;
     longint    earliest;
     longint    latest;
+    longint    performed;
   } tx_write_t;
 
   // A TX_CONTROL write as the invert and cw fields see it: the edge W
@@ -184,9 +186,13 @@ package prut_rcg_model_pkg;
     tx_reference_t   reference_work;
     bit              reference_open;
     int              state;
+    bit              enabled;
+    longint          enable_edge;
     longint          epoch_edge;
     longint          frame_origin;
+    longint          start_edge;
     longint          drain_start;
+    longint          rotation_end;
     bit              epoch_previous;
     int              misaligned;
     int              ambiguities;
@@ -216,9 +222,13 @@ package prut_rcg_model_pkg;
       reference_work = '0;
       reference_open = 0;
       state          = TX_DISABLED;
+      enabled        = 0;
+      enable_edge    = 0;
       epoch_edge     = 0;
       frame_origin   = 0;
+      start_edge     = -1;
       drain_start    = -1;
+      rotation_end   = -1;
       epoch_previous = 0;
       misaligned     = 0;
       ambiguities    = 0;
@@ -244,9 +254,13 @@ package prut_rcg_model_pkg;
       other.reference_work  = reference_work;
       other.reference_open  = reference_open;
       other.state           = state;
+      other.enabled         = enabled;
+      other.enable_edge     = enable_edge;
       other.epoch_edge      = epoch_edge;
       other.frame_origin    = frame_origin;
+      other.start_edge      = start_edge;
       other.drain_start     = drain_start;
+      other.rotation_end    = rotation_end;
       other.epoch_previous  = epoch_previous;
       other.misaligned      = misaligned;
       other.ambiguities     = ambiguities;
@@ -261,6 +275,8 @@ package prut_rcg_model_pkg;
     function bit same(prut_tx_model other);
       if (state != other.state || epoch_edge != other.epoch_edge || frame_origin != other.frame_origin ||
           drain_start != other.drain_start || misaligned != other.misaligned ||
+          enabled != other.enabled || enable_edge != other.enable_edge || start_edge != other.start_edge ||
+          rotation_end != other.rotation_end ||
           reference_open != other.reference_open || reference_work != other.reference_work ||
           command_buffer != other.command_buffer || invert_held != other.invert_held ||
           cw_held != other.cw_held) return 0;
@@ -294,22 +310,41 @@ package prut_rcg_model_pkg;
     // Ring writes
     // ------------------------------------------------------------------------
 
-    // A write that can take effect at this slot, and whether it must
+    // A write that can take effect at this slot, and whether it must. A
+    // write with a known edge W takes effect exactly there. A channel write
+    // to the side waiting for its epoch branches over the edges at which its
+    // rotation can start, because the rotation decides where frame 0 can
+    // begin. While a start is pending a channel write waits for its slot.
     function int decision(longint slot, output bit forced);
       forced = 0;
       foreach (pending[n]) begin
         if (slot < pending[n].earliest) continue;
-        if (!running_at(slot) || (pending[n].control && (pending[n].data[0] || drain_start >= 0))) begin
-          forced = 1;
-          return n;
-        end
         if (pending[n].control) begin
+          if (pending[n].performed >= 0) begin
+            if (slot < pending[n].performed) continue;
+            forced = 1;
+            return n;
+          end
+          if (!running_at(slot) || pending[n].data[0] || drain_start >= 0) begin
+            forced = 1;
+            return n;
+          end
           if (head(slot) == 0 && slot > pending[n].earliest) begin
             forced = (slot > pending[n].latest);
             return n;
           end
-        end else if (head(slot) == pending[n].channel) begin
-          forced = (slot + CHANNELS > pending[n].latest);
+        end else if (running_at(slot)) begin
+          if (head(slot) == pending[n].channel) begin
+            forced = (slot + CHANNELS > pending[n].latest);
+            return n;
+          end
+        end else if (start_edge < 0) begin
+          if (pending[n].performed >= 0) begin
+            if (slot < pending[n].performed) continue;
+            forced = 1;
+            return n;
+          end
+          forced = (state != TX_WAITING) || (slot + CHANNELS >= pending[n].latest);
           return n;
         end
       end
@@ -329,7 +364,8 @@ package prut_rcg_model_pkg;
 
       if (!w.control && !running_at(slot)) begin
         settle_control(slot);
-        rotation_cw = cw_after(slot);
+        rotation_cw  = cw_after(slot);
+        rotation_end = slot + CHANNELS;
         for (int c = 0; c < CHANNELS; c++) begin
           if (c == w.channel) write_channel(w);
           head_work(c, slot, rotation_cw);
@@ -337,17 +373,34 @@ package prut_rcg_model_pkg;
         return;
       end
 
+      // An enable set again before the current frame ends cancels the drain.
+      // A disable never cancels a pending start: frame 0 runs, and the drain
+      // frame follows it.
       if (w.control) begin
         if (w.data[0]) begin
-          if (state == TX_DISABLED) state = TX_WAITING;
-        end else if (state == TX_WAITING) begin
-          state = TX_DISABLED;
-        end else if (state == TX_RUNNING && drain_start < 0) begin
-          drain_start = (slot < frame_origin) ? frame_origin : slot;
+          if (!enabled) enable_edge = (w.performed >= 0) ? w.performed : slot;
+          enabled = 1;
+          if (state == TX_DISABLED) begin
+            state = TX_WAITING;
+          end else if (state == TX_RUNNING && drain_start >= 0 && slot < drain_start) begin
+            drain_start = -1;
+          end
+        end else begin
+          enabled = 0;
+          if (state == TX_WAITING && start_edge < 0) begin
+            state = TX_DISABLED;
+          end else if (state == TX_RUNNING && drain_start < 0) begin
+            drain_start = (w.performed >= 0) ? next_frame(slot) : slot;
+          end
         end
         return;
       end
       write_channel(w);
+    endfunction
+
+    // First frame start after edge 'at_edge'
+    function longint next_frame(longint at_edge);
+      return frame_origin + ((at_edge - frame_origin) / CHANNELS + 1) * CHANNELS;
     endfunction
 
     function void write_channel(tx_write_t w);
@@ -426,11 +479,6 @@ package prut_rcg_model_pkg;
       epoch_event    = epoch_level && !epoch_previous;
       epoch_previous = epoch_level;
 
-      if (state == TX_RUNNING && drain_start >= 0 && slot >= drain_start + CHANNELS) begin
-        state       = TX_DISABLED;
-        drain_start = -1;
-      end
-
       settle_control(slot);
       plain          = '0;
       plain_inverted = 1'b0;
@@ -445,17 +493,54 @@ package prut_rcg_model_pkg;
       end
 
       if (epoch_event) begin
-        if (state == TX_WAITING) begin
-          state        = TX_RUNNING;
-          epoch_edge   = slot;
-          frame_origin = slot + 2;
-          open_reference(slot + 2);
+        if (waiting_at(slot)) begin
+          take_epoch(slot);
         end else if (state == TX_RUNNING && drain_start < 0) begin
           if (((slot - epoch_edge) % CHANNELS) == 0) open_reference(slot + 2);
           else if (misaligned < 255) misaligned++;
         end
       end
+
+      next_edge(slot + 1);
       return out;
+    endfunction
+
+    // Enabled and waiting for a first epoch: stopped, or in a drain frame
+    // with the enable set again, and no start pending
+    function bit waiting_at(longint slot);
+      if (!enabled || slot < enable_edge || start_edge >= 0) return 0;
+      return state == TX_WAITING || (state == TX_RUNNING && drain_start >= 0 && slot >= drain_start);
+    endfunction
+
+    // Frame 0 starts on the epoch's frame grid at the first boundary at
+    // which the ring stands with channel 0 at its head, after any rotation
+    // or drain frame has ended
+    function void take_epoch(longint slot);
+      longint ready;
+      ready = slot + 2;
+      if (rotation_end > ready) ready = rotation_end;
+      if (state == TX_RUNNING && drain_start >= 0 && drain_start + CHANNELS > ready) begin
+        ready = drain_start + CHANNELS;
+      end
+      start_edge = slot + 2 + ((ready - slot - 2 + CHANNELS - 1) / CHANNELS) * CHANNELS;
+      epoch_edge = slot;
+      open_reference(start_edge);
+    endfunction
+
+    // State changes that take effect at edge 'slot': the end of a drain
+    // frame and the start of frame 0
+    function void next_edge(longint slot);
+      if (state == TX_RUNNING && drain_start >= 0 && slot >= drain_start + CHANNELS) begin
+        state       = (enabled || start_edge >= 0) ? TX_WAITING : TX_DISABLED;
+        drain_start = -1;
+      end
+      if (start_edge >= 0 && slot >= start_edge) begin
+        state        = TX_RUNNING;
+        frame_origin = start_edge;
+        start_edge   = -1;
+        drain_start  = enabled ? -1 : frame_origin + CHANNELS;
+      end
+      if (rotation_end >= 0 && rotation_end <= slot + 2) rotation_end = -1;
     endfunction
 
     function void open_reference(longint start);
@@ -728,18 +813,20 @@ package prut_rcg_model_pkg;
       generation++;
     endfunction
 
-    // 'performed' is the edge W of a TX_CONTROL write, unused for others
+    // 'performed' is the edge W that performs the write, or -1 where the
+    // bench does not know it
     function void write(bit control, int channel, int index, bit [31:0] data, longint earliest,
                         longint latest, longint performed);
       tx_write_t       w;
       control_change_t change;
-      w.id       = next_id++;
-      w.control  = control;
-      w.channel  = 5'(channel);
-      w.index    = 3'(index);
-      w.data     = data;
-      w.earliest = earliest;
-      w.latest   = latest;
+      w.id        = next_id++;
+      w.control   = control;
+      w.channel   = 5'(channel);
+      w.index     = 3'(index);
+      w.data      = data;
+      w.earliest  = earliest;
+      w.latest    = latest;
+      w.performed = performed;
       foreach (branch[b]) branch[b].pending.push_back(w);
       if (control) begin
         change.performed = performed;
