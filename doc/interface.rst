@@ -20,13 +20,15 @@ The transmit port sends one slot per tx_clk cycle. In a valid slot
 tx_out_valid is 1, tx_out_tag is the channel and tx_out_i and tx_out_q are the
 sample of section 5.3 of the specification. In every other cycle all four
 outputs are 0. Channel c's sample of frame f is on the pins in the cycle after
-rising edge S(f, c) + 9, where S(f, c) = k0 + 2 + f * CHANNELS + c and k0 is
-the edge that sampled the starting epoch. The outputs show the values below.
+rising edge S(f, c) + 9, where S(f, c) = k0 + 2 + (n + f) * CHANNELS + c and k0
+is the edge that sampled the starting epoch. n is 0, or 1 when a rotation or
+a drain frame has not ended by edge k0 + 2 (specification, section 5.1). The
+outputs show the values below.
 
 ============================================ =============================================
 Condition                                    tx_out_valid and data
 ============================================ =============================================
-tx in reset, or up to the first epoch        0
+tx in reset, or before frame 0 of a start    0
 side running, channel enabled, words present 1, sample of the slot
 channel disabled or a code word missing      0 for that slot
 drain frame after TX_CONTROL.enable falls    0
@@ -96,7 +98,12 @@ tx reset                                     cw is 0 from the reset on, and the 
 
 epoch_in is sampled at every rising edge of tx_clk. It should be high for one
 cycle. A high epoch_in in consecutive cycles counts as one epoch at its first
-cycle.
+cycle. Whenever TX_CONTROL.enable is 1 and the side is not running, the first
+epoch is taken, from the edge W that performs the enabling write on. This
+includes an epoch during the rotation of a channel write and one during a
+drain frame in which the enable has been set again, or in the edge after it.
+Frame 0 then starts on the epoch's frame grid once the ring stands with
+channel 0 at its head (section 4).
 
 2 Receive samples
 =================
@@ -212,7 +219,9 @@ edge later. A TX_CONTROL write whose request the transmit side has taken
 before the ring's in-reset flag reaches it is still performed, although the
 ring is reset, so software writes TX_CONTROL again after a ring reset. All
 three fields take their new values at edge W, and the enable acts as section
-5.5 of the specification states. The invert field exists from release 1.2 on
+5.5 of the specification states. A write to a channel register reaches the
+transmit side at the same edge W, and the rotation for a write to a stopped
+side starts there. The invert field exists from release 1.2 on
 (ID[7:0] 0x02 or later) and the cw field from release 2.1 on (0x21 or later).
 Earlier releases ignore bit 2, so software may write it to any release and
 reads ID[7:0] to know whether it acts.
@@ -289,6 +298,16 @@ second write while the buffer is busy             refused with error
 write to a domain in reset                        refused with error
 posted write in flight when its domain resets     lost; TX_WRITE_LOST or RX_WRITE_LOST is set
 write to a stopped side                           performed within one rotation; outputs stay invalid
+epoch and the rotation of a channel write         the epoch is taken; frame 0 starts at k0 + 2 + CHANNELS for an
+                                                  epoch from W to W + CHANNELS - 3, else at k0 + 2 (specification,
+                                                  section 5.1)
+epoch and a drain frame, enable set again         the epoch is taken if it comes at or after the enabling write;
+                                                  frame 0 starts at k0 + 2 + CHANNELS for an epoch from D to
+                                                  D + CHANNELS - 3, else at k0 + 2, where D starts the drain frame
+channel write and a pending frame start           no rotation; the write is performed when its channel next passes
+                                                  the head
+disable and a pending frame start                 the start goes on; frame 0 runs and frame 1 is the drain frame
+enable set again before the drain frame           the side keeps running and no drain frame follows
 ring reset with a write in flight                 the receiver performs nothing, but a TX_CONTROL write that it has
                                                   already taken is performed (section 3.3); see section 4.3 of the
                                                   specification

@@ -380,14 +380,33 @@ of CHANNELS channel states that advances once per cycle while the side runs, so
 channel c's state is at the head of the ring in its slot.
 
 After a tx reset, and whenever the side is enabled, the ring holds with channel
-0 at its head, and tx_out_valid stays low until epoch_in is sampled high. If
-epoch_in is sampled high at rising edge k0, frame 0 starts at edge k0 + 2:
-channel c's slot in frame f starts at edge
+0 at its head, and tx_out_valid stays low until epoch_in is sampled high. An
+epoch sampled high at rising edge k0 while the side is enabled and not running
+is always taken. This holds while a rotation for a channel write (4.3) turns
+the ring, in a drain frame after the enable has been set again (5.5), and in
+the edge after that drain frame. An epoch sampled at the very edge that
+performs the enabling TX_CONTROL write is taken as well. Frame 0 starts at the
+first edge k0 + 2 + n * CHANNELS (n >= 0) at which the ring stands with
+channel 0 at its head, so channel c's slot in frame f starts at edge
 
-   S(f, c) = k0 + 2 + f * CHANNELS + c
+   S(f, c) = k0 + 2 + (n + f) * CHANNELS + c
+
+n is 0 whenever the ring stands still at edge k0 + 2. A rotation or a drain
+frame brings channel 0 back to the head only at the end of its turn. If that
+turn ends at edge E, an epoch from E - CHANNELS to E - 3 gives n = 1, and one
+at E - 2 or later gives n = 0. For a rotation E is W + CHANNELS, where W is
+the edge that performs the channel write (interface description, section
+3.3), and for a drain frame that starts at edge D it is D + CHANNELS. Frame 0
+therefore always lies on the epoch's own frame grid, and later epochs, the
+frame count and the epoch frame follow k0.
+
+The start is pending from the epoch to S(0, 0), and no rotation begins in
+that time. A channel write that arrives then is performed when its channel
+next passes the head, as for a running side. A second epoch in that time is
+ignored and not counted.
 
 Later epochs must fall on frame boundaries, that is be sampled at an edge
-k0 + n * CHANNELS. One that does not is counted in TX_EPOCH_MISALIGNED and
+k0 + m * CHANNELS. One that does not is counted in TX_EPOCH_MISALIGNED and
 moves nothing. The station epoch period must therefore be a whole number of
 frames. With a 1 ms epoch (81,840 cycles) CHANNELS can be 12, 15 or 16, and
 with a 1 s epoch any value that divides 81,840,000. Epochs must lie at least
@@ -395,8 +414,10 @@ with a 1 s epoch any value that divides 81,840,000. Epochs must lie at least
 
 A frame count F (24 bits) advances at every frame boundary, counted by a slot
 counter on the ungated clock that runs from reset, and is never cleared by
-epoch_in. The first epoch after a start realigns the slot counter, so that
-frame may be shorter. F is held in Gray code for its crossing into rx_clk.
+epoch_in. The first epoch after a start realigns the slot counter to edge
+k0 + 2, so the frame it cuts may be shorter. Frame 0 of the start is the epoch
+frame, in which the reference phases are captured, and F_ref is its count
+(section 7). F is held in Gray code for its crossing into rx_clk.
 
 5.2 Slot pipeline
 -----------------
@@ -530,6 +551,14 @@ completes, one more frame rotates with every slot invalid so that the pipeline
 drains, and the datapath clock gate then closes with channel 0 at the head.
 tx_out_valid is 0 from the first slot of the drain frame on, and no stale
 sample is held. A later enable waits for a new epoch.
+
+An enable that is set again at or before the edge of the current frame's last
+slot keeps the side running, and no drain frame follows. One that is set again
+during the drain frame makes the side wait for an epoch at once. An epoch at
+or after that write, inside the drain frame or in the edge after it, is
+taken, and frame 0 starts after the drain frame on the epoch's grid (5.1).
+Clearing the enable while a start is pending does not cancel the start. Frame
+0 runs, and frame 1 is the drain frame.
 
 5.6 Command buffer
 ------------------
