@@ -1357,6 +1357,17 @@ module prut_rcg_tb;
 
   // Outcomes a dump can see: each reference arrival and each clear that may
   // or may not have reached rx by the dump cycle gives one more outcome
+  function automatic bit stale_between(int c, realtime t0, realtime t1);
+    prut_tx_model m;
+    m = tx_model.main();
+    foreach (tx_model.stale_spans[n]) begin
+      if (tx_model.stale_spans[n].channel == c && tx_time(tx_model.stale_spans[n].set_edge) <= t1 &&
+          tx_time(tx_model.stale_spans[n].clear_edge) > t0) return 1;
+    end
+    if (m.stale_from[c] >= 0 && tx_time(m.stale_from[c]) <= t1) return 1;
+    return 0;
+  endfunction
+
   function automatic bit range_ok(rx_dump_t d, bit seen_valid, bit [31:0] seen_range, int width,
                                   output string why);
     realtime t_accept;
@@ -1376,8 +1387,8 @@ module prut_rcg_tb;
     // Real arithmetic from explicit conversions, which the two-state
     // simulator needs to give the same times as the four-state one
     t_accept = real'(d.accept_ps) / 1000.0;
-    t_low    = t_accept + real'(int'(d.channel) - 3) * RX_PERIOD - 2.0 * tx_period;
-    t_high   = t_accept + real'(GRID + int'(d.channel) + 4) * RX_PERIOD;
+    t_low    = t_accept - 2.0 * RX_PERIOD - tx_period;
+    t_high   = t_accept + tx_period;
 
     foreach (tx_model.references[r]) begin
       realtime ending;
@@ -1419,6 +1430,16 @@ module prut_rcg_tb;
       r = outcomes[o];
       if (r < 0) begin
         if (!seen_valid) return 1;
+      end else if (!tx_model.references[r].channel_valid[d.channel] ||
+                   stale_between(d.channel, tx_time(tx_model.references[r].sent), t_accept + 40.0 * RX_PERIOD)) begin
+        if (!seen_valid) return 1;
+        if (stale_between(d.channel, t_accept, t_accept + 40.0 * RX_PERIOD)) begin
+          why = $sformatf("valid while the model has the channel stale, accept %0.1f", t_accept);
+          foreach (tx_model.stale_spans[n]) if (tx_model.stale_spans[n].channel == d.channel)
+            why = {why, $sformatf(" [%0.1f %0.1f]", tx_time(tx_model.stale_spans[n].set_edge), tx_time(tx_model.stale_spans[n].clear_edge))};
+          why = {why, $sformatf(" open %0d %0.1f", tx_model.main().stale_from[d.channel], tx_time(tx_model.main().stale_from[d.channel]))};
+          return 0;
+        end
       end else if (seen_valid) begin
         // Assigned apart from their declarations: the two-state simulator
         // computed the initializers of this block wrongly
@@ -1433,9 +1454,8 @@ module prut_rcg_tb;
         frame_ns = real'(CHANNELS) * tx_period;
         low      = longint'($floor((t_low - start) / frame_ns));
         high     = longint'($floor((t_high - start) / frame_ns)) + 1;
-        whole    = seen_range + 32'(PHASE_CYCLES * (int'(d.phi) - int'(ref_word.phase[d.channel])));
         for (longint f = low; f <= high; f++) begin
-          if ((whole & mask) == (32'(CHANNELS * (f & 64'hFF_FFFF)) & mask)) return 1;
+          if ((seen_range & mask) == (range_value(d.phi, ref_word.phase[d.channel], f, d.channel) & mask)) return 1;
         end
       end
     end
@@ -1450,8 +1470,9 @@ module prut_rcg_tb;
         longint        frames;
         ref_word = tx_model.references[r];
         frames   = longint'($floor((t_accept - tx_time(ref_word.frame_start)) / (real'(CHANNELS) * tx_period)));
-        why = {why, $sformatf(" reference %0d (R about %0d)", r,
-                              range_value(d.phi, ref_word.phase[d.channel], frames))};
+        why = {why, $sformatf(" reference %0d (R about %0d, channel valid %0d)", r,
+                              range_value(d.phi, ref_word.phase[d.channel], frames, d.channel),
+                              ref_word.channel_valid[d.channel])};
       end
     end
     return 0;
