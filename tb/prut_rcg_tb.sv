@@ -2680,6 +2680,14 @@ module prut_rcg_tb;
     tx_write(5, TX_CARRIER_RATE, 32'h0000_0000);
     wait_ns(30000.0);
     invert_ring_reset(k0);
+
+    // Ring resets during a posted write
+    write_across_ring_reset(0, 1, TX_CARRIER_RATE, 32'sd4194304 * (1 - 7), 63.0, 1.0, 32'h3);
+    write_across_ring_reset(0, 11, TX_CARRIER_RATE, 32'sd4194304 * (11 - 7), 77.0, 200.0, 32'h3);
+    write_across_ring_reset(0, 13, TX_CARRIER_RATE, 32'sd4194304 * (13 - 7), 88.0, 1450.0, 32'h3);
+    write_across_ring_reset(1, 2, RX_CODE_RATE, RX_CODE_RATE_NOMINAL, 68.0, 1.0, 32'h3);
+    write_across_ring_reset(1, 2, RX_CODE_RATE, RX_CODE_RATE_NOMINAL, 82.0, 700.0, 32'h3);
+    write_across_ring_reset(1, 2, RX_CODE_RATE, RX_CODE_RATE_NOMINAL, 93.0, 1450.0, 32'h3);
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
@@ -2731,6 +2739,79 @@ module prut_rcg_tb;
                           "invert set by the first flit after the ring reset");
     end
     invert_watch_on = 1'b0;
+  endtask
+
+  // A posted write whose request is crossing when the ring reset falls. The
+  // write may be performed or not, and both sides must go on running with
+  // their configuration. The reset falls 'delay' ns after the ring edge that
+  // samples the flit, between the receiver's first synchronizer stage and
+  // the stage at which it takes the request. The write repeats a rate that
+  // the channel already holds, so the models need not know whether it lands.
+  task automatic write_across_ring_reset(input int side, input int c, input int index, input bit [31:0] data,
+                                         input realtime delay, input realtime width, input bit [31:0] control);
+    bit [15:0] addr;
+    bit [31:0] status;
+    int        id;
+    flit_t     out;
+    longint    k;
+    longint    restart;
+    int        idle;
+    int        longest_idle;
+    string     what;
+
+    while (ring_edge < post_last[0] + 20 || ring_edge < post_last[1] + 20) @(ring_served);
+    what = $sformatf("%s write %0d of channel %0d, ring reset %0.0f ns after its flit, %0.0f ns low",
+                     side == 0 ? "tx" : "rx", index, c, delay, width);
+    addr = ((side == 0) ? TX_CHANNEL_BASE : RX_CHANNEL_BASE) + 16'(8 * c + index);
+    ring_issue(1'b1, addr, data, id);
+    while (!ring_issue_edge.exists(id)) @(ring_served);
+    k = ring_issue_edge[id];
+    while (ring_edge < k) @(posedge ring_clk);
+    #(delay - 1.0);
+
+    longest_idle = 0;
+    fork
+      begin
+        ring_reset(width);
+        ring_collect(id, out, k);
+        if (out != '0) miss($sformatf("%s: flit of ring edge %0d leaves as %h", what, k, out));
+        if (side == 0) begin
+          while (ring_edge < ring_taken_from) @(ring_served);
+          tx_control(1'b1, control[1], control[2]);
+        end
+      end
+      begin
+        idle = 0;
+        repeat (8 * CHANNELS) begin
+          @(negedge tx_clk);
+          idle = (tx_out_valid === 1'b1) ? 0 : idle + 1;
+          if (idle > longest_idle) longest_idle = idle;
+        end
+      end
+    join
+
+    // Frames and status after the reset
+    if (longest_idle >= CHANNELS) begin
+      miss($sformatf("%s: tx_out_valid low for %0d cycles; tx must keep running through a ring reset (3.2)",
+                     what, longest_idle));
+    end
+    if ($realtime < ring_release_time + 3000.0) wait_ns(ring_release_time + 3000.0 - $realtime);
+    read_register(STATUS_ADDR, status);
+    if (!status[prut_rcg_tb_pkg::TX_RUNNING] || !status[prut_rcg_tb_pkg::RX_RUNNING]) begin
+      miss($sformatf("%s: STATUS %h 3 us after the release; both sides must keep running through a ring %s",
+                     what, status, "reset (3.2), with no TX_CONTROL or RX_CONTROL = 0 performed"));
+    end
+
+    // A side that stopped is started again, so that the next point shows
+    // its own outcome
+    if (longest_idle >= CHANNELS || !status[prut_rcg_tb_pkg::TX_RUNNING]) begin
+      prut_tx_model m;
+      m       = tx_model.main();
+      restart = m.epoch_edge + ((tx_edge + 40 - m.epoch_edge) / CHANNELS + 1) * CHANNELS;
+      schedule_epoch(restart);
+      wait_tx_edge(restart + 2 * CHANNELS);
+    end
+    if (!status[prut_rcg_tb_pkg::RX_RUNNING]) rx_control(1'b1);
   endtask
 
   // --------------------------------------------------------------------------
