@@ -3293,6 +3293,57 @@ module prut_rcg_tb;
     start_tx(k0);
     wait_ns(10000.0);
     check_snapshots(1'b1);
+
+    // Code writes just after an enable that the ring posted itself
+    for (int gap = 0; gap <= 4; gap++) code_after_enable(gap, tx_chip_of(0));
+    wait_ns(SNAPSHOT_NS);
+    check_snapshots(1'b1);
+  endtask
+
+  // A code write for channel 0 that the ring samples 'gap' idle flits after
+  // a TX_CHANNEL_CTRL write that enables the channel. The snapshots still
+  // show the channel disabled, but the ring posted the enable itself, so it
+  // must refuse the load.
+  task automatic code_after_enable(input int gap, input int chip);
+    int     ids [$];
+    int     id;
+    int     id_enable;
+    int     id_code;
+    int     word;
+    flit_t  out;
+    longint k;
+
+    // Channel 0 disabled on both sides, as the snapshots see it, and its
+    // code words cleared, so that the enable fetches word chip / 32
+    tx_write(0, TX_CHANNEL_CTRL, 32'h0);
+    tx_write(0, TX_CODE_PHASE, 32'(chip));
+    wait_ns(SNAPSHOT_NS);
+    while (ring_edge < post_last[0] + 20 || ring_edge < post_last[1] + 20) @(ring_served);
+
+    word = chip / 32;
+    ring_issue(1'b1, TX_CHANNEL_BASE + 16'(TX_CHANNEL_CTRL), 32'h1, id_enable);
+    repeat (gap) begin
+      ring_issue_flit('0, id);
+      ids.push_back(id);
+    end
+    ring_issue(1'b1, CODE_BASE + 16'(word), book.words[0][word], id_code);
+
+    ring_collect(id_enable, out, k);
+    if (!out.valid || !out.done || out.error) begin
+      miss($sformatf("TX_CHANNEL_CTRL enable of channel 0 at ring edge %0d leaves as %h", k, out));
+    end else begin
+      model_tx_write(1'b0, 0, TX_CHANNEL_CTRL, 32'h1, k);
+      post_last[0] = k;
+    end
+    foreach (ids[n]) ring_collect(ids[n], out, k);
+    ring_collect(id_code, out, k);
+    if (!out.valid || !out.done) begin
+      miss($sformatf("code write at ring edge %0d lost: %h", k, out));
+    end else if (!out.error) begin
+      miss($sformatf("code write to word %0d of channel 0 accepted at ring edge %0d, %0d idle flits after the ring %s",
+                     word, k, gap, "posted its enable; a code write for a channel being enabled must be refused (8)"));
+      post_last[1] = k;
+    end
   endtask
 
   // --------------------------------------------------------------------------
