@@ -3461,7 +3461,224 @@ module prut_rcg_tb;
     wait_ns(5000.0);
     report_latency();
     report_tone(50, "tone with invert in the epoch run");
+
+    // Epochs while the ring turns
+    begin
+      int     drain_offsets [4] = '{8, 2, 1, 0};
+      int     turn_offsets [4]  = '{0, 6, 14, 15};
+      longint origin;
+      origin = k0 + 2;
+      foreach (drain_offsets[n]) epoch_in_drain(origin, drain_offsets[n]);
+      foreach (turn_offsets[n]) epoch_in_turn(origin, turn_offsets[n]);
+    end
     capture_section();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Epochs while the transmit ring turns
+  // --------------------------------------------------------------------------
+
+  // A turn of the ring does not show at the pins, so the datapath clock of
+  // the transmit side is probed. Only the latest recorder adds its pulses.
+  longint turn_pulses [$];
+  int     turn_recorder;
+
+  initial turn_recorder = 0;
+
+  task automatic record_turn(input longint last_edge);
+    int own;
+    turn_recorder++;
+    own = turn_recorder;
+    turn_pulses.delete();
+    while (tx_edge < last_edge && own == turn_recorder) begin
+      @(posedge dut.u_tx.gated_clk);
+      if (own == turn_recorder && tx_edge < last_edge) turn_pulses.push_back(tx_edge);
+    end
+  endtask
+
+  // First output edge in [from, to) with the given valid bit, or -1
+  function automatic longint output_edge(longint from, longint to, bit valid);
+    if (to - from > 250) miss($sformatf("bench: output window %0d to %0d is longer than the history", from, to));
+    for (longint e = from; e < to; e++) begin
+      if (!tx_unknown[e % 256] && tx_observed[e % 256].valid == valid) return e;
+    end
+    return -1;
+  endfunction
+
+  // Frame 0 of a start on the epoch of edge 'epoch' must begin at
+  // epoch + 2 + n * CHANNELS, the first such edge at or after 'turn_end',
+  // the edge at which the turning ring stands with channel 0 at its head
+  // again. Its first two frames must then be valid, channel 0 first.
+  // Returns the start seen at the pins, or -1.
+  task automatic judge_start(input string what, input longint epoch, input longint turn_end, input longint from,
+                             output longint start);
+    longint first;
+    longint expected;
+    int     n;
+    int     tag;
+
+    n = 0;
+    while (epoch + 2 + n * CHANNELS < turn_end) n++;
+    expected = epoch + 2 + n * CHANNELS;
+    wait_tx_edge(expected + 9 + 3 * CHANNELS + 2);
+    start = -1;
+    first = output_edge(from, tx_edge - 1, 1'b1);
+    if (first < 0) begin
+      miss($sformatf("%s: epoch of edge %0d dropped, no frame by edge %0d; an enabled side that waits %s %0d (5.1)",
+                     what, epoch, tx_edge - 1, "for its first epoch must take it, frame 0 at edge", expected));
+      return;
+    end
+    tag   = int'(tx_observed[first % 256].tag);
+    start = first - 9 - tag;
+    if (tag != 0 || start != expected) begin
+      miss($sformatf("%s: frame 0 starts at edge %0d with channel %0d; expected channel 0 at edge %0d, epoch + 2 + %0d %s",
+                     what, start, tag, expected, n, "frames, the first start after the ring's turn (5.1)"));
+    end
+    for (int e = 0; e < 2 * CHANNELS && first + e < tx_edge - 1; e++) begin
+      tx_sample_t s;
+      s = tx_observed[(first + e) % 256];
+      if (!s.valid || int'(s.tag) != (tag + e) % CHANNELS) begin
+        miss($sformatf("%s: output at edge %0d of the first two frames is %s", what, first + e, sample_text(s)));
+        break;
+      end
+    end
+    note($sformatf("%s: epoch at edge %0d, ring turn over at %0d, frame 0 at %0d", what, epoch, turn_end, start));
+  endtask
+
+  // A side that dropped its epoch gets another on a standing ring
+  task automatic restart_dropped(inout longint origin);
+    longint epoch;
+    epoch = tx_edge + 4;
+    schedule_epoch(epoch);
+    origin = epoch + 2;
+    wait_tx_edge(origin + 2 * CHANNELS);
+  endtask
+
+  // TX_CONTROL = 0 performed at a frame start W0, and TX_CONTROL = 1 in the
+  // first cycle in which the ring accepts it, so that the enable is set
+  // again inside the drain frame. The epoch comes 'before_end' edges before
+  // the drain frame's last slot ends.
+  task automatic epoch_in_drain(inout longint origin, input int before_end);
+    longint planned;
+    longint w0;
+    longint w1;
+    longint first;
+    longint drain_end;
+    longint epoch;
+    longint invalid;
+    longint start;
+    int     id_stop;
+    int     ids [$];
+    flit_t  out;
+    longint k;
+    string  what;
+
+    what = $sformatf("enable again in the drain frame, epoch %0d edges before its end", before_end);
+    wait_control_slot(origin, 0, planned);
+    ring_issue(1'b1, TX_CONTROL_ADDR, 32'h6, id_stop);
+    for (int n = 0; n < 10; n++) begin
+      int id;
+      ring_issue(1'b1, TX_CONTROL_ADDR, 32'h7, id);
+      ids.push_back(id);
+    end
+    w0        = control_edge(planned);
+    drain_end = w0 + 2 * CHANNELS;
+    epoch     = drain_end - before_end;
+    schedule_epoch(epoch);
+
+    collect_control(id_stop, 32'h6, planned, what, w0);
+    first = -1;
+    foreach (ids[n]) begin
+      ring_collect(ids[n], out, k);
+      if (out.valid && out.done && !out.error) begin
+        if (first < 0) first = k;
+        model_tx_write(1'b1, 0, 0, 32'h7, k);
+        post_last[0] = k;
+      end
+    end
+    if (first < 0) begin
+      miss($sformatf("bench: %s: no enable taken", what));
+      return;
+    end
+    w1 = control_edge(first);
+    note($sformatf("%s: disable at edge %0d, enable at edge %0d", what, w0, w1));
+    if (w1 >= epoch || w1 < drain_end - CHANNELS) begin
+      miss($sformatf("bench: %s: enable performed at edge %0d, drain frame %0d to %0d, epoch %0d", what, w1,
+                     drain_end - CHANNELS, drain_end, epoch));
+    end
+
+    // Drain frame at the pins
+    wait_tx_edge(w0 + 3 * CHANNELS);
+    invalid = output_edge(w0, tx_edge - 1, 1'b0);
+    if (invalid >= 0 && invalid - 9 + CHANNELS != drain_end) begin
+      miss($sformatf("%s: drain frame seen from edge %0d, expected %0d (5.5)", what, invalid - 9, drain_end - CHANNELS));
+    end
+    if (invalid >= 0) drain_end = invalid - 9 + CHANNELS;
+
+    judge_start(what, epoch, drain_end, (invalid >= 0) ? invalid : w0, start);
+    if (start < 0) restart_dropped(origin);
+    else origin = start;
+  endtask
+
+  // A channel write to a waiting side turns the ring once; the epoch comes
+  // 'offset' edges after the write's edge W
+  task automatic epoch_in_turn(inout longint origin, input int offset);
+    longint    planned;
+    longint    w;
+    longint    epoch;
+    longint    turn_end;
+    longint    start;
+    longint    pulses [$];
+    int        c;
+    int        id;
+    bit [31:0] data;
+    flit_t     out;
+    longint    k;
+    string     what;
+
+    what = $sformatf("epoch at W + %0d while a channel write turns the ring", offset);
+
+    // Stopped, then enabled
+    control_at_offset(32'h6, origin, -1, what, w);
+    wait_tx_edge(w + 3 * CHANNELS);
+    control_at_offset(32'h7, origin, -1, what, w);
+
+    // Channel write and epoch
+    c    = offset % CHANNELS;
+    data = 32'h2000_0000 | 32'(offset << 20);
+    wait_control_slot(origin, -1, planned);
+    ring_issue(1'b1, TX_CHANNEL_BASE + 16'(8 * c + TX_CARRIER_PHASE), data, id);
+    w     = control_edge(planned);
+    epoch = w + offset;
+    schedule_epoch(epoch);
+    fork
+      record_turn(epoch + 2 + 4 * CHANNELS);
+    join_none
+    ring_collect(id, out, k);
+    if (k != planned) miss($sformatf("bench: %s: flit sampled at ring edge %0d, planned for %0d", what, k, planned));
+    if (!out.valid || !out.done || out.error) begin
+      miss($sformatf("%s: TX_CARRIER_PHASE write at ring edge %0d leaves as %h", what, k, out));
+    end else begin
+      model_tx_write(1'b0, c, TX_CARRIER_PHASE, data, k);
+      post_last[0] = k;
+    end
+
+    // Turn pulses before frame 0
+    wait_tx_edge(epoch + 2 + 3 * CHANNELS);
+    start = output_edge(w - 8, tx_edge - 1, 1'b1);
+    start = (start < 0) ? tx_edge : start - 9 - int'(tx_observed[start % 256].tag);
+    foreach (turn_pulses[n]) if (turn_pulses[n] <= start) pulses.push_back(turn_pulses[n]);
+    turn_end = -1;
+    if (pulses.size() > 0) begin
+      turn_end = pulses[pulses.size() - 1];
+      if (pulses.size() != CHANNELS || turn_end - pulses[0] != CHANNELS - 1) begin
+        miss($sformatf("%s: the ring turned in %0d pulses from edge %0d to %0d before frame 0, not %0d in a row (4.3)",
+                       what, pulses.size(), pulses[0], turn_end, CHANNELS));
+      end
+    end
+    judge_start(what, epoch, turn_end, w - 8, start);
+    if (start < 0) restart_dropped(origin);
+    else origin = start;
   endtask
 
   // cw and invert in one write at W = S(f, 0), so both start with frame f.
