@@ -384,8 +384,7 @@ rotation for its channel (195.5 ns on tx, 208.3 ns on rx), a code load up to
 four rx_clk cycles. The acknowledge flips one edge after the write and passes
 three ring stages, so the busy flag falls by edge k + 1 + 6 + 2. A write that
 meets a pending transmit start (5.1) waits up to CHANNELS + 2 more tx_clk
-cycles, and keeps the buffer busy for at most 14 ring cycles. Every run of the
-testbench saw at most 9.
+cycles, and keeps the buffer busy for at most 14 ring cycles.
 
 5 Transmit
 ==========
