@@ -3520,6 +3520,396 @@ module prut_rcg_tb;
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
     check_snapshots(1'b1);
+    range_scene();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Range against the true round trip
+  // --------------------------------------------------------------------------
+
+  // Aligned epochs of the range scene come every RANGE_FRAMES frames
+  // (50.05 us). One calibration serves every dump when R minus the true round
+  // trip spreads over at most one frame and the two 1/16-chip phases.
+  localparam int        RANGE_FRAMES      = 256;
+  localparam int        RANGE_SPREAD      = CHANNELS + 10;
+  localparam bit [31:0] RANGE_RATE_LOW    = 32'hE000_0000;
+  localparam bit [31:0] RANGE_RATE_STEP   = 32'h0111_1111;
+  localparam int        RANGE_TX_CHIP     = 1018;
+  localparam int        RANGE_NEW_CHIP    = 1022;
+  localparam real       RANGE_CODE_CYCLES = real'(CODE_CHIPS * 16 * PHASE_CYCLES);
+
+  // Code phase of each transmit channel after every valid slot, taken from
+  // the model once the pins have shown the slot
+  bit     trip_record_on;
+  longint trip_slot [CHANNELS][$];
+  longint trip_phase [CHANNELS][$];
+
+  // Dumps read in the scene
+  int     trip_dump [$];
+  int     trip_start [$];
+  bit     trip_valid [$];
+  bit     trip_found [$];
+  real    trip_error [$];
+  real    trip_sent [$];
+  int     range_epoch_generation;
+
+  initial begin
+    trip_record_on         = 1'b0;
+    range_epoch_generation = 0;
+  end
+
+  // At a rising edge the model has stepped the slot MODEL_LAG edges behind
+  // the last falling one
+  always @(posedge tx_clk) begin
+    longint       slot;
+    tx_sample_t   observed;
+    prut_tx_model m;
+    int           c;
+    slot = tx_edge - 1 - MODEL_LAG;
+    if (trip_record_on && tx_check_on && slot > 0) begin
+      observed = tx_observed[(slot + 9) % 256];
+      m        = tx_model.main();
+      c        = int'(observed.tag);
+      if (observed.valid && m.running_at(slot) && m.head(slot) == c) begin
+        trip_slot[c].push_back(slot);
+        trip_phase[c].push_back({20'd0, m.channel[c].code_chip, m.channel[c].code_frac});
+      end
+    end
+  end
+
+  function automatic realtime tx_time_of(real at_edge);
+    return TX_START + (at_edge - 1.0) * tx_period;
+  endfunction
+
+  // Latest tx edge, in fractional cycles, at which channel c's code phase
+  // (chip x 2^32 + fraction) equalled 'phase' by time 'latest', interpolated
+  // at the nominal rate after the slot that last stood below it. -1 when the
+  // record does not hold it.
+  function automatic real crossing_edge(int c, longint phase, realtime latest);
+    longint period;
+    period = longint'(CODE_CHIPS) <<< 32;
+    for (int n = trip_slot[c].size() - 1; n >= 0; n--) begin
+      longint ahead;
+      real    at_edge;
+      ahead = (phase - trip_phase[c][n]) % period;
+      if (ahead < 0) ahead += period;
+      if (ahead >= longint'(TX_CODE_RATE_NOMINAL)) continue;
+      at_edge = real'(trip_slot[c][n]) + real'(ahead) / real'(TX_CODE_RATE_NOMINAL) * real'(CHANNELS);
+      if (tx_time_of(at_edge) <= latest) return at_edge;
+    end
+    return -1.0;
+  endfunction
+
+  // A channel that has just entered a code word, or is about to, may have a
+  // fetched word waiting when a TX_CODE_PHASE write lands, which the model
+  // cannot order. The model stands six frames behind the pins.
+  function automatic bit near_word_start(int c);
+    prut_tx_model m;
+    m = tx_model.main();
+    return m.channel[c].code_chip % WORD_CHIPS inside {0, WORD_CHIPS - 2, WORD_CHIPS - 1};
+  endfunction
+
+  // Aligned epochs every RANGE_FRAMES frames from 'first', until the
+  // generation count moves on
+  task automatic range_epochs(input longint first);
+    int     generation;
+    longint next;
+    range_epoch_generation++;
+    generation = range_epoch_generation;
+    next       = first;
+    forever begin
+      wait_tx_edge(next - 40);
+      if (generation != range_epoch_generation) break;
+      schedule_epoch(next);
+      next += RANGE_FRAMES * CHANNELS;
+    end
+  endtask
+
+  // Receive side stopped, and every channel set just below chip 1023, so
+  // that all dump within 20 samples of the next start
+  task automatic range_rx_prepare();
+    rx_control(1'b0);
+    wait_ns(1000.0);
+    stop_grid();
+    rx_model.running = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) rx_write(c, RX_CODE_PHASE, 32'(1021 - c));
+  endtask
+
+  // Starts the receive side with the sample grid 'start' x 5 cycles later
+  // than the plain start, waits for one dump of every channel and reads them
+  task automatic range_rx_start(input int start);
+    int      first;
+    realtime limit;
+    first = rx_model.dumps.size();
+    rx_control(1'b1);
+    wait_ns(1000.0 + real'(5 * start) * RX_PERIOD);
+    start_grid();
+    limit = $realtime + 20000.0;
+    while (rx_model.dumps.size() < first + CHANNELS && $realtime < limit) @(rx_served);
+    end_traffic();
+    if (rx_model.dumps.size() != first + CHANNELS) begin
+      miss($sformatf("bench: range start %0d gave %0d dumps, expected one from each of %0d channels", start,
+                     rx_model.dumps.size() - first, CHANNELS));
+    end
+    read_trip_dumps(first, start);
+  endtask
+
+  // Reads words 7, 6 and 7 of each dump from 'first' on, and measures R
+  // against the round trip from the phase record
+  task automatic read_trip_dumps(input int first, input int start);
+    int      ids [$];
+    realtime written;
+    written = 0.0;
+    for (int n = first; n < rx_model.dumps.size(); n++) begin
+      if (real'(rx_model.dumps[n].accept_ps) / 1000.0 + DUMP_WRITTEN_NS > written) begin
+        written = real'(rx_model.dumps[n].accept_ps) / 1000.0 + DUMP_WRITTEN_NS;
+      end
+    end
+    if (written > $realtime) wait_ns(written - $realtime);
+
+    for (int n = first; n < rx_model.dumps.size(); n++) begin
+      rx_dump_t  d;
+      bit [15:0] base;
+      int        id;
+      d    = rx_model.dumps[n];
+      base = DUMP_BASE + 16'(d.number[0] * 128 + d.channel * 8);
+      ring_issue(1'b0, base + 16'd7, 32'h0BAD_0BAD, id);
+      ids.push_back(id);
+      ring_issue(1'b0, base + 16'd6, 32'h0BAD_0BAD, id);
+      ids.push_back(id);
+      ring_issue(1'b0, base + 16'd7, 32'h0BAD_0BAD, id);
+      ids.push_back(id);
+    end
+
+    for (int n = first; n < rx_model.dumps.size(); n++) begin
+      rx_dump_t  d;
+      flit_t     out [3];
+      longint    k;
+      bit        refused;
+      bit [31:0] top;
+      realtime   arrival;
+      real       sent_edge;
+      real       error;
+      d       = rx_model.dumps[n];
+      refused = 1'b0;
+      for (int w = 0; w < 3; w++) begin
+        ring_collect(ids.pop_front(), out[w], k);
+        if (!out[w].valid || !out[w].done || out[w].error) refused = 1'b1;
+      end
+      if (refused) begin
+        miss($sformatf("range start %0d: a read of dump %0d of channel %0d was refused", start, d.number, d.channel));
+        continue;
+      end
+      top = {d.number, 4'd0, 4'(d.channel), d.phi};
+      if (out[0].data != out[2].data || (out[0].data & 32'hFF0F_FFFF) != top) begin
+        miss($sformatf("range start %0d: dump %0d of channel %0d shows word 7 %h then %h, expected %h", start,
+                       d.number, d.channel, out[0].data, out[2].data, top));
+        continue;
+      end
+
+      arrival   = real'(d.accept_ps) / 1000.0;
+      sent_edge = crossing_edge(d.channel, longint'(d.phi) <<< 28, arrival);
+      error     = 0.0;
+      if (sent_edge >= 0.0) begin
+        error = real'(int'(out[1].data)) - (arrival - tx_time_of(sent_edge)) / tx_period;
+        error = error - RANGE_CODE_CYCLES * $floor(error / RANGE_CODE_CYCLES + 0.5);
+      end
+      trip_dump.push_back(n);
+      trip_start.push_back(start);
+      trip_valid.push_back(out[0].data[23]);
+      trip_found.push_back(sent_edge >= 0.0);
+      trip_error.push_back(error);
+      trip_sent.push_back((sent_edge >= 0.0) ? tx_time_of(sent_edge) : -1.0);
+      dumps_read++;
+      if (out[0].data[23]) ranges_valid++;
+      else ranges_invalid++;
+      if ($test$plusargs("dumps")) begin
+        note($sformatf("range start %0d, dump %0d of channel %0d: valid %0d, R %0d, R minus round trip %0.1f", start,
+                       d.number, d.channel, out[0].data[23], out[1].data, error));
+      end
+    end
+  endtask
+
+  // Starts 0 to 2 measure R against the round trip, the last after a
+  // transmit restart. Start 3 follows TX_CODE_PHASE writes of every channel
+  // with the epochs held off, and start 4 the next reference.
+  task automatic range_scene();
+    longint  k0;
+    longint  resume;
+    realtime written [CHANNELS];
+    real     low;
+    real     high;
+    real     window_low;
+    real     window_high;
+    int      low_at;
+    int      high_at;
+    int      valid_count;
+    int      stale_seen;
+    int      stale_wrong;
+
+    // Both sides stopped, every channel disabled, so that code words load
+    rx_control(1'b0);
+    wait_ns(1000.0);
+    stop_grid();
+    rx_model.running = 1'b0;
+
+    // Epochs that the loop scene scheduled would start the side off the
+    // frame grid of this scene, so they are dropped
+    for (int n = epoch_start.size() - 1; n >= 0; n--) begin
+      if (epoch_start[n] > tx_edge + 2) begin
+        epoch_start.delete(n);
+        epoch_length.delete(n);
+      end
+    end
+    tx_control(1'b0);
+    wait_ns(2000.0);
+    fork
+      for (int c = 0; c < CHANNELS; c++) tx_write(c, TX_CHANNEL_CTRL, 32'h0);
+      for (int c = 0; c < CHANNELS; c++) rx_write(c, RX_CHANNEL_CTRL, rx_ctrl(1'b0, 1'b0, 0, 0));
+    join
+    wait_ns(SNAPSHOT_NS);
+    for (int c = 0; c < CHANNELS; c++) queue_code_span(c, 990, 400);
+    load_codes();
+
+    // Nominal transmit rate, receive rates spread over 0xE0000000 to 0xF0000000
+    fork
+      for (int c = 0; c < CHANNELS; c++) begin
+        setup_rx(c, 1021 - c, RANGE_RATE_LOW + RANGE_RATE_STEP * c, 0, 0, rx_ctrl(1'b1, 1'b0, 0, 0));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        setup_tx(c, RANGE_TX_CHIP + c % 4, TX_CODE_RATE_NOMINAL, 32'h1000_0000 * c, 32'd0, 24'h0, 0, 1'b1);
+      end
+    join
+    trip_record_on = 1'b1;
+    start_tx(k0);
+    fork
+      range_epochs(k0 + RANGE_FRAMES * CHANNELS);
+    join_none
+
+    // Receive starts 0 to 2
+    wait_ns(6000.0);
+    range_rx_start(0);
+    range_rx_prepare();
+    range_rx_start(1);
+    range_rx_prepare();
+    tx_control(1'b0);
+    range_epoch_generation++;
+    wait_ns(2000.0);
+    for (int c = 0; c < CHANNELS; c++) tx_write(c, TX_CODE_PHASE, 32'(RANGE_TX_CHIP + c % 4));
+
+    // The writes cleared every code word. Each rotation brings one word to
+    // each memory's channels, so that all run from the epoch frame on, as R
+    // assumes.
+    for (int n = 0; n < 2 * 4; n++) tx_write(0, TX_CARRIER_PHASE, 32'h0);
+    start_tx(k0);
+    fork
+      range_epochs(k0 + RANGE_FRAMES * CHANNELS);
+    join_none
+    wait_ns(6000.0);
+    range_rx_start(2);
+
+    // Code phases written between epochs
+    range_epoch_generation++;
+    range_rx_prepare();
+    wait_ns(2000.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (near_word_start(c)) @(negedge tx_clk);
+      written[c] = $realtime;
+      tx_write(c, TX_CODE_PHASE, 32'(RANGE_NEW_CHIP));
+    end
+    range_rx_start(3);
+
+    // Epochs resumed
+    resume = k0 + ((tx_edge + 100 - k0) / CHANNELS) * CHANNELS;
+    fork
+      range_epochs(resume);
+    join_none
+    wait_tx_edge(resume + 2 + CHANNELS);
+    wait_ns(REFERENCE_ARRIVAL_NS);
+    range_rx_prepare();
+    range_rx_start(4);
+    range_epoch_generation++;
+    trip_record_on = 1'b0;
+
+    // R against the round trip over every start with a fresh reference
+    low         = 1.0e9;
+    high        = -1.0e9;
+    low_at      = -1;
+    high_at     = -1;
+    valid_count = 0;
+    foreach (trip_dump[n]) begin
+      if (trip_start[n] == 3 || !trip_valid[n]) continue;
+      if (trip_start[n] < 3) valid_count++;
+      if (!trip_found[n]) begin
+        miss($sformatf("bench: no transmit slot of channel %0d reached Phi_rx of dump %0d before its sample",
+                       rx_model.dumps[trip_dump[n]].channel, rx_model.dumps[trip_dump[n]].number));
+        continue;
+      end
+      if (trip_error[n] < low) begin
+        low    = trip_error[n];
+        low_at = n;
+      end
+      if (trip_error[n] > high) begin
+        high    = trip_error[n];
+        high_at = n;
+      end
+    end
+    if (valid_count * 4 < 3 * 3 * CHANNELS) begin
+      miss($sformatf("range rule (a valid range on most dumps): %0d of %0d dumps of starts 0 to 2 carry a valid range",
+                     valid_count, 3 * CHANNELS));
+    end
+    if (low_at >= 0) begin
+      note($sformatf("range: R minus the true round trip from %0.1f to %0.1f tx cycles over starts 0, 1, 2 and 4",
+                     low, high));
+      if (high - low > real'(RANGE_SPREAD)) begin
+        miss($sformatf("range rule (R minus the true round trip within %0d tx cycles for every channel and start): from %0.1f (channel %0d, start %0d) to %0.1f (channel %0d, start %0d)",
+                       RANGE_SPREAD, low, rx_model.dumps[trip_dump[low_at]].channel, trip_start[low_at], high,
+                       rx_model.dumps[trip_dump[high_at]].channel, trip_start[high_at]));
+        for (int c = 0; c < CHANNELS; c++) begin
+          string line;
+          line = $sformatf("range: channel %0d, R minus the true round trip in starts 0, 1, 2 and 4:", c);
+          foreach (trip_dump[n]) begin
+            if (trip_start[n] != 3 && trip_valid[n] && rx_model.dumps[trip_dump[n]].channel == c) begin
+              line = {line, $sformatf(" %0.1f", trip_error[n])};
+            end
+          end
+          note(line);
+        end
+      end
+    end
+
+    // Start 3 against the window of the others, which is at most
+    // RANGE_SPREAD wide where they allow it. Start 4 valid again.
+    window_low  = (low_at >= 0 && high - RANGE_SPREAD < low) ? high - RANGE_SPREAD : low;
+    window_high = (low_at >= 0 && low + RANGE_SPREAD > high) ? low + RANGE_SPREAD : high;
+    stale_seen  = 0;
+    stale_wrong = 0;
+    foreach (trip_dump[n]) begin
+      rx_dump_t d;
+      d = rx_model.dumps[trip_dump[n]];
+      if (trip_start[n] == 4 && !trip_valid[n]) begin
+        miss($sformatf("stale reference rule (ranges valid again once a later reference has arrived): dump %0d of channel %0d has range valid 0",
+                       d.number, d.channel));
+      end
+      if (trip_start[n] != 3) continue;
+      stale_seen++;
+      if (!trip_found[n] || trip_sent[n] < written[d.channel]) begin
+        miss($sformatf("bench: Phi_rx of dump %0d of channel %0d was not sent after its TX_CODE_PHASE write",
+                       d.number, d.channel));
+      end else if (trip_valid[n] && (trip_error[n] < window_low || trip_error[n] > window_high)) begin
+        stale_wrong++;
+        if (stale_wrong <= 4) begin
+          miss($sformatf("stale reference rule (range valid 1 only when R is the round trip): dump %0d of channel %0d, sent after its TX_CODE_PHASE write, has R minus the true round trip %0.1f tx cycles, outside %0.1f to %0.1f",
+                         d.number, d.channel, trip_error[n], window_low, window_high));
+        end
+      end
+    end
+    if (stale_wrong > 4) begin
+      miss($sformatf("stale reference rule (range valid 1 only when R is the round trip): %0d of %0d dumps sent after the TX_CODE_PHASE writes carry a wrong valid range",
+                     stale_wrong, stale_seen));
+    end
+    note($sformatf("range: %0d dumps sent after the TX_CODE_PHASE writes, %0d of them with a wrong valid range",
+                   stale_seen, stale_wrong));
   endtask
 
   // --------------------------------------------------------------------------
