@@ -2543,9 +2543,217 @@ module prut_rcg_tb;
   // Reset of the receive domain alone
   // --------------------------------------------------------------------------
 
+  // Port 0 inputs of the four code macros may change only in the time step
+  // of one of the macro's own rising edges. A change seen with the clock
+  // high before its rise is recorded is in that time step too, whichever
+  // process the simulator runs first.
+  bit          code_port_watch_on;
+  int          code_port_moves;
+  realtime     code_port_printed [4];
+  realtime     code_port_edge [4];
+  realtime     code_port_fall [4];
+  logic [31:0] code_before [4][512];
+  bit   [7:0]  rlog_gray_held;
+
+  initial begin
+    code_port_watch_on = 1'b0;
+    code_port_moves    = 0;
+    rlog_gray_held     = '0;
+    foreach (code_port_edge[m]) begin
+      code_port_edge[m]    = -1.0;
+      code_port_fall[m]    = -1.0;
+      code_port_printed[m] = -1.0e9;
+    end
+  end
+
+  // One line for each macro and reset
+  function automatic void code_port_moved(int m, logic clock);
+    if (!code_port_watch_on || $realtime == code_port_edge[m]) return;
+    if (clock === 1'b1 && code_port_fall[m] > code_port_edge[m]) return;
+    code_port_moves++;
+    if ($realtime > code_port_printed[m] + 100.0) begin
+      code_port_printed[m] = $realtime;
+      miss($sformatf("code macro %0d: a port 0 input changed at %0.3f ns, between clock edges (last edge %0.3f ns); an rx reset may only drop the load in flight (spec 3.2)",
+                     m, $realtime, code_port_edge[m]));
+    end
+  endfunction
+
+  always @(posedge dut.u_code_ram0.u_macro.clk0) code_port_edge[0] = $realtime;
+  always @(negedge dut.u_code_ram0.u_macro.clk0) code_port_fall[0] = $realtime;
+  always @(posedge dut.u_code_ram1.u_macro.clk0) code_port_edge[1] = $realtime;
+  always @(negedge dut.u_code_ram1.u_macro.clk0) code_port_fall[1] = $realtime;
+  always @(posedge dut.u_code_ram2.u_macro.clk0) code_port_edge[2] = $realtime;
+  always @(negedge dut.u_code_ram2.u_macro.clk0) code_port_fall[2] = $realtime;
+  always @(posedge dut.u_code_ram3.u_macro.clk0) code_port_edge[3] = $realtime;
+  always @(negedge dut.u_code_ram3.u_macro.clk0) code_port_fall[3] = $realtime;
+
+  always @(dut.u_code_ram0.u_macro.csb0, dut.u_code_ram0.u_macro.web0, dut.u_code_ram0.u_macro.wmask0,
+           dut.u_code_ram0.u_macro.addr0, dut.u_code_ram0.u_macro.din0)
+    code_port_moved(0, dut.u_code_ram0.u_macro.clk0);
+  always @(dut.u_code_ram1.u_macro.csb0, dut.u_code_ram1.u_macro.web0, dut.u_code_ram1.u_macro.wmask0,
+           dut.u_code_ram1.u_macro.addr0, dut.u_code_ram1.u_macro.din0)
+    code_port_moved(1, dut.u_code_ram1.u_macro.clk0);
+  always @(dut.u_code_ram2.u_macro.csb0, dut.u_code_ram2.u_macro.web0, dut.u_code_ram2.u_macro.wmask0,
+           dut.u_code_ram2.u_macro.addr0, dut.u_code_ram2.u_macro.din0)
+    code_port_moved(2, dut.u_code_ram2.u_macro.clk0);
+  always @(dut.u_code_ram3.u_macro.csb0, dut.u_code_ram3.u_macro.web0, dut.u_code_ram3.u_macro.wmask0,
+           dut.u_code_ram3.u_macro.addr0, dut.u_code_ram3.u_macro.din0)
+    code_port_moved(3, dut.u_code_ram3.u_macro.clk0);
+
+  function automatic logic [31:0] code_word(int m, int a);
+    case (m)
+      0:       return dut.u_code_ram0.u_macro.mem[a];
+      1:       return dut.u_code_ram1.u_macro.mem[a];
+      2:       return dut.u_code_ram2.u_macro.mem[a];
+      default: return dut.u_code_ram3.u_macro.mem[a];
+    endcase
+  endfunction
+
+  function automatic int count_of_gray(bit [7:0] gray);
+    bit [7:0] value;
+    for (int b = 0; b < 8; b++) value[b] = ^(gray >> b);
+    return int'(value);
+  endfunction
+
+  // RLOG_COUNT read in every ring cycle while an rx reset clears the Gray
+  // count. The reset tree's spread is modelled by clearing some bits before
+  // a ring edge and the rest after it, chosen so that the word at that edge
+  // converts to a count above the one held.
+  task automatic rlog_count_across_reset();
+    bit [7:0] gray;
+    bit [7:0] first_bits;
+    int       count;
+    int       ids [$];
+    int       zeros;
+    flit_t    out;
+    longint   k;
+    realtime  edge_time;
+
+    gray       = dut.rlog_count_gray;
+    count      = count_of_gray(gray);
+    first_bits = '0;
+    for (int s = 1; s < 256 && first_bits == 0; s++) begin
+      if ((8'(s) & ~gray) == 0 && count_of_gray(gray & ~8'(s)) > count) first_bits = 8'(s);
+    end
+    if (first_bits == 0) begin
+      miss($sformatf("bench: a receive count of %0d leaves no partly cleared Gray word above it", count));
+      return;
+    end
+
+    // Reads from four cycles before the edge on
+    for (int n = 0; n < 24; n++) begin
+      int id;
+      ring_issue(1'b0, RLOG_COUNT_ADDR, 32'h0, id);
+      ids.push_back(id);
+    end
+    while (!ring_issue_edge.exists(ids[0])) @(ring_served);
+    edge_time = ring_time(ring_issue_edge[ids[0]] + 4);
+
+    // Reset and the spread of its tree
+    wait_ns(edge_time - 2.0 - $realtime);
+    rlog_gray_held = gray;
+    force dut.rlog_count_gray = rlog_gray_held;
+    wait_ns(0.5);
+    assert_rx_reset();
+    wait_ns(1.0);
+    rlog_gray_held = gray & ~first_bits;
+    force dut.rlog_count_gray = rlog_gray_held;
+    wait_ns(1.0);
+    rlog_gray_held = '0;
+    force dut.rlog_count_gray = rlog_gray_held;
+    wait_ns(0.5);
+    release dut.rlog_count_gray;
+
+    zeros = 0;
+    foreach (ids[n]) begin
+      ring_collect(ids[n], out, k);
+      if (int'(out.data[7:0]) > count) begin
+        miss($sformatf("RLOG_COUNT read at ring edge %0d gives %0d across the rx reset, a count the receive side never had (0 to %0d); it must read 0 after the reset (spec 3.2, 9)",
+                       k, out.data[7:0], count));
+      end
+      if (out.data[7:0] == 0) zeros++;
+    end
+    if (zeros == 0) miss("RLOG_COUNT never read 0 in the first 20 ring cycles of the rx reset (spec 3.2)");
+    note($sformatf("RLOG_COUNT %0d, Gray %b, bits %b cleared before ring edge at %0.1f ns", count, gray, first_bits,
+                   edge_time));
+    wait_ns(500.0);
+    release_rx_reset();
+    wait_ns(1000.0);
+    expect_read(RLOG_COUNT_ADDR, 32'h0, 32'h0000_00FF, "RLOG_COUNT after the rx reset with the spread count");
+  endtask
+
+  // A code load presented to code macro 3 at edge E while the rx reset falls
+  // at E + offset. The load is written whole or not at all, no other word
+  // changes, and RX_WRITE_LOST records it.
+  task automatic load_across_reset(input realtime offset, input bit [31:0] data);
+    localparam int CHANNEL = 14;
+    localparam int WORD    = 77;
+    int          address;
+    int          id;
+    flit_t       out;
+    longint      k;
+    longint      taken;
+    bit [31:0]   status;
+    logic [31:0] now;
+    string       outcome;
+
+    address = (CHANNEL % 4) * CODE_WORDS + WORD;
+    for (int m = 0; m < 4; m++) begin
+      for (int a = 0; a < 512; a++) code_before[m][a] = code_word(m, a);
+    end
+
+    ring_issue(1'b1, CODE_BASE + 16'(CHANNEL * CODE_WORDS + WORD), data, id);
+    taken = -1;
+    for (int n = 0; n < 400 && taken < 0; n++) begin
+      @(negedge rx_clk);
+      if (dut.u_code_ram3.u_macro.csb0 === 1'b0 && dut.u_code_ram3.u_macro.web0 === 1'b0) taken = rx_edge + 1;
+    end
+    if (taken < 0) begin
+      miss("bench: the code load never reached code macro 3");
+      ring_collect(id, out, k);
+      return;
+    end
+    wait_ns(rx_time(taken) + offset - $realtime);
+    assert_rx_reset();
+    ring_collect(id, out, k);
+    if (!out.valid || !out.done || out.error) miss($sformatf("bench: code write at ring edge %0d refused: %h", k, out));
+
+    // Status while the side is in reset
+    wait_ns(300.0);
+    read_register(STATUS_ADDR, status);
+    if (!status[RX_WRITE_LOST] || !status[RX_IN_RESET]) begin
+      miss($sformatf("code load met the rx reset %0.1f ns from its macro edge: STATUS %h, RX_WRITE_LOST must record it (spec 3.2)",
+                     offset, status[7:0]));
+    end
+    expect_access(1'b1, STATUS_ADDR, 32'(1 << RX_WRITE_LOST), 1'b0, "STATUS clear after the code load");
+    release_rx_reset();
+    wait_ns(1000.0);
+
+    // Memory contents once the clock runs again
+    now     = code_word(3, address);
+    outcome = (now === data) ? "written" : "not written";
+    if (now !== data && now !== code_before[3][address]) begin
+      miss($sformatf("code macro 3 word %0d is %h after its load met the rx reset %0.1f ns from the edge (was %h, load %h); the load must be written whole or not at all (spec 3.2)",
+                     address, now, offset, code_before[3][address], data));
+      outcome = "corrupted";
+    end
+    for (int m = 0; m < 4; m++) begin
+      for (int a = 0; a < 512; a++) begin
+        if (m == 3 && a == address) continue;
+        if (code_word(m, a) !== code_before[m][a]) begin
+          miss($sformatf("code macro %0d word %0d changed from %h to %h when a load to macro 3 word %0d met the rx reset (spec 3.2)",
+                         m, a, code_before[m][a], code_word(m, a), address));
+        end
+      end
+    end
+    note($sformatf("code load at rx edge %0d, rx reset %0.1f ns from it: %s", taken, offset, outcome));
+  endtask
+
   task automatic test_rx_reset();
     longint k0;
     longint period_frames = 400;
+
+    code_port_watch_on = 1'b1;
 
     for (int c = 0; c < 4; c++) queue_code_span(c, tx_chip_of(c), 200);
     for (int c = 0; c < 8; c++) queue_code_span(c, 1023 - 8 - 6 * c, 60);
@@ -2596,6 +2804,12 @@ module prut_rcg_tb;
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
     check_snapshots(1'b1);
+
+    // Range-log count and code loads across further resets
+    rlog_count_across_reset();
+    load_across_reset(-0.4, 32'h5A3C_0F01);
+    load_across_reset(0.3, 32'hA5C3_F002);
+    code_port_watch_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -3253,6 +3467,153 @@ module prut_rcg_tb;
     if (!log_done) miss($sformatf("RLOG_COUNT never reached %0d after the burst", log_count));
   endtask
 
+  // Undefined read data of the flit sampled at each ring edge, which the
+  // two-state flit records lose
+  bit ring_data_unknown [64];
+
+  always @(negedge ring_clk) ring_data_unknown[(ring_edge + 58) % 64] = $isunknown(ring_out_data);
+
+  int  live_records;
+  int  live_kept;
+  int  live_discarded;
+  int  live_unknown;
+  bit  live_reading;
+
+  // A record read as the host reads it: word 7, words 0 to 6, word 7. One
+  // whose two readings of word 7 agree must equal the dump that it names,
+  // and undefined data may only appear in a record that is discarded.
+  task automatic read_live_record(input int c, input int bank);
+    bit [15:0] base;
+    int        ids [9];
+    bit [31:0] word [9];
+    longint    at [9];
+    bit        unknown;
+    bit        top_unknown;
+    flit_t     out;
+    rx_dump_t  d;
+    int        found;
+    string     why;
+
+    base = DUMP_BASE + 16'(bank * 128 + c * 8);
+    ring_issue(1'b0, base + 16'd7, 32'h0, ids[0]);
+    for (int w = 0; w < 7; w++) ring_issue(1'b0, base + 16'(w), 32'h0, ids[w + 1]);
+    ring_issue(1'b0, base + 16'd7, 32'h0, ids[8]);
+    for (int n = 0; n < 9; n++) begin
+      ring_collect(ids[n], out, at[n]);
+      word[n] = out.data;
+      if (!out.valid || !out.done || out.error) miss($sformatf("read of %h at ring edge %0d refused: %h", out.addr,
+                                                               at[n], out));
+    end
+    @(ring_served);
+    unknown = 1'b0;
+    foreach (at[n]) unknown |= ring_data_unknown[at[n] % 64];
+    top_unknown = ring_data_unknown[at[0] % 64] || ring_data_unknown[at[8] % 64];
+    live_records++;
+    if (unknown) live_unknown++;
+
+    // Discarded
+    if (top_unknown || word[0] != word[8]) begin
+      live_discarded++;
+      return;
+    end
+    if (unknown) begin
+      miss($sformatf("record of channel %0d, bank %0d: undefined data with word 7 read as %h both times; it must only appear in a discarded record (interface 4)",
+                     c, bank, word[0]));
+    end
+
+    // Kept: the dump it names
+    found = -1;
+    foreach (rx_model.dumps[n]) begin
+      if (rx_model.dumps[n].channel == c && rx_model.dumps[n].number == word[0][31:24]) found = n;
+    end
+    if (found < 0) begin
+      miss($sformatf("record of channel %0d, bank %0d: word 7 %h names no dump of the channel", c, bank, word[0]));
+      return;
+    end
+    live_kept++;
+    d = rx_model.dumps[found];
+    if ((word[0] & 32'hFF0F_FFFF) != {d.number, 4'd0, 4'(c), d.phi}) begin
+      miss($sformatf("record of channel %0d, bank %0d: word 7 %h, dump %0d has phase %h", c, bank, word[0], d.number,
+                     d.phi));
+    end
+    for (int w = 0; w < 6; w++) begin
+      if (word[w + 1] != {{12{d.sums[w][19]}}, d.sums[w]}) begin
+        miss($sformatf("record of channel %0d, bank %0d read with word 7 %h twice: word %0d is %h, dump %0d has %h; a record whose word 7 readings agree must be complete (interface 4)",
+                       c, bank, word[0], w, word[w + 1], d.number, {{12{d.sums[w][19]}}, d.sums[w]}));
+      end
+    end
+    if (!range_ok(d, word[0][23], word[7], 32, why)) begin
+      miss($sformatf("record of channel %0d, bank %0d, dump %0d: range word %h does not fit: %s", c, bank, d.number,
+                     word[7], why));
+    end
+  endtask
+
+  // The entry at RLOG_COUNT may be undefined; the one below it is complete
+  task automatic read_live_log();
+    bit [31:0] count;
+    int        id_next;
+    int        id_last;
+    flit_t     out;
+    longint    k;
+    rx_dump_t  d;
+    string     why;
+
+    read_register(RLOG_COUNT_ADDR, count);
+    ring_issue(1'b0, RLOG_BASE + 16'(count[7:0]), 32'h0, id_next);
+    ring_issue(1'b0, RLOG_BASE + 16'(count[7:0] - 8'd1), 32'h0, id_last);
+    ring_collect(id_next, out, k);
+    ring_collect(id_last, out, k);
+    @(ring_served);
+    if (count[7:0] == 0 || count[7:0] > rx_model.dumps.size()) return;
+    d = rx_model.dumps[count[7:0] - 1];
+    if (ring_data_unknown[k % 64] || out.data[31:28] != 4'(d.channel) ||
+        !range_ok(d, out.data[27], {5'd0, out.data[26:0]}, 27, why)) begin
+      miss($sformatf("range-log entry %0d below RLOG_COUNT reads %h%s, dump %0d of channel %0d (interface 4)",
+                     count[7:0] - 1, out.data, ring_data_unknown[k % 64] ? " (undefined)" : "", d.number, d.channel));
+    end
+  endtask
+
+  // One channel dumps every 3.5 us, two samples after each RX_CODE_PHASE
+  // write, while the host reads both banks of its record and the range log
+  // without pause
+  task automatic live_reads(input int c, input int dumps);
+    int first_dump;
+    first_dump = rx_model.dumps.size();
+    live_reading = 1'b1;
+    rx_write(c, RX_CODE_RATE, 32'hFFFF_FFFF);
+    fork
+      begin
+        for (int n = 0; n < dumps; n++) begin
+          realtime started;
+          started = $realtime;
+          quiet_grid(10);
+          wait_ns(250.0);
+          rx_write(c, RX_CODE_PHASE, 32'd1022);
+          if ($realtime < started + 3500.0) wait_ns(started + 3500.0 - $realtime);
+        end
+        live_reading = 1'b0;
+      end
+      while (live_reading) begin
+        read_live_record(c, 0);
+        read_live_record(c, 1);
+        read_live_log();
+      end
+    join
+    note($sformatf("channel %0d: %0d dumps while %0d records were read, %0d kept, %0d discarded, %0d with undefined data",
+                   c, rx_model.dumps.size() - first_dump, live_records, live_kept, live_discarded, live_unknown));
+    if (live_discarded == 0) miss("bench: no record read met a dump write");
+
+    // Records overwritten while they were read live are not read again
+    for (int n = first_dump; n < rx_model.dumps.size(); n++) begin
+      for (int later = n + 1; later < rx_model.dumps.size(); later++) begin
+        if (rx_model.dumps[later].channel == rx_model.dumps[n].channel &&
+            rx_model.dumps[later].number[0] == rx_model.dumps[n].number[0]) begin
+          dump_checked[{rx_model.dumps[n].channel, 24'(n)}] = 1'b1;
+        end
+      end
+    end
+  endtask
+
   task automatic test_dump_burst();
     longint  k0;
     realtime dump_time;
@@ -3299,6 +3660,12 @@ module prut_rcg_tb;
     wait_ns(DUMP_WRITTEN_NS);
     check_receive_side();
     check_snapshots(1'b1);
+
+    // Live reads of one channel's record while it dumps
+    live_reads(5, 14);
+    end_traffic();
+    wait_ns(DUMP_WRITTEN_NS);
+    check_receive_side();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3526,6 +3893,240 @@ module prut_rcg_tb;
   // Return buffers used by several channels of one code memory
   // --------------------------------------------------------------------------
 
+  // Requests on port 0 of code macro 3, by the edge that takes them
+  bit        port3_log_on;
+  longint    port3_edge [$];
+  bit        port3_write [$];
+  bit [8:0]  port3_address [$];
+
+  always @(negedge rx_clk) begin
+    if (port3_log_on && dut.u_code_ram3.u_macro.csb0 === 1'b0) begin
+      port3_edge.push_back(rx_edge + 1);
+      port3_write.push_back(dut.u_code_ram3.u_macro.web0 === 1'b0);
+      port3_address.push_back(dut.u_code_ram3.u_macro.addr0);
+    end
+  end
+
+  // Every slot of a running channel with a held sample is valid
+  bit slot_watch_on;
+  int slot_watch_channel;
+  bit slot_watch_running;
+
+  initial begin
+    port3_log_on       = 1'b0;
+    slot_watch_on      = 1'b0;
+    slot_watch_channel = 0;
+    slot_watch_running = 1'b0;
+  end
+
+  always @(negedge rx_clk) begin
+    if (slot_watch_on && dut.u_rx.advance === 1'b1 && dut.u_rx.sample_valid === 1'b1 &&
+        int'(dut.u_rx.slot) == slot_watch_channel) begin
+      if (dut.u_rx.u_ring.slot_valid === 1'b1) begin
+        slot_watch_running = 1'b1;
+      end else if (slot_watch_running) begin
+        miss($sformatf("running rx channel %0d: its slot at rx edge %0d holds a sample but is invalid; a running channel never loses a slot (spec 6.2)",
+                       slot_watch_channel, rx_edge));
+      end
+    end
+  end
+
+  function automatic longint rx_edge_after(realtime t);
+    return longint'($floor((t - RX_START) / RX_PERIOD)) + 2;
+  endfunction
+
+  function automatic int late_word(bit [11:0] chip, bit [31:0] frac);
+    return int'((frac[31] ? chip : chip_before(chip)) >> 5);
+  endfunction
+
+  // Samples until the late chip of channel c enters a new word
+  function automatic int samples_to_crossing(int c);
+    bit [11:0] chip;
+    bit [31:0] frac;
+    bit [32:0] sum;
+    int        word;
+    chip = rx_model.channel[c].code_chip;
+    frac = rx_model.channel[c].code_frac;
+    word = late_word(chip, frac);
+    for (int n = 1; n < 1000; n++) begin
+      sum  = {1'b0, frac} + {1'b0, rx_model.channel[c].code_rate};
+      chip = sum[32] ? chip_after(chip) : chip;
+      frac = sum[31:0];
+      if (late_word(chip, frac) != word) return n;
+    end
+    return -1;
+  endfunction
+
+  // Grid edge of the sample with which the late chip of channel c enters a
+  // new word
+  task automatic wait_crossing(input int c, output longint grid_edge);
+    longint count;
+    int     word;
+    count     = rx_model.integrated[c];
+    word      = late_word(rx_model.channel[c].code_chip, rx_model.channel[c].code_frac);
+    grid_edge = -1;
+    for (int n = 0; n < 20000 && grid_edge < 0; n++) begin
+      @(rx_served);
+      if (rx_model.integrated[c] != count &&
+          late_word(rx_model.channel[c].code_chip, rx_model.channel[c].code_frac) != word) begin
+        grid_edge = grid_next - GRID;
+      end
+      count = rx_model.integrated[c];
+      word  = late_word(rx_model.channel[c].code_chip, rx_model.channel[c].code_frac);
+    end
+    if (grid_edge < 0) miss($sformatf("bench: rx channel %0d enters no new code word", c));
+  endtask
+
+  // First request on port 0 of macro 3 after an edge, a write or a read of
+  // the channel's words
+  function automatic longint port3_first(longint after, bit write, int c);
+    foreach (port3_edge[n]) begin
+      if (port3_edge[n] > after && port3_write[n] == write &&
+          (write || int'(port3_address[n][8:7]) == c % 4)) return port3_edge[n];
+    end
+    return -1;
+  endfunction
+
+  // Code load to channel 'loaded' that reaches code macro 3 in the cycle in
+  // which running channel c enters its next code word and fetches the word
+  // after it. A load takes a fixed lag in rx edges after ring edge k + 1, so
+  // quiet grid slots move the crossing by whole rounds (8.3 ns against the
+  // ring each) until a ring edge fits.
+  task automatic aim_load(input int c, input int loaded, input int word, input longint lag, input longint offset);
+    int     samples;
+    longint planned;
+    longint aim;
+    longint k_aim;
+    longint taken;
+    int     quiet;
+    int     id;
+    flit_t  out;
+    longint k;
+
+    @(rx_served);
+    samples = samples_to_crossing(c);
+    planned = grid_next + GRID * (samples - 1) + offset;
+    k_aim   = -1;
+    for (int j = 0; j < 7 && k_aim < 0; j++) begin
+      aim = planned + GRID * j;
+      for (longint e = ring_edge + 4; rx_edge_after(ring_time(e + 1)) + lag <= aim; e++) begin
+        if (rx_edge_after(ring_time(e + 1)) + lag == aim) begin
+          k_aim = e;
+          quiet = j;
+        end
+      end
+    end
+    if (k_aim < 0) begin
+      miss($sformatf("bench: no ring edge brings a load to rx edge %0d", planned));
+      return;
+    end
+    quiet_grid(quiet);
+    aim = planned + GRID * quiet;
+
+    book.loaded[loaded][word] = 1'b1;
+    while (ring_edge < k_aim - 2) @(ring_served);
+    ring_issue(1'b1, CODE_BASE + 16'(loaded * CODE_WORDS + word), book.words[loaded][word], id);
+    ring_collect(id, out, k);
+    if (k != k_aim || !out.valid || !out.done || out.error) begin
+      miss($sformatf("bench: code load sampled at ring edge %0d, planned %0d: %h", k, k_aim, out));
+    end
+    while (rx_edge < aim + 4 * GRID) @(negedge rx_clk);
+    taken = port3_first(aim - 2 * GRID, 1'b1, c);
+    note($sformatf("channel %0d fetch due at rx edge %0d (%0d quiet slots); load to channel %0d taken at rx edge %0d",
+                   c, aim, quiet, loaded, taken));
+  endtask
+
+  // A running channel of code memory 3 beside code loads to a disabled
+  // channel of the same memory, each load reaching the memory in the cycle
+  // of the running channel's fetch of its following word
+  task automatic load_meets_fetch();
+    localparam int        RUNNING = 12;
+    localparam int        LOADED  = 13;
+    localparam int        CHIP    = 2046 - 104;
+    localparam bit [31:0] RATE    = 32'd4037269258;
+    longint    k;
+    longint    taken;
+    longint    lag;
+    longint    crossing;
+    longint    fetched;
+    longint    offset;
+    int        dumps_before;
+    int        found;
+    longint    count;
+    bit [31:0] word;
+    string     differs;
+    flit_t     out;
+    rx_dump_t  d;
+
+    // Both channels free for code writes
+    tx_write(RUNNING, TX_CHANNEL_CTRL, 32'd0);
+    tx_write(LOADED, TX_CHANNEL_CTRL, 32'd0);
+    wait_ns(SNAPSHOT_NS);
+    queue_code_span(RUNNING, CHIP, 140);
+    load_codes();
+
+    // Delay from a load's flit to the macro edge that takes it
+    port3_log_on = 1'b1;
+    book.loaded[LOADED][90] = 1'b1;
+    ring_transfer(1'b1, CODE_BASE + 16'(LOADED * CODE_WORDS + 90), book.words[LOADED][90], out, k);
+    repeat (40) @(negedge rx_clk);
+    taken = port3_first(rx_edge_after(ring_time(k)), 1'b1, 0);
+    if (out.error || taken < 0) begin
+      miss($sformatf("bench: calibration load at ring edge %0d not seen at code macro 3: %h", k, out));
+      port3_log_on = 1'b0;
+      return;
+    end
+    lag = taken - rx_edge_after(ring_time(k + 1));
+
+    // Running channel, about 0.94 chips a sample
+    setup_rx(RUNNING, CHIP, RATE, 32'h2000_0000, 0, rx_ctrl(1'b1, 1'b0, 0, 0));
+    wait_ns(1000.0);
+    slot_watch_channel = RUNNING;
+    slot_watch_running = 1'b0;
+    slot_watch_on      = 1'b1;
+    dumps_before       = rx_model.dumps.size();
+    quiet_grid(0);
+
+    // Its fetch at the first new word, free of loads
+    wait_crossing(RUNNING, crossing);
+    repeat (3 * GRID) @(negedge rx_clk);
+    fetched = port3_first(crossing, 1'b0, RUNNING);
+    offset  = fetched - crossing;
+    note($sformatf("load lag %0d rx edges; channel %0d fetch %0d rx edges after its crossing sample", lag, RUNNING,
+                   offset));
+    if (fetched < 0 || offset > 4 * GRID) begin
+      miss($sformatf("bench: no fetch of rx channel %0d seen after its crossing at rx edge %0d", RUNNING, crossing));
+    end else begin
+      aim_load(RUNNING, LOADED, 91, lag, offset);
+      aim_load(RUNNING, LOADED, 92, lag, offset);
+    end
+
+    // Its dump at chip 2046 shows every sample. Four samples more let a
+    // channel that lost slots reach it too.
+    found = -1;
+    while (found < 0) begin
+      @(rx_served);
+      for (int n = dumps_before; n < rx_model.dumps.size(); n++) if (rx_model.dumps[n].channel == RUNNING) found = n;
+    end
+    count = rx_model.integrated[RUNNING] + 4;
+    while (rx_model.integrated[RUNNING] < count) @(rx_served);
+    end_traffic();
+    repeat (2 * GRID) @(negedge rx_clk);
+    slot_watch_on = 1'b0;
+    port3_log_on  = 1'b0;
+    wait_ns(DUMP_WRITTEN_NS);
+    d       = rx_model.dumps[found];
+    differs = "";
+    for (int w = 0; w < 6; w++) begin
+      read_register(DUMP_BASE + 16'(d.number[0] * 128 + RUNNING * 8 + w), word);
+      if (word != {{12{d.sums[w][19]}}, d.sums[w]}) differs = {differs, $sformatf(" %0d", w)};
+    end
+    if (differs != "") begin
+      miss($sformatf("running rx channel %0d dump %0d: sums%s differ from the model, which integrates every sample; a code load cost it a slot (spec 6.2)",
+                     RUNNING, d.number, differs));
+    end
+  endtask
+
   // Channels of one code memory with one code phase enter new code words in
   // one frame or round and queue for the memory's return buffer
   task automatic test_fetch();
@@ -3546,6 +4147,11 @@ module prut_rcg_tb;
     wait_ns(60000.0);
     end_traffic();
     wait_ns(DUMP_WRITTEN_NS);
+    check_receive_side();
+    check_snapshots(1'b1);
+
+    // Code loads meeting a running channel's fetches
+    load_meets_fetch();
     check_receive_side();
     check_snapshots(1'b1);
   endtask
