@@ -41,8 +41,9 @@ No.  Failing case                                                     Severity F
 ==== ================================================================ ======== ====================================================== ===============================
 R1   16 channels dump on one sample: 96 words due through one port    high     dump holding register per channel, drained one word    test=dump_burst
      in 16 cycles                                                              per cycle (specification 6.3)
-R2   epoch_in on a free-running ring puts channel 0's first slot      high     ring holds until the first epoch; later epochs must    test=epoch, workload figures
-     anywhere in 9 to 23 cycles                                                fall on frame boundaries or are counted (5.1)
+R2   epoch_in on a free-running ring puts channel 0's first slot      high     ring holds until the first epoch; later epochs must    test=epoch (epochs in a write
+     anywhere in 9 to 23 cycles                                                fall on frame boundaries or are counted; an epoch that rotation and a drain frame),
+                                                                               meets a turning ring starts frame 0 on its grid (5.1)  workload figures
 R3   clearing the Gray count at an epoch flips several bits; rx never high     free-running count, reference by toggle, rx marks      test=loop
      sees a tx reset                                                           ranges invalid after a tx reset (7)
 R4   reset of one domain alone desynchronizes handshakes and command  high     receiver takes the synchronized toggle on leaving      test=tx_reset, rx_reset,
@@ -61,16 +62,23 @@ R11  unbalanced trunk taps exceed 0.6 ns skew                         high     n
 R12  register total and chain split miscounted                        medium   recounted, 32 chains (12)                              floorplan and scan check in CI
 R13  seven macros in one row leave 20 um channels                     high     256x32 macros stacked west, 60 um channels (10)        global route, floorplan check,
                                                                                                                                         runs 20 to 24
-S1   a ring reset after an odd number of posted writes makes the      high     receiver copies the toggle while the sender's flag is  test=ring_reset
-     receiver perform a false write                                            set; the request path is one stage longer (4.3)
-S2   the range ignores when the channel's code was transmitted        high     each channel's code phase at the epoch is latched and  test=loop
-                                                                               enters the range formula (7)
+S1   a ring reset after an odd number of posted writes makes the      high     receiver copies the toggle while the sender's flag is  test=ring_reset (reset 63 to 93
+     receiver perform a false write                                            set; the request path is one stage longer; the posted  ns after a write's flit, both
+                                                                               address and data have no reset, so a request taken     sides)
+                                                                               before the flag performs the write that was posted
+                                                                               (4.3)
+S2   the range ignores when the channel's code was transmitted        high     each channel's code phase at the epoch is latched and  test=loop (R against the true
+                                                                               enters the range formula; the count is taken when the  round trip over five starts and
+                                                                               sample is accepted, with a channel term, and a channel a code phase write)
+                                                                               off its reference line has no valid range until the
+                                                                               next reference (7)
 S3   a short tx reset is missed by the ring, and old commands are     high     internal resets stretched to at least 400 ns (3.2)     test=tx_reset (12 ns pulse)
      sent again
 S4   a loop update computed before a ring write overwrites it         medium   a ring write cancels earlier loop updates, counted     test=loop
                                                                                (6.4)
-S5   channels of one code memory that enter a new word in one frame   high     a slot needs only its own chip's word; the next word   test=fetch
-     queue for the return buffer and lose up to three slots                    is fetched in the same visit (5.4, 6.2)
+S5   channels of one code memory that enter a new word in one frame   high     a slot needs only its own chip's word; the next word   test=fetch (loads aimed at a
+     queue for the return buffer and lose up to three slots                    is fetched in the same visit; a fetch takes code port  running channel's fetch)
+                                                                               0 before a load (5.4, 6.2, 8)
 C1   inv_16 stages pass a rise faster than a fall, so the low phase   medium   pulse rule stated at the OCC output; the split is      sign-off slack, sram-margin
      at the registers is shorter than half a period                            measured (0.46 ns at ss) and timed as it comes (3.3)   (run 31)
 C2   test_mode selects the ring multiplexer directly; a change while  medium   rule 1: test_mode changes with ring_clk and scan_clk   make clock-pins-sim
@@ -89,8 +97,9 @@ E1   the invert table ignored that every TX_CONTROL write also sets   medium   t
      whose enabling write set invert from its own bit
 E2   the copy's testbench and model still expected revision 0x01 and  high     model of invert with the frame rule, ID 0x02, cases    test=enable, tx_reset,
      had no invert, so nothing checked the change                              for W at S(f, 0) + 7 and + 8                           ring_reset, errors, workload
-E3   a TX_CONTROL write taken just before the ring's in-reset flag    low      stated as the outcome, TX_CONTROL rewritten after a    not tested: the window lies
-     arrives is still performed during a ring reset                            ring reset (interface 3.3 and 4); RTL as in 1.1        inside the crossing
+E3   a TX_CONTROL write taken just before the ring's in-reset flag    low      stated as the outcome, TX_CONTROL rewritten after a    test=ring_reset for channel
+     arrives is still performed during a ring reset                            ring reset (interface 3.3 and 4); the write performed  writes; a TX_CONTROL write in
+                                                                               is the one posted (4.3)                                the window is not tested
 E4   chain length, changed-section list and the synchronizer's stage  low      text corrected                                         none (text)
      count disagreed between documents
 V1   spare spacing from the period (a nor4_1 drives 1,050 um in       high     spacing from a delay budget of 1.0 ns at ss on the     make check-floorplan,
@@ -202,3 +211,18 @@ against sign-off's 150 ps (signoff/pending). Each channel's dump and range
 fields and each reference phase load through gates of their own, the
 locked testbench's dump, range and epoch runs pass, and the layout's
 netlist is proved equal to the RTL (X2).
+
+Later simulation and reading of the release 3.0 RTL found faults in the
+fixes of S1, S2, S5 and R2, and in rules that no row covers. A ring reset
+while a posted write crossed cleared its address and data under a request
+that the receiver still took, so it performed TX_CONTROL = 0 or RX_CONTROL = 0
+(S1). The range depended on the channel and on the sample's wait for slot 0,
+and a code phase write between epochs left a stale reference (S2). A code
+load on port 0 cost a running channel a slot (S5). An epoch that met a
+turning ring was dropped (R2). The ring judged a code write only by status
+snapshots that lag its own posted enables. The range-log count, the command
+pointers and the SRAM write ports were exposed to the spread of a reset
+tree. Each fault was mended at its cause, and each has a case in the run
+named in the table (test=errors for the code write after an enable,
+test=rx_reset for the range-log count and the code write port). Each case
+failed on the RTL before the repair and passes after it.
