@@ -185,10 +185,20 @@ reason = "in-reset flags, level signals that stay set for at least 400 ns"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_command.wr_gray_q", "u_tx.u_fetch.read_gray_q",
-          "u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]",
-          "u_rx.u_range.count_gray_q"]
-reason = "Gray-coded command pointers, frame count and range-log count, one bit changing per step; the top bit of the frame count is the same in Gray and binary, and synthesis keeps one register for both"
+from   = ["u_ring.u_command.wr_gray_q", "u_tx.u_fetch.read_gray_q", "u_rx.u_range.count_gray_q"]
+reason = "Gray-coded command pointers and range-log count, one bit changing per step; a reset of the source clears every bit at once, so the receiver takes them through three stages, one more than the source's in-reset flag, and holds them at zero while that flag is set (specification section 9)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_control.frame_gray_q", "u_tx.u_control.frame_q[23]"]
+to     = ["u_rx.u_sequencer.u_frame_sync.stage1_q"]
+reason = "Gray-coded frame count, one bit changing per step and steps at least one tx_clk cycle apart (a frame apart except where the first epoch of a start shortens a frame), with the skew between bits bounded below a tx_clk period, so each sample is a count it held; a tx reset clears every bit at once, and the receive side marks ranges invalid from the synchronized tx in-reset flag until a reference arrives after the reset; the receive side takes it with each accepted sample; the top bit is the same in Gray and binary, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_reference.stale_q"]
+to     = ["u_rx.u_range.u_stale_sync.stage1_q"]
+reason = "per-channel stale marks, levels that are read bit by bit and stay set from the event until a reference captured after it is sent, at least a frame later; each passes one stage fewer than the reference toggle, so the receive side sees a mark fall before it takes the reference that cleared it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -199,16 +209,18 @@ reason = "one bank bit per channel, each changing once per dump and read on its 
 scheme = "qualified"
 from   = ["u_ring.u_tx_sender.req_data_q", "u_ring.u_tx_sender.g_addr[*].g_held.held_q",
           "u_ring.u_rx_sender.req_data_q", "u_ring.u_rx_sender.g_addr[*].g_held.held_q"]
-reason = "posted write address and data, held by the ring until the acknowledge returns and taken by the receiver on the synchronized request toggle"
+reason = "posted write address and data, registers without reset that load only when the ring accepts a write, which it does only after the previous acknowledge has returned, so they hold through a ring reset; taken by the receiver on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tx.u_status.enables_q", "u_tx.u_status.misaligned_q",
           "u_tx.u_status.ref_valid_q", "u_tx.u_status.running_q",
           "u_rx.u_status.data_q"]
-reason = "status snapshot words, held until acknowledged and taken into the ring's shadow on the synchronized snapshot toggle"
+reason = "status snapshot words, registers without reset that load only once the ring has acknowledged the last word and never while their side is in reset, so they hold through a tx or rx reset; taken into the ring's shadow on the synchronized snapshot toggle"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.phase_q"]
-reason = "epoch reference frame and phases, held while the reference toggle crosses and taken by the range unit on its synchronized edge"
+from   = ["u_tx.u_reference.frame_q", "u_tx.u_reference.gen_channel[*].phase_q",
+          "u_tx.u_reference.channel_ok_q"]
+reason = "epoch reference frame, phases and per-channel valid bits, loaded during the epoch frame or, for the valid bits, on the edge that flips the toggle, held until the next epoch frame at least 8 frames later, and taken by the range unit on its synchronized edge"
+
