@@ -16,8 +16,9 @@ BENCH_RTL_FILES = $(if $(wildcard design.json),$(RTL_FILES),$(BENCH_RTL_PACKAGES
 	$(filter %_pkg.sv,$(filter-out $(BENCH_RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-# The reset-release checker binds into the RTL's reset and clock-controller
-# units, so only these builds read it. The sign-off bench sees the ports only.
+# The reset-release checker and the design probes bind into the RTL's own
+# units and SRAM wrappers, so only these builds read them. The sign-off bench
+# sees the ports only.
 BENCH_TB_FILES := \
 	model/prut_rcg_model_pkg.sv \
 	tb/prut_rcg_tb_pkg.sv \
@@ -25,7 +26,8 @@ BENCH_TB_FILES := \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
 	tb/models/sky130_fd_sc_hd__conb_1.sv \
 	tb/prut_rcg_tb.sv \
-	tb/prut_reset_release_check.sv
+	tb/prut_reset_release_check.sv \
+	tb/prut_rcg_probes.sv
 
 # Kit cells in the RTL, read in place without timing checks
 BENCH_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -224,6 +224,9 @@ module prut_rcg_tb;
     $display("NOTE %0.3f ns: %s", $realtime, text);
   endfunction
 
+  // Miss lines that the design probes write, counted here
+  always @(probe_missed) while (probe_misses.size() > 0) miss(probe_misses.pop_front());
+
   function automatic string sample_text(tx_sample_t s);
     return $sformatf("valid %0d tag %0d i %0d q %0d", s.valid, s.tag, $signed(s.i), $signed(s.q));
   endfunction
@@ -1069,10 +1072,19 @@ module prut_rcg_tb;
     if (ok) model_rx_write(c, index, data, k, first, same);
   endtask
 
+  // An enable written to a stopped side starts its slot counter at 0 in the
+  // cycle after W
+  longint rx_round_origin;
+  bit     rx_enable_written;
+
+  initial rx_enable_written = 1'b0;
+
   task automatic rx_control(input bit enable);
     longint k;
     bit     ok;
     post(1, RX_CONTROL_ADDR, {31'd0, enable}, k, ok);
+    if (ok && enable && !rx_enable_written) rx_round_origin = rx_performed(k) + 1;
+    if (ok) rx_enable_written = enable;
   endtask
 
   task automatic push_command(input int c, input bit [31:0] word);
@@ -1093,6 +1105,20 @@ module prut_rcg_tb;
   // --------------------------------------------------------------------------
 
   int code_queue [$];
+
+  // The receive side performs RX_CONTROL writes and code loads sampled at
+  // ring edge k at W, the fifth rx edge after ring edge k + 1 (interface
+  // 3.4). The port register takes a load at W, so the macro writes it at
+  // W + 1 unless a fetch of the same memory makes it wait.
+  localparam int LOAD_LAG = 5;
+
+  function automatic longint rx_performed(longint k);
+    return rx_edge_after(ring_time(k + 1)) + 4;
+  endfunction
+
+  function automatic longint load_edge(longint k);
+    return rx_edge_after(ring_time(k + 1)) + LOAD_LAG;
+  endfunction
 
   function automatic void queue_code_span(int c, int chip, int chips);
     int first;
@@ -1275,7 +1301,8 @@ module prut_rcg_tb;
   endtask
 
   task automatic assert_rx_reset();
-    rx_rst_n_drive = 1'b0;
+    rx_rst_n_drive    = 1'b0;
+    rx_enable_written = 1'b0;
     grid_on        = 1'b0;
     rx_model.reset();
     rx_write_channel.delete();
@@ -2564,70 +2591,37 @@ module prut_rcg_tb;
   // Reset of the receive domain alone
   // --------------------------------------------------------------------------
 
-  // Port 0 inputs of the four code macros may change only in the time step
-  // of one of the macro's own rising edges. A change seen with the clock
-  // high before its rise is recorded is in that time step too, whichever
-  // process the simulator runs first.
-  bit          code_port_watch_on;
-  int          code_port_moves;
-  realtime     code_port_printed [4];
-  realtime     code_port_edge [4];
-  realtime     code_port_fall [4];
   logic [31:0] code_before [4][512];
-  bit   [7:0]  rlog_gray_held;
 
-  initial begin
-    code_port_watch_on = 1'b0;
-    code_port_moves    = 0;
-    rlog_gray_held     = '0;
-    foreach (code_port_edge[m]) begin
-      code_port_edge[m]    = -1.0;
-      code_port_fall[m]    = -1.0;
-      code_port_printed[m] = -1.0e9;
-    end
-  end
+  // Port 0 of the four code macros is watched by probes in builds that bind
+  // them. The bench takes copies of the memory words through them.
+  task automatic copy_code_memories();
+    int copies;
+    copies = code_copies;
+    -> code_copy_request;
+    wait (code_copies == copies + code_port_probes);
+  endtask
 
-  // One line for each macro and reset
-  function automatic void code_port_moved(int m, logic clock);
-    if (!code_port_watch_on || $realtime == code_port_edge[m]) return;
-    if (clock === 1'b1 && code_port_fall[m] > code_port_edge[m]) return;
-    code_port_moves++;
-    if ($realtime > code_port_printed[m] + 100.0) begin
-      code_port_printed[m] = $realtime;
-      miss($sformatf("code macro %0d: a port 0 input changed at %0.3f ns, between clock edges (last edge %0.3f ns); an rx reset may only drop the load in flight (spec 3.2)",
-                     m, $realtime, code_port_edge[m]));
+  // Macro edge of the first request on port 0 of memory m after edge
+  // 'after', a write or a read of channel c's words, or -1
+  function automatic longint code_request_edge(int m, longint after, bit write, int c);
+    foreach (code_requests[n]) begin
+      longint at_edge;
+      at_edge = rx_edge_after(code_requests[n].presented);
+      if (code_requests[n].memory == m && at_edge > after && code_requests[n].write == write &&
+          (write || int'(code_requests[n].address[8:7]) == c % 4)) return at_edge;
     end
+    return -1;
   endfunction
 
-  always @(posedge dut.u_code_ram0.u_macro.clk0) code_port_edge[0] = $realtime;
-  always @(negedge dut.u_code_ram0.u_macro.clk0) code_port_fall[0] = $realtime;
-  always @(posedge dut.u_code_ram1.u_macro.clk0) code_port_edge[1] = $realtime;
-  always @(negedge dut.u_code_ram1.u_macro.clk0) code_port_fall[1] = $realtime;
-  always @(posedge dut.u_code_ram2.u_macro.clk0) code_port_edge[2] = $realtime;
-  always @(negedge dut.u_code_ram2.u_macro.clk0) code_port_fall[2] = $realtime;
-  always @(posedge dut.u_code_ram3.u_macro.clk0) code_port_edge[3] = $realtime;
-  always @(negedge dut.u_code_ram3.u_macro.clk0) code_port_fall[3] = $realtime;
-
-  always @(dut.u_code_ram0.u_macro.csb0, dut.u_code_ram0.u_macro.web0, dut.u_code_ram0.u_macro.wmask0,
-           dut.u_code_ram0.u_macro.addr0, dut.u_code_ram0.u_macro.din0)
-    code_port_moved(0, dut.u_code_ram0.u_macro.clk0);
-  always @(dut.u_code_ram1.u_macro.csb0, dut.u_code_ram1.u_macro.web0, dut.u_code_ram1.u_macro.wmask0,
-           dut.u_code_ram1.u_macro.addr0, dut.u_code_ram1.u_macro.din0)
-    code_port_moved(1, dut.u_code_ram1.u_macro.clk0);
-  always @(dut.u_code_ram2.u_macro.csb0, dut.u_code_ram2.u_macro.web0, dut.u_code_ram2.u_macro.wmask0,
-           dut.u_code_ram2.u_macro.addr0, dut.u_code_ram2.u_macro.din0)
-    code_port_moved(2, dut.u_code_ram2.u_macro.clk0);
-  always @(dut.u_code_ram3.u_macro.csb0, dut.u_code_ram3.u_macro.web0, dut.u_code_ram3.u_macro.wmask0,
-           dut.u_code_ram3.u_macro.addr0, dut.u_code_ram3.u_macro.din0)
-    code_port_moved(3, dut.u_code_ram3.u_macro.clk0);
-
-  function automatic logic [31:0] code_word(int m, int a);
-    case (m)
-      0:       return dut.u_code_ram0.u_macro.mem[a];
-      1:       return dut.u_code_ram1.u_macro.mem[a];
-      2:       return dut.u_code_ram2.u_macro.mem[a];
-      default: return dut.u_code_ram3.u_macro.mem[a];
-    endcase
+  function automatic void report_code_port_watch(int edges_before);
+    if (code_port_probes == 0) begin
+      note("code macro port 0: no probe in this build, so inputs that change between clock edges were not watched");
+    end else if (code_port_probes != 4) begin
+      miss($sformatf("bench: %0d code macro probes in this build, not 4", code_port_probes));
+    end else if (code_port_edges == edges_before) begin
+      miss("code macro port 0: the probes saw no clock edge while they watched the inputs");
+    end
   endfunction
 
   function automatic int count_of_gray(bit [7:0] gray);
@@ -2637,21 +2631,25 @@ module prut_rcg_tb;
   endfunction
 
   // RLOG_COUNT read in every ring cycle while an rx reset clears the Gray
-  // count. The reset tree's spread is modelled by clearing some bits before
-  // a ring edge and the rest after it, chosen so that the word at that edge
-  // converts to a count above the one held.
+  // count. Where the spread probe is bound, the reset tree's spread is
+  // modelled by clearing some bits before a ring edge and the rest after it,
+  // chosen so that the word at that edge converts to a count above the one
+  // held.
   task automatic rlog_count_across_reset();
-    bit [7:0] gray;
-    bit [7:0] first_bits;
-    int       count;
-    int       ids [$];
-    int       zeros;
-    flit_t    out;
-    longint   k;
-    realtime  edge_time;
+    bit [31:0] word;
+    bit [7:0]  gray;
+    bit [7:0]  first_bits;
+    int        count;
+    int        applied;
+    int        ids [$];
+    int        zeros;
+    flit_t     out;
+    longint    k;
+    realtime   edge_time;
 
-    gray       = dut.rlog_count_gray;
-    count      = count_of_gray(gray);
+    read_register(RLOG_COUNT_ADDR, word);
+    count      = int'(word[7:0]);
+    gray       = word[7:0] ^ (word[7:0] >> 1);
     first_bits = '0;
     for (int s = 1; s < 256 && first_bits == 0; s++) begin
       if ((8'(s) & ~gray) == 0 && count_of_gray(gray & ~8'(s)) > count) first_bits = 8'(s);
@@ -2672,18 +2670,13 @@ module prut_rcg_tb;
 
     // Reset and the spread of its tree
     wait_ns(edge_time - 2.0 - $realtime);
-    rlog_gray_held = gray;
-    force dut.rlog_count_gray = rlog_gray_held;
+    applied      = spreads_applied;
+    spread_word  = gray;
+    spread_first = first_bits;
+    -> spread_request;
     wait_ns(0.5);
     assert_rx_reset();
-    wait_ns(1.0);
-    rlog_gray_held = gray & ~first_bits;
-    force dut.rlog_count_gray = rlog_gray_held;
-    wait_ns(1.0);
-    rlog_gray_held = '0;
-    force dut.rlog_count_gray = rlog_gray_held;
-    wait_ns(0.5);
-    release dut.rlog_count_gray;
+    wait_ns(2.5);
 
     zeros = 0;
     foreach (ids[n]) begin
@@ -2695,8 +2688,15 @@ module prut_rcg_tb;
       if (out.data[7:0] == 0) zeros++;
     end
     if (zeros == 0) miss("RLOG_COUNT never read 0 in the first 20 ring cycles of the rx reset (spec 3.2)");
-    note($sformatf("RLOG_COUNT %0d, Gray %b, bits %b cleared before ring edge at %0.1f ns", count, gray, first_bits,
-                   edge_time));
+    if (spread_probes == 0) begin
+      note($sformatf("RLOG_COUNT %0d across the rx reset: no probe in this build, so the reset tree's spread over the Gray count was not modelled",
+                     count));
+    end else if (spreads_applied == applied) begin
+      miss("RLOG_COUNT across the rx reset: the spread probe never applied the partly cleared Gray count");
+    end else begin
+      note($sformatf("RLOG_COUNT %0d, Gray %b, bits %b cleared before ring edge at %0.1f ns", count, gray, first_bits,
+                     edge_time));
+    end
     wait_ns(500.0);
     release_rx_reset();
     wait_ns(1000.0);
@@ -2705,7 +2705,8 @@ module prut_rcg_tb;
 
   // A code load presented to code macro 3 at edge E while the rx reset falls
   // at E + offset. The load is written whole or not at all, no other word
-  // changes, and RX_WRITE_LOST records it.
+  // changes, and RX_WRITE_LOST records it. E follows from the flit's ring
+  // edge, or is seen at the macro where the probes are bound.
   task automatic load_across_reset(input realtime offset, input bit [31:0] data);
     localparam int CHANNEL = 14;
     localparam int WORD    = 77;
@@ -2719,20 +2720,29 @@ module prut_rcg_tb;
     string       outcome;
 
     address = (CHANNEL % 4) * CODE_WORDS + WORD;
-    for (int m = 0; m < 4; m++) begin
-      for (int a = 0; a < 512; a++) code_before[m][a] = code_word(m, a);
+    if (code_port_probes > 0) begin
+      copy_code_memories();
+      code_before = code_copy;
+      code_requests.delete();
+      code_request_log_on = 1'b1;
     end
 
     ring_issue(1'b1, CODE_BASE + 16'(CHANNEL * CODE_WORDS + WORD), data, id);
-    taken = -1;
-    for (int n = 0; n < 400 && taken < 0; n++) begin
-      @(negedge rx_clk);
-      if (dut.u_code_ram3.u_macro.csb0 === 1'b0 && dut.u_code_ram3.u_macro.web0 === 1'b0) taken = rx_edge + 1;
-    end
-    if (taken < 0) begin
-      miss("bench: the code load never reached code macro 3");
-      ring_collect(id, out, k);
-      return;
+    while (!ring_issue_edge.exists(id)) @(ring_served);
+    taken = load_edge(ring_issue_edge[id]);
+    if (code_port_probes > 0) begin
+      taken = -1;
+      for (int n = 0; n < 400 && taken < 0; n++) begin
+        @(negedge rx_clk);
+        #(0.1);
+        taken = code_request_edge(3, -1, 1'b1, 0);
+      end
+      code_request_log_on = 1'b0;
+      if (taken < 0) begin
+        miss("bench: the code load never reached code macro 3");
+        ring_collect(id, out, k);
+        return;
+      end
     end
     wait_ns(rx_time(taken) + offset - $realtime);
     assert_rx_reset();
@@ -2751,7 +2761,13 @@ module prut_rcg_tb;
     wait_ns(1000.0);
 
     // Memory contents once the clock runs again
-    now     = code_word(3, address);
+    if (code_port_probes == 0) begin
+      note($sformatf("code load at rx edge %0d, rx reset %0.1f ns from it: no probe in this build, so the memory words were not checked",
+                     taken, offset));
+      return;
+    end
+    copy_code_memories();
+    now     = code_copy[3][address];
     outcome = (now === data) ? "written" : "not written";
     if (now !== data && now !== code_before[3][address]) begin
       miss($sformatf("code macro 3 word %0d is %h after its load met the rx reset %0.1f ns from the edge (was %h, load %h); the load must be written whole or not at all (spec 3.2)",
@@ -2761,9 +2777,9 @@ module prut_rcg_tb;
     for (int m = 0; m < 4; m++) begin
       for (int a = 0; a < 512; a++) begin
         if (m == 3 && a == address) continue;
-        if (code_word(m, a) !== code_before[m][a]) begin
+        if (code_copy[m][a] !== code_before[m][a]) begin
           miss($sformatf("code macro %0d word %0d changed from %h to %h when a load to macro 3 word %0d met the rx reset (spec 3.2)",
-                         m, a, code_before[m][a], code_word(m, a), address));
+                         m, a, code_before[m][a], code_copy[m][a], address));
         end
       end
     end
@@ -2773,7 +2789,9 @@ module prut_rcg_tb;
   task automatic test_rx_reset();
     longint k0;
     longint period_frames = 400;
+    int     edges_before;
 
+    edges_before       = code_port_edges;
     code_port_watch_on = 1'b1;
 
     for (int c = 0; c < 4; c++) queue_code_span(c, tx_chip_of(c), 200);
@@ -2831,6 +2849,7 @@ module prut_rcg_tb;
     load_across_reset(-0.4, 32'h5A3C_0F01);
     load_across_reset(0.3, 32'hA5C3_F002);
     code_port_watch_on = 1'b0;
+    report_code_port_watch(edges_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3866,23 +3885,11 @@ module prut_rcg_tb;
   // Epochs while the transmit ring turns
   // --------------------------------------------------------------------------
 
-  // A turn of the ring does not show at the pins, so the datapath clock of
-  // the transmit side is probed. Only the latest recorder adds its pulses.
-  longint turn_pulses [$];
-  int     turn_recorder;
-
-  initial turn_recorder = 0;
-
-  task automatic record_turn(input longint last_edge);
-    int own;
-    turn_recorder++;
-    own = turn_recorder;
-    turn_pulses.delete();
-    while (tx_edge < last_edge && own == turn_recorder) begin
-      @(posedge dut.u_tx.gated_clk);
-      if (own == turn_recorder && tx_edge < last_edge) turn_pulses.push_back(tx_edge);
-    end
-  endtask
+  // A turn of the ring does not show at the pins. Where the turn probe is
+  // bound, it records the pulses of the transmit datapath clock.
+  function automatic longint tx_edge_at(realtime t);
+    return longint'($floor((t - TX_START) / tx_period + 0.5)) + 1;
+  endfunction
 
   // First output edge in [from, to) with the given valid bit, or -1
   function automatic longint output_edge(longint from, longint to, bit valid);
@@ -4039,9 +4046,8 @@ module prut_rcg_tb;
     w     = control_edge(planned);
     epoch = w + offset;
     schedule_epoch(epoch);
-    fork
-      record_turn(epoch + 2 + 4 * CHANNELS);
-    join_none
+    turn_pulse_times.delete();
+    turn_watch_on = 1'b1;
     ring_collect(id, out, k);
     if (k != planned) miss($sformatf("bench: %s: flit sampled at ring edge %0d, planned for %0d", what, k, planned));
     if (!out.valid || !out.done || out.error) begin
@@ -4051,18 +4057,26 @@ module prut_rcg_tb;
       post_last[0] = k;
     end
 
-    // Turn pulses before frame 0
+    // Turn pulses before frame 0. The turn ends at W + CHANNELS (5.1).
     wait_tx_edge(epoch + 2 + 3 * CHANNELS);
+    turn_watch_on = 1'b0;
     start = output_edge(w - 8, tx_edge - 1, 1'b1);
     start = (start < 0) ? tx_edge : start - 9 - int'(tx_observed[start % 256].tag);
-    foreach (turn_pulses[n]) if (turn_pulses[n] <= start) pulses.push_back(turn_pulses[n]);
-    turn_end = -1;
-    if (pulses.size() > 0) begin
-      turn_end = pulses[pulses.size() - 1];
-      if (pulses.size() != CHANNELS || turn_end - pulses[0] != CHANNELS - 1) begin
-        miss($sformatf("%s: the ring turned in %0d pulses from edge %0d to %0d before frame 0, not %0d in a row (4.3)",
-                       what, pulses.size(), pulses[0], turn_end, CHANNELS));
-      end
+    turn_end = w + CHANNELS;
+    foreach (turn_pulse_times[n]) begin
+      if (tx_edge_at(turn_pulse_times[n]) <= start) pulses.push_back(tx_edge_at(turn_pulse_times[n]));
+    end
+    if (turn_probes == 0) begin
+      note($sformatf("%s: no probe in this build, so the pulses of the ring's turn were not counted", what));
+    end else if (pulses.size() == 0) begin
+      miss($sformatf("%s: the probe saw no pulse of the datapath clock before frame 0; the write must turn the ring (4.3)",
+                     what));
+    end else if (pulses.size() != CHANNELS || pulses[pulses.size() - 1] - pulses[0] != CHANNELS - 1) begin
+      miss($sformatf("%s: the ring turned in %0d pulses from edge %0d to %0d before frame 0, not %0d in a row (4.3)",
+                     what, pulses.size(), pulses[0], pulses[pulses.size() - 1], CHANNELS));
+    end else if (pulses[pulses.size() - 1] != turn_end) begin
+      miss($sformatf("%s: the ring's turn ended at edge %0d, not at W + CHANNELS = %0d (5.1)", what,
+                     pulses[pulses.size() - 1], turn_end));
     end
     judge_start(what, epoch, turn_end, w - 8, start);
     if (start < 0) restart_dropped(origin);
@@ -4653,43 +4667,28 @@ module prut_rcg_tb;
   // Return buffers used by several channels of one code memory
   // --------------------------------------------------------------------------
 
-  // Requests on port 0 of code macro 3, by the edge that takes them
-  bit        port3_log_on;
-  longint    port3_edge [$];
-  bit        port3_write [$];
-  bit [8:0]  port3_address [$];
+  // Rounds start every GRID rx edges from rx_round_origin. In its round,
+  // channel c's fetch reaches port 0 at the round's first edge + c +
+  // FETCH_LAG, because the fetch stage lies seven positions behind the head
+  // and the port register adds one edge.
+  localparam int FETCH_LAG = 8;
 
-  always @(negedge rx_clk) begin
-    if (port3_log_on && dut.u_code_ram3.u_macro.csb0 === 1'b0) begin
-      port3_edge.push_back(rx_edge + 1);
-      port3_write.push_back(dut.u_code_ram3.u_macro.web0 === 1'b0);
-      port3_address.push_back(dut.u_code_ram3.u_macro.addr0);
-    end
-  end
+  longint load_lag_seen;
+
+  initial load_lag_seen = -1;
 
   // Every slot of a running channel with a held sample is valid
-  bit slot_watch_on;
-  int slot_watch_channel;
-  bit slot_watch_running;
-
-  initial begin
-    port3_log_on       = 1'b0;
-    slot_watch_on      = 1'b0;
-    slot_watch_channel = 0;
-    slot_watch_running = 1'b0;
-  end
-
-  always @(negedge rx_clk) begin
-    if (slot_watch_on && dut.u_rx.advance === 1'b1 && dut.u_rx.sample_valid === 1'b1 &&
-        int'(dut.u_rx.slot) == slot_watch_channel) begin
-      if (dut.u_rx.u_ring.slot_valid === 1'b1) begin
-        slot_watch_running = 1'b1;
-      end else if (slot_watch_running) begin
-        miss($sformatf("running rx channel %0d: its slot at rx edge %0d holds a sample but is invalid; a running channel never loses a slot (spec 6.2)",
-                       slot_watch_channel, rx_edge));
-      end
+  always @(slot_lost) begin
+    while (slot_losses.size() > 0) begin
+      miss($sformatf("running rx channel %0d: its slot at rx edge %0d holds a sample but is invalid; a running channel never loses a slot (spec 6.2)",
+                     slot_watch_channel, rx_edge_at(slot_losses.pop_front())));
     end
   end
+
+  // Latest rx edge at or before t
+  function automatic longint rx_edge_at(realtime t);
+    return longint'($floor((t - RX_START) / RX_PERIOD)) + 1;
+  endfunction
 
   function automatic longint rx_edge_after(realtime t);
     return longint'($floor((t - RX_START) / RX_PERIOD)) + 2;
@@ -4737,21 +4736,19 @@ module prut_rcg_tb;
     if (grid_edge < 0) miss($sformatf("bench: rx channel %0d enters no new code word", c));
   endtask
 
-  // First request on port 0 of macro 3 after an edge, a write or a read of
-  // the channel's words
-  function automatic longint port3_first(longint after, bit write, int c);
-    foreach (port3_edge[n]) begin
-      if (port3_edge[n] > after && port3_write[n] == write &&
-          (write || int'(port3_address[n][8:7]) == c % 4)) return port3_edge[n];
-    end
-    return -1;
+  // Port 0 edge of channel c's fetch in the round of the sample at grid
+  // edge g
+  function automatic longint fetch_edge(longint g, int c);
+    longint round_start;
+    round_start = g + 1 + (((rx_round_origin - g - 1) % GRID) + GRID) % GRID;
+    return round_start + c + FETCH_LAG;
   endfunction
 
   // Code load to channel 'loaded' that reaches code macro 3 in the cycle in
   // which running channel c enters its next code word and fetches the word
-  // after it. A load takes a fixed lag in rx edges after ring edge k + 1, so
-  // quiet grid slots move the crossing by whole rounds (8.3 ns against the
-  // ring each) until a ring edge fits.
+  // after it, for a macro that takes loads 'lag' rx edges after ring edge
+  // k + 1. Quiet grid slots move the crossing by whole rounds (8.3 ns
+  // against the ring each) until a ring edge fits.
   task automatic aim_load(input int c, input int loaded, input int word, input longint lag, input longint offset);
     int     samples;
     longint planned;
@@ -4791,22 +4788,33 @@ module prut_rcg_tb;
       miss($sformatf("bench: code load sampled at ring edge %0d, planned %0d: %h", k, k_aim, out));
     end
     while (rx_edge < aim + 4 * GRID) @(negedge rx_clk);
-    taken = port3_first(aim - 2 * GRID, 1'b1, c);
+    if (code_port_probes == 0) begin
+      note($sformatf("channel %0d fetch due at rx edge %0d (%0d quiet slots); load to channel %0d aimed %0d rx edges after ring edge %0d",
+                     c, aim, quiet, loaded, lag, k + 1));
+      return;
+    end
+    taken = code_request_edge(3, aim - 2 * GRID, 1'b1, c);
     note($sformatf("channel %0d fetch due at rx edge %0d (%0d quiet slots); load to channel %0d taken at rx edge %0d",
                    c, aim, quiet, loaded, taken));
+    if (lag == load_lag_seen && (taken < aim || taken > aim + 4)) begin
+      miss($sformatf("bench: the load to channel %0d aimed at rx edge %0d reached code macro 3 at rx edge %0d, away from channel %0d's fetch",
+                     loaded, aim, taken, c));
+    end
   endtask
 
   // A running channel of code memory 3 beside code loads to a disabled
   // channel of the same memory, each load reaching the memory in the cycle
-  // of the running channel's fetch of its following word
+  // of the running channel's fetch of its following word. The interface
+  // fixes W but not whether the macro takes a load at W or at the edge after
+  // it, so the loads alternate between the two and two of them meet a fetch
+  // in either case.
   task automatic load_meets_fetch();
     localparam int        RUNNING = 12;
     localparam int        LOADED  = 13;
-    localparam int        CHIP    = 2046 - 104;
+    localparam int        CHIP    = 2046 - 168;
     localparam bit [31:0] RATE    = 32'd4037269258;
     longint    k;
     longint    taken;
-    longint    lag;
     longint    crossing;
     longint    fetched;
     longint    offset;
@@ -4822,44 +4830,59 @@ module prut_rcg_tb;
     tx_write(RUNNING, TX_CHANNEL_CTRL, 32'd0);
     tx_write(LOADED, TX_CHANNEL_CTRL, 32'd0);
     wait_ns(SNAPSHOT_NS);
-    queue_code_span(RUNNING, CHIP, 140);
+    queue_code_span(RUNNING, CHIP, 204);
     load_codes();
 
-    // Delay from a load's flit to the macro edge that takes it
-    port3_log_on = 1'b1;
+    // A load that meets no fetch, against the edge that its flit gives
+    code_requests.delete();
+    code_request_log_on     = 1'b1;
+    load_lag_seen           = -1;
     book.loaded[LOADED][90] = 1'b1;
     ring_transfer(1'b1, CODE_BASE + 16'(LOADED * CODE_WORDS + 90), book.words[LOADED][90], out, k);
     repeat (40) @(negedge rx_clk);
-    taken = port3_first(rx_edge_after(ring_time(k)), 1'b1, 0);
-    if (out.error || taken < 0) begin
-      miss($sformatf("bench: calibration load at ring edge %0d not seen at code macro 3: %h", k, out));
-      port3_log_on = 1'b0;
-      return;
+    if (out.error) begin
+      miss($sformatf("bench: code load at ring edge %0d refused: %h", k, out));
+    end else if (code_port_probes > 0) begin
+      taken = code_request_edge(3, rx_edge_after(ring_time(k)), 1'b1, 0);
+      if (taken < 0) begin
+        miss($sformatf("bench: code load at ring edge %0d not seen at code macro 3", k));
+      end else begin
+        load_lag_seen = taken - rx_edge_after(ring_time(k + 1));
+        if (taken != load_edge(k) && taken != load_edge(k) - 1) begin
+          miss($sformatf("code load sampled at ring edge %0d reached code macro 3 at rx edge %0d, not at W = %0d or the edge after it (interface 3.4)",
+                         k, taken, rx_performed(k)));
+        end
+      end
     end
-    lag = taken - rx_edge_after(ring_time(k + 1));
 
     // Running channel, about 0.94 chips a sample
     setup_rx(RUNNING, CHIP, RATE, 32'h2000_0000, 0, rx_ctrl(1'b1, 1'b0, 0, 0));
     wait_ns(1000.0);
     slot_watch_channel = RUNNING;
-    slot_watch_running = 1'b0;
+    slots_valid        = 0;
     slot_watch_on      = 1'b1;
     dumps_before       = rx_model.dumps.size();
     quiet_grid(0);
 
     // Its fetch at the first new word, free of loads
     wait_crossing(RUNNING, crossing);
+    offset = fetch_edge(crossing, RUNNING) - crossing;
     repeat (3 * GRID) @(negedge rx_clk);
-    fetched = port3_first(crossing, 1'b0, RUNNING);
-    offset  = fetched - crossing;
-    note($sformatf("load lag %0d rx edges; channel %0d fetch %0d rx edges after its crossing sample", lag, RUNNING,
-                   offset));
-    if (fetched < 0 || offset > 4 * GRID) begin
-      miss($sformatf("bench: no fetch of rx channel %0d seen after its crossing at rx edge %0d", RUNNING, crossing));
-    end else begin
-      aim_load(RUNNING, LOADED, 91, lag, offset);
-      aim_load(RUNNING, LOADED, 92, lag, offset);
+    if (code_port_probes > 0) begin
+      fetched = code_request_edge(3, crossing, 1'b0, RUNNING);
+      if (fetched < 0) begin
+        miss($sformatf("bench: no fetch of rx channel %0d seen after its crossing at rx edge %0d", RUNNING, crossing));
+      end else if (fetched != crossing + offset) begin
+        miss($sformatf("bench: rx channel %0d fetched at rx edge %0d, %0d edges after its crossing sample; the loads are aimed %0d edges after it",
+                       RUNNING, fetched, fetched - crossing, offset));
+      end
     end
+    note($sformatf("load lag %0d rx edges; channel %0d fetch %0d rx edges after its crossing sample", LOAD_LAG,
+                   RUNNING, offset));
+    aim_load(RUNNING, LOADED, 91, LOAD_LAG, offset);
+    aim_load(RUNNING, LOADED, 92, LOAD_LAG - 1, offset);
+    aim_load(RUNNING, LOADED, 93, LOAD_LAG, offset);
+    aim_load(RUNNING, LOADED, 94, LOAD_LAG - 1, offset);
 
     // Its dump at chip 2046 shows every sample. Four samples more let a
     // channel that lost slots reach it too.
@@ -4872,8 +4895,13 @@ module prut_rcg_tb;
     while (rx_model.integrated[RUNNING] < count) @(rx_served);
     end_traffic();
     repeat (2 * GRID) @(negedge rx_clk);
-    slot_watch_on = 1'b0;
-    port3_log_on  = 1'b0;
+    slot_watch_on       = 1'b0;
+    code_request_log_on = 1'b0;
+    if (slot_probes == 0) begin
+      note($sformatf("running rx channel %0d: no probe in this build, so its slots were not watched", RUNNING));
+    end else if (slots_valid == 0) begin
+      miss($sformatf("running rx channel %0d: the slot probe saw no valid slot", RUNNING));
+    end
     wait_ns(DUMP_WRITTEN_NS);
     d       = rx_model.dumps[found];
     differs = "";

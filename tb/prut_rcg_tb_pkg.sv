@@ -94,6 +94,54 @@ package prut_rcg_tb_pkg;
   int release_waiting  = 0;
 
   // ==========================================================================
+  // Design probes
+  // ==========================================================================
+
+  // Counted by the probes that an RTL build binds into the design. A build
+  // without them leaves every count at 0.
+  int code_port_probes = 0;
+  int turn_probes      = 0;
+  int slot_probes      = 0;
+  int spread_probes    = 0;
+
+  // Miss lines that a probe writes, counted by the bench
+  string probe_misses [$];
+  event  probe_missed;
+
+  // Port 0 of the code macros
+  typedef struct {
+    int       memory;
+    realtime  presented;
+    bit       write;
+    bit [8:0] address;
+  } code_request_t;
+
+  bit            code_port_watch_on  = 1'b0;
+  int            code_port_edges     = 0;
+  bit            code_request_log_on = 1'b0;
+  code_request_t code_requests [$];
+  event          code_copy_request;
+  int            code_copies         = 0;
+  logic [31:0]   code_copy [4][512];
+
+  // Pulses of the transmit datapath clock
+  bit      turn_watch_on = 1'b0;
+  realtime turn_pulse_times [$];
+
+  // Slots of one receive channel that hold a sample
+  bit      slot_watch_on      = 1'b0;
+  int      slot_watch_channel = 0;
+  int      slots_valid        = 0;
+  realtime slot_losses [$];
+  event    slot_lost;
+
+  // Range-log Gray count held and cleared in two steps around an rx reset
+  bit [7:0] spread_word     = '0;
+  bit [7:0] spread_first    = '0;
+  event     spread_request;
+  int       spreads_applied = 0;
+
+  // ==========================================================================
   // Formatting
   // ==========================================================================
 
