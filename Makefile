@@ -380,11 +380,13 @@ low-phase-fault: $(BUILD)/spef/ss.spef
 # The whole sign-off of the layout, then the project's own checks:
 # insertion and skew, starting utilization and the floorplan, the scan shift
 # and unknown-value simulations on the routed netlist, the clock-controller
-# pulses, the measured transmit latency and the hand-off views. Every check
+# pulses, the measured transmit latency, the hand-off views and the testbench
+# runs with their probes. Every check
 # runs, and any miss fails the target.
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim clock-pins-sim latency-check views-check sram-margin
+OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim clock-pins-sim latency-check views-check sram-margin \
+              bench-4state
 
 signoff: gds views
 	signoff run signoff/prut_rcg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
@@ -415,12 +417,13 @@ versions:
 # bench with coverage and mutants, the flow through legal placement with its stage
 # checks, equivalence of its netlist, early sign-off of the placed layout,
 # the floorplan check and its failing case, the tables against their
-# generator, and the failing cases of the clock gate enable check and of the
-# power table.
+# generator, the failing cases of the clock gate enable check and of the
+# power table, and the testbench runs with the probes that reach inside the
+# design.
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
 ci: ci-signoff ci-flow equiv early check-floorplan-fault views-pins-check views-pins-check-fault tables-check \
-    xcheck-gate-fault power-parts-fault
+    xcheck-gate-fault power-parts-fault bench-4state
 
 ci-signoff:
 	signoff run signoff/prut_rcg.toml --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_THREADS) --out build/signoff/ci
