@@ -381,8 +381,7 @@ low-phase-fault: $(BUILD)/spef/ss.spef
 # insertion and skew, starting utilization and the floorplan, the scan shift
 # and unknown-value simulations on the routed netlist, the clock-controller
 # pulses, the measured transmit latency, the hand-off views and the testbench
-# runs with their probes. Every check
-# runs, and any miss fails the target.
+# runs with their probes. Every check runs, and any miss fails the target.
 # SIGNOFF_ARGS passes options such as --record or --release to the command.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-check check-floorplan check-floorplan-final occ-sim clock-pins-sim latency-check views-check sram-margin \
