@@ -206,17 +206,29 @@ proc build_trunk {name source sinks x y {banks {}}} {
     # inverter of their side, which it matches, and stand on the trunk at
     # their bank's centre. On the half inverter itself, the 36 receive gates
     # and their wire took that stage from 0.39 to 0.56 ns, and the latest
-    # receive sink to 3.585 ns on the routed layout.
+    # receive sink to 3.585 ns on the routed layout. Banks of more than
+    # bank_large registers, whose spines and leaves take longest, get a
+    # second bank inverter, so that the wire to the small banks (900 um to
+    # the receive range gates) does not slow theirs: on one inverter the
+    # stage took 0.61 ns and the dump banks ended at 3.514 ns, routed. The
+    # second inverter is a clkinv_8. An inv_16 brought the dump banks'
+    # nearest leaves to 2.84 ns and the receive skew to 0.605 ns, and an
+    # inv_4 took their latest to 3.69 ns.
     foreach bank $banks {
         set index [expr {min($count - 1, max(0, int(([dict get $bank x] - $west) / $share)))}]
         set side [expr {$index < $count / 2 ? "w" : "e"}]
+        set kind [expr {[dict get $bank sinks] > $::bank_large ? "d" : "b"}]
         set half [$::block findInst ${name}_0${side}_cell]
-        if {[$::block findNet ${name}_0${side}b] eq "NULL"} {
+        if {[$::block findNet ${name}_0${side}${kind}] eq "NULL"} {
             lassign [centre $half] half_x half_y
             set feed [[$half findITerm A] getNet]
-            lappend ::trunk_nets [add_inverter ${name}_0${side}b [expr {$half_x + 5.52}] $y $feed]
+            if {$kind eq "b"} {
+                lappend ::trunk_nets [add_inverter ${name}_0${side}b [expr {$half_x + 5.52}] $y $feed]
+            } else {
+                lappend ::trunk_nets [add_cell $::bank_large_inverter ${name}_0${side}d [expr {$half_x + 16.56}] $y $feed Y]
+            }
         }
-        set root [$::block findNet ${name}_0${side}b]
+        set root [$::block findNet ${name}_0${side}${kind}]
         set across [expr {abs([dict get $bank y] - $y) > $::band_reach ? "across" : "along"}]
         add_bank_tap $name $bank $root [dict get $bank x] $y $across
     }
@@ -252,6 +264,8 @@ set bank_leaves {}
 set bank_report {}
 set bank_square 150.0
 set bank_fanout 10
+set bank_large 100
+set bank_large_inverter sky130_fd_sc_hd__clkinv_8
 set bank_leaf sky130_fd_sc_hd__clkinv_4
 
 proc bank_of {iterm} {
