@@ -209,6 +209,7 @@ package prut_rcg_model_pkg;
     bit              enabled;
     longint          enable_edge;
     longint          epoch_edge;
+    longint          taken_edge;
     longint          frame_origin;
     longint          start_edge;
     longint          drain_start;
@@ -253,6 +254,7 @@ package prut_rcg_model_pkg;
       enabled        = 0;
       enable_edge    = 0;
       epoch_edge     = 0;
+      taken_edge     = 0;
       frame_origin   = 0;
       start_edge     = -1;
       drain_start    = -1;
@@ -293,6 +295,7 @@ package prut_rcg_model_pkg;
       other.enabled         = enabled;
       other.enable_edge     = enable_edge;
       other.epoch_edge      = epoch_edge;
+      other.taken_edge      = taken_edge;
       other.frame_origin    = frame_origin;
       other.start_edge      = start_edge;
       other.drain_start     = drain_start;
@@ -309,7 +312,8 @@ package prut_rcg_model_pkg;
     endfunction
 
     function bit same(prut_tx_model other);
-      if (state != other.state || epoch_edge != other.epoch_edge || frame_origin != other.frame_origin ||
+      if (state != other.state || epoch_edge != other.epoch_edge || taken_edge != other.taken_edge ||
+          frame_origin != other.frame_origin ||
           drain_start != other.drain_start || misaligned != other.misaligned ||
           enabled != other.enabled || enable_edge != other.enable_edge || start_edge != other.start_edge ||
           rotation_end != other.rotation_end ||
@@ -539,8 +543,14 @@ package prut_rcg_model_pkg;
         if (waiting_at(slot)) begin
           take_epoch(slot);
         end else if (state == TX_RUNNING && drain_start < 0) begin
-          if (((slot - epoch_edge) % CHANNELS) == 0) open_reference(slot + 2);
-          else if (misaligned < 255) misaligned++;
+          // A later epoch is taken on the grid and at least 8 frames after
+          // the last one taken; any other is counted
+          if (((slot - epoch_edge) % CHANNELS) == 0 && slot - taken_edge >= 8 * CHANNELS) begin
+            open_reference(slot + 2);
+            taken_edge = slot;
+          end else if (misaligned < 255) begin
+            misaligned++;
+          end
         end
       end
 
@@ -633,6 +643,7 @@ package prut_rcg_model_pkg;
       end
       start_edge = slot + 2 + ((ready - slot - 2 + CHANNELS - 1) / CHANNELS) * CHANNELS;
       epoch_edge = slot;
+      taken_edge = slot;
       open_reference(start_edge);
     endfunction
 

@@ -3548,17 +3548,22 @@ module prut_rcg_tb;
     wait_ns(10000.0);
     check_snapshots(1'b1);
 
-    // Code writes just after an enable that the ring posted itself
-    for (int gap = 0; gap <= 4; gap++) code_after_enable(gap, tx_chip_of(0));
+    // Code writes just after an enable that the ring posted itself, on
+    // channel 0 with 0 to 4 idle flits between, and on every other channel
+    // with none, since each channel has its own record of posted enables
+    for (int gap = 0; gap <= 4; gap++) code_after_enable(gap, 0, tx_chip_of(0));
+    for (int c = 1; c < CHANNELS; c++) queue_code_span(c, tx_chip_of(c), 64);
+    load_codes();
+    for (int c = 1; c < CHANNELS; c++) code_after_enable(0, c, tx_chip_of(c));
     wait_ns(SNAPSHOT_NS);
     check_snapshots(1'b1);
   endtask
 
-  // A code write for channel 0 that the ring samples 'gap' idle flits after
+  // A code write for channel c that the ring samples 'gap' idle flits after
   // a TX_CHANNEL_CTRL write that enables the channel. The snapshots still
   // show the channel disabled, but the ring posted the enable itself, so it
   // must refuse the load.
-  task automatic code_after_enable(input int gap, input int chip);
+  task automatic code_after_enable(input int gap, input int c, input int chip);
     int     ids [$];
     int     id;
     int     id_enable;
@@ -3567,26 +3572,26 @@ module prut_rcg_tb;
     flit_t  out;
     longint k;
 
-    // Channel 0 disabled on both sides, as the snapshots see it, and its
+    // Channel c disabled on both sides, as the snapshots see it, and its
     // code words cleared, so that the enable fetches word chip / 32
-    tx_write(0, TX_CHANNEL_CTRL, 32'h0);
-    tx_write(0, TX_CODE_PHASE, 32'(chip));
+    tx_write(c, TX_CHANNEL_CTRL, 32'h0);
+    tx_write(c, TX_CODE_PHASE, 32'(chip));
     wait_ns(SNAPSHOT_NS);
     while (ring_edge < post_last[0] + 20 || ring_edge < post_last[1] + 20) @(ring_served);
 
     word = chip / 32;
-    ring_issue(1'b1, TX_CHANNEL_BASE + 16'(TX_CHANNEL_CTRL), 32'h1, id_enable);
+    ring_issue(1'b1, TX_CHANNEL_BASE + 16'(8 * c + TX_CHANNEL_CTRL), 32'h1, id_enable);
     repeat (gap) begin
       ring_issue_flit('0, id);
       ids.push_back(id);
     end
-    ring_issue(1'b1, CODE_BASE + 16'(word), book.words[0][word], id_code);
+    ring_issue(1'b1, CODE_BASE + 16'(c * CODE_WORDS + word), book.words[c][word], id_code);
 
     ring_collect(id_enable, out, k);
     if (!out.valid || !out.done || out.error) begin
-      miss($sformatf("TX_CHANNEL_CTRL enable of channel 0 at ring edge %0d leaves as %h", k, out));
+      miss($sformatf("TX_CHANNEL_CTRL enable of channel %0d at ring edge %0d leaves as %h", c, k, out));
     end else begin
-      model_tx_write(1'b0, 0, TX_CHANNEL_CTRL, 32'h1, k);
+      model_tx_write(1'b0, c, TX_CHANNEL_CTRL, 32'h1, k);
       post_last[0] = k;
     end
     foreach (ids[n]) ring_collect(ids[n], out, k);
@@ -3594,8 +3599,8 @@ module prut_rcg_tb;
     if (!out.valid || !out.done) begin
       miss($sformatf("code write at ring edge %0d lost: %h", k, out));
     end else if (!out.error) begin
-      miss($sformatf("code write to word %0d of channel 0 accepted at ring edge %0d, %0d idle flits after the ring %s",
-                     word, k, gap, "posted its enable; a code write for a channel being enabled must be refused (8)"));
+      miss($sformatf("code write to word %0d of channel %0d accepted at ring edge %0d, %0d idle flits after the ring %s",
+                     word, c, k, gap, "posted its enable; a code write for a channel being enabled must be refused (8)"));
       post_last[1] = k;
     end
   endtask
@@ -3862,7 +3867,9 @@ module prut_rcg_tb;
     schedule_epoch(k0 + 70 * CHANNELS, 2);
     schedule_epoch(k0 + 80 * CHANNELS + 3, 3);
     schedule_epoch(k0 + 90 * CHANNELS);
-    wait_tx_edge(k0 + 100 * CHANNELS);
+    schedule_epoch(k0 + 97 * CHANNELS);
+    schedule_epoch(k0 + 105 * CHANNELS);
+    wait_tx_edge(k0 + 115 * CHANNELS);
     wait_ns(SNAPSHOT_NS);
     check_snapshots(1'b1);
     wait_ns(5000.0);
