@@ -428,7 +428,8 @@ k0 + m * CHANNELS. One that does not is counted in TX_EPOCH_MISALIGNED and
 moves nothing. The station epoch period must therefore be a whole number of
 frames. With a 1 ms epoch (81,840 cycles) CHANNELS can be 12, 15 or 16, and
 with a 1 s epoch any value that divides 81,840,000. Epochs must lie at least
-8 frames apart.
+8 frames apart, and one on the grid that comes less than 8 frames after the
+last one taken is counted in TX_EPOCH_MISALIGNED and moves nothing.
 
 A frame count F (24 bits) advances at every frame boundary, counted by a slot
 counter on the ungated clock that runs from reset, and is never cleared by
@@ -1082,7 +1083,12 @@ Register banks with a clock gate of their own (section 3.5) hang from the
 ungated trunk of their domain. Each side of the trunk that serves banks has a
 bank inverter beside its half inverter, fed by the same feed inverter, and
 each bank gate hangs from the bank inverter of the side whose taps hold its
-registers. The gate stands on the trunk at the centre of its bank and drives
+registers. Banks of more than 100 registers (the receive dump banks and the
+loop filter's operands) hang from a second bank inverter of that side, a
+clkinv_8, so that the wire to the small banks does not slow them. On one
+inv_16 for both, the stage took 0.61 ns and the dump banks ended at
+3.514 ns. A second inv_16 made their nearest leaves the earliest receive
+sinks and the skew 0.605 ns. The gate stands on the trunk at the centre of its bank and drives
 a spine inverter beside it, and the spine drives a clkinv_4 leaf inverter for
 at most 10 of the bank's registers in each 150 um square that holds them. A
 bank path therefore passes the feed inverter, the bank inverter, the gate,
@@ -1172,26 +1178,26 @@ The bank gates add the row "bank gate in place of pads" to the budget: on
 an ungated tap the pads make up the datapath gate's 0.41 to 0.47 ns, and a
 bank path carries its gate there instead. It is allotted the datapath gate's
 0.46 ns, and the stages of the latest bank sink of each domain, measured on
-the release 3.0 layout (run 67) at ss, are listed below in ns. Capture mode
+the release 3.0 layout (run RUNFINAL) at ss, are listed below in ns. The bank
+inverter column is the arrival at its output, and the gate column holds the
+pad cells ahead of the gate where the padding added them. Capture mode
 equals func mode.
 
 ============= =========== ============== ========= ===== ====== ======
 Domain, mode  Bank        Bank inverter  Gate      Spine Leaf   Sink
 ============= =========== ============== ========= ===== ====== ======
-tx, func      command     1.843          0.906     0.165 0.169  3.082
-              read port 1
-tx, shift     same        1.861          0.906     0.165 0.169  3.101
-rx, func      dump,       1.820          0.643     0.449 0.522  3.433
-              channel 8
-rx, shift     same        1.773          0.643     0.449 0.522  3.386
+tx, func      reference   1.847          0.904     0.129 0.126  3.006
+              phase, ch 4 (inv_16)       (pad 0.47)
+tx, shift     same        1.870          0.904     0.129 0.126  3.029
+rx, func      dump,       1.768          0.531     0.438 0.528  3.273
+              channel 6   (clkinv_8)
+rx, shift     same        1.747          0.531     0.438 0.528  3.252
 ============= =========== ============== ========= ===== ====== ======
 
-The gate runs over its allotment on both sides, by 0.18 ns on the receive
-dump banks and 0.45 ns on the transmit command port, at the end of 1.8 mm of
-the bank inverter's wire, but each bank sink stays below
-its domain's latest sink. The spine of a dump bank drives 3 mm of wire and
-about 20 leaves, and its edge at the leaves is too slow for sign-off's slew
-limits (signoff/pending).
+The receive dump gate runs over its allotment by 0.07 ns, and each bank
+sink stays below its domain's latest sink. The spine of a dump bank drives
+2.7 mm of wire and about 25 leaves, and its edge at the leaves is too slow
+for sign-off's slew limits (signoff/pending).
 
 The OCC's own registers (the capture synchronizer, the pulse counter and the
 pulse gate's enable) are clocked from the functional clock pin ahead of the
