@@ -265,8 +265,9 @@ An RX_CODE_PHASE write whose 32-bit data is 4092 or more is refused.
 
 The receive side performs RX_CONTROL writes and code loads at edge W, the
 fifth rising edge of rx_clk after the ring_clk edge k + 1, where k is the edge
-that samples the write's flit at ring_in. A channel register write applies
-from the channel's first slot after that edge.
+that samples the write's flit at ring_in. A code load that meets a fetch of
+its memory there waits up to four cycles (section 4). A channel register
+write applies from the channel's first slot after that edge.
 
 3.5 Command buffer
 ------------------

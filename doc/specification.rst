@@ -46,7 +46,7 @@ The parameters are listed below.
 Parameter      Value   Meaning
 ============== ======= =====================================================
 CHANNELS       16      channels served (12 to 16; 12, 15 or 16 with a 1 ms epoch)
-SCAN_CHAINS    40      scan chains (tx 15, rx 22, ring 3)
+SCAN_CHAINS    40      scan chains (tx 14, rx 23, ring 3 in release 3.0)
 CODE_CHIPS     4092    chips in one ranging code period (4 ms)
 BIT_CHIPS_MAX  1024    longest command bit, in chips
 ============== ======= =====================================================
@@ -567,7 +567,7 @@ the next word, which becomes current, at bit 0, when the current word ends
 
 TX_CONTROL.enable starts and stops the side. When it is set by a write that
 the side performs at edge W, the side waits for an epoch (5.1) and then runs.
-It takes epochs sampled from W + 1 on. When it is cleared at W, the frame in
+It takes epochs sampled from W on. When it is cleared at W, the frame in
 which W falls, including one that starts at W, completes, and the next frame
 drains: it rotates with every slot invalid, and the datapath clock gate then
 closes with channel 0 at the head.
@@ -1178,7 +1178,7 @@ The bank gates add the row "bank gate in place of pads" to the budget: on
 an ungated tap the pads make up the datapath gate's 0.41 to 0.47 ns, and a
 bank path carries its gate there instead. It is allotted the datapath gate's
 0.46 ns, and the stages of the latest bank sink of each domain, measured on
-the release 3.0 layout (run RUNFINAL) at ss, are listed below in ns. The bank
+the release 3.0 layout (run 78) at ss, are listed below in ns. The bank
 inverter column is the arrival at its output, and the gate column holds the
 pad cells ahead of the gate where the padding added them. Capture mode
 equals func mode.
@@ -1218,9 +1218,10 @@ scan_out is driven through an AND with scan_en, so it is 0 in func and
 capture. The first synthesis gave 17,617 scannable flip-flops (tx 6,488,
 rx 10,179, ring 950), so 36 chains were the least that meets the 500 limit,
 and 40 were chosen: tx 15, rx 22 and ring 3, the longest 463. The 185 spare
-flip-flops of release 2.0 join their domains' chains (section 14.2), which
-then hold up to 467. Outside test mode the test controller holds scan_in
-low.
+flip-flops of release 2.0 join their domains' chains (section 14.2). The
+chains are shared out among the domains by their flip-flop counts at
+stitching, and in release 3.0 (run 78) they are tx 14, rx 23 and ring 3,
+the longest 473. Outside test mode the test controller holds scan_in low.
 
 13 Verification
 ===============
@@ -1377,8 +1378,8 @@ on the latest sinks in a trial layout (shift tx 3.491 ns). Ring groups are
 on the ring tree. The spare flops are left free to the tree builder and to repair,
 which may resize them, and they are stitched into their domain's chains like
 every other flop, so a flop taken into use stays in full scan. The clock
-check counts them as sinks in every mode. The 40 chains hold tx 6,556,
-rx 10,262 and ring 976 flip-flops, the longest 467.
+check counts them as sinks in every mode. The 40 chains hold tx 6,611,
+rx 10,418 and ring 1,184 flip-flops in release 3.0, the longest 473.
 
 
 14.3 Metal-only changes
