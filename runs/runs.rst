@@ -89,6 +89,16 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 67  release_3_0.rst     GDS, sign-off  +0.996 0.000 +0.097 0        0   757,270
 68  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
 69  release_3_0.rst     clock tree     n/a    n/a   n/a    n/a      n/a n/a
+70  repairs_3_0.rst     GDS            +1.443 0.000 +0.063 0        n/a 772,600
+71  repairs_3_0.rst     GDS            n/a    n/a   n/a    0        n/a n/a
+72  repairs_3_0.rst     GDS            n/a    n/a   n/a    0        n/a n/a
+73  repairs_3_0.rst     GDS            n/a    n/a   n/a    0        n/a n/a
+74  repairs_3_0.rst     global route   n/a    n/a   n/a    2 gcells n/a n/a
+75  repairs_3_0.rst     GDS            n/a    n/a   n/a    0        n/a n/a
+76  repairs_3_0.rst     global route   n/a    n/a   n/a    1 gcell  n/a n/a
+77  repairs_3_0.rst     GDS, views     n/a    n/a   n/a    0        n/a n/a
+78  repairs_3_0.rst     GDS, sign-off  +1.304 0.000 +0.091 0        0   768,526
+79  repairs_3_0.rst     sign-off       n/a    n/a   n/a    n/a      n/a n/a
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -224,3 +234,12 @@ development build, with the repair and global route steps' figures. Runs 66
 and 67 are clean-checkout ``make signoff SIGNOFF_ARGS=--record`` runs, with
 the command's figures: run 66 (commit 67f2435) failed clocks, electrical and
 rebuilt, and run 67 (commit fb59c1a) failed the same three.
+
+Runs 70 to 79 are the repairs of release 3.0 (repairs_3_0.rst). Runs 70 to
+77 were built in development builds from synthesis to GDS, with the clock
+check on the routed layout; run 70's slack, hold and area are the command's
+(``--only`` on that build), and runs 74 and 76 stopped at global route.
+Run 78 is one clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
+commit 78785e8, with the command's figures. Run 79 is ``signoff run --only
+bench,coverage,mutants --record`` in the same checkout at a later commit
+whose testbench catches more mutants; the layout is run 78's.
