@@ -107,8 +107,8 @@ clock check's on the routed layout at ss.
 Run Bank stage                                  rx insertion  rx skew What it decided
 === =========================================== ============= ======= ==============================
 70  one inv_16 bank inverter a side             3.513         0.600   the dump banks are latest
-71  the same, spine nets on the trunk's layers  3.514         0.605   the spine's wire is not the
-    and rule                                                          cause; ss leaf slew 1.105 ns
+71  the same, spine nets on the trunk's layers  3.514         0.605   the wider rule does not help;
+    and rule                                                          ss leaf slew 1.105 ns
 72  a second inv_16 for banks of over 100       3.443         0.605   the dump banks' near leaves
     registers (with run 71's spine rule)                              (2.84 ns) became the earliest
 73  the same, without the spine rule            3.443         0.605   the rule is not kept
