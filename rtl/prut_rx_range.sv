@@ -195,8 +195,10 @@ module prut_rx_range
 
   // ----------------------------------------------------------------- Range ---
   // R = CHANNELS x (F_arr - F_ref) - c - 5 x (Phi_rx - Phi_tx), and 0 when
-  // the range is not valid
-  assign product_frames = 32'(CHANNELS) * 32'(delta_frames_q);
+  // the range is not valid. The frame difference is signed, because a sample
+  // accepted in the frame before the epoch frame can dump after that epoch's
+  // reference is taken, which gives F_arr - F_ref = -1.
+  assign product_frames = 32'(CHANNELS) * 32'(signed'(delta_frames_q));
   assign product_phase  = 32'd5 * 32'(signed'(delta_phase_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
