@@ -825,10 +825,9 @@ either side. R assumes the nominal code rate since the epoch.
 7.3 Range valid
 ---------------
 
-The range valid flag is 1 only when R is the round trip. It requires a
-reference that has arrived since the last tx reset, as rx sees it, whose valid
-bit for the channel is set, and no stale mark for the channel since that
-reference was sent.
+The range valid flag is 1 when a reference has arrived since the last tx
+reset, as rx sees it, its valid bit for the channel is set, and no stale mark
+for the channel has come since that reference was sent.
 
 The transmit side marks a channel stale whenever its code phase leaves the
 line that its latched reference describes. The events are listed below.
