@@ -290,8 +290,9 @@ read returns 0.
 Address           Name         Access Contents
 ================= ============ ====== ==================================================
 0x1000 + 128c + w CODE         W      word w of channel c's code (posted to rx)
-0x2000 + a        DUMP         R      dump memory word a (section 6.3 of the specification)
-0x2100 + a        RLOG         R      range-log entry a
+0x2000 + a        DUMP         R      dump memory word a (section 6.3 of the specification);
+                                      word 6 holds R as a signed number (section 7.2)
+0x2100 + a        RLOG         R      range-log entry a; bits [26:0] hold R as a signed number
 ================= ============ ====== ==================================================
 
 A code write is refused when channel c is enabled on either side in the latest

@@ -725,7 +725,7 @@ words bank * 128 + c * 8 + w, as listed below.
 w   Contents
 === =====================================================================
 0-5 EI, EQ, PI, PQ, LI, LQ, sign-extended to 32 bits
-6   range word R (7)
+6   range word R, signed (7.2)
 7   [31:24] sequence number, [23] range valid, [19:16] channel, [15:0] Phi_rx
 === =====================================================================
 
@@ -738,8 +738,8 @@ dump whose two sequence numbers differ.
 
 The range unit writes one range-log entry per dump, two cycles after the
 dump, in dump order, into a circular log of 256 entries: [31:28] channel,
-[27] range valid, [26:0] R[26:0]. RLOG_COUNT counts the entries written, and
-advances on the clock edge after each write.
+[27] range valid, [26:0] R[26:0] (signed, section 7.2). RLOG_COUNT counts
+the entries written, and advances on the clock edge after each write.
 
 6.4 Loop filter
 ---------------
@@ -805,12 +805,13 @@ At each dump of channel c the receive side forms
 
    R = (CHANNELS * dF - c - 5 * (Phi_rx - Phi_tx(c))) mod 2^32
 
-where dF = (F_arr - F_ref) mod 2^24 and F_arr is the count taken with the
-dump's sample. R is the round trip in tx_clk cycles, modulo the code period of
-4092 x 80 = 327,360 cycles, plus whole code periods that the host resolves.
-The round trip of a dump runs from the time at which transmit channel c's code
-phase, interpolated at the nominal rate between its slots, equalled Phi_rx, to
-the rx_clk edge that accepted the dump's sample. The term c refers the
+where dF = F_arr - F_ref is the 24-bit difference taken as a signed number
+(-2^23 to 2^23 - 1) and F_arr is the count taken with the dump's sample. R is
+the round trip in tx_clk cycles, modulo the code period of 4092 x 80 = 327,360
+cycles, plus whole code periods that the host resolves. The round trip of a
+dump runs from the time at which transmit channel c's code phase, interpolated
+at the nominal rate between its slots, equalled Phi_rx, to the rx_clk edge
+that accepted the dump's sample. The term c refers the
 channel's phase to the start of its frame, because Phi_tx(c) follows slot
 S(F_ref, c), which lies c cycles after that frame's start.
 
@@ -821,6 +822,14 @@ calibration removes, and by at most one frame plus the resolution of the two
 1/16-chip phases. From its smallest to its largest value the difference spans
 at most CHANNELS + 10 tx_clk cycles, for every channel and every start of
 either side. R assumes the nominal code rate since the epoch.
+
+dF is -1 when a sample accepted in the frame before an epoch frame is dumped
+after that epoch's reference has arrived, so R can be negative. The host
+reads dump word 6 as a signed 32-bit number and bits [26:0] of a range-log
+entry as a signed 27-bit number, and reduces either modulo the code period.
+The dump word holds R for references up to 2^23 frames old (1.64 s at 16
+channels), and the log entry for references up to 2^26 / CHANNELS frames old
+(0.82 s at 16 channels).
 
 7.3 Range valid
 ---------------
@@ -1182,16 +1191,16 @@ inverter column is the arrival at its output, and the gate column holds the
 pad cells ahead of the gate where the padding added them. Capture mode
 equals func mode.
 
-============= =========== ============== ========= ===== ====== ======
-Domain, mode  Bank        Bank inverter  Gate      Spine Leaf   Sink
-============= =========== ============== ========= ===== ====== ======
-tx, func      reference   1.847          0.904     0.129 0.126  3.006
+============= =========== ============== ========== ===== ====== ======
+Domain, mode  Bank        Bank inverter  Gate       Spine Leaf   Sink
+============= =========== ============== ========== ===== ====== ======
+tx, func      reference   1.847          0.904      0.129 0.126  3.006
               phase, ch 4 (inv_16)       (pad 0.47)
-tx, shift     same        1.870          0.904     0.129 0.126  3.029
-rx, func      dump,       1.768          0.531     0.438 0.528  3.273
+tx, shift     same        1.870          0.904      0.129 0.126  3.029
+rx, func      dump,       1.768          0.531      0.438 0.528  3.273
               channel 6   (clkinv_8)
-rx, shift     same        1.747          0.531     0.438 0.528  3.252
-============= =========== ============== ========= ===== ====== ======
+rx, shift     same        1.747          0.531      0.438 0.528  3.252
+============= =========== ============== ========== ===== ====== ======
 
 The receive dump gate runs over its allotment by 0.07 ns, and each bank
 sink stays below its domain's latest sink. The spine of a dump bank drives
