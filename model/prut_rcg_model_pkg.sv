@@ -1560,10 +1560,14 @@ package prut_rcg_model_pkg;
 
   // R = CHANNELS * dF - c - 5 (Phi_rx - Phi_tx), where dF = F_arr - F_ref
   // counts the frames from the reference's epoch frame to the frame count
-  // that the receive side took with the dump's sample
+  // that the receive side took with the dump's sample. The 24-bit difference
+  // is signed, because a sample taken in the frame before the epoch frame
+  // can be dumped with that epoch's reference, which gives dF = -1.
   function automatic bit [31:0] range_value(bit [15:0] phi_rx, bit [15:0] phi_tx, longint frames,
                                             int channel = 0);
-    return 32'(CHANNELS * (frames & 64'hFF_FFFF)) - 32'(channel) -
+    bit [23:0] difference;
+    difference = frames[23:0];
+    return 32'(CHANNELS * longint'(signed'(difference))) - 32'(channel) -
            32'(PHASE_CYCLES * (int'(phi_rx) - int'(phi_tx)));
   endfunction
 

@@ -1395,11 +1395,33 @@ module prut_rcg_tb;
     return 0;
   endfunction
 
+  // Whether R fits reference r with a frame count taken around the dump's
+  // sample, 'mask' selecting the bits compared
+  function automatic bit reference_fits(rx_dump_t d, int r, bit [31:0] seen_range, bit [31:0] mask);
+    tx_reference_t ref_word;
+    realtime       t_accept;
+    realtime       start;
+    realtime       frame_ns;
+    longint        low;
+    longint        high;
+    ref_word = tx_model.references[r];
+    t_accept = real'(d.accept_ps) / 1000.0;
+    start    = tx_time(ref_word.frame_start);
+    frame_ns = real'(CHANNELS) * tx_period;
+    low      = longint'($floor((t_accept - 2.0 * RX_PERIOD - tx_period - start) / frame_ns));
+    high     = longint'($floor((t_accept + tx_period - start) / frame_ns)) + 1;
+    for (longint f = low; f <= high; f++) begin
+      if ((seen_range & mask) == (range_value(d.phi, ref_word.phase[d.channel], f, d.channel) & mask)) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit range_ok(rx_dump_t d, bit seen_valid, bit [31:0] seen_range, int width,
                                   output string why);
     realtime t_accept;
     realtime t_low;
     realtime t_high;
+    realtime t_dump;
     realtime event_time [$];
     realtime event_late [$];
     realtime event_early [$];
@@ -1416,6 +1438,11 @@ module prut_rcg_tb;
     t_accept = real'(d.accept_ps) / 1000.0;
     t_low    = t_accept - 2.0 * RX_PERIOD - tx_period;
     t_high   = t_accept + tx_period;
+
+    // A late channel dumps its sample up to two rounds after taking it, so
+    // a reference that arrives by then can serve the dump. A sample taken
+    // just before the epoch frame then gives F_arr - F_ref = -1.
+    t_dump   = t_accept + 40.0 * RX_PERIOD;
 
     foreach (tx_model.references[r]) begin
       realtime ending;
@@ -1446,7 +1473,7 @@ module prut_rcg_tb;
     foreach (order[o]) begin
       int n;
       n = order[o];
-      if (event_late[n] > t_low && event_early[n] <= t_high) begin
+      if (event_late[n] > t_low && event_early[n] <= ((event_ref[n] >= 0) ? t_dump : t_high)) begin
         state_ref = event_ref[n];
         outcomes.push_back(state_ref);
       end
@@ -1467,23 +1494,8 @@ module prut_rcg_tb;
           why = {why, $sformatf(" open %0d %0.1f", tx_model.main().stale_from[d.channel], tx_time(tx_model.main().stale_from[d.channel]))};
           return 0;
         end
-      end else if (seen_valid) begin
-        // Assigned apart from their declarations: the two-state simulator
-        // computed the initializers of this block wrongly
-        tx_reference_t ref_word;
-        realtime       start;
-        realtime       frame_ns;
-        longint        low;
-        longint        high;
-        bit [31:0]     whole;
-        ref_word = tx_model.references[r];
-        start    = tx_time(ref_word.frame_start);
-        frame_ns = real'(CHANNELS) * tx_period;
-        low      = longint'($floor((t_low - start) / frame_ns));
-        high     = longint'($floor((t_high - start) / frame_ns)) + 1;
-        for (longint f = low; f <= high; f++) begin
-          if ((seen_range & mask) == (range_value(d.phi, ref_word.phase[d.channel], f, d.channel) & mask)) return 1;
-        end
+      end else if (seen_valid && reference_fits(d, r, seen_range, mask)) begin
+        return 1;
       end
     end
 
@@ -4296,6 +4308,16 @@ module prut_rcg_tb;
   localparam int        RANGE_NEW_CHIP    = 1022;
   localparam real       RANGE_CODE_CYCLES = real'(CODE_CHIPS * 16 * PHASE_CYCLES);
 
+  // Burst start. Channels from RANGE_BURST_LOW up dump in three groups,
+  // each on one sample, RANGE_BURST_GAP samples apart.
+  localparam int        RANGE_BURST_START = 5;
+  localparam int        RANGE_BURST_LOW   = 7;
+  localparam int        RANGE_BURST_CHIP  = 1020;
+  localparam bit [31:0] RANGE_BURST_RATE  = 32'hFFFF_0000;
+  localparam int        RANGE_BURST_GAP   = 16;
+  localparam int        RANGE_BURST_AHEAD = 2;
+  localparam int        RANGE_BURST_PHASE = 4;
+
   // Code phase of each transmit channel after every valid slot, taken from
   // the model once the pins have shown the slot
   bit     trip_record_on;
@@ -4309,7 +4331,11 @@ module prut_rcg_tb;
   bit     trip_found [$];
   real    trip_error [$];
   real    trip_sent [$];
+  bit [31:0] trip_range [$];
   int     range_epoch_generation;
+
+  // Epoch frame start that each burst channel's sample was placed ahead of
+  longint burst_frame [CHANNELS];
 
   initial begin
     trip_record_on         = 1'b0;
@@ -4383,13 +4409,17 @@ module prut_rcg_tb;
     end
   endtask
 
-  // Receive side stopped, and every channel set just below chip 1023, so
-  // that all dump within 20 samples of the next start
-  task automatic range_rx_prepare();
+  task automatic range_rx_stop();
     rx_control(1'b0);
     wait_ns(1000.0);
     stop_grid();
     rx_model.running = 1'b0;
+  endtask
+
+  // Receive side stopped, and every channel set just below chip 1023, so
+  // that all dump within 20 samples of the next start
+  task automatic range_rx_prepare();
+    range_rx_stop();
     for (int c = 0; c < CHANNELS; c++) rx_write(c, RX_CODE_PHASE, 32'(1021 - c));
   endtask
 
@@ -4410,6 +4440,114 @@ module prut_rcg_tb;
                      rx_model.dumps.size() - first, CHANNELS));
     end
     read_trip_dumps(first, start);
+  endtask
+
+  function automatic longint rx_edge_nearest(realtime t);
+    return longint'($floor((t - RX_START) / RX_PERIOD + 0.5)) + 1;
+  endfunction
+
+  function automatic int burst_group(int c);
+    return (CHANNELS - 1 - c) % 3;
+  endfunction
+
+  // Samples that a channel set to 'chip' takes to reach chip 1023, where it
+  // dumps
+  function automatic int samples_to_dump(int chip, bit [31:0] rate);
+    bit [32:0] sum;
+    int        count;
+    sum   = '0;
+    count = 0;
+    while (chip < 1023) begin
+      sum = {1'b0, sum[31:0]} + {1'b0, rate};
+      chip += int'(sum[32]);
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Burst channels dump in three groups. The sample of the first group is
+  // placed RANGE_BURST_AHEAD rx edges ahead of the frame start of an aligned
+  // epoch, and RANGE_BURST_PHASE edges after a round start, so that it
+  // waits most of a round and the late channels dump it after that epoch's
+  // reference has arrived. The later groups come about 0.75 rx edges closer
+  // to the frame start of an epoch each.
+  task automatic range_burst_start(input longint k0);
+    int      first;
+    int      expected;
+    longint  lead;
+    longint  last_epoch;
+    longint  epoch;
+    longint  sample_edge [3];
+    longint  frame_start [3];
+    longint  grid_start;
+    realtime limit;
+
+    range_rx_stop();
+    for (int c = RANGE_BURST_LOW; c < CHANNELS; c++) begin
+      rx_write(c, RX_CODE_RATE, RANGE_BURST_RATE);
+      rx_write(c, RX_CODE_PHASE, 32'(RANGE_BURST_CHIP - RANGE_BURST_GAP * burst_group(c)));
+    end
+    first = rx_model.dumps.size();
+    rx_control(1'b1);
+
+    // Grid start and epochs, the grid at least 1 us after the enable. The
+    // first epoch then lies more than 8 frames after the last one taken. At
+    // the nominal code rate, epochs a multiple of 5 frames apart give the
+    // same R for a sample, so such a gap is avoided to keep the reference
+    // that a dump used visible in its R.
+    lead       = 3 + GRID * (16 + samples_to_dump(RANGE_BURST_CHIP, RANGE_BURST_RATE) - 1);
+    last_epoch = tx_model.references[tx_model.references.size() - 1].frame_start - 2;
+    epoch      = k0 + ((tx_edge - k0) / CHANNELS) * CHANNELS;
+    forever begin
+      epoch          += CHANNELS;
+      sample_edge[0]  = rx_edge_at(tx_time(epoch + 2)) - RANGE_BURST_AHEAD;
+      grid_start      = sample_edge[0] - lead;
+      if (grid_start >= rx_edge_after($realtime + 1000.0) &&
+          (sample_edge[0] + 1 - rx_round_origin) % GRID == RANGE_BURST_PHASE &&
+          (epoch - last_epoch) / CHANNELS % 5 != 0) break;
+    end
+    for (int g = 0; g < 3; g++) begin
+      sample_edge[g] = sample_edge[0] + GRID * RANGE_BURST_GAP * g;
+      while (rx_edge_at(tx_time(epoch + 2)) < sample_edge[g]) epoch += CHANNELS;
+      frame_start[g] = epoch + 2;
+      schedule_epoch(epoch);
+    end
+    for (int c = RANGE_BURST_LOW; c < CHANNELS; c++) burst_frame[c] = frame_start[burst_group(c)];
+
+    @(negedge rx_clk);
+    while (rx_edge < grid_start - 1) @(negedge rx_clk);
+    start_grid();
+    if (grid_next != grid_start + 3) begin
+      miss($sformatf("bench: range start %0d has its first grid slot at rx edge %0d, not %0d", RANGE_BURST_START,
+                     grid_next, grid_start + 3));
+    end
+
+    expected = CHANNELS - RANGE_BURST_LOW;
+    limit    = $realtime + 20000.0;
+    while (rx_model.dumps.size() < first + expected && $realtime < limit) @(rx_served);
+    end_traffic();
+    if (rx_model.dumps.size() != first + expected) begin
+      miss($sformatf("bench: range start %0d gave %0d dumps, expected one from each of %0d channels",
+                     RANGE_BURST_START, rx_model.dumps.size() - first, expected));
+    end
+    for (int n = first; n < rx_model.dumps.size(); n++) begin
+      rx_dump_t d;
+      longint   seen_edge;
+      d         = rx_model.dumps[n];
+      seen_edge = rx_edge_nearest(real'(d.accept_ps) / 1000.0);
+      if (d.channel < RANGE_BURST_LOW || seen_edge != sample_edge[burst_group(d.channel)]) begin
+        miss($sformatf("bench: range start %0d dumps channel %0d on the sample at rx edge %0d", RANGE_BURST_START,
+                       d.channel, seen_edge));
+      end
+    end
+    if ($test$plusargs("dumps")) begin
+      for (int g = 0; g < 3; g++) begin
+        note($sformatf("range start %0d: group %0d sample at rx edge %0d, %0d edges ahead of the epoch frame at tx edge %0d",
+                       RANGE_BURST_START, g, sample_edge[g], rx_edge_at(tx_time(frame_start[g])) - sample_edge[g],
+                       frame_start[g]));
+      end
+    end
+    read_trip_dumps(first, RANGE_BURST_START);
   endtask
 
   // Reads words 7, 6 and 7 of each dump from 'first' on, and measures R
@@ -4448,6 +4586,7 @@ module prut_rcg_tb;
       realtime   arrival;
       real       sent_edge;
       real       error;
+      string     why;
       d       = rx_model.dumps[n];
       refused = 1'b0;
       for (int w = 0; w < 3; w++) begin
@@ -4478,6 +4617,11 @@ module prut_rcg_tb;
       trip_found.push_back(sent_edge >= 0.0);
       trip_error.push_back(error);
       trip_sent.push_back((sent_edge >= 0.0) ? tx_time_of(sent_edge) : -1.0);
+      trip_range.push_back(out[1].data);
+      if (start == RANGE_BURST_START && !range_ok(d, out[0].data[23], out[1].data, 32, why)) begin
+        miss($sformatf("range start %0d: dump %0d of channel %0d has range word %h, which does not fit: %s", start,
+                       d.number, d.channel, out[1].data, why));
+      end
       dumps_read++;
       if (out[0].data[23]) ranges_valid++;
       else ranges_invalid++;
@@ -4490,13 +4634,18 @@ module prut_rcg_tb;
 
   // Starts 0 to 2 measure R against the round trip, the last after a
   // transmit restart. Start 3 follows TX_CODE_PHASE writes of every channel
-  // with the epochs held off, and start 4 the next reference.
+  // with the epochs held off, and start 4 the next reference. Start 5 dumps
+  // channels in groups on one sample each, taken just ahead of an epoch
+  // frame.
   task automatic range_scene();
     longint  k0;
     longint  resume;
     realtime written [CHANNELS];
     real     low;
     real     high;
+    real     burst_low;
+    real     burst_high;
+    int      behind;
     real     window_low;
     real     window_high;
     int      low_at;
@@ -4587,6 +4736,8 @@ module prut_rcg_tb;
     range_rx_prepare();
     range_rx_start(4);
     range_epoch_generation++;
+
+    range_burst_start(k0);
     trip_record_on = 1'b0;
 
     // R against the round trip over every start with a fresh reference
@@ -4617,7 +4768,7 @@ module prut_rcg_tb;
                      valid_count, 3 * CHANNELS));
     end
     if (low_at >= 0) begin
-      note($sformatf("range: R minus the true round trip from %0.1f to %0.1f tx cycles over starts 0, 1, 2 and 4",
+      note($sformatf("range: R minus the true round trip from %0.1f to %0.1f tx cycles over starts 0 to 2, 4 and 5",
                      low, high));
       if (high - low > real'(RANGE_SPREAD)) begin
         miss($sformatf("range rule (R minus the true round trip within %0d tx cycles for every channel and start): from %0.1f (channel %0d, start %0d) to %0.1f (channel %0d, start %0d)",
@@ -4625,7 +4776,7 @@ module prut_rcg_tb;
                        rx_model.dumps[trip_dump[high_at]].channel, trip_start[high_at]));
         for (int c = 0; c < CHANNELS; c++) begin
           string line;
-          line = $sformatf("range: channel %0d, R minus the true round trip in starts 0, 1, 2 and 4:", c);
+          line = $sformatf("range: channel %0d, R minus the true round trip in starts 0 to 2, 4 and 5:", c);
           foreach (trip_dump[n]) begin
             if (trip_start[n] != 3 && trip_valid[n] && rx_model.dumps[trip_dump[n]].channel == c) begin
               line = {line, $sformatf(" %0.1f", trip_error[n])};
@@ -4645,7 +4796,7 @@ module prut_rcg_tb;
     foreach (trip_dump[n]) begin
       rx_dump_t d;
       d = rx_model.dumps[trip_dump[n]];
-      if (trip_start[n] == 4 && !trip_valid[n]) begin
+      if (trip_start[n] >= 4 && !trip_valid[n]) begin
         miss($sformatf("stale reference rule (ranges valid again once a later reference has arrived): dump %0d of channel %0d has range valid 0",
                        d.number, d.channel));
       end
@@ -4668,6 +4819,35 @@ module prut_rcg_tb;
     end
     note($sformatf("range: %0d dumps sent after the TX_CODE_PHASE writes, %0d of them with a wrong valid range",
                    stale_seen, stale_wrong));
+
+    // Burst dumps. One whose sample came before the epoch frame started and
+    // whose R does not fit the reference before that epoch was made with
+    // F_arr - F_ref = -1.
+    burst_low  = 1.0e9;
+    burst_high = -1.0e9;
+    behind     = 0;
+    foreach (trip_dump[n]) begin
+      rx_dump_t d;
+      int       previous;
+      if (trip_start[n] != RANGE_BURST_START) continue;
+      d = rx_model.dumps[trip_dump[n]];
+      if (trip_valid[n] && trip_error[n] < burst_low) burst_low = trip_error[n];
+      if (trip_valid[n] && trip_error[n] > burst_high) burst_high = trip_error[n];
+      previous = -1;
+      foreach (tx_model.references[r]) begin
+        if (tx_model.references[r].frame_start < burst_frame[d.channel]) previous = r;
+      end
+      if (real'(d.accept_ps) / 1000.0 < tx_time(burst_frame[d.channel]) && previous >= 0 &&
+          !reference_fits(d, previous, trip_range[n], 32'hFFFF_FFFF)) begin
+        behind++;
+      end
+    end
+    note($sformatf("range: R minus the true round trip from %0.1f to %0.1f tx cycles in start %0d, %0d of %0d dumps with F_arr - F_ref = -1",
+                   burst_low, burst_high, RANGE_BURST_START, behind, CHANNELS - RANGE_BURST_LOW));
+    if (behind == 0) begin
+      miss($sformatf("bench: no dump of start %0d took its sample before the frame start of the reference it used, so F_arr - F_ref = -1 went untested",
+                     RANGE_BURST_START));
+    end
   endtask
 
   // --------------------------------------------------------------------------
