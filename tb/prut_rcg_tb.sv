@@ -4808,13 +4808,13 @@ module prut_rcg_tb;
       end else if (trip_valid[n] && (trip_error[n] < window_low || trip_error[n] > window_high)) begin
         stale_wrong++;
         if (stale_wrong <= 4) begin
-          miss($sformatf("stale reference rule (range valid 1 only when R is the round trip): dump %0d of channel %0d, sent after its TX_CODE_PHASE write, has R minus the true round trip %0.1f tx cycles, outside %0.1f to %0.1f",
+          miss($sformatf("stale reference rule (a valid range sent after a TX_CODE_PHASE write is the round trip): dump %0d of channel %0d, sent after its TX_CODE_PHASE write, has R minus the true round trip %0.1f tx cycles, outside %0.1f to %0.1f",
                          d.number, d.channel, trip_error[n], window_low, window_high));
         end
       end
     end
     if (stale_wrong > 4) begin
-      miss($sformatf("stale reference rule (range valid 1 only when R is the round trip): %0d of %0d dumps sent after the TX_CODE_PHASE writes carry a wrong valid range",
+      miss($sformatf("stale reference rule (a valid range sent after a TX_CODE_PHASE write is the round trip): %0d of %0d dumps sent after the TX_CODE_PHASE writes carry a wrong valid range",
                      stale_wrong, stale_seen));
     end
     note($sformatf("range: %0d dumps sent after the TX_CODE_PHASE writes, %0d of them with a wrong valid range",
