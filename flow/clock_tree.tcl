@@ -28,6 +28,8 @@ set split_limit 800
 set band_reach 300.0
 set trunk_nets {}
 set taps {}
+set run_taps {}
+set run_nets {}
 
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
@@ -159,9 +161,11 @@ proc build_trunk {name source sinks x y {banks {}}} {
         set driver [[$::block findInst ${label}_cell] findITerm A]
         if {[info exists group($index,across)]} {
             set across [add_inverter ${label}x [expr {$x + 5.52}] $y [$driver getNet]]
-            foreach iterm $group($index,across) {
-                $iterm disconnect
-                $iterm connect $across
+            if {![build_across_run ${label}x $across $group($index,across)]} {
+                foreach iterm $group($index,across) {
+                    $iterm disconnect
+                    $iterm connect $across
+                }
             }
             lappend ::taps $across $name
         }
@@ -333,6 +337,35 @@ proc add_bank_tap {trunk bank root x y side} {
     puts [format "Bank %s: %d registers at %.0f %.0f over %.0f um, gate on %s at %.0f, %s, %d leaves, tap %s" \
         [dict get $bank name] [dict get $bank sinks] [dict get $bank x] [dict get $bank y] \
         [dict get $bank span] [$root getName] $x $side $segments [$tap getName]]
+}
+
+# ---------------------------------------------------------- Across runs ---
+# A few registers across the row, within one leaf's square, hang from two
+# inverters beside them on the across tap's wire, and get no tree of the tree
+# builder's: it put six levels on a single gated receive register 1.25 mm
+# across the row (u_rx.u_fetch.address_q[7], run 80), which reached 3.53 ns
+# at placement, and the padding then took the whole receive domain to 3.61 ns.
+set across_few 10
+
+proc build_across_run {name across sinks} {
+    set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $sinks { lindex [pin_centre $iterm] 1 }]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $sinks] > $::across_few || $span > $::bank_square} { return 0 }
+    set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set near [add_inverter ${name}n [expr {$sink_x - 12}] $sink_y $across]
+    set leaf [add_cell $::bank_leaf ${name}l $sink_x $sink_y $near Y]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    lappend ::trunk_nets $across
+    lappend ::run_taps $across
+    lappend ::run_nets $near $leaf
+    puts [format "Across run %s: %d registers at %.0f %.0f over %.0f um" $name [llength $sinks] $sink_x $sink_y $span]
+    return 1
 }
 
 # ------------------------------------------------------------ Exit run ---
@@ -694,7 +727,7 @@ set_net_routing -layers met3-met4 [get_nets [lmap net $trunk_nets { $net getName
 # ------------------------------------------------------------------ Leaves ---
 set tap_names {}
 foreach {net trunk} $taps {
-    if {$net ni $bank_nets} { lappend tap_names [$net getName] }
+    if {$net ni $bank_nets && $net ni $run_taps} { lappend tap_names [$net getName] }
 }
 clock_tree_synthesis -clk_nets $tap_names -max_skew 0.25 -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -734,14 +767,16 @@ proc late_arrival {iterm} {
     get_property [get_pins [pin_name $iterm]] arrival_max_rise
 }
 
+# Mean, earliest and latest arrival of a tap's sinks
 proc tap_latency {net} {
     set values {}
     foreach iterm [sinks_below $net] {
         set value [late_arrival $iterm]
         if {$value ne "" && $value ne "INF" && $value > -1e9} { lappend values $value }
     }
-    if {![llength $values]} { return 0.0 }
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    if {![llength $values]} { return {0.0 0.0 0.0} }
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
 # A tap gets one more pad in a round where it lies earlier than the latest
@@ -749,26 +784,42 @@ proc tap_latency {net} {
 # estimate) and pad_reserve. The reserve covers the change from placement
 # estimates to routed wires, which made padded taps the latest of their
 # domains by up to 0.3 ns.
+# A bank tap's sinks spread over up to 1.3 mm, so its mean can sit in the
+# band while its nearest leaves lie further before the domain's latest sink
+# than the skew limit allows. Such a tap also gets a pad when its earliest
+# sink lies more than skew_goal before that sink and its latest sink stays
+# within pad_reserve of it with the pad. The dump banks' near leaves were
+# 0.66 ns before the latest receive sink, routed, with their means 0.29 to
+# 0.36 ns early at placement (run 81).
 set pad_cell sky130_fd_sc_hd__clkbuf_4
 set pad_reserve 0.10
+set skew_goal 0.45
 foreach {net trunk} $taps { set step($net) 0.30 }
 for {set round 0} {$round < 12} {incr round} {
     set latest {}
+    set latest_sink {}
     foreach {net trunk} $taps {
         set domain [lindex [split $trunk _] 1]
-        set now [tap_latency $net]
+        lassign [tap_latency $net] now earliest_of($net) latest_of($net)
         if {[info exists padded_now($net)]} {
             set step($net) [expr {max(0.05, $now - $latency($net))}]
         }
         set latency($net) $now
         if {![dict exists $latest $domain] || $now > [dict get $latest $domain]} { dict set latest $domain $now }
+        if {![dict exists $latest_sink $domain] || $latest_of($net) > [dict get $latest_sink $domain]} {
+            dict set latest_sink $domain $latest_of($net)
+        }
     }
     array unset padded_now
     foreach {net trunk} $taps {
         set domain [lindex [split $trunk _] 1]
         set early [expr {[dict get $latest $domain] - $latency($net)}]
-        puts [format "Round %d tap %-28s latency %.3f ns, %.3f ns early" $round [$net getName] $latency($net) $early]
-        if {$early < $step($net) + $pad_reserve} continue
+        set spread [expr {[dict get $latest_sink $domain] - $earliest_of($net)}]
+        puts [format "Round %d tap %-28s latency %.3f ns (%.3f to %.3f), %.3f ns early" \
+            $round [$net getName] $latency($net) $earliest_of($net) $latest_of($net) $early]
+        set wide [expr {$net in $bank_nets && $spread > $skew_goal && \
+                        $latest_of($net) + $step($net) < [dict get $latest_sink $domain] + $pad_reserve}]
+        if {$early < $step($net) + $pad_reserve && !$wide} continue
         set first [[output_of_net $net] getInst]
         set driver [$first findITerm A]
         if {$driver eq "NULL"} { set driver [$first findITerm CLK] }
@@ -790,7 +841,7 @@ foreach inst [$block getInsts] {
         set_dont_touch [list [$inst getName]]
     }
 }
-foreach net [concat $trunk_nets $bank_nets $bank_leaves] { set_dont_touch [list [$net getName]] }
+foreach net [concat $trunk_nets $bank_nets $bank_leaves $run_nets] { set_dont_touch [list [$net getName]] }
 foreach inst $bank_cells {
     $inst setPlacementStatus FIRM
     set_dont_touch [list [$inst getName]]
