@@ -68,10 +68,10 @@ S1   a ring reset after an odd number of posted writes makes the      high     r
                                                                                before the flag performs the write that was posted
                                                                                (4.3)
 S2   the range ignores when the channel's code was transmitted        high     each channel's code phase at the epoch is latched and  test=loop (R against the true
-                                                                               enters the range formula; the count is taken when the  round trip over five starts and
-                                                                               sample is accepted, with a channel term, and a channel a code phase write)
-                                                                               off its reference line has no valid range until the
-                                                                               next reference (7)
+                                                                               enters the range formula; the count is taken when the  round trip over six starts, a
+                                                                               sample is accepted, with a channel term and a signed   code phase write, and samples
+                                                                               frame difference, and a channel off its reference line taken just before an epoch
+                                                                               has no valid range until the next reference (7)        frame)
 S3   a short tx reset is missed by the ring, and old commands are     high     internal resets stretched to at least 400 ns (3.2)     test=tx_reset (12 ns pulse)
      sent again
 S4   a loop update computed before a ring write overwrites it         medium   a ring write cancels earlier loop updates, counted     test=loop

@@ -1084,8 +1084,12 @@ inverter drives a node a quarter of the trunk's span from its centre, where a
 branch inverter for each side drives the taps of that side, at most 520 um
 apart. A tap drives a leaf tree of its own, which the tree builder makes, and
 taps are padded to the latest tap of their domain. Registers across the macro
-row from their trunk hang from taps of their own on the same branch. The ring
-domain has one trunk, whose multiplexer stands at the centre of its span.
+row from their trunk hang from taps of their own on the same branch. A group
+of at most ten such registers within one 150 um square hangs instead from an
+inverter and a clkinv_4 leaf beside it, on the wire of its across tap, with
+no leaf tree, because the tree builder gave a single register there six
+levels. The ring domain has one trunk, whose multiplexer stands at the
+centre of its span.
 
 Register banks with a clock gate of their own (section 3.5) hang from the
 ungated trunk of their domain. Each side of the trunk that serves banks has a
@@ -1106,7 +1110,10 @@ the clock an even number of times. The dump banks hold 152 registers each
 over 1.3 mm of the receive band, because the records lie along the bits of
 the accumulators, and their spines are the weak point of the structure
 (runs/release_3_0.rst, section 3). The bank gates are padded to
-the latest tap like any tap. No bank gate hangs below a datapath gate, and
+the latest tap like any tap. A bank is padded further while its nearest
+leaves lie more than 0.45 ns before the domain's latest sink and its
+farthest leaves stay within 0.1 ns of that sink, so that the skew limit
+holds across the bank's spread (placement estimates). No bank gate hangs below a datapath gate, and
 the clock tree script stops on one. The ring exit register
 (u_ring.flit_exit_q), which drives ring_out_*, stands in a region by the east
 pins, and hangs from the ring trunk's east half inverter through two
