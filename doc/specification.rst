@@ -1358,7 +1358,7 @@ The weakest gate, xnor2_1, reaches 1.0 ns at 113 um. The reach D is set to
 110 um: every register of a domain lies within 110 um (Manhattan) of a
 complete group of its own domain. With a dfrtp_1 driver the reach is 136 um,
 and the buffers and inverters reach 250 to 300 um, so a fix over a longer
-distance goes through the group's buf_4. The flow plans groups 10 um inside
+distance goes through the group's buf_4. The flow plans groups 15 um inside
 D, so that legalization cannot take a register out of reach, and the
 floorplan check holds every register to D and every group to the full mix.
 

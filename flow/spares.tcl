@@ -7,7 +7,7 @@
 # driver, a wire of this length to the xnor2_1 and the same length back, half
 # on met3 and half on met2, add 1.0 ns at ss.
 set spare_reach  110.0
-set spare_margin 10.0
+set spare_margin 15.0
 set spare_pitch  10.0
 
 # Gates of one group by name and cell. The flop and tie cell come with them.
@@ -92,7 +92,8 @@ for {set i 0} {$i < $x_count} {incr i} {
 
 # ------------------------------------------------------------------ Cover ---
 # Sites are planned to reach spare_margin short of spare_reach, for the
-# legalization that moves registers and spare cells alike. A diamond lattice
+# legalization that moves registers and spare cells alike. With 10 um, two
+# ring exit registers ended 112 and 113 um from their nearest group (run 83). A diamond lattice
 # of groups covers the plane, so each domain tries lattices of two spacings
 # at phases two sites apart. Bins that a lattice leaves open take the
 # site that covers most of them in turn, and a last pass drops every group
