@@ -199,11 +199,11 @@ registers' resets cannot be seen at the pins, so the tests do not cover
 them.
 
 X1 and X2 of the release 3.0 plan are covered by the runs of the 3.0 layout
-(runs/release_3_0.rst and runs/repairs_3_0.rst). No bank gate hangs
-below a datapath gate, and the clock check counts every bank-gated register
-as a sink of its domain in every mode: 480 transmit and 3,264 receive
-registers behind 61 gates, latest 3.273 ns (func rx), within the 3.466 ns of
-the domain (X1, run 78). The gates stand
+(runs/release_3_0.rst, runs/repairs_3_0.rst and runs/range_sign_3_0.rst).
+No bank gate hangs below a datapath gate, and the clock check counts every
+bank-gated register as a sink of its domain in every mode: 480 transmit and
+3,264 receive registers behind 61 gates, latest 3.376 ns (func rx), within
+the 3.428 ns of the domain (X1, run 85). The gates stand
 on the trunk at the second inversion rather than in the place of the pads,
 because below the third inversion the 1.3 mm wide dump banks needed leaf
 trees that took the receive domain to 3.70 ns. X1 stays open on the bank

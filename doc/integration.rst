@@ -99,15 +99,15 @@ mode all three domains.
 ======= ====== ========= ======= ======= ======= =======
 Mode    Domain Clock pin ss      ss skew ff      ff skew
 ======= ====== ========= ======= ======= ======= =======
-func    tx     tx_clk    3.141   0.444   1.170   0.196
-func    rx     rx_clk    3.466   0.580   1.359   0.298
-func    ring   ring_clk  2.892   0.387   1.080   0.145
-shift   tx     scan_clk  3.164   0.443   1.217   0.196
-shift   rx     scan_clk  3.445   0.580   1.387   0.298
-shift   ring   scan_clk  3.105   0.387   1.181   0.145
+func    tx     tx_clk    3.198   0.412   1.190   0.176
+func    rx     rx_clk    3.428   0.587   1.294   0.248
+func    ring   ring_clk  3.260   0.397   1.216   0.141
+shift   tx     scan_clk  3.268   0.412   1.251   0.176
+shift   rx     scan_clk  3.411   0.587   1.325   0.248
+shift   ring   scan_clk  3.462   0.397   1.312   0.141
 ======= ====== ========= ======= ======= ======= =======
 
-The figures are those of release 3.0 (run 78). The Liberty views give the
+The figures are those of release 3.0 (run 85). The Liberty views give the
 same delays as clock-tree arcs of the clock pins, within 0.1 ns (the check of
 section 8).
 
@@ -162,8 +162,9 @@ ring     tx and rx run on with their configuration and take no ring request
 ======
 
 Scan is full, with 40 chains that each stay within one domain: tx 14 chains,
-rx 23 and ring 3, 18,213 flip-flops with the 185 spare flip-flops, the
-longest 473, each from scan_in[k] to scan_out[k] (release 3.0, run 78). The chain listing comes with the build
+rx 23 and ring 3, 18,241 flip-flops with the 219 spare flip-flops, the
+longest 473, each from scan_in[k] to scan_out[k] (release 3.0, run 85). The
+chain listing comes with the build
 (``build/flow/scan_chains.lst``). The tester must keep the protocol below
 (specification, section 3.3), because each clock controller uses a plain
 multiplexer.
@@ -420,15 +421,15 @@ Item                                  Change from release 2.1
 ID[7:0]                               reads 0x30 (0x21 in release 2.1)
 function at the pins                  release 2.1's, with the repairs that the interface description
                                       states: an epoch that meets a turning ring starts frame 0 on
-                                      its grid, the range word and its valid flag of specification
-                                      section 7, code writes refused while a posted enable is not yet
-                                      in the snapshots, code loads that wait for a fetch, posted writes
-                                      kept whole through a ring reset
-power at the workload                 117.23 mW in all (2.1: 137.25 mW), of which the design's own
-                                      65.10 mW (2.1: 85.1 mW) and the macros 52.1 mW as before
+                                      its grid, the signed range word and its valid flag of
+                                      specification section 7, code writes refused while a posted
+                                      enable is not yet in the snapshots, code loads that wait for a
+                                      fetch, posted writes kept whole through a ring reset
+power at the workload                 117.91 mW in all (2.1: 137.25 mW), of which the design's own
+                                      65.79 mW (2.1: 85.1 mW) and the macros 52.1 mW as before
 LEF                                   SIZE, pins and pin order as release 2.1's; antenna figures of
                                       the pins follow the new routes
-Liberty                               the arcs of a new layout; ring_out_* clock-to-output 2.4 to 3.7 ns
+Liberty                               the arcs of a new layout; ring_out_* clock-to-output 2.0 to 3.4 ns
                                       shorter at ss (below)
 scan chains                           40 chains, longest 473 flip-flops; the bank registers stay
                                       in their domain's chains and shift with their gates opened by
@@ -446,18 +447,18 @@ its budget in sign-off.
 ================================================ ========
 Arc                                              Change
 ================================================ ========
-ring_out_data rising edge (ring_clk)             -3.688
-ring_out_addr rising edge (ring_clk)             -3.356
-ring_out_error rising edge (ring_clk)            -3.040
-ring_out_write rising edge (ring_clk)            -2.779
-ring_out_done rising edge (ring_clk)             -2.515
-ring_out_valid rising edge (ring_clk)            -2.392
-ring_in_addr setup rising (ring_clk)             +1.152
-ring_in_addr hold rising (ring_clk)              -0.883
-ring_in_data setup rising (ring_clk)             +0.868
-ring_in_data hold rising (ring_clk)              -0.854
-rx_clk minimum pulse width (rx_clk)              +0.837
-rx_rst_n setup rising (rx_clk)                   -0.521
+ring_out_data rising edge (ring_clk)             -3.374
+ring_out_addr rising edge (ring_clk)             -3.035
+ring_out_error rising edge (ring_clk)            -2.663
+ring_out_write rising edge (ring_clk)            -2.391
+ring_out_done rising edge (ring_clk)             -2.100
+ring_out_valid rising edge (ring_clk)            -2.031
+ring_rst_n setup rising (ring_clk)               -1.509
+ring_in_data setup rising (ring_clk)             +1.459
+ring_in_addr setup rising (ring_clk)             +1.311
+ring_in_data hold rising (ring_clk)              -1.174
+ring_in_addr hold rising (ring_clk)              -1.070
+ring_in_done setup rising (ring_clk)             +0.940
 ================================================ ========
 
 The views and the flow's own extraction use the kit's cut resistances

@@ -1193,7 +1193,7 @@ The bank gates add the row "bank gate in place of pads" to the budget: on
 an ungated tap the pads make up the datapath gate's 0.41 to 0.47 ns, and a
 bank path carries its gate there instead. It is allotted the datapath gate's
 0.46 ns, and the stages of the latest bank sink of each domain, measured on
-the release 3.0 layout (run 78) at ss, are listed below in ns. The bank
+the release 3.0 layout (run 85) at ss, are listed below in ns. The bank
 inverter column is the arrival at its output, and the gate column holds the
 pad cells ahead of the gate where the padding added them. Capture mode
 equals func mode.
@@ -1201,18 +1201,18 @@ equals func mode.
 ============= =========== ============== ========== ===== ====== ======
 Domain, mode  Bank        Bank inverter  Gate       Spine Leaf   Sink
 ============= =========== ============== ========== ===== ====== ======
-tx, func      reference   1.847          0.904      0.129 0.126  3.006
-              phase, ch 4 (inv_16)       (pad 0.47)
-tx, shift     same        1.870          0.904      0.129 0.126  3.029
-rx, func      dump,       1.768          0.531      0.438 0.528  3.273
-              channel 6   (clkinv_8)
-rx, shift     same        1.747          0.531      0.438 0.528  3.252
+tx, func      command     1.821          0.892      0.170 0.180  3.063
+              read data   (inv_16)       (pad 0.46)
+tx, shift     same        1.891          0.893      0.170 0.180  3.134
+rx, func      dump,       1.664          0.772      0.414 0.526  3.376
+              channel 8   (clkinv_8)     (pad 0.34)
+rx, shift     same        1.648          0.772      0.414 0.526  3.359
 ============= =========== ============== ========== ===== ====== ======
 
-The receive dump gate runs over its allotment by 0.07 ns, and each bank
-sink stays below its domain's latest sink. The spine of a dump bank drives
-2.7 mm of wire and about 25 leaves, and its edge at the leaves is too slow
-for sign-off's slew limits (signoff/pending).
+Without their pads the gates take 0.43 ns (tx) and 0.44 ns (rx), within the
+allotment, and each bank sink stays below its domain's latest sink. The
+spine of a dump bank drives 2.6 mm of wire and about 25 leaves, and its edge
+at the leaves is too slow for sign-off's slew limits (signoff/pending).
 
 The OCC's own registers (the capture synchronizer, the pulse counter and the
 pulse gate's enable) are clocked from the functional clock pin ahead of the
@@ -1232,11 +1232,11 @@ needs a lockup latch. No chain ends on the first stage of a synchronizer.
 scan_out is driven through an AND with scan_en, so it is 0 in func and
 capture. The first synthesis gave 17,617 scannable flip-flops (tx 6,488,
 rx 10,179, ring 950), so 36 chains were the least that meets the 500 limit,
-and 40 were chosen: tx 15, rx 22 and ring 3, the longest 463. The 185 spare
-flip-flops of release 2.0 join their domains' chains (section 14.2). The
-chains are shared out among the domains by their flip-flop counts at
-stitching, and in release 3.0 (run 78) they are tx 14, rx 23 and ring 3,
-the longest 473. Outside test mode the test controller holds scan_in low.
+and 40 were chosen: tx 15, rx 22 and ring 3, the longest 463. The spare
+flip-flops join their domains' chains (section 14.2). The chains are shared
+out among the domains by their flip-flop counts at stitching, and in
+release 3.0 (run 85) they are tx 14, rx 23 and ring 3, the longest 473.
+Outside test mode the test controller holds scan_in low.
 
 13 Verification
 ===============
@@ -1362,18 +1362,19 @@ distance goes through the group's buf_4. The flow plans groups 15 um inside
 D, so that legalization cannot take a register out of reach, and the
 floorplan check holds every register to D and every group to the full mix.
 
-Count and area. Covering every register of the three domains within 110 um
-takes 66 transmit, 93 receive and 26 ring groups, 185 in all, so
-2,220 spare cells of 16,436 um2 (tie cells included), 2.0% of the
-814,422 um2 of standard cells (taps included, macros not) at detailed
-placement. This is the usual share. The flops split as below.
+Count and area. On the release 3.0 layout (run 85), covering every
+register of the three domains within 110 um takes 76 transmit, 98 receive
+and 45 ring groups, 219 in all, so 2,628 spare cells of 19,455 um2 (tie
+cells included), 2.4% of the 796,093 um2 of standard cells (taps included,
+macros not) at detailed placement. This is the usual share. The flops split
+as below.
 
 ======== ======= ============= ===========
 Domain   Groups  Ungated flops Gated flops
 ======== ======= ============= ===========
-tx       66      43            23
-rx       93      62            31
-ring     26      26            0
+tx       76      51            25
+rx       98      65            33
+ring     45      45            0
 ======== ======= ============= ===========
 
 Protection. Every spare gate, every group's tie cell and its two nets are
