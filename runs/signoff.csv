@@ -7,21 +7,21 @@ prut_rcg,bench_tx_latency_inverted_cycles,9
 prut_rcg,bench_tx_latency_inverted_spread_cycles,0
 prut_rcg,bench_tx_latency_spread_cycles,0
 prut_rcg,bench_tx_msps_per_channel,5.1154
-prut_rcg,cell_area_um2,768526
+prut_rcg,cell_area_um2,778341
 prut_rcg,core_area_um2,5.51633e+06
-prut_rcg,design_power_mw,65.1044
+prut_rcg,design_power_mw,65.7885
 prut_rcg,die_area_um2,5.64326e+06
 prut_rcg,die_aspect,3.9942
 prut_rcg,excepted_endpoints,71444
 prut_rcg,exceptions,49
-prut_rcg,hold_slack_ns,0.091395
+prut_rcg,hold_slack_ns,0.11938
 prut_rcg,max_delays_ns,115.238
 prut_rcg,period_ns,12.218
-prut_rcg,power_mw,117.229
-prut_rcg,setup_slack_ns,1.30366
-prut_rcg,synth_cells,31966
-prut_rcg,timed_endpoints,161202
-prut_rcg,wire_length_um,3.55213e+06
+prut_rcg,power_mw,117.913
+prut_rcg,setup_slack_ns,0.890033
+prut_rcg,synth_cells,32100
+prut_rcg,timed_endpoints,161286
+prut_rcg,wire_length_um,3.62918e+06
 prut_rcg_trial,bench_rx_msps,4.8003
 prut_rcg_trial,bench_tx_latency_cycles,9
 prut_rcg_trial,bench_tx_latency_inverted_cycles,9
