@@ -99,6 +99,12 @@ No. Record              Stage reached  WNS    TNS   Hold   Overflow DRC Area (um
 77  repairs_3_0.rst     GDS, views     n/a    n/a   n/a    0        n/a n/a
 78  repairs_3_0.rst     GDS, sign-off  +1.304 0.000 +0.091 0        0   768,526
 79  repairs_3_0.rst     sign-off       n/a    n/a   n/a    n/a      n/a n/a
+80  range_sign_3_0.rst  GDS            n/a    n/a   n/a    0        n/a n/a
+81  range_sign_3_0.rst  GDS            n/a    n/a   n/a    0        n/a n/a
+82  range_sign_3_0.rst  GDS, views     n/a    n/a   n/a    0        n/a n/a
+83  range_sign_3_0.rst  GDS, sign-off  +0.915 0.000 +0.116 0        0   779,147
+84  range_sign_3_0.rst  GDS, views     n/a    n/a   n/a    0        n/a n/a
+85  range_sign_3_0.rst  GDS, sign-off  +0.890 0.000 +0.119 0        0   778,341
 === =================== ============== ====== ===== ====== ======== === ==========
 
 Run 1 gives the synthesis estimate of slack. Its stitch step stopped because
@@ -243,3 +249,10 @@ Run 78 is one clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
 commit 78785e8, with the command's figures. Run 79 is ``signoff run --only
 bench,coverage,mutants --record`` in the same checkout at a later commit
 whose testbench catches more mutants; the layout is run 78's.
+
+Runs 80 to 85 are the signed range repair (range_sign_3_0.rst). Runs 80 to
+82 and 84 were built in development builds from synthesis to GDS and judged
+by the clock check and the floorplan check on the routed layout. Runs 83
+and 85 are clean-checkout ``make signoff SIGNOFF_ARGS=--record`` runs, with
+the command's figures: run 83 of commit ef77df9 and run 85 of commit
+aa3e856.
