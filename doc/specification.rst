@@ -827,9 +827,9 @@ dF is -1 when a sample accepted in the frame before an epoch frame is dumped
 after that epoch's reference has arrived, so R can be negative. The host
 reads dump word 6 as a signed 32-bit number and bits [26:0] of a range-log
 entry as a signed 27-bit number, and reduces either modulo the code period.
-The dump word holds R for references up to 2^23 frames old (1.64 s at 16
-channels), and the log entry for references up to 2^26 / CHANNELS frames old
-(0.82 s at 16 channels).
+The dump word holds R for references less than 2^23 frames old (1.64 s at 16
+channels), and the log entry for references up to (2^26 - 327,360) / CHANNELS
+frames old (0.816 s), because the phase term reaches 327,355 cycles.
 
 7.3 Range valid
 ---------------
